@@ -1,0 +1,10 @@
+`ifndef TRG_CONFIG_VH
+`define TRG_CONFIG_VH
+
+// trigger terms per lane
+`define TRG_TERMS 4
+
+// the top's own scan chains
+`define TRG_TOP_CHAINS 16
+
+`endif
