@@ -262,7 +262,7 @@ A marker match at index i of a word means that the 32 symbols ending with symbol
      - 2
      - where this word holds frame position 31, a match clears the miss count and a miss counts one; the lane returns to hunt when the count reaches ``loss_count`` (0 acts as 1)
 
-The frame position advances by 96 modulo L on each valid word. A word is judged by the state in which it starts: its hits and its lock bit use the state left by the previous valid word.
+The frame position advances by 96 modulo L on each valid word. A word is judged by the state in which it starts: its hits and its lock bit use the state left by the previous valid word. A word that returns the lane to hunt is therefore not searched for a new marker, and the hunt starts with the next valid word. In a cycle without a valid word the tile's ``evt_lock`` shows the state left by the last valid word, and it is 0 after a reset.
 
 Trigger terms
 -------------
@@ -272,7 +272,7 @@ Term t hits in a word when all of the following hold: the lane is locked at the 
 Registers
 =========
 
-The address is a byte address. Lane l's registers start at l x 0x100, and the global registers at 0x800. Reserved addresses read as 0 and ignore writes, without an error. Writes honour ``apb_pstrb``.
+The address is a byte address. Lane l's registers start at l x 0x100, and the global registers at 0x800. Reserved, read-only and status addresses ignore writes without an error, apart from the refused writes below, and reserved addresses read as 0. Writes honour ``apb_pstrb``.
 
 Lane registers
 --------------
@@ -461,7 +461,7 @@ Refused writes
 Status reads
 ------------
 
-A read of ``STATE``, ``MEAN01``, ``MEAN23`` or ``THRESHOLD`` asks the sample domain to capture all of lane l's status in one cycle into a holding register, and returns the addressed part. The status of a disarmed lane is the value that it held when its clock stopped. A status read ends at once with ``apb_pslverr`` when the sample domain is in reset as the APB domain sees it (``STATUS`` bit 0) at its start or at any cycle before it completes, and also ends with ``apb_pslverr`` when no answer has come 32 APB cycles after its setup phase, as when ``smp_clk`` is stopped. The holding register has no reset.
+A read of ``STATE``, ``MEAN01``, ``MEAN23`` or ``THRESHOLD`` asks the sample domain to capture all of lane l's status in one cycle into a holding register, and returns the addressed part. The status of a disarmed lane is the value that it held when its clock stopped. A status read ends at once with ``apb_pslverr`` when the sample domain is in reset as the APB domain sees it (``STATUS`` bit 0) at its start or at any cycle before it completes, and also ends with ``apb_pslverr`` when no answer has come 32 APB cycles after its setup phase, as when ``smp_clk`` is stopped. A read that finds ``STATUS`` bit 0 set at its setup phase ends with no wait state, and a timed-out read ends in the 32nd APB cycle after its setup phase. After a failed read the request to the sample domain stays raised until the sample domain answers it, and a new request is raised only once the previous answer has been withdrawn, so a late answer is never taken for a later read. The wait counts in the later read's time-out. The holding register has no reset.
 
 Requests that meet
 ------------------
@@ -548,7 +548,7 @@ Each chain shifts on the rising edge of its phase. Scan inputs are held to 2.0 n
 Tile ports
 ==========
 
-``trg_tile`` is hardened once and placed eight times. TERMS is 4. The tile receives its clock, reset and configuration from the top.
+``trg_tile`` is hardened once and placed eight times. TERMS is 3. The tile receives its clock, reset and configuration from the top.
 
 .. list-table::
    :header-rows: 1
