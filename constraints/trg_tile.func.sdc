@@ -1,0 +1,69 @@
+# clk
+create_clock -name clk -period 903 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# scan shift is off in func mode
+set_case_analysis 0 [get_ports scan_en]
+
+# derates
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# west lane bus
+# The top's lane ports reach these pins through its 3 um buffer strip only.
+# 400 ps at the top's port plus 30 ps for one strip buffer at SS with late
+# derate leaves 903 - 430 - 27 = 446 ps to the T0 registers.
+set lane_inputs [get_ports {smp_data[*] smp_valid}]
+set_input_delay {*}$outside -max 430 $lane_inputs
+set_input_delay {*}$outside -min 0 $lane_inputs
+
+# reset from the top's restart sequencer
+# Its register sits in the spine beside the tile. 60 ps clock to output, 100 ps
+# of spine route and buffering and 50 ps of skew between the spine and the
+# tile leaves give 210 ps, rounded up to 250 ps. That leaves 626 ps for the
+# reset tree inside the tile.
+set_input_delay {*}$outside -max 250 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# event and status outputs to the spine
+# These feed the top's T7 registers and the status holding register beside the
+# tile. 30 ps of spine wire and buffer, 25 ps for the arm and restart mask,
+# 40 ps of setup at SS and 50 ps of skew give 145 ps. 250 ps keeps 105 ps for
+# the top's repair. For hold, 30 ps of skew and 10 ps of hold at FF give -40 ps.
+set spine_outputs [get_ports {evt_* sts_*}]
+set_output_delay {*}$outside -max 250 $spine_outputs
+set_output_delay {*}$outside -min -40 $spine_outputs
+
+# static configuration
+# The cfg_* pins come from the top's APB registers. A lane is written only while
+# its root clock gate is closed, and every arm is followed by a restart of 16
+# cycles, so no edge of clk samples a changing value. The top bounds its part
+# of the crossing to one sample period and the tile bounds the rest to two,
+# because cfg_gain and cfg_frame_length feed the mean update and the frame
+# counter through their own arithmetic. Hold has no meaning on a static input.
+set config_inputs [get_ports {cfg_*}]
+set_input_delay {*}$outside -max 0 $config_inputs
+set_input_delay {*}$outside -min 0 $config_inputs
+set_max_delay 1806 -ignore_clock_latency -from $config_inputs
+set_false_path -hold -from $config_inputs
+
+# scan ports
+# In func mode scan_en is 0, so scan_in reaches only the unselected mux input
+# and scan_out repeats the last register of each chain, which nothing reads.
+# Setup is dropped, and hold is kept because the ports are clocked.
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max 0 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 0 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
+set_false_path -setup -from $scan_inputs
+set_false_path -setup -to $scan_outputs

@@ -1,0 +1,121 @@
+# smp_clk
+create_clock -name smp_clk -period 903 [get_ports smp_clk]
+set_clock_uncertainty -setup 27 [get_clocks smp_clk]
+set_clock_uncertainty -hold 8 [get_clocks smp_clk]
+
+# apb_pclk
+create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
+set_clock_uncertainty -setup 300 [get_clocks apb_pclk]
+set_clock_uncertainty -hold 8 [get_clocks apb_pclk]
+
+# test_clk and its four phases, idle in func mode
+create_clock -name test_clk -period 1250 [get_ports test_clk]
+set_clock_uncertainty -setup 37.5 [get_clocks test_clk]
+set_clock_uncertainty -hold 8 [get_clocks test_clk]
+
+# The phases are defined on the buffers after the divider, because a clock on
+# the divider's own register output stops the tree builder.
+set phase_edges {{1 5 9} {3 7 11} {5 9 13} {7 11 15}}
+for {set phase 0} {$phase < 4} {incr phase} {
+    create_generated_clock -name shift_clk$phase -source [get_ports test_clk] \
+        -edges [lindex $phase_edges $phase] [get_pins u_shift_clocks.u_phase$phase.u_cell/Y]
+}
+set_clock_uncertainty -setup 150 [get_clocks shift_clk*]
+set_clock_uncertainty -hold 8 [get_clocks shift_clk*]
+
+# forwarded phase 0, the reference of the tester's scan timing
+create_generated_clock -name shift_clk0_out -source [get_pins u_shift_clocks.u_phase0.u_cell/Y] \
+    -master_clock shift_clk0 -divide_by 1 [get_ports shift_clk0_out]
+
+# func mode selects the sample and APB roots at every clock mux
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# derates
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set sample [at_mean_arrival smp_clk]
+set apb [at_mean_arrival apb_pclk]
+
+# lane inputs
+set lane_inputs [get_ports {lane*_data[*] lane*_valid}]
+set_input_delay {*}$sample -max 400 $lane_inputs
+set_input_delay {*}$sample -min 0 $lane_inputs
+
+# event word
+set event_outputs [get_ports {evt_data[*] evt_valid}]
+set_output_delay {*}$sample -max 450 $event_outputs
+set_output_delay {*}$sample -min 0 $event_outputs
+
+# apb
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
+set_input_delay {*}$apb -max 5500 $apb_inputs
+set_input_delay {*}$apb -min 0 $apb_inputs
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay {*}$apb -max 5500 $apb_outputs
+set_output_delay {*}$apb -min 0 $apb_outputs
+
+# asynchronous resets
+# Each reset port reaches only its synchronisers, which clear at once and
+# release on their own clock. The bound keeps the route to them short, and hold
+# has no meaning on an asynchronous input.
+set_input_delay {*}$sample 0 [get_ports smp_rst_n]
+set_input_delay {*}$apb 0 [get_ports apb_presetn]
+set reset_ports [get_ports {smp_rst_n apb_presetn}]
+set_max_delay 903 -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports
+
+# scan ports
+# In func mode scan_en is 0, so scan_in reaches only unselected mux inputs and
+# scan_out repeats the last register of each chain, which nothing reads. Setup
+# is dropped, and hold is kept because the ports are clocked.
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$sample -max 0 $scan_inputs
+set_input_delay {*}$sample -min 0 $scan_inputs
+set_output_delay {*}$sample -max 0 $scan_outputs
+set_output_delay {*}$sample -min 0 $scan_outputs
+set_false_path -setup -from $scan_inputs
+set_false_path -setup -to $scan_outputs
+
+# synchronisers between apb_pclk and smp_clk
+# The arm bits, the merge enable and the status request and acknowledge each
+# cross as one bit into the first stage of a two-register synchroniser. The
+# bound of one sample period keeps the route short.
+set synchronisers [get_pins *u_meta/D]
+set_max_delay 903 -ignore_clock_latency -to $synchronisers
+set_false_path -hold -to $synchronisers
+
+# static configuration into the tiles
+# A lane is written only while it is disarmed, so its root clock gate is closed
+# and no tile edge samples a changing cfg_* pin. The top bounds its part of the
+# route to one sample period, and the tile bounds the rest to two.
+set tile_config [get_pins u_tile*/cfg_*]
+set_max_delay 903 -ignore_clock_latency -to $tile_config
+set_false_path -hold -to $tile_config
+
+# merge masks into T7
+# The A and B masks are written only while the merge is disabled, and the merge
+# enable reaches the sample domain through its own synchroniser two cycles
+# later, so the masks are static whenever T8 reads them.
+set merge_masks [get_cells {a_mask*_reg b_mask*_reg}]
+set_max_delay 903 -ignore_clock_latency -from $merge_masks -to [get_clocks smp_clk]
+set_false_path -hold -from $merge_masks -to [get_clocks smp_clk]
+
+# status holding register
+# The lane select is set with the request and held until the acknowledge
+# returns, so it is static for the two synchroniser cycles before the capture.
+# The holding register is read by the APB side two cycles after the
+# acknowledge is seen there.
+set lane_select [get_cells u_status.lane_select*_reg]
+set holding [get_cells status_data*_reg]
+set_max_delay 1806 -ignore_clock_latency -from $lane_select -to $holding
+set_false_path -hold -from $lane_select -to $holding
+set_max_delay 5000 -ignore_clock_latency -from $holding -to [get_clocks apb_pclk]
+set_false_path -hold -from $holding -to [get_clocks apb_pclk]

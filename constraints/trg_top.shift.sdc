@@ -1,0 +1,100 @@
+# smp_clk
+create_clock -name smp_clk -period 903 [get_ports smp_clk]
+set_clock_uncertainty -setup 27 [get_clocks smp_clk]
+set_clock_uncertainty -hold 8 [get_clocks smp_clk]
+
+# apb_pclk
+create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
+set_clock_uncertainty -setup 300 [get_clocks apb_pclk]
+set_clock_uncertainty -hold 8 [get_clocks apb_pclk]
+
+# test_clk and its four phases
+create_clock -name test_clk -period 1250 [get_ports test_clk]
+set_clock_uncertainty -setup 37.5 [get_clocks test_clk]
+set_clock_uncertainty -hold 8 [get_clocks test_clk]
+
+# The phases are defined on the buffers after the divider, because a clock on
+# the divider's own register output stops the tree builder.
+set phase_edges {{1 5 9} {3 7 11} {5 9 13} {7 11 15}}
+for {set phase 0} {$phase < 4} {incr phase} {
+    create_generated_clock -name shift_clk$phase -source [get_ports test_clk] \
+        -edges [lindex $phase_edges $phase] [get_pins u_shift_clocks.u_phase$phase.u_cell/Y]
+}
+set_clock_uncertainty -setup 150 [get_clocks shift_clk*]
+set_clock_uncertainty -hold 8 [get_clocks shift_clk*]
+
+# forwarded phase 0, the reference of the tester's scan timing
+create_generated_clock -name shift_clk0_out -source [get_pins u_shift_clocks.u_phase0.u_cell/Y] \
+    -master_clock shift_clk0 -divide_by 1 [get_ports shift_clk0_out]
+
+# shift mode selects the phases at every clock mux
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# derates
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ports against their chain's phase
+# Tiles 2p and 2p+1 shift on phase p and the top on phase 0. Every timed port
+# is held to 2.0 ns each way against the phase of the registers behind it.
+for {set phase 0} {$phase < 4} {incr phase} {
+    set clock($phase) [at_mean_arrival shift_clk$phase]
+    set inputs {}
+    set outputs {}
+    for {set tile [expr {2 * $phase}]} {$tile < 2 * $phase + 2} {incr tile} {
+        lappend inputs lane${tile}_data[*] lane${tile}_valid
+        for {set bit [expr {8 * $tile}]} {$bit < 8 * $tile + 8} {incr bit} {
+            lappend inputs scan_in[$bit]
+            lappend outputs scan_out[$bit]
+        }
+    }
+    set_input_delay {*}$clock($phase) -max 2000 [get_ports $inputs]
+    set_input_delay {*}$clock($phase) -min 0 [get_ports $inputs]
+    set_output_delay {*}$clock($phase) -max 2000 [get_ports $outputs]
+    set_output_delay {*}$clock($phase) -min 0 [get_ports $outputs]
+}
+set phase0 $clock(0)
+set inputs {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}
+set outputs {evt_data[*] evt_valid apb_prdata[*] apb_pready apb_pslverr}
+for {set bit 64} {$bit < 80} {incr bit} {
+    lappend inputs scan_in[$bit]
+    lappend outputs scan_out[$bit]
+}
+set top_inputs [get_ports $inputs]
+set top_outputs [get_ports $outputs]
+set_input_delay {*}$phase0 -max 2000 $top_inputs
+set_input_delay {*}$phase0 -min 0 $top_inputs
+set_output_delay {*}$phase0 -max 2000 $top_outputs
+set_output_delay {*}$phase0 -min 0 $top_outputs
+
+# asynchronous resets
+# Each reset port reaches only its synchronisers, which clear at once and
+# release on their own clock. The bound keeps the route to them short, and hold
+# has no meaning on an asynchronous input.
+set_input_delay {*}$phase0 0 [get_ports {smp_rst_n apb_presetn}]
+set reset_ports [get_ports {smp_rst_n apb_presetn}]
+set_max_delay 903 -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports
+
+# synchroniser first stages
+# The arm synchronisers stay on smp_clk in shift mode while their APB source
+# shifts on phase 0. The other first stages shift on phase 0 like their
+# sources, and keep the bound of func mode.
+set synchronisers [get_pins *u_meta/D]
+set_max_delay 903 -ignore_clock_latency -to $synchronisers
+set_false_path -hold -to $synchronisers
+
+# static configuration into the tiles
+# The configuration registers shift on phase 0 and the tiles on their own
+# phase, and no tile register takes its D input while scan_en is 1, so the
+# bound of func mode is kept.
+set tile_config [get_pins u_tile*/cfg_*]
+set_max_delay 903 -ignore_clock_latency -to $tile_config
+set_false_path -hold -to $tile_config

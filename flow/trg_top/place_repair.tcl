@@ -1,0 +1,17 @@
+source flow/trg_top/stage.tcl
+open_stage $out/3_1_place_global.odb
+estimate_parasitics -placement
+
+# scan_en is constant in func mode, so repair_design would leave its 5,700
+# loads on one net, and each later update of that net stalls timing repair.
+# Its case analysis is lifted while the net is buffered, which shift mode
+# needs anyway.
+unset_case_analysis [get_ports $scan_enable]
+repair_design
+set_case_analysis 0 [get_ports $scan_enable]
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+estimate_parasitics -placement
+
+report_stage 3_2_place_repair
+save_stage 3_2_place_repair
