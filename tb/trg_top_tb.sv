@@ -817,7 +817,7 @@ module trg_top_tb;
     bit [39:0] a_bits;
     bit [39:0] b_bits;
     for (int l = 0; l < LANES; l++) begin
-      plan_lane(l, 1024, 2, 2, 6, 10);
+      plan_lane(l, 1024, 2, 2, 5 + l, 10);
       tx[l].plant_percent = 70;
       for (int t = 0; t < TERMS; t++) begin
         tx[l].pattern[t] = tx[l].random_window();
@@ -832,7 +832,12 @@ module trg_top_tb;
     start_lanes(a_bits, b_bits, 30);
     latency_min = 1000;
     latency_max = 0;
-    wait_cycles(2400);
+    fork
+      wait_cycles(2400);
+      for (int l = 0; l < LANES; l++)
+        for (int word = 1; word < 4; word++)
+          read_check(l * 'h100 + 'hE0 + 4 * word);
+    join
     if (latency_min != latency_max)
       fail($sformatf("trigger latency from %0d to %0d cycles", latency_min, latency_max));
     $display("FIGURE trigger_latency_cycles %0d", latency_max);
@@ -851,7 +856,7 @@ module trg_top_tb;
   task automatic run_lock();
     int counts [LANES][2] = '{'{3, 3}, '{0, 0}, '{15, 15}, '{2, 4}, '{1, 1}, '{3, 3}, '{0, 2}, '{4, 1}};
     for (int l = 0; l < LANES; l++) begin
-      plan_lane(l, (l < 4) ? 128 : 4096, counts[l][0], counts[l][1], 6, 8);
+      plan_lane(l, (l < 4) ? 128 : 4096, counts[l][0], counts[l][1], 5 + (l % 4), 8);
       for (int t = 0; t < TERMS; t++) begin
         tx[l].pattern[t] = tx[l].random_window();
         tx[l].mask[t] = (t < 2) ? '1 : '0;
@@ -918,20 +923,24 @@ module trg_top_tb;
 
   // common start for the reset, rearm and order runs: lanes that lock quickly, with hits
 
-  task automatic start_locked(int length, int percent);
+  task automatic start_locked(int length, int percent, bit every_frame = 1'b0);
     bit [39:0] a_bits;
     bit [39:0] b_bits;
     for (int l = 0; l < LANES; l++) begin
-      plan_lane(l, length, 2, 2, 6, 10);
+      plan_lane(l, length, 2, 2, 12 - l, 10);
       tx[l].plant_percent = 60;
       for (int t = 0; t < TERMS; t++) begin
         tx[l].pattern[t] = tx[l].random_window();
-        tx[l].mask[t] = (t == TERMS - 1) ? '0 : tx[l].random_window();
+        tx[l].mask[t] = (t == TERMS - 1 || every_frame) ? '0 : tx[l].random_window();
         tx[l].offset[t] = 32 + int'($urandom_range(length - 64));
       end
     end
     a_bits = every_lane(1) | 40'h1;
     b_bits = every_lane(0) | every_lane(TERMS - 1);
+    if (every_frame) begin
+      a_bits = {$urandom, $urandom} & term_bits();
+      b_bits = {$urandom, $urandom} & term_bits();
+    end
     power_up();
     start_lanes(a_bits, b_bits, percent);
     wait_cycles(300);
@@ -993,12 +1002,7 @@ module trg_top_tb;
   // apb_reset: an APB reset alone in mid-traffic
 
   task automatic run_apb_reset();
-    bit [31:0] rdata;
-    bit        error;
     int        waits;
-    longint    setup_cycle;
-    longint    end_cycle;
-    realtime   setup_time;
     longint    fall_cycle;
 
     start_locked(263, 95);
@@ -1079,8 +1083,9 @@ module trg_top_tb;
   // rearm: disarm a lane with hits in flight, re-arm it mid-frame
 
   task automatic run_rearm();
-    longint end_before;
-    start_locked(131, 100);
+    start_locked(131, 100, 1'b1);
+    for (int l = 0; l < LANES; l++)
+      read_check(l * 'h100 + 'hE4 + 4 * (l % 3));
     for (int round = 0; round < 3; round++) begin
       wait_cycles(int'($urandom_range(40)) + 50);
       fork
@@ -1135,8 +1140,8 @@ module trg_top_tb;
   task automatic run_order();
     int positions [LANES][5] = '{'{20, 50, 126, 90, 7}, '{33, 12, 150, 180, 8},
                                  '{10, 30, 60, 101, 9}, '{40, 95, 96, 0, 3},
-                                 '{33, 64, 110, 170, 4}, '{70, 2, 191, 120, 5},
-                                 '{33, 80, 100, 140, 6}, '{101, 45, 132, 5, 1}};
+                                 '{33, 100, 102, 170, 4}, '{70, 2, 191, 120, 5},
+                                 '{33, 102, 100, 140, 6}, '{101, 45, 98, 5, 1}};
     for (int l = 0; l < LANES; l++) begin
       plan_lane(l, 192, 2, 2, 6, 10);
       tx[l].marker = tx[0].marker;
@@ -1161,12 +1166,26 @@ module trg_top_tb;
     order_case((40'h1 << 35) | (40'h1 << 36), 40'h1 << 5, 15);
     // A(10), B(30), A(60) in one word, then B(5) in the next: two triggers a frame
     order_case((40'h1 << 10) | (40'h1 << 12), (40'h1 << 11) | (40'h1 << 35), 40);
+    // B between two A on different halves of the lanes, and a lone late B at index 2
+    order_case((40'h1 << 22) | (40'h1 << 32), 40'h1 << 35, 20);
+    order_case((40'h1 << 21) | (40'h1 << 31), 40'h1 << 35, 20);
+    order_case(40'h1, 40'h1 << 37, 20);
     // A alone stays pending, B alone never triggers
     order_case(40'h1 << 10, 40'h0, 0);
     order_case(40'h0, 40'h1 << 11, 0);
     // everything at once, then random masks
     order_case(40'h55_5555_5555 & term_bits(), 40'hAA_AAAA_AAAA & term_bits(), -1);
     order_case(term_bits(), term_bits(), -1);
+    for (int i = 0; i < 6; i++)
+      order_case({$urandom, $urandom} & term_bits(), {$urandom, $urandom} & term_bits(), -1);
+
+    // new random positions on lanes 4 to 7
+    set_arm(8'h0F);
+    for (int l = 4; l < LANES; l++)
+      for (int t = 0; t < TERMS; t++)
+        apb_write(l * 'h100 + 'h30 + 'h20 * t, $urandom_range(191));
+    set_arm(8'hFF);
+    wait_cycles(100);
     for (int i = 0; i < 6; i++)
       order_case({$urandom, $urandom} & term_bits(), {$urandom, $urandom} & term_bits(), -1);
   endtask
@@ -1178,13 +1197,6 @@ module trg_top_tb;
     int        used_lanes [$] = '{1, 3, 6};
     int        stopped_lanes [$] = '{0, 2, 4, 5, 7};
     int        address;
-    bit [31:0] value;
-    bit [31:0] rdata;
-    bit        error;
-    int        waits;
-    longint    setup_cycle;
-    longint    end_cycle;
-    realtime   setup_time;
 
     power_up();
 
@@ -1255,6 +1267,10 @@ module trg_top_tb;
     lane_enable = '1;
     for (int l = 0; l < LANES; l++)
       valid_percent[l] = 100;
+    foreach (stopped_lanes[i]) begin
+      tx[stopped_lanes[i]].noise = 20;
+      tx[stopped_lanes[i]].level_value = '{50, 90, 170, 210};
+    end
     set_merge(1'b1);
     set_arm(8'h42);
     wait_cycles(100);
@@ -1331,32 +1347,9 @@ module trg_top_tb;
 
   // loop: level steps, means and thresholds read after each word
 
-  task automatic run_loop();
-    int gains [LANES] = '{5, 0, 3, 9, 1, 15, 2, 7};
-    int levels [LANES] = '{32'hE0A0_6020, 32'hF0B0_5010, 32'hC080_4000, 32'hFFC0_8040,
-                           32'hE0A0_6020, 32'hD0A0_7030, 32'hFE80_2002, 32'h9070_5030};
-    int steps;
-    int l;
-
-    for (l = 0; l < LANES; l++) begin
-      plan_lane(l, 256, 2, 2, gains[l], 0);
-      level_register[l] = levels[l];
-      for (int t = 0; t < TERMS; t++)
-        tx[l].offset[t] = 4095;
-      valid_percent[l] = 100;
-    end
-    power_up();
-    for (l = 0; l < LANES; l++)
-      program_lane(l);
-    lane_enable = '1;
-    lane_hold = '1;
-    set_merge(1'b1);
-    set_arm(8'hFF);
-
-    // a word to every lane, then each lane's means and thresholds every third step
-    steps = 18;
+  task automatic loop_steps(int steps);
     for (int step = 0; step < steps; step++) begin
-      for (l = 0; l < LANES; l++) begin
+      for (int l = 0; l < LANES; l++) begin
         tx[l].noise = (step % 3 == 2) ? 6 : 0;
         for (int k = 0; k < 4; k++)
           tx[l].level_value[k] = (step < 4) ? 32 + 64 * k + int'($urandom_range(40)) - 20 : int'($urandom_range(255));
@@ -1376,7 +1369,7 @@ module trg_top_tb;
       wait_cycles(1);
       lane_hold = '1;
       wait_cycles(20);
-      for (l = step % 3; l < LANES; l += 3) begin
+      for (int l = step % 3; l < LANES; l += 3) begin
         if (step < 4 && l != 1)
           continue;
         read_check(l * 'h100 + 'hE4);
@@ -1384,10 +1377,63 @@ module trg_top_tb;
         read_check(l * 'h100 + 'hEC);
       end
     end
-    for (l = 0; l < LANES; l++) begin
+    for (int l = 0; l < LANES; l++) begin
       read_check(l * 'h100 + 'hE4);
       read_check(l * 'h100 + 'hE8);
       read_check(l * 'h100 + 'hEC);
+    end
+  endtask
+
+  task automatic run_loop();
+    int gains [LANES] = '{5, 0, 3, 9, 1, 15, 2, 7};
+    int second_gains [LANES] = '{12, 4, 8, 6, 10, 3, 11, 14};
+    int levels [LANES] = '{32'hE0A0_6020, 32'hF0B0_5010, 32'hC080_4000, 32'hFFC0_8040,
+                           32'hE0A0_6020, 32'hD0A0_7030, 32'hFE80_2002, 32'h9070_5030};
+
+    for (int l = 0; l < LANES; l++) begin
+      plan_lane(l, 256, 2, 2, gains[l], 0);
+      level_register[l] = levels[l];
+      for (int t = 0; t < TERMS; t++)
+        tx[l].offset[t] = 4095;
+      valid_percent[l] = 100;
+    end
+    power_up();
+    for (int l = 0; l < LANES; l++)
+      program_lane(l);
+    lane_enable = '1;
+    lane_hold = '1;
+    set_merge(1'b1);
+    set_arm(8'hFF);
+    loop_steps(18);
+
+    // the same again with other gains, after a restart
+    set_arm(8'h00);
+    for (int l = 0; l < LANES; l++)
+      apb_write(l * 'h100 + 'h04, second_gains[l]);
+    set_arm(8'hFF);
+    loop_steps(10);
+
+    // long bursts at slow gains, where a wrong last bit of a mean lasts for many words
+    set_arm(8'h00);
+    for (int l = 0; l < LANES; l++)
+      apb_write(l * 'h100 + 'h04, 10 + (l % 6));
+    set_arm(8'hFF);
+    for (int burst = 0; burst < 2; burst++) begin
+      for (int l = 0; l < LANES; l++) begin
+        tx[l].clear_overrides();
+        tx[l].noise = 30;
+        for (int k = 0; k < 4; k++)
+          tx[l].level_value[k] = 20 + 64 * k + int'($urandom_range(24));
+      end
+      wait_cycles(1);
+      lane_hold = 8'h00;
+      wait_cycles(300);
+      lane_hold = '1;
+      wait_cycles(20);
+      for (int l = 0; l < LANES; l++) begin
+        read_check(l * 'h100 + 'hE4);
+        read_check(l * 'h100 + 'hE8);
+      end
     end
     read_check('h1E0);
   endtask
