@@ -202,7 +202,7 @@ foreach index {0 1 2 3 4 5 6 7} {
         if {[$box xMax] > $strip_east || [$box yMin] < $low * $units || [$box yMax] > $high * $units} continue
         set free [expr {$free - [$box getDX] * [$box getDY] / $units / $units}]
     }
-    set needed [expr {769 * $buffer_area}]
+    set needed [expr {([llength [bus_bits lane${index}_data]] + 1) * $buffer_area}]
     set share [expr {$needed / $free}]
     puts [format "strip: lane %d needs %.1f um2 of buffers in %.1f um2 of rows (%.0f%%)" \
         $index $needed $free [expr {100 * $share}]]
