@@ -415,7 +415,7 @@ Mask bits of terms at or above TERMS read as 0 and ignore writes.
 APB transfers
 =============
 
-The slave follows APB4. It starts a transfer on any cycle in which ``apb_psel`` is high and it is idle and out of reset, so a transfer whose setup phase fell in the slave's reset completes late. Every output comes from a flip-flop.
+The slave follows APB4. It starts a transfer on any cycle in which ``apb_psel`` is high and it is idle and out of reset, so a transfer whose setup phase fell in the slave's reset completes late. It has no use for ``apb_penable``, since a compliant master holds ``apb_psel`` from the setup phase until ``apb_pready``, nor for ``apb_pprot`` or address bits 1 and 0. Every output comes from a flip-flop.
 
 .. list-table::
    :header-rows: 1

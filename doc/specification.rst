@@ -6,7 +6,7 @@ Tartan-TRG is the PAM4 serial pattern trigger of the oscilloscope's acquisition 
 
 A lane runs at 106.25 GBd for 200G-per-lane Ethernet. This is one word per cycle of the 1.107 GHz sample clock, or 212.5 Gb/s a lane. In PCIe 6 FLIT mode the lane runs at 32 GBd and about 30% of cycles carry a valid word. The design is built in ASAP7 and signed off at the SS corner (0.63 V, 100 C) at 1.107 GHz, in a functional mode and a scan shift mode with staggered shift phases.
 
-The tile is hardened once and placed eight times as ``u_tile0`` to ``u_tile7``, with tile 0 northmost. The top instantiates it with no parameter override and places and times it from its layout, abstract and Liberty model. The ports, registers, event word and the behaviour seen at them are defined in Tartan-TRG interface. This document gives the design behind them, its floorplan and clocking, and the derivation of its sizes and margins. Figures marked as estimated or planned have not yet been measured.
+The tile is hardened once and placed eight times as ``u_tile0`` to ``u_tile7``, with tile 0 northmost. The top instantiates it with no parameter override and places and times it from its layout, abstract and Liberty model. The ports, registers, event word and the behaviour seen at them are defined in Tartan-TRG interface. This document gives the design behind them as built in the RTL, its floorplan and clocking, and the derivation of its sizes and margins. Every measured figure names the run that gave it. Tile flow runs are numbered in the order in which they were made. Figures marked as planned or estimated have not been measured.
 
 Lane tile
 =========
@@ -16,32 +16,32 @@ The tile is a fixed-latency pipeline that advances every cycle and carries ``smp
 .. list-table::
    :header-rows: 1
 
-   * - unit
+   * - unit (module)
      - stages
      - work
-   * - input register
+   * - input register (``trg_tile``)
      - T0
      - registers the 768 sample bits and the valid at the west edge
-   * - slicer
-     - T1
-     - 288 comparators slice the 96 samples against three thresholds into 2-bit levels, and the samples are registered again beside their levels for the threshold loop
-   * - decoder
+   * - slicer (``trg_tile_slicer``)
+     - T1, T7
+     - 288 comparators slice the 96 samples into 2-bit levels against four copies of the thresholds, and the samples are registered again beside their levels for the threshold loop
+   * - decoder (``trg_tile_decoder``)
      - T2
      - inverts the precoder and Gray-decodes each level with the one before it
-   * - marker compare and frame lock
+   * - marker compare (``trg_tile_marker``)
      - T3, T4
-     - compares the marker at all 96 offsets of the last 127 symbols, and keeps the lock state and the frame counter
-   * - trigger terms
-     - T3 to T5
+     - compares the marker at all 96 offsets of the last 127 symbols and finds the lowest match
+   * - frame lock (``trg_tile_lock``)
+     - T4 to T6
+     - keeps the lock state and the frame counter
+   * - trigger terms (``trg_tile_term``)
+     - T4 to T6
      - selects each term's window and compares it under the term's mask
-   * - threshold loop
-     - T2 to T7
-     - sums and counts the samples of each level, updates the four means and forms the three thresholds
-   * - event and status outputs
-     - T6
-     - registers hits, indices, lock and valid at the east edge, and drives the status for register reads
+   * - threshold loop (``trg_tile_loop``, ``trg_tile_sum``, ``trg_tile_mean``)
+     - T2 to T6
+     - sums and counts the samples of each level and updates the four means
 
-The number of terms per tile is the sizing parameter TERMS (```TRG_TERMS`` in the RTL configuration). It may be 3 to 5, is planned at 4, and is set at the first synthesis to the value that comes nearest 27,000 cells a tile.
+The number of terms per tile is the sizing parameter TERMS (```TRG_TERMS`` in the RTL configuration). The architecture allows 3 to 5. TERMS is 3, the value of that range that comes nearest 27,000 cells a tile at the first synthesis (see Cells and flip-flops).
 
 Top
 ===
@@ -49,89 +49,85 @@ Top
 .. list-table::
    :header-rows: 1
 
-   * - unit
+   * - unit (module)
      - domain
      - work
-   * - APB slave and register file
+   * - APB slave (``trg_apb_slave``)
      - APB
-     - APB4 slave with every lane's configuration and the global registers. Every APB output comes from a flip-flop, the address is decoded in the setup phase, and a read takes one wait state.
-   * - lane status read
+     - APB4 slave with the global registers. Every APB output comes from a flip-flop, the address is decoded in the setup phase, and a read takes one wait state.
+   * - lane configuration (``trg_lane_registers``, ``trg_config_byte``)
+     - APB
+     - every lane's configuration, with one clock gate per byte
+   * - lane status read (``trg_status_bridge``)
      - both
      - request and acknowledge handshake with a 90-bit holding register in the sample domain, ended early on a sample reset or after 32 APB cycles
-   * - arm and root clock gates
+   * - lane clock (``trg_lane_clock``)
      - sample, ungated branch
      - per lane, the arm synchroniser, the gate-enable flip-flop and the root clock gate, followed by the clock mux that drives the tile's ``clk`` pin
-   * - restart sequencers
+   * - restart sequencer (``trg_lane_restart``)
      - sample
      - per lane, a counter that holds the tile's ``rst_n`` low for 16 cycles
-   * - event merge
+   * - lane capture (``trg_lane_capture``)
      - sample
-     - stages T7 to T10 and the A-then-B sequencer
-   * - timestamp
+     - per lane, stage T7 beside the tile
+   * - event merge (``trg_event_merge``)
+     - sample
+     - stages T8 to T10 and the A-then-B sequencer
+   * - timestamp (``trg_timestamp``)
      - sample
      - 64-bit count of sample cycles
-   * - resets
+   * - resets (``trg_reset_sync``)
      - both
      - a synchroniser for each reset input, and a copy of the sample reset in the APB domain
-   * - shift clocks
+   * - shift clocks (``trg_shift_clocks``)
      - test
-     - the ``test_clk`` divider, its phase routes and the clock muxes
+     - the ``test_clk`` divider and its phase buffers
+
+Clock gates, clock muxes, clock buffers and synchronisers are written as the wrappers ``trg_clock_gate``, ``trg_clock_mux``, ``trg_clock_buf``, ``trg_sync`` and ``trg_reset_sync``. For synthesis they are replaced by ASAP7 cells. The kit has no clock mux, so ``trg_clock_mux`` is built from three NAND gates and an inverter, and case analysis on ``test_mode`` stops the unselected clock at its NAND gate.
 
 Pipeline
 ========
 
-Each stage ends in a register on the sample clock. The threshold loop runs beside the trigger path from T2 and closes back into the slicer.
+Each stage ends in a register on the sample clock. T0 to T6 are in the tile and T7 to T10 in the top. The threshold loop runs beside the trigger path in the tile and closes back into the slicer at T7.
 
 .. list-table::
    :header-rows: 1
 
    * - stage
-     - level
      - trigger path
      - threshold loop
    * - T0
-     - tile
-     - samples and valid registered at the west edge
+     - samples and valid, at the tile's west edge
      -
    * - T1
-     - tile
      - levels of the 96 samples, and a copy of the samples
      -
    * - T2
-     - tile
      - symbols, with level 95 kept for the next valid word
-     - first stage of the masked sums S and counts N of the four levels
+     - sums of eight groups of 12 samples for each reduction
    * - T3
-     - tile
-     - first half of the marker compare, and each term's window index from the frame position
-     - second stage of the sums
+     - marker match at 96 offsets and the lowest matching index, the 127-symbol window, and symbols 65 to 95 kept for the next valid word
+     - sums of two groups of four
    * - T4
-     - tile
-     - marker match, lowest matching index, lock state and frame counter, and each term's 32-symbol window
-     - third stage of the sums
+     - window, lock state and frame counter, and each term's index as shifter selects
+     - totals of the reductions
    * - T5
-     - tile
-     - masked compare of each term
-     - S and N of each level registered
+     - term hits and indices, lock and valid
+     - S and N of each level
    * - T6
-     - tile
-     - event outputs registered at the east edge
-     - four means updated
+     - ``evt_*``, at the tile's east edge
+     - four means
    * - T7
-     - top
-     - each lane's outputs registered in the spine beside its tile
-     - three thresholds registered in four copies
+     - each lane's outputs, reduced to its earliest A, latest A and latest B, in the spine beside its tile
+     - four threshold copies, in the tile
    * - T8
-     - top
-     - A and B matches and their indices across the eight lanes
+     - A and B matches and the index extremes of each half of the lanes
      -
    * - T9
-     - top
      - A-then-B sequencer
      -
    * - T10
-     - top
-     - event word registered at the east edge
+     - event word, at the top's east edge
      -
 
 A word presented at the top's ports in cycle c is registered at T0 at the end of cycle c, so stage Tn registers it at the end of cycle c+n. Its event word is registered at T10 at the end of cycle c+10 and is on ``evt_data`` during cycle c+11, which is the trigger latency of 11 cycles. The thresholds that the word updates are registered at T7 at the end of cycle c+7, which is the loop latency of 8 cycles. Both latencies are defined in Tartan-TRG interface, section Timing terms, and both equal their limits. A stage added on either path must therefore be paid for by removing another. No stage depends on the lane or the rate, so the trigger latency is the same on every lane and in both modes.
@@ -139,31 +135,49 @@ A word presented at the top's ports in cycle c is registered at T0 at the end of
 Threshold loop
 ==============
 
-The loop holds each threshold at the midpoint between the running means of the two levels beside it. For each level k, T2 to T4 form the sum S of the T1 samples sliced to level k and their count N in four pipelined 96-input reductions, and T5 registers them. T6 updates each mean from its own register in one cycle, and T7 registers the thresholds as midpoints of adjacent means. The update and threshold formulas are given in Tartan-TRG interface, section Threshold loop. The threshold registers are duplicated, one copy at the centre of each quarter of the sample column, so that each bit drives 24 comparators instead of 96.
+The loop holds each threshold at the midpoint between the running means of the two levels beside it. The update and threshold formulas are given in Tartan-TRG interface, section Threshold loop.
 
-Written with the word's mean sample value x = S/N and the loop gain a = N/2^gain, the update is ``m' = m + a (x - m)``. It is first order, with its pole at 1 - a, so it is stable for a below 2 and settles in one word at a = 1. A two-stage update, in which T5 forms the error from the mean register that T6 is still writing, reads a mean one word old and gives ``m' = m + a (x - m_old)``. Its poles are the roots of z^2 - z + a. With 32 samples in a level at gain 5 (a = 1) they lie on the unit circle, and a step from 0 to x = 100 gives the means 100, 200, 200, 100, 0, 0 and repeats without settling. At gain 4 (a = 2) they lie at radius 1.41 and the mean diverges. The update is therefore completed in the single stage T6, which makes the mean update the tightest path of the tile (see Mean update path).
+The sums are formed as four cumulative reductions of the 96 T1 samples: all samples, and the samples at or above levels 1, 2 and 3. Three 1-bit reductions count the samples at or above levels 1, 2 and 3 in the same way. Each reduction (``trg_tile_sum``) adds eight groups of 12 operands in carry-save trees at T2, two groups of four at T3, and the two results at T4. The sum S and count N of each level are then taken as differences of adjacent totals, and T5 registers S with N recoded as radix-4 digits for the mean update. T5 registers zeros for a word without a valid, so an empty word leaves the means unchanged and the update needs no enable.
+
+T6 updates each mean from its own register in one cycle. T7 registers the thresholds as midpoints of adjacent means in four copies, one for each quarter of the samples, so that each bit drives 24 comparators instead of 96. The copies are marked to be kept, because synthesis would otherwise merge equal flip-flops. Copy 0 also drives ``sts_threshold``.
+
+Written with the word's mean sample value x = S/N and the loop gain a = N/2^gain, the update is ``m' = m + a (x - m)``. It is first order, with its pole at 1 - a, so it is stable for a below 2 and settles in one word at a = 1. A two-stage update, in which T5 forms the error from the mean register that T6 is still writing, reads a mean one word old and gives ``m' = m + a (x - m_old)``. Its poles are the roots of z^2 - z + a. With 32 samples in a level at gain 5 (a = 1) they lie on the unit circle, and a step from 0 to x = 100 gives the means 100, 200, 200, 100, 0, 0 and repeats without settling. At gain 4 (a = 2) they lie at radius 1.41 and the mean diverges. The update is therefore completed in the single stage T6, which makes it the tightest path of the tile.
 
 Because no more than 96 samples fall in one level, the update is stable for any word when gain is 6 or more (a at most 1.5). The reset value of gain is 8.
 
-Each reset and restart sets the means to the lane's programmed nominal levels. A loop started from arbitrary means can settle with a level that no sample reaches. For example, means of 10, 20, 30 and 170 leave level 0 empty, and the lane never locks.
+Each reset and restart sets the means to the lane's programmed nominal levels and the threshold copies to their midpoints. A loop started from arbitrary means can settle with a level that no sample reaches. For example, means of 10, 20, 30 and 170 leave level 0 empty, and the lane never locks.
+
+Mean update
+-----------
+
+The update is worked in units of 2^-15 so that the gain shift falls on the operands and not on the carry-propagated result:
+
+``V = 2^15 m + 2^(15 - gain) (256 S - N m)``, and the new mean is ``V >> 15`` before the clamp.
+
+This equals ``m + floor(e / 2^gain)`` of the interface, because ``2^15 m`` is a multiple of ``2^15``. The mean and S are shifted by ``15 - gain`` with multiplexers whose selects are static. ``-N m`` is formed as four radix-4 Booth rows of the shifted mean from the digits registered at T5. The mean term, the sum term and the four rows go through one carry-save tree of six operands and 40 bits, and a 32-bit Kogge-Stone adder (``trg_tile_adder``) adds the low bits. The top nine bits are added separately for both values of the carry into bit 31, and a zero test on them needs no carry chain, so the clamp to 0 to 65535 is decided beside the add and only selects the result.
 
 Frame lock and trigger terms
 ============================
 
-The marker compare checks the programmed 32-symbol marker at all 96 offsets of a 127-symbol window, which holds the last 31 symbols of the previous valid word and the 96 symbols of the current one. The frame counter holds the frame position of symbol 0 of the current word and advances by 96 modulo the frame length L on each valid word. While hunting, the lowest matching index fixes the frame, and the lane then confirms the marker once a frame until it locks, or returns to hunting on a miss. A locked lane returns to hunting after a programmed number of consecutive misses. The states, counts and the order in which a word is judged are defined in Tartan-TRG interface, section Frame lock.
+The marker compare checks the programmed 32-symbol marker at all 96 offsets of a 127-symbol window, which holds symbols 65 to 95 of the previous valid word and the 96 symbols of the current one. The 96 compares and the search for the lowest match complete in one stage, so the match vector, the lowest index and the window are registered at T3. The lock logic judges a word while its match vector is in the T3 register, and registers the new state and frame counter at T4. The frame counter (``distance``) holds the index, counted from symbol 0 of the word at T3, of the next symbol at frame position 31, modulo the frame length L. While hunting, the lowest matching index fixes the frame, and the lane then confirms the marker once a frame until it locks, or returns to hunting on a miss. A locked lane returns to hunting after a programmed number of consecutive misses. The states, counts and the order in which a word is judged are defined in Tartan-TRG interface, section Frame lock.
 
-L runs from 128 to 4,096 symbols. Because L is longer than a word, a word holds at most one marker position and at most one window end of each term, so one compare per word serves the lock and each term. The upper limit sets the 12-bit frame position. A PCIe 6 FLIT of 256 bytes is 1,024 symbols, and FLIT mode uses L = 1,024. Since the frame counter advances only on valid words, FLIT mode with its gaps locks and triggers at the same latency as the full rate.
+L runs from 128 to 4,096 symbols. Because L is longer than a word, a word holds at most one marker position and at most one window end of each term, so one compare per word serves the lock and each term. A length of 4,096 reaches the lock logic as 0 in its 12 bits and still gives the right advance. A PCIe 6 FLIT of 256 bytes is 1,024 symbols, and FLIT mode uses L = 1,024. Since the frame counter advances only on valid words, FLIT mode with its gaps locks and triggers at the same latency as the full rate.
 
-Each term holds a 32-symbol pattern, a 64-bit mask and a frame offset O. At T3 the term computes from the frame counter the index at which the word holds frame position (O + 31) mod L, if it holds it at all. T3 and T4 shift the 127-symbol window to that index, and T5 compares the 32 symbols under the mask. A term hits only while the lane is locked at the start of the word, and reports the index (0 to 95) of the symbol that completes its window.
+Each term holds a 32-symbol pattern, a 64-bit mask and a frame offset O. From the frame counter of the word at T3, the term finds whether the word holds frame position (O + 31) mod L and at which index. T4 registers that index as the one-hot selects of a radix-4 shifter, together with the window and a flag that the lane is locked at the start of the word. Between T4 and T5 the shifter picks the 32 symbols that end at the index and compares them under the mask. T5 registers the hit and its index, and T6 drives them on ``evt_hit`` and ``evt_index``.
 
 Event merge
 ===========
 
-T7 registers each lane's outputs in the spine beside its tile. While a lane's synchronised arm is low or its restart runs, T7 takes zeros in place of its outputs, because a stopped tile holds its last outputs. On the way into T7 the lane's hits are masked by the A and B masks, and the lane's lowest and highest A index and highest B index are formed. Forming them there leaves T8 only a comparison across the eight lanes, after a spine route of up to about 350 um from the outer tiles to the centre. T8 gives ``a_match``, ``b_match``, a_first, a_last and b_last, and T9 runs the sequencer of Tartan-TRG interface, section A and B sequencing. A and B are ordered by cycle, and within a word by symbol index, since the lanes share symbol timing.
+T7 registers each lane's outputs in the spine beside its tile. While a lane does not run (its synchronised arm is low or its restart runs), T7 takes zeros in place of its hits, lock and valid, because a stopped tile holds its last outputs. On the way into T7 the lane's hits are masked by the A and B masks and reduced to the lane's earliest A index, latest A index and latest B index. Forming them there leaves T8 only the lanes to combine after a spine route of up to about 480 um from the outer tiles to the centre.
 
-T10 registers the event word at the east edge. The timestamp counter counts sample cycles from 0 after the sample reset, and T10 takes its value less 10, which is the count of the cycle in which the samples were presented.
+T8 combines the lanes of each half (lanes 0 to 3 in the north, 4 to 7 in the south) and registers a_match, b_match and the earliest A, latest A and latest B of each half. T9 compares the halves pairwise, so that no compare waits for the overall minimum or maximum, and runs the sequencer of Tartan-TRG interface, section A and B sequencing. A and B are ordered by cycle, and within a word by symbol index, since the lanes share symbol timing. T10 registers the event word at the east edge.
 
-The ``MERGE`` enable crosses into the sample domain through a two-flip-flop synchroniser. The A and B masks are written only while the enable is off, and an APB write takes at least two APB cycles (20 ns) against about three sample cycles (2.7 ns) for the enable to cross. The masks are therefore static whenever T8 reads them.
+The ``MERGE`` enable crosses into the sample domain through a two-flip-flop synchroniser. The A and B masks are written only while the enable is off, and an APB write takes at least two APB cycles (20 ns) against about three sample cycles (2.7 ns) for the enable to cross. The masks are therefore static whenever the merge reads them.
+
+Timestamp
+---------
+
+The timestamp counter is reset to -10 and counts every sample cycle, so it runs ten cycles behind the cycle count. T10 registers its value directly, which is the count of the cycle in which the samples were presented, as Tartan-TRG interface, section Event word, defines it. The counter is split into four 16-bit parts. The carry into each part is registered one cycle before the bits below it wrap, so no increment is longer than 16 bits.
 
 Clocks and modes
 ================
@@ -202,14 +216,16 @@ Clocks and modes
      - both
      - as its source
 
-The two modes are ``func`` (``test_mode`` 0, ``scan_en`` 0) and ``shift`` (``test_mode`` 1, ``scan_en`` 1), each with its own SDC at both levels. ``smp_clk`` and ``apb_pclk`` are asynchronous. The shift phases are the only clocks generated from ``test_clk``, and any other generated clock carries its master's name as prefix (``smp_clk_*``, ``apb_pclk_*``) so that the limits bind to it. The root gates and clock muxes propagate their master, so func mode needs no generated clock.
+The two modes are ``func`` (``test_mode`` 0, ``scan_en`` 0) and ``shift`` (``test_mode`` 1, ``scan_en`` 1), each with its own SDC at both levels. ``smp_clk`` and ``apb_pclk`` are asynchronous. The shift phases are the only clocks generated from ``test_clk``, and any other generated clock carries its master's name as prefix (``smp_clk_*``, ``apb_pclk_*``) so that the limits bind to it. The root gates and clock muxes propagate their master, so func mode needs no generated clock. The phases are defined on the buffers after the divider, because a clock defined on the divider's own register output stops the clock tree builder. ``shift_clk0_out`` is a generated clock of ``shift_clk0`` on the output port.
+
+Each lane's clock leaves the ``smp_clk`` trunk ahead of any mux, passes the lane's root gate and then a clock mux that selects the tile's shift phase in test mode. The top's own sample-domain and APB-domain logic is clocked through the muxes ``u_smp_root`` and ``u_apb_root``, which select phase 0 in test mode.
 
 Resets
 ======
 
-Each reset input (``smp_rst_n``, ``apb_presetn``) enters a synchroniser of two flip-flops that the input clears asynchronously and that release on their own clock. Two plain flip-flops follow, and only their output is used as the domain's synchronous reset. The plain stages are needed because the asynchronous clear would otherwise reach synchronous logic at an arbitrary time, which can leave a flip-flop metastable, send a false event, or end a status read as good with bad data. Assertion thus reaches the logic two clock edges after the input falls, and release four edges after it rises. The sample reset has a second synchroniser of the same form in the APB domain, which gives ``STATUS`` bit 0 and ends status reads. The reset synchronisers and the two divider flip-flops are the only flip-flops with an asynchronous reset. All other flip-flops have a synchronous reset or none.
+Each reset input (``smp_rst_n``, ``apb_presetn``) enters a synchroniser of two flip-flops that the input clears asynchronously and that release on their own clock. Two plain flip-flops follow, and only their output is used as the domain's synchronous reset. The plain stages are needed because the asynchronous clear would otherwise reach synchronous logic at an arbitrary time, which can leave a flip-flop metastable, send a false event, or end a status read as good with bad data. Assertion thus reaches the logic two clock edges after the input falls, and release four edges after it rises. The sample reset has a second synchroniser of the same form in the APB domain, which gives ``STATUS`` bit 0 and ends status reads. The two cleared stages of each of the three synchronisers and the two divider flip-flops are the only flip-flops with an asynchronous reset. All other flip-flops have a synchronous reset or none.
 
-A sample reset alone resets the sample-domain logic of the top, clears the pending A and the timestamp, and stops event words. The gate-enable flip-flops hold the root gates open while it is asserted, and the restart sequencers hold the tiles' ``rst_n`` low, so each tile is reset with its clock running. After release each lane runs its restart, and an armed lane then runs again with its configuration unchanged.
+A sample reset alone resets the sample-domain logic of the top, clears the pending A, sets the timestamp to its start value, and stops event words. The restart sequencers hold the gates open and the tiles' ``rst_n`` low while it is asserted, so each tile is reset with its clock running. After release each lane runs its restart, and an armed lane then runs again with its configuration unchanged.
 
 An APB reset alone resets the APB slave and clears ``ARM`` and ``MERGE``. The sample domain sees the arm bits fall and stops all lanes as for a disarm. The configuration and masks keep their values, so no configuration changes under a running tile. The configuration and masks take their reset values only while both resets are asserted, which the APB domain sees from its own reset and its copy of the sample reset. Both clocks must run while a reset is asserted, because all registers but the synchronisers take its reset synchronously. The status holding register has no reset.
 
@@ -218,11 +234,18 @@ The outcome of each reset at the ports is given in Tartan-TRG interface, section
 Arm, disarm and restart
 =======================
 
-Each ``ARM`` bit crosses into the sample domain through two flip-flops placed beside the lane's root clock gate. They and the gate-enable flip-flop are clocked from the ungated branch of the sample clock that feeds the gate, ahead of the test clock mux. The gate enable is high while the lane runs or restarts and while the sample reset is asserted. Disarmed lanes have their gates closed to keep the idle standard-cell power within 15% of full load.
+Each ``ARM`` bit crosses into the sample domain through two flip-flops placed beside the lane's root clock gate. They and the gate-enable flip-flop are clocked from the ungated branch of the sample clock that feeds the gate, ahead of the test clock mux. The gate enable is registered one cycle ahead from the synchronised arm and the next state of the restart, which already includes the sample reset. The enable then has a whole cycle to reach the gate, and the gate closes in the same cycle as the restart ends, so a disarmed tile gets no extra edge after a restart. The gate's test enable is tied low, because the mux bypasses the gate in test mode. Disarmed lanes have their gates closed to keep the idle standard-cell power within 15% of full load.
 
 A rise of the synchronised arm starts the lane's restart, in which the top holds the tile's ``rst_n`` low for 16 cycles with its clock running. The 16 cycles cover the seven stages to the tile's event outputs and the eight to its thresholds, so no word from before a disarm or a reset reaches the merge, and the lane hunts afresh from its nominal means. A disarm closes the gate after the synchroniser, and the tile keeps its state, which status reads then return.
 
 A lane's configuration is written only while it is disarmed, so it is static whenever the tile is clocked, and the crossing into the tile is qualified by the root gate. The last configuration write ends at least one APB cycle before the write that arms the lane, which leaves the configuration settled well before the tile's first edge.
+
+Configuration and status registers
+==================================
+
+Each configuration byte has its own clock gate, opened by a write to that byte or by the configuration reset. The gate replaces an enable multiplexer on every configuration bit. At TERMS 3 a lane has 541 configuration bits in 71 bytes, which gives 568 byte gates in the top. The test enable of every byte gate is driven by ``scan_en``, so the configuration registers shift in test mode.
+
+A status read raises a request that crosses into the sample domain. The sample domain captures the addressed lane's 90 status bits into the holding register and answers with an acknowledge. The request is held until it is answered, even after its transfer has ended with an error, and a new request is raised only while the acknowledge, as the APB domain sees it, is low. The holding register therefore never changes under a later read. The lane select is registered with the request and is static for the two synchroniser cycles before the capture.
 
 Floorplan
 =========
@@ -230,19 +253,56 @@ Floorplan
 Tile floorplan
 --------------
 
-The tile is a rectangle of about 74 um by 96 um (1.3 to 1). Its utilisation is held at 54% because it is wire-bound (see Tile outline). The outline is set from the cell area of the first placement and fixed at RTL freeze. Samples are ordered north to south, so the input register, slicer and decoder form bit-sliced columns from the west edge. The marker compare and term windows fill the middle, and the event, status and configuration logic sits at the east edge. The reduction tree of the threshold loop lies in a column beside the slicer, with a threshold copy at the centre of each quarter. The west and east pins are spread over their edges on M4, with M6 between the straps where M4 runs out. The tile routes on M1 to M6.
+The tile is a rectangle 1.3 times as tall as wide at 54% utilisation, because it is wire-bound. The flow sizes the core from the cell area measured after the scan flip-flops are swapped in. Flow run 5 gives a core of 101.03 um by 131.22 um and a die of 103.23 um by 133.55 um (see Tile outline). The outline is fixed at RTL freeze, which has not been declared.
+
+Samples are ordered north to south, so the input register, slicer and decoder form bit-sliced columns from the west edge. The marker compare and term windows fill the middle, and the event, status and configuration logic sits at the east edge. The reduction trees of the threshold loop lie in a column beside the slicer, with a threshold copy at the centre of each quarter. All pins are on M4. The west edge carries ``smp_data`` with sample 0 at the north and ``smp_valid`` at the centre (769 pins). The east edge carries 676 pins at TERMS 3, with ``clk`` at the centre between equal halves and the event, scan and reset pins around it. Tap cells are placed every 25 um. The tile routes on M1 to M6.
 
 Top floorplan
 -------------
 
-The top die is about 90 um wide and 815 um tall. From west to east it holds a 3 um strip of input-port buffers, the column of tiles and a spine of about 12 um. The spine holds the register file, the root gates and clock muxes, the event merge and the repeaters. The tiles are stacked north to south with 4 um channels, and an 8 um channel between tiles 3 and 4, where the sample clock and reset cross from the west port to the spine. Each lane's registers sit in the spine beside their tile. The event merge, APB slave and event word register sit at the spine's centre beside the east ports. The top routes on M7 over the tiles and channels.
+From west to east the top holds a strip for the input-port buffers, the column of tiles and a spine with the register file, the root gates and clock muxes, the event merge and the repeaters. The tiles are stacked north to south in R0, so that sample 0 is at the north of each. The outline follows from the tile abstract, and the top's floorplan script derives it as follows for the tile of flow run 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - planned
+     - built
+   * - core margin
+     -
+     - 1.08 um on each side
+   * - west strip, with the 0.54 um tile halo
+     - 3 um
+     - 3.024 um
+   * - tile column
+     - 74 um
+     - 103.226 um
+   * - spine
+     - 12 um
+     - 12.010 um
+   * - channels between tiles
+     - 4 um
+     - 4.118 um
+   * - centre channel, between tiles 3 and 4
+     - 8 um
+     - 8.150 um
+   * - die width
+     - 90 um
+     - 1.08 + 3.024 + 103.226 + 12.010 + 1.08 = 120.42 um
+   * - die height
+     - 815 um
+     - 1.08 + 0.072 + 8 x 133.546 + 6 x 4.118 + 8.150 + 0.032 + 1.08 = 1,103.49 um
+
+Tile origins are snapped to 0.192 um, the common pitch of the M4 and M6 tracks, so that each tile's edge pins stay on the top's tracks. The 0.072 um and 0.032 um at the south and north ends are left by that snapping. Each lane port is placed on the west edge level with the tile pin that it feeds, and its buffer fills about 19% of the strip beside the tile (56.1 um2 in 302 um2 of rows, top floorplan). The sample clock and reset ports sit in the centre channel on the west edge. The event word and APB ports sit within 36 um of the middle of the east edge, with the APB clock in the middle. The scan and test ports are on the north edge over the spine on M5 and M7, because the tiles block M1 to M6 above them. Each lane's registers sit in the spine beside their tile. The event merge, APB slave and event word register sit at the spine's centre beside the east ports. The top routes on M7 over the tiles and channels.
 
 Clock distribution
 ------------------
 
-The sample clock runs from its port through the centre channel to the spine, then down a binary trunk of equal length to the eight root gates, one beside each tile's clock pin. The longest branch, to tiles 0 and 7, is about 350 um. The top's own sample-domain flip-flops are balanced to the tiles' leaves, whose latency the tile's timing model gives. The planned insertion delay from the ``smp_clk`` port to the port registers is about 350 ps at SS (estimate).
+The sample clock runs from its port through the centre channel to the spine, then down a binary trunk of equal length to the eight root gates, one beside each tile's clock pin. The longest branch, to tiles 0 and 7, is about 480 um. The top's own sample-domain flip-flops are balanced to the tiles' leaves, whose latency the tile's timing model gives. The planned insertion delay from the ``smp_clk`` port to the port registers is about 350 ps at SS (estimate).
 
 The test clock runs from its north port down the spine to the divider, a two-bit Johnson counter at the spine's centre beside the sample clock root. Its outputs and their inverses give the four 200 MHz phases a quarter period apart. It is cleared asynchronously while ``test_mode`` is low, so the phases start in a known order on entering shift mode and are never unknown in simulation. Tiles 0 and 1 and the top shift on phase 0, tiles 2 and 3 on phase 1, tiles 4 and 5 on phase 2, and tiles 6 and 7 on phase 3, so the package never sees all eight tiles shift on one edge. Each phase leaves the divider along a route matched to the sample trunk, and the top's sample and APB roots take phase 0 at the centre. In shift mode the top and tiles 0 and 1 therefore see the same insertion delay as in func mode, and hold closes where they meet. Paths between the top and the other tiles cross phases that are 1.25 ns apart or more, which covers their hold. Phase 0 also leaves on the north output ``shift_clk0_out``, to which the scan port timing refers.
+
+No clock tree has yet been built in a flow run. A trial tree on the flow run 5 placement left the T0 registers at the west edge about 60 ps later than the mean, because ``clk`` enters at the east centre. The tree must be balanced towards the west edge before its hold figures are used.
 
 Power grid
 ==========
@@ -256,24 +316,24 @@ Power grid
    * - M1, M2
      - rails
      - rails
-   * - M3 to M6
-     - signals, with straps on M5 and M6 and the supply pins on M6
-     - signals in the spine and channels
+   * - M5, M6
+     - straps at 5.4 um pitch (M5 0.12 um and M6 0.288 um wide), with the supply pins on M6
+     - the same straps in the strip, channels and spine
    * - M7
      - none
-     - signals, and straps that join M8 to the tiles' M6
+     - straps 0.544 um wide at 10.8 um pitch that join M8 to the tiles' M6
    * - M8, M9
      - none
-     - mesh fed from the bump array at 45 um pitch, with VDD and VSS interleaved
+     - mesh of 1.6 um straps under the bump array at 45 um pitch, VDD and VSS 22.5 um apart
 
-The limit is 3% static drop per rail (18.9 mV at 0.63 V) at 1.25 times the higher of the functional and shift loads. Drop scales with current, so this is 2.4% (15.1 mV) at the load itself. The two levels' drops add, and the budget is shared as 0.6% (3.8 mV) inside the tile and 1.8% (11.3 mV) in the top, measured at the functional workload's power. The top takes the larger share because its grid carries the current of all eight tiles from the bumps down to their M6 pins. The shift load is expected to be the lower one, since only two tiles and the top shift on each edge of a 200 MHz phase. The drop is mapped in both modes to confirm it.
+The limit is 3% static drop per rail (18.9 mV at 0.63 V) at 1.25 times the higher of the functional and shift loads. Drop scales with current, so this is 2.4% (15.1 mV) at the load itself. The two levels' drops add, and the budget is shared as 0.6% (3.8 mV) inside the tile and 1.8% (11.3 mV) in the top, measured at the functional workload's power. The top takes the larger share because its grid carries the current of all eight tiles from the bumps down to their M6 pins. The shift load is expected to be the lower one, since only two tiles and the top shift on each edge of a 200 MHz phase. The drop is mapped in both modes to confirm it. No drop has yet been measured.
 
 Scan
 ====
 
-Each tile has eight chains of about 420 flip-flops, with lengths within 5%. The top has 16 chains (```TRG_TOP_CHAINS``), each kept to one clock root and no longer than a tile's chains. Chains stay inside a tile or the top. They are stitched by placement after global placement, and each chain is shifted in a simulation of the final netlists. Before stitching, the clock of every scan flip-flop must trace to a shift phase.
+Every flip-flop of the tile is a scan flip-flop, 3,688 at TERMS 3 (flow run 5), which gives eight chains of 461. The flow stitches the chains from the placement after detailed placement, one band of the tile per chain, with lengths that differ by one at most. Stitching has not yet run. The top has 16 chains (```TRG_TOP_CHAINS``), each kept to one clock root and no longer than a tile's chains. Chains stay inside a tile or the top, and each chain is shifted in a simulation of the final netlists. Before stitching, the clock of every scan flip-flop must trace to a shift phase.
 
-All flip-flops are scan flip-flops except those below, all of which are in the top.
+The top's flip-flops below are kept out of scan. The other 5,145 of the top's 5,186 flip-flops at TERMS 3 (top synthesis) are scan flip-flops, which gives 16 chains of about 322.
 
 .. list-table::
    :header-rows: 1
@@ -281,9 +341,9 @@ All flip-flops are scan flip-flops except those below, all of which are in the t
    * - flip-flops
      - count
      - reason
-   * - reset synchronisers (sample, APB, and the APB copy of the sample reset)
-     - 6
-     - cleared asynchronously by a reset input, and the source of the resets
+   * - reset synchronisers (sample, APB, and the APB copy of the sample reset), all four stages of each
+     - 12
+     - the cleared stages take a reset input, and the plain stages drive the domain's reset, which a shifted value would assert at the capture edge
    * - first stage of the other synchronisers (``MERGE`` enable, status request and acknowledge)
      - 3
      - kept plain, so that the output that may be settling drives only the second stage and no scan input
@@ -294,7 +354,7 @@ All flip-flops are scan flip-flops except those below, all of which are in the t
      - 24
      - clocked from the unmuxed sample branch, so in shift mode they see ``smp_clk`` and not a phase, and would corrupt a chain
 
-The two plain stages after each reset synchroniser are ordinary scan flip-flops.
+Of the last group, the top's floorplan stage keeps only the first arm stages plain and swaps 5,161 flip-flops (top floorplan), so the second arm stages and the gate-enable flip-flops (16) are still to be added to its plain list.
 
 Sizes and margins
 =================
@@ -302,75 +362,67 @@ Sizes and margins
 Cells and flip-flops
 --------------------
 
-All counts are estimates until the first synthesis. The tile's figures are for TERMS = 4.
+The tile counted 56,406 cells and 3,697 flip-flops at TERMS 4 (first synthesis, flow run 1) and 55,568 cells and 3,688 flip-flops at TERMS 3 (flow run 5). TERMS 3 is the smallest value that the architecture allows, and the tile stays about 2.06 times the plan of 27,000 cells. No logic was added to reach a size and none was left out.
+
+Synthesis of the whole tile is flat, so the units are counted by synthesising each unit module alone with the flow's script. Logic that synthesis shares or folds across unit boundaries is counted in every unit, so the sum exceeds the flat total.
 
 .. list-table::
    :header-rows: 1
 
    * - tile unit
-     - cells
+     - cells, alone
      - flip-flops
+     - planned cells
+     - planned flip-flops
    * - input register
+     - about 800
+     - 769
      - 800
      - 769
-   * - slicer, levels and sample copy
+   * - slicer, levels, sample copy and threshold copies
+     - 12,792
+     - 1,057
      - 5,800
      - 970
    * - decoder
+     - 968
+     - 195
      - 600
      - 200
    * - threshold loop
+     - 33,728
+     - 881
      - 9,000
      - 900
-   * - marker compare, lock and frame counter
-     - 8,000
-     - 300
-   * - trigger terms, about 1,000 cells each
-     - 4,000
-     - 190
+   * - marker compare and window
+     - 14,917
+     - 676
+     - 8,000, with lock
+     - 300, with lock
+   * - frame lock
+     - 540
+     - 23
+     -
+     -
+   * - trigger terms, 3 at 3,174 each
+     - 9,522
+     - 87
+     - 4,000 for 4
+     - 190 for 4
    * - event and status outputs
+     - in the units above
+     -
      - 300
      - 40
    * - total
+     - 55,568 flat
+     - 3,688
      - 28,500
      - 3,370
 
-At 28,500 cells the tile is above the 27,000 of the requirements, and TERMS = 3 would give about 27,500. The choice is made from the first synthesis count.
+Three units account for the growth. The threshold loop is dominated by its four 96-input 8-bit reductions. They are carry-save trees, and synthesis maps each full adder to several XOR, XNOR and majority gates (the flat tile at TERMS 4 holds 8,621 XOR2, 3,740 XNOR2 and 2,713 MAJ cells). The marker compare at 96 offsets takes about 14,900 cells against 8,000, and the slicer 12,800 against 5,800. The flip-flops exceed the plan mainly in the marker, which registers the 127-symbol window twice (T3 and T4) for the terms.
 
-.. list-table::
-   :header-rows: 1
-
-   * - top unit
-     - cells
-     - flip-flops
-   * - APB slave and register file (681 configuration bits a lane and 89 global bits)
-     - 9,000
-     - 5,600
-   * - lane status read
-     - 300
-     - 100
-   * - arm, root gates and restart sequencers
-     - 250
-     - 70
-   * - event merge, T7 to T10
-     - 3,500
-     - 530
-   * - timestamp
-     - 350
-     - 64
-   * - resets, divider and clock muxes
-     - 100
-     - 14
-   * - repeaters
-     - 500
-     -
-   * - total
-     - 14,000
-     - 6,380
-
-About 6,500 port buffers (one for each of the 6,152 lane inputs, and the other ports) come in addition, placed mostly in the west strip. With tiles of 27,000 cells the block then holds about 237,000 placed instances, against the 230,000 of the requirements, which do not count the port buffers.
-
-The tile's 3,370 flip-flops give eight chains of about 421. The top's 6,345 scan flip-flops divide into about 5,600 on the APB root and 740 on the sample root, which gives about 14 chains on the APB root and 2 on the sample root, each of about 370 to 400 flip-flops (estimate).
+The top counts 23,962 cells (3,202 um2) at TERMS 3 in synthesis with the tile as a black box (top synthesis). They include 5,186 flip-flops, of which 4,328 hold the lane configuration, and 576 clock gates (568 byte gates and 8 root gates). The plan was 14,000 cells and 6,380 flip-flops. ASAP7 flip-flops have only an inverted output, and the 5,996 INVx1 cells are about one per flip-flop. One port buffer for each of the 6,152 lane inputs and the other used inputs comes in addition, placed mostly in the west strip.
 
 Tile pins
 ---------
@@ -380,18 +432,18 @@ Tile pins
 
    * - edge
      - ports
-     - pins, TERMS 4
-     - pins, TERMS 5
+     - pins, TERMS 3
+     - share of M4 sites
    * - west
      - ``smp_data``, ``smp_valid``
      - 769
-     - 769
+     - 56%
    * - east
      - ``clk``, ``rst_n``, ``cfg_*``, ``evt_*``, ``sts_*``, ``scan_*``
-     - 824
-     - 972
+     - 676
+     - 49%
 
-The east count is 232 + 148 x TERMS (140 configuration bits and 8 event bits per term). An edge of 96 um holds 2,000 M4 tracks at the 0.048 um pitch, or 1,000 pin sites with a pin on every second track to leave room for its via. The west edge uses 77% of the sites and the east edge 82% at TERMS 4 and 97% at TERMS 5. Pins that do not fit on M4 go on M6 (0.064 um pitch, 1,500 tracks) between the straps. The north and south edges carry no pins.
+The east count is 232 + 148 x TERMS (140 configuration bits and 8 event bits per term). An edge of 131.22 um holds about 2,730 M4 tracks at the 0.048 um pitch, or about 1,370 pin sites with a pin on every second track to leave room for its via. Both edges therefore fit on M4 (flow run 5), and M6 between the straps is held in reserve. The north and south edges carry no pins.
 
 Tile outline
 ------------
@@ -400,29 +452,41 @@ Tile outline
    :header-rows: 1
 
    * - item
-     - value
-   * - scan flip-flops, 3,370 of ``SDFHx1`` at 0.365 um2
-     - 1,228 um2
-   * - other cells, 25,130 at about 0.104 um2 (estimate)
-     - 2,614 um2
-   * - cell area
+     - planned, TERMS 4
+     - built, TERMS 3 (flow run 5)
+   * - cells
+     - 28,500
+     - 55,568
+   * - scan flip-flops
+     - 3,370
+     - 3,688
+   * - cell area with scan flip-flops
      - 3,842 um2
-   * - area at 54% utilisation
+     - 7,170 um2
+   * - area at 54% utilisation, aspect 1.3
      - 7,115 um2
-   * - outline at 1.3 to 1
-     - 74.0 um x 96.2 um
-   * - snapped to 1,371 sites of 0.054 um and 356 rows of 0.27 um
+     - 13,278 um2
+   * - core, snapped to sites of 0.054 um and rows of 0.27 um
      - 74.03 um x 96.12 um
+     - 101.03 um x 131.22 um (1,871 sites, 486 rows)
+   * - utilisation of the core
+     - 54%
+     - 54.1%
+   * - die
+     -
+     - 103.23 um x 133.55 um
+
+After placement and repair the core holds 57,629 cells and 1,948 tap and end cells at 56.1% (flow run 5).
 
 Top outline
 -----------
 
-The top's height is eight tiles of 96.12 um (769 um), six channels of 4 um and one of 8 um (32 um), which gives 801 um. The planned 815 um leaves about 7 um at each end for the north port buffers and the routes around the end tiles. Its width is the 3 um buffer strip, the 74 um tile and the 12 um spine, 89 um, rounded up to 90 um. The top's logic is about 3,120 um2 of cells (estimate), which fills about 32% of the 9,780 um2 of the spine and leaves room for the clock gates, muxes and repeaters. The port buffers fill about 19% of the west strip.
+The top's die is 120.42 um by 1,103.49 um (see Top floorplan), against the planned 90 um by 815 um, because the tile grew. The top's cells take 5,201 um2 at the start of global placement, scan flip-flops and port buffers included, against 17,318 um2 of free rows (top global placement). The spine alone is 13,230 um2.
 
 Stage timing
 ------------
 
-A stage of the sample clock is budgeted at SS with LVT ``SDFHx1`` scan flip-flops, whose clock-to-Q and setup are read from the ASAP7 Liberty tables at 20 to 40 ps slew and 3 to 6 fF. The derates are 5% late on the launch clock and data path and 5% early on the capture clock, beyond the common clock path.
+A stage of the sample clock was budgeted at SS with LVT ``SDFHx1`` scan flip-flops, whose clock-to-Q and setup are read from the ASAP7 Liberty tables at 20 to 40 ps slew and 3 to 6 fF. The derates are 5% late on the launch clock and data path and 5% early on the capture clock, beyond the common clock path.
 
 .. list-table::
    :header-rows: 1
@@ -444,32 +508,7 @@ A stage of the sample clock is budgeted at SS with LVT ``SDFHx1`` scan flip-flop
    * - left for logic and wire
      - 692
 
-This is about 20 gate levels of 35 ps in LVT. SLVT cells are about 18% faster in the same tables and are used on critical paths, within 32% of cells.
-
-Mean update path
-----------------
-
-The update ``m + floor(e / 2^gain)`` is built as ``floor((m 2^gain + e) / 2^gain)``, which is equal because ``m 2^gain`` is a multiple of ``2^gain``. The shifted mean then joins the partial products of ``N m`` and the row ``256 S`` in one carry-save tree, and only one carry-propagate adder is needed. Since gain is static, the shifts are chains of multiplexers with fixed selects.
-
-.. list-table::
-   :header-rows: 1
-
-   * - step (estimate, LVT, SS)
-     - ps
-   * - partial products of ``N m`` (7 x 16 bits)
-     - 30
-   * - carry-save tree of 9 rows, 4 levels
-     - 260
-   * - 33-bit carry-propagate adder
-     - 240
-   * - shift right by gain, 4 levels
-     - 120
-   * - clamp to 0 to 65535
-     - 50
-   * - logic
-     - 700
-
-The logic is about 8 ps over the 692 ps of a stage in LVT. The path is therefore planned in SLVT, where it is about 574 ps with about 70 ps clock-to-Q and leaves about 145 ps of slack (estimate). The four mean updates are about 2,800 cells (estimate), well within the SLVT limit. The path cannot be split over two stages, because the loop has no stage to spare and a split makes the update second order.
+This is about 20 gate levels of 35 ps in LVT. SLVT cells are about 18% faster in the same tables and are used on critical paths, within 32% of cells. The mean update was planned in SLVT at about 574 ps of logic (estimate). As built it is about 30 gates deep (gain shifter, Booth rows, carry-save tree, adder and clamp) and meets the stage after placement with 84 SLVT cells in the tile (see Timing as placed). It cannot be split over two stages, because the loop has no stage to spare and a split makes the update second order.
 
 Port paths
 ----------
@@ -479,7 +518,7 @@ The port budgets count from the mean clock arrival at the port registers (see In
 .. list-table::
    :header-rows: 1
 
-   * - path
+   * - top path
      - budget
      - left in the block
    * - lane inputs to T0
@@ -500,6 +539,118 @@ The port budgets count from the mean clock arrival at the port registers (see In
 
 An APB path from an input to an output would need 5.5 + 5.5 + 0.3 = 11.3 ns, more than the 10 ns period, which is why all APB outputs come from flip-flops.
 
+The tile's ports are budgeted against the top as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile ports
+     - budget
+     - derivation
+   * - ``smp_data``, ``smp_valid``
+     - 430 ps input delay
+     - The top's 400 ps plus 30 ps for one strip buffer at SS with late derate, which leaves 903 - 430 - 27 = 446 ps to T0.
+   * - ``rst_n``
+     - 250 ps input delay
+     - 60 ps clock-to-Q of the restart register, 100 ps of spine route and buffering and 50 ps of skew give 210 ps, rounded up, which leaves 626 ps for the reset tree in the tile.
+   * - ``evt_*``, ``sts_*``
+     - 250 ps output delay, -40 ps for hold
+     - 30 ps of spine wire, 25 ps for the arm and restart mask, 40 ps of setup and 50 ps of skew give 145 ps, which leaves 105 ps for the top's repair, and 30 ps of skew and 10 ps of hold at FF give the hold figure.
+   * - ``cfg_*``
+     - static, 0 ps input delay, bounded to 1,806 ps
+     - The configuration changes only while the root gate is closed, so hold is not timed, and the top bounds its part of the route to one period while the tile bounds the rest to two because ``cfg_gain`` and ``cfg_frame_length`` pass through the mean update and the frame counter.
+   * - ``scan_in``, ``scan_out``, and every port in shift mode
+     - 2.6 ns each way
+     - The top's 2.0 ns plus about 600 ps for the buffered route of about 800 um from the north ports to tile 7 leaves 5000 - 2600 - 150 = 2,250 ps in the tile.
+
+In func mode the scan ports are clocked with zero delay and their setup is not timed, because ``scan_en`` is 0 and nothing reads them. The shift budget was derived for the planned die of 815 um. On the built die the route from the north ports to tile 7 is about 1,040 um, or about 620 ps at the same rate, which exceeds the 600 ps allowance by about 20 ps and must be settled in the top's shift timing.
+
+Timing as placed
+================
+
+The tile was timed at SS after detailed placement with ideal clocks, 5% derates, the uncertainty of the limits and the scan flip-flops swapped in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - TERMS
+     - cells at synthesis
+     - WNS
+     - TNS
+     - SLVT cells
+   * - flow run 1
+     - 4
+     - 56,406
+     - -44.5 ps
+     - -1,038 ps
+     - 2,985 (4.9%)
+   * - flow run 2
+     - 4
+     - 57,602
+     - -5.2 ps
+     - -20.9 ps
+     -
+   * - flow run 5
+     - 3
+     - 55,568
+     - 0.0 ps
+     - 0 ps
+     - 84 (0.1%)
+
+Every failing endpoint of runs 1 and 2 and the ten worst paths of run 5 are in the mean update (``sts_mean`` to ``sts_mean``). In run 5 the configuration bound of 1,806 ps has 473 ps of slack, and hold shows -7.9 ps with ideal clocks, which is left to the repair after the clock tree. Clock tree synthesis, routing, extraction and sign-off timing have not yet been run at either level.
+
+Verification
+============
+
+The specification and a behavioural reference model came before the RTL. The self-checking top-level testbench compares every event word and register read with the model. Its runs are listed below. All of them pass on the RTL of both levels under ``signoff run --only lock,design,bench``, whose verdict is PARTIAL because the other checks were not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - covers
+   * - ``workload``
+     - sustained random PAM4 on every lane with every term armed, for throughput and power activity
+   * - ``flit``
+     - FLIT mode with gaps in the valid
+   * - ``lock``
+     - lock and loss of lock, and arming from power-up with skewed nominal levels
+   * - ``smp_reset``
+     - a sample reset alone in mid-traffic, with an access in the first cycle after it, and status reads during and across it
+   * - ``apb_reset``
+     - an APB reset alone in mid-traffic, with an access in the first cycle after it
+   * - ``rearm``
+     - a disarm with a hit in flight and a re-arm in mid-frame
+   * - ``order``
+     - A and B in one word in both orders, on one lane and on two lanes
+   * - ``registers``
+     - register access, refused writes, requests that meet, and a status read with the sample clock stopped
+   * - ``loop``
+     - level steps, checking the means and thresholds word by word
+   * - ``gray``
+     - Gray decode and precoder inversion against the transmitter's definition
+   * - ``shift``
+     - entry into shift mode and the order of the phases
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (``signoff run --only lock,design,bench``)
+     - measured
+     - limit
+   * - ``lane_gbps``
+     - 212.6
+     - 212.5
+   * - ``trigger_latency_cycles``, on every run that measures it
+     - 11
+     - at most 11
+   * - ``loop_latency_cycles``
+     - 8
+     - at most 8
+
+The testbench's coverage of the top passes the bars of 90% for lines and for branches (lines 397 of 397, branches 190 of 191, in the coverage check of ``signoff run``). The scan shift simulation, the four-state Icarus run and the flat timing script have not yet been written.
+
 Integration
 ===========
 
@@ -508,6 +659,8 @@ The port budgets of both levels count from the mean arrival of the clock at the 
 In shift mode the tester sees the shift clocks only through ``shift_clk0_out``, which carries phase 0. All scan port timing is relative to its rising edge, with 1.25 ns added for each phase step, as given in Tartan-TRG interface, section Shift mode. The divider is cleared while ``test_mode`` is low, so the first phase edge follows a known ``test_clk`` edge after ``test_mode`` rises.
 
 The supply is taken from the bump array on M8 and M9 at 45 um pitch. The block's static drop is held to 2.4% at the functional load with each bump modelled as source points on the M9 straps under a 16 um pad, so the drop of the bumps and package lies outside this budget.
+
+The block's outline is 120.42 um by 1,103.49 um with the tile of flow run 5, and it changes with the tile until RTL freeze.
 
 The hand-off holds the following, built by make from the repository:
 

@@ -1,0 +1,63 @@
+=========
+Runs
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+   * - tile flow run 1 (TERMS 4)
+     - tile
+     - detailed placement
+     - -44.5
+     - -1,038
+     - -7.9, ideal clock
+     - not routed
+     - not run
+     - 6,885 um2 at synthesis, 56,406 cells
+   * - tile flow run 2 (TERMS 4)
+     - tile
+     - detailed placement
+     - -5.2
+     - -20.9
+     - not repaired
+     - not routed
+     - not run
+     - 57,602 cells at synthesis
+   * - tile flow run 5 (TERMS 3)
+     - tile
+     - detailed placement
+     - 0.0
+     - 0
+     - -7.9, ideal clock
+     - not routed
+     - not run
+     - 7,170 um2 with scan flip-flops, 56.1% of 101.03 x 131.22 um
+   * - tile clock tree trial
+     - tile
+     - clock tree
+     - -4.6
+     - -16.9
+     - +9.9 after 3,745 hold buffers
+     - not routed
+     - not run
+     - 62,218 cells, 59%
+   * - top placement run 1
+     - top
+     - detailed placement
+     - +32.6 (smp_clk), -476.6 (configuration bound)
+     - -19,875
+     - +34.3, ideal clock
+     - not routed
+     - not run
+     - 120.42 x 1,103.49 um die, spine 34.1%
+
+WNS and TNS are setup at SS in func mode with 5% derates and the locked uncertainty. Each run that decided something has a record in this folder, titled by the run.

@@ -1,0 +1,97 @@
+# Tartan-TRG
+
+Tartan-TRG is the PAM4 serial pattern trigger of an oscilloscope's acquisition ASIC. Eight lane tiles (`trg_tile`, placed as `u_tile0` to `u_tile7`) each take 96 interpolated 8-bit samples per cycle from one lane, slice them against three thresholds held by a decision-directed loop, invert the precoder and Gray-decode, hunt and lock to a 32-symbol frame marker and match TERMS trigger terms under mask. The top (`trg_top`) merges the lanes' hits with a 64-bit timestamp, runs A-then-B qualification, sends one event word per cycle to the acquisition memory controller and holds the APB registers, the root clock gates and the shift clock divider. It is built in ASAP7 for 1.107 GHz at SS (0.63 V, 100 C) with staggered-shift scan.
+
+![Placed tile](doc/images/trg_tile_placed.png)
+
+The placed tile (flow run 5): input registers in red along the west edge, logic in green, buffers in amber. The picture is drawn by `scripts/layout_image.py` from `build/trg_tile/3_3_place_detail.odb` (`make tile-image`).
+
+## Targets and results
+
+Figures are from commit `COMMIT`. Each names the run that gave it; runs/ has the records.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| lane throughput | 212.5 Gb/s | 212.6 Gb/s | bench run workload, `signoff run --only lock,design,bench,goals` |
+| trigger latency, every lane and mode | 11 cycles | 11 on every run that measures it | bench runs workload and flit |
+| threshold loop latency | 8 cycles | 8 | bench run workload |
+| bench runs on the RTL of both levels | all pass | 11 of 11 | `signoff run --only lock,design,bench` (trg_tile, trg_top) |
+| line and branch coverage | 90% | passes | `signoff run signoff/trg_top.toml --only coverage` |
+| mutants caught | 85% of 30, 70% of 20 in control | TOP_MUTANTS (trg_top), TILE_MUTANTS (trg_tile) | `signoff run --only mutants` |
+| tile cells at synthesis | plan 27,000 | 56,406 at TERMS 4, 55,568 at TERMS 3 | tile flow runs 1 and 5 |
+| top cells at synthesis, tile a black box | plan 14,000 | 23,962 | `make top-synth` |
+| tile outline at 54% | plan 74 x 96 um | core 101.03 x 131.22 um (54.1%) | tile flow run 5 |
+| top die | plan 90 x 815 um | 120.42 x 1103.49 um | top placement run 1 |
+| tile setup at SS, placed, ideal clock | WNS no worse than -45 ps | 0.0 ps, TNS 0 | tile flow run 5 |
+| top setup at SS, placed, ideal clock (smp_clk) | met | +32.6 ps | top placement run 1 |
+| setup and hold at SS and FF, both modes, routed | met | not run yet | |
+| SLVT share | at most 32% | 0.1% (tile), 3.7% (top), placed | tile flow run 5, top placement run 1 |
+| static IR drop | 3% per rail at 1.25 x load | not run yet | |
+| idle power | at most 15% of full load | not run yet | |
+
+## Status
+
+Closed: the specification, the interface and the design review table; the reference model and the self-checking testbench; the RTL of both levels, which passes every bench run; the constraints of both levels in both modes; the flow through placement of the tile and of the top with eight copies of the tile's abstract; CI.
+
+Open:
+- The tile is 2.06 times its planned cell count even at TERMS 3, so its outline and the top's die are larger than planned (the record of tile flow run 1 gives the cause).
+- Clock trees, routing, GDS, hand-off views from the routed tile and the whole sign-off at both levels have not been run. The RTL is not frozen.
+- The top's bound on the tiles' configuration pins does not yet match the tile's timing model (top placement run 1).
+- Three mutants survive in the top: see Verification below.
+- The project's own scripts (scan shift simulation, flat timing, four-state run, SLVT, idle power, IR maps, skew) are not written yet.
+
+## Verification
+
+The testbench (`tb/trg_top_tb.sv`) compares every event word and every register read with the reference model (`model/trg_model.sv`), which was written from the specification. It has eleven runs:
+
+| run | covers |
+|---|---|
+| workload | eight lanes of random PAM4, every term armed; prints the throughput and both latencies |
+| flit | FLIT mode, 70% gaps, 1,024-symbol frames |
+| lock | lock, loss of lock and relock, frame lengths 128 and 4,096, arming from power-up with skewed nominal levels |
+| smp_reset | a sample reset alone in mid-traffic, status reads across it, lane data and a status read in the first cycle after it |
+| apb_reset | an APB reset alone in mid-traffic and an access in the first cycle after it |
+| rearm | disarm with a hit in flight, re-arm mid-frame |
+| order | A and B in one word in both orders, equal indices, and an A after a B in one word |
+| registers | reset values, strobes, refused writes, status reads with the sample clock stopped |
+| loop | level steps at every gain, means and thresholds read after each |
+| gray | marker and term programmed with the link's bits from the transmitter's definition |
+| shift | the shift phase output after `test_mode` rises |
+
+Known weaknesses of the bench: MUTANT_SURVIVORS
+
+## Running it
+
+The test command that CI calls is:
+
+    bash .ci/run
+
+It runs `signoff run --only lock,design,bench,coverage,mutants` (goals too at the top) on both levels beside `make tile-place-global`, `make tile-check-floorplan`, `make top-synth` and `signoff run --early` on the placed tile and the synthesised top. Build results go to `build/`.
+
+| make target | result |
+|---|---|
+| `tile-synth`, `tile-floorplan`, `tile-place-global`, `tile-place` | the tile's stages, one database each under `build/trg_tile/` |
+| `tile-check-floorplan` | holds the placed tile and the flow's settings to the floorplan targets |
+| `top-synth` | the top with the tile as a black box |
+| `top-views` | the tile's LEF abstract and Liberty models, one session a corner |
+| `top-floorplan`, `top-place-global`, `top-place` | the top's stages under `build/trg_top/` |
+
+A stage is rebuilt when the content of its inputs changes, not their dates.
+
+## Tools
+
+| tool | version used |
+|---|---|
+| `signoff` (the project's sign-off command) | 1.6d |
+| Yosys, with read_slang | 0.69 |
+| OpenROAD and OpenSTA | 26Q2 |
+| Verilator | 5.046 |
+| Icarus Verilog | 13.0 |
+| KLayout, with its Python module (`$PYTHON_EXE`) | 0.30.8 |
+| GNU make, bash, Tcl 8.6, Python 3 | |
+
+The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`. No kit file is copied into the repository.
+
+## Documents
+
+doc/ holds the Tartan-TRG specification (the design, pipeline, clocking, floorplan and the derivation of its sizes and margins), the Tartan-TRG interface (ports, event word, registers and every outcome seen at them) and the Tartan-TRG design review (the review findings and the run that covers each). runs/ holds the table of runs and a record of each run that decided something.
