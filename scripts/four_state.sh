@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Four-state Icarus run of trg_top from power-up: no output may be unknown
 # once both resets have acted. With --fault the run is made on a copy of the
-# RTL whose event valid flip-flop has lost its reset, and must fail.
+# RTL whose lock state machine has lost its reset, and must fail.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -11,8 +11,8 @@ mkdir -p "$out/rtl"
 cp -r rtl/. "$out/rtl/"
 
 if [ "${1:-}" = "--fault" ]; then
-    sed -i 's/^\(\s*\)evt_valid <= 1.b0;/\1evt_valid <= evt_valid;/' "$out/rtl/top/trg_event_merge.v"
-    if cmp -s rtl/top/trg_event_merge.v "$out/rtl/top/trg_event_merge.v"; then
+    sed -i '/if (!rst_n) begin/{n;s/state <= HUNT;/state <= state;/}' "$out/rtl/tile/trg_tile_lock.v"
+    if cmp -s rtl/tile/trg_tile_lock.v "$out/rtl/tile/trg_tile_lock.v"; then
         echo "four_state: the fault was not planted"
         exit 2
     fi

@@ -36,8 +36,10 @@ set tile_halo 0.54
 set scan_enable scan_en
 set port_buffer BUFx2_ASAP7_75t_L
 
-# synchroniser first stages, reset synchronisers and the shift divider stay plain
-set plain_flops {*u_meta *reset_sync* *u_shift_clocks*}
+# Synchroniser first stages, reset synchronisers and the shift divider stay
+# plain, and so does every flip-flop on the unmuxed smp_clk branch (both arm
+# synchroniser stages and the gate enable), which sees no shift phase.
+set plain_flops {*u_meta *reset_sync* *u_shift_clocks* *.u_clock.u_arm_sync.u_hold *.u_clock.gate_enable_reg}
 
 # placement
 set place_density 0.60
