@@ -1,0 +1,147 @@
+CHECKS := build/checks
+CHECK_JOBS ?= 3
+CHECK_TILE_DB ?= $(TILE)/6_final.odb
+CHECK_TOP_DB ?= $(TOP)/6_final.odb
+CHECK_TILE_CHAINS ?= $(TILE)/views/trg_tile.scan
+CHECK_TOP_CHAINS ?= $(TOP)/views/trg_top.scan
+CHECK_TILE_PLACED_DB ?= $(TILE)/3_4_place_scan.odb
+PYTHON3 ?= python3
+export PYTHONDONTWRITEBYTECODE := 1
+CHECK_OPENROAD := KIT_LIB_DIR=$(KIT_LIB_DIR) $(OPENROAD) -no_init -exit -threads 1
+CELL_MODELS := $(CHECKS)/cells.v scripts/checks/clock_gate.v
+
+CHECK_LEVELS := trg_tile trg_top
+CHECK_CLOCK_RUNS := $(foreach level,$(CHECK_LEVELS),$(foreach mode,func shift,$(foreach corner,SS FF,check-clock-$(level)-$(mode)-$(corner))))
+CHECK_FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,SS TT FF,check-flat-$(mode)-$(corner)))
+
+.PHONY: checks check-scan-tile check-scan-top check-slvt check-clock check-flat check-power check-ir-tile check-ir-top \
+	check-faults $(CHECK_CLOCK_RUNS) $(CHECK_FLAT_RUNS)
+
+checks: check-scan-tile check-scan-top check-slvt check-clock check-flat check-power check-ir-tile check-ir-top
+
+# cell models from the kit's Liberty
+$(CHECKS)/cells.v: $(KIT_LIB_DIR)/.unpacked
+	@mkdir -p $(dir $@)
+	$(YOSYS) -q -p "read_liberty -ignore_miss_func $(wildcard $(KIT_LIB_DIR)/*_LVT_TT_*.lib) $(wildcard $(KIT_LIB_DIR)/*_SLVT_TT_*.lib); write_verilog -noattr $@.tmp"
+	mv $@.tmp $@
+
+# netlists written from the databases under test
+$(CHECKS)/trg_tile.v: $(CHECK_TILE_DB) scripts/checks/netlist.tcl
+	@mkdir -p $(dir $@)
+	DESIGN=$< NETLIST=$@.tmp $(CHECK_OPENROAD) scripts/checks/netlist.tcl > $(CHECKS)/trg_tile.netlist.log
+	mv $@.tmp $@
+
+$(CHECKS)/trg_top.v: $(CHECK_TOP_DB) scripts/checks/netlist.tcl
+	@mkdir -p $(dir $@)
+	DESIGN=$< NETLIST=$@.tmp $(CHECK_OPENROAD) scripts/checks/netlist.tcl > $(CHECKS)/trg_top.netlist.log
+	mv $@.tmp $@
+
+# scan shift, which also gives the tile's shift load
+check-scan-tile: $(CHECKS)/trg_tile.v $(CELL_MODELS)
+	$(PYTHON3) scripts/checks/scan_shift.py trg_tile --netlist $< --chains $(CHECK_TILE_CHAINS) \
+		--cells $(CELL_MODELS) --out $(CHECKS)/scan/trg_tile --vcd $(CHECKS)/scan/trg_tile/shift.vcd
+
+check-scan-top: $(CHECKS)/trg_top.v $(CHECKS)/trg_tile.v $(CELL_MODELS)
+	$(PYTHON3) scripts/checks/scan_shift.py trg_top --netlist $< --chains $(CHECK_TOP_CHAINS) \
+		--tile-netlist $(CHECKS)/trg_tile.v --tile-chains $(CHECK_TILE_CHAINS) \
+		--cells $(CELL_MODELS) --out $(CHECKS)/scan/trg_top --vcd $(CHECKS)/scan/trg_top/shift.vcd
+
+check-slvt:
+	@mkdir -p $(CHECKS)/slvt
+	DESIGN=$(CHECK_TILE_DB) $(CHECK_OPENROAD) scripts/checks/slvt_share.tcl > $(CHECKS)/slvt/trg_tile.log 2>&1 \
+		|| { tail -2 $(CHECKS)/slvt/trg_tile.log; exit 1; }
+	@grep '^slvt_share' $(CHECKS)/slvt/trg_tile.log
+	DESIGN=$(CHECK_TOP_DB) $(CHECK_OPENROAD) scripts/checks/slvt_share.tcl > $(CHECKS)/slvt/trg_top.log 2>&1 \
+		|| { tail -2 $(CHECKS)/slvt/trg_top.log; exit 1; }
+	@grep '^slvt_share' $(CHECKS)/slvt/trg_top.log
+
+# clock tree, one corner and mode a session
+check-clock: $(CHECK_CLOCK_RUNS)
+
+$(CHECK_CLOCK_RUNS): check-clock-%: $(KIT_LIB_DIR)/.unpacked
+	@mkdir -p $(CHECKS)/clock
+	$(eval run := $(subst -, ,$*))
+	LEVEL=$(word 1,$(run)) MODE=$(word 2,$(run)) CORNER=$(word 3,$(run)) \
+		DESIGN=$(if $(filter trg_tile,$(word 1,$(run))),$(CHECK_TILE_DB),$(CHECK_TOP_DB)) \
+		$(CHECK_OPENROAD) scripts/checks/clock_report.tcl > $(CHECKS)/clock/$*.log 2>&1 \
+		|| { tail -3 $(CHECKS)/clock/$*.log; exit 1; }
+	@grep '^clock_report' $(CHECKS)/clock/$*.log
+
+# flat timing across both levels, one corner and mode a session
+check-flat: $(CHECK_FLAT_RUNS)
+
+$(CHECK_FLAT_RUNS): check-flat-%: $(KIT_LIB_DIR)/.unpacked
+	@mkdir -p $(CHECKS)/flat
+	$(eval run := $(subst -, ,$*))
+	MODE=$(word 1,$(run)) CORNER=$(word 2,$(run)) OUT=$(CHECKS)/flat/$* KIT_LIB_DIR=$(KIT_LIB_DIR) \
+		sta -no_init -no_splash -threads 1 -exit scripts/checks/flat_timing.tcl > $(CHECKS)/flat/$*.log 2>&1 \
+		|| { tail -3 $(CHECKS)/flat/$*.log; exit 1; }
+	@grep '^flat_timing' $(CHECKS)/flat/$*.log
+
+# idle against full load, from simulation of both netlists
+check-power: $(CHECKS)/trg_top.v $(CHECKS)/trg_tile.v $(CELL_MODELS)
+	KIT_LIB_DIR=$(KIT_LIB_DIR) $(PYTHON3) scripts/checks/idle_power.py --jobs $(CHECK_JOBS) \
+		--top-design $(CHECK_TOP_DB) --top-netlist $(CHECKS)/trg_top.v \
+		--tile-design $(CHECK_TILE_DB) --tile-netlist $(CHECKS)/trg_tile.v \
+		--cells $(CELL_MODELS) --out $(CHECKS)/power
+
+# static drop in both modes, the functional load from tile 0's window at full load
+# Each map is drawn to the level's share of the drop limit at 0.7 V (0.6% in the
+# tile, 1.8% in the top), so that both modes read on one scale.
+TILE_IR_SCALE_MV := 4.2
+TOP_IR_SCALE_MV := 12.6
+
+define ir_images
+	for mode in func shift; do for net in VDD VSS; do \
+		$(PYTHON3) scripts/checks/ir_image.py $(CHECKS)/ir/$1/$${mode}_$${net}.csv $(CHECKS)/ir/$1/$${mode}_$${net}.png \
+			--supply $$([ $$net = VDD ] && echo 0.7 || echo 0) --full-scale-mv $2; \
+	done; done
+endef
+
+check-ir-tile: check-power check-scan-tile
+	@mkdir -p $(CHECKS)/ir
+	LEVEL=trg_tile DESIGN=$(CHECK_TILE_DB) MODE=func VCD=$(CHECKS)/power/armed.vcd \
+		SCOPE=trg_top_power_tb/dut/u_tile0 OUT=$(CHECKS)/ir/trg_tile $(CHECK_OPENROAD) scripts/checks/ir_maps.tcl \
+		> $(CHECKS)/ir/trg_tile_func.log 2>&1 || { tail -3 $(CHECKS)/ir/trg_tile_func.log; exit 1; }
+	LEVEL=trg_tile DESIGN=$(CHECK_TILE_DB) MODE=shift VCD=$(CHECKS)/scan/trg_tile/shift.vcd \
+		SCOPE=scan_shift_tb/dut OUT=$(CHECKS)/ir/trg_tile $(CHECK_OPENROAD) scripts/checks/ir_maps.tcl \
+		> $(CHECKS)/ir/trg_tile_shift.log 2>&1 || { tail -3 $(CHECKS)/ir/trg_tile_shift.log; exit 1; }
+	@grep -h '^ir_maps' $(CHECKS)/ir/trg_tile_func.log $(CHECKS)/ir/trg_tile_shift.log
+	$(call ir_images,trg_tile,$(TILE_IR_SCALE_MV))
+	MODE=compare OUT=$(CHECKS)/ir/trg_tile $(CHECK_OPENROAD) scripts/checks/ir_maps.tcl | grep '^ir_maps'
+
+check-ir-top: check-power check-scan-top
+	@mkdir -p $(CHECKS)/ir
+	LEVEL=trg_top DESIGN=$(CHECK_TOP_DB) MODE=func VCD=$(CHECKS)/power/armed.vcd \
+		SCOPE=trg_top_power_tb/dut OUT=$(CHECKS)/ir/trg_top $(CHECK_OPENROAD) scripts/checks/ir_maps.tcl \
+		> $(CHECKS)/ir/trg_top_func.log 2>&1 || { tail -3 $(CHECKS)/ir/trg_top_func.log; exit 1; }
+	LEVEL=trg_top DESIGN=$(CHECK_TOP_DB) MODE=shift VCD=$(CHECKS)/scan/trg_top/shift.vcd \
+		SCOPE=scan_shift_tb/dut OUT=$(CHECKS)/ir/trg_top $(CHECK_OPENROAD) scripts/checks/ir_maps.tcl \
+		> $(CHECKS)/ir/trg_top_shift.log 2>&1 || { tail -3 $(CHECKS)/ir/trg_top_shift.log; exit 1; }
+	@grep -h '^ir_maps' $(CHECKS)/ir/trg_top_func.log $(CHECKS)/ir/trg_top_shift.log
+	$(call ir_images,trg_top,$(TOP_IR_SCALE_MV))
+	MODE=compare OUT=$(CHECKS)/ir/trg_top $(CHECK_OPENROAD) scripts/checks/ir_maps.tcl | grep '^ir_maps'
+
+# Each check must fail on its bad input. A check that passes one stops here.
+define expect_failure
+	@if $2 > $(CHECKS)/faults/$1.log 2>&1; then \
+		echo "$1: passed a bad input, see $(CHECKS)/faults/$1.log"; exit 1; \
+	else \
+		echo "$1: failed on its bad input"; tail -2 $(CHECKS)/faults/$1.log; \
+	fi
+endef
+
+check-faults: $(CHECKS)/trg_tile.v $(CHECKS)/trg_top.v $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/faults
+	$(call expect_failure,slvt_share,DESIGN=tests/cases/slvt_over.def $(CHECK_OPENROAD) scripts/checks/slvt_share.tcl)
+	$(call expect_failure,clock_report,LEVEL=trg_tile MODE=func CORNER=SS DESIGN=$(CHECK_TILE_PLACED_DB) \
+		$(CHECK_OPENROAD) scripts/checks/clock_report.tcl)
+	$(call expect_failure,flat_timing,MODE=func CORNER=SS TILE_NETLIST=tests/cases/missing.v KIT_LIB_DIR=$(KIT_LIB_DIR) \
+		sta -no_init -no_splash -exit scripts/checks/flat_timing.tcl)
+	$(call expect_failure,ir_maps,MODE=compare OUT=tests/cases/ir_shift_higher $(CHECK_OPENROAD) scripts/checks/ir_maps.tcl)
+	$(call expect_failure,scan_shift,$(PYTHON3) scripts/checks/scan_shift.py trg_tile --fault \
+		--netlist $(CHECKS)/trg_tile.v --chains $(CHECK_TILE_CHAINS) --cells $(CELL_MODELS) --out $(CHECKS)/faults/scan)
+	$(call expect_failure,idle_power,KIT_LIB_DIR=$(KIT_LIB_DIR) $(PYTHON3) scripts/checks/idle_power.py --fault \
+		--top-design $(CHECK_TOP_DB) --top-netlist $(CHECKS)/trg_top.v \
+		--tile-design $(CHECK_TILE_DB) --tile-netlist $(CHECKS)/trg_tile.v \
+		--cells $(CELL_MODELS) --out $(CHECKS)/faults/power)

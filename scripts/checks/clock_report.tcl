@@ -1,0 +1,112 @@
+# usage: LEVEL=trg_tile DESIGN=database CORNER=SS|FF MODE=func|shift [SPEF=file]
+#        KIT_LIB_DIR=build/lib/asap7 openroad -no_init -exit scripts/checks/clock_report.tcl
+# One corner and one mode a session, since with two corners loaded a
+# generated clock takes the slow latency at the fast corner too.
+source flow/lib/kit.tcl
+source flow/$::env(LEVEL)/setup.tcl
+set design $::env(DESIGN)
+set corner $::env(CORNER)
+set mode $::env(MODE)
+foreach file [list $design [set sdc_$mode]] {
+    if {![file exists $file]} {
+        error "clock_report: $file is missing"
+    }
+}
+if {$corner ni {SS TT FF}} {
+    error "clock_report: unknown corner $corner"
+}
+
+# libraries of the corner, the tile by its own view at the top
+foreach vt {LVT SLVT} {
+    foreach lib [kit_libs $vt $corner] {
+        read_liberty $lib
+    }
+}
+foreach lib $macro_libs {
+    set view [string map [list _SS.lib _${corner}.lib] $lib]
+    if {![file exists $view]} {
+        error "clock_report: $view is missing"
+    }
+    read_liberty $view
+}
+read_db $design
+set ::clock_tree_built 1
+read_sdc [set sdc_$mode]
+set_propagated_clock [all_clocks]
+
+# the tree builder names its buffers clkbuf_*
+if {![llength [get_cells -quiet clkbuf_*]]} {
+    error "clock_report: $design has no clock tree buffers"
+}
+
+# parasitics
+if {[info exists ::env(SPEF)]} {
+    read_spef $::env(SPEF)
+    set parasitics "from $::env(SPEF)"
+} else {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+}
+
+# Latency is taken without the SDC's derates, which belong to the timing
+# checks and not to the tree.
+unset_timing_derate
+
+sta::redirect_string_begin
+report_design_area
+set area [sta::redirect_string_end]
+if {![regexp {Design area (\S+) um\^2 (\S+)% utilization} $area -> cell_area utilisation]} {
+    error "clock_report: no utilisation in '$area'"
+}
+set block [[ord::get_db_block] getName]
+puts "clock_report: $block $mode $corner, $design, parasitics $parasitics"
+puts [format "clock_report: cell area %.0f um2, utilisation %.1f%%" $cell_area $utilisation]
+
+# A register on a port's net means that no tree was built.
+proc summary {label pins} {
+    set latencies {}
+    foreach pin $pins {
+        if {[llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]]} {
+            error "clock_report: [get_full_name $pin] hangs on a port's net, so the database has no clock tree"
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            error "clock_report: [get_full_name $pin] has no clock arrival ($arrival)"
+        }
+        lappend latencies $arrival
+    }
+    set count [llength $latencies]
+    set min [tcl::mathfunc::min {*}$latencies]
+    set max [tcl::mathfunc::max {*}$latencies]
+    set mean [expr {[tcl::mathop::+ {*}$latencies] / $count}]
+    puts [format "clock_report: %-14s %6d pins  latency min %6.1f max %6.1f mean %6.1f ps  skew %5.1f ps" \
+        $label $count $min $max $mean [expr {$max - $min}]]
+}
+
+# latency at the registers, per clock
+set measured 0
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set pins [all_registers -clock_pins -clock $name]
+    if {![llength $pins]} {
+        puts "clock_report: $name reaches no register"
+        continue
+    }
+    summary $name $pins
+    incr measured
+}
+if {!$measured} {
+    error "clock_report: no clock reaches a register"
+}
+
+# the tiles' clock pins at the top
+set macro_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_pins [get_pins [$inst getName]/clk]
+    }
+}
+if {[llength $macro_pins]} {
+    summary "tile clk" $macro_pins
+}

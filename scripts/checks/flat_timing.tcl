@@ -1,0 +1,113 @@
+# usage: MODE=func|shift CORNER=SS|TT|FF KIT_LIB_DIR=build/lib/asap7 sta -no_init -exit scripts/checks/flat_timing.tcl
+# Optional: TILE_NETLIST, TOP_NETLIST, TILE_SPEF, TOP_SPEF, or SPEF=none for a
+# dry run of the linking without parasitics.
+source flow/lib/kit.tcl
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set tiles 8
+if {$corner ni {SS TT FF}} {
+    error "flat_timing: unknown corner $corner"
+}
+
+proc setting {name default} {
+    if {[info exists ::env($name)]} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# the final netlists and parasitics that signoff extracts
+set tile_netlist [setting TILE_NETLIST build/signoff/trg_tile/layout/final.v]
+set top_netlist [setting TOP_NETLIST build/signoff/trg_top/layout/final.v]
+set tile_spef [setting TILE_SPEF build/signoff/trg_tile/parasitics/$corner.spef]
+set top_spef [setting TOP_SPEF build/signoff/trg_top/parasitics/$corner.spef]
+set dry_run [expr {[setting SPEF ""] eq "none"}]
+set sdc constraints/trg_top.$mode.sdc
+set inputs [list $tile_netlist $top_netlist $sdc]
+if {!$dry_run} {
+    lappend inputs $tile_spef $top_spef
+}
+foreach file $inputs {
+    if {![file exists $file]} {
+        error "flat_timing: $file is missing"
+    }
+}
+
+# both levels, the tile linked into each of its instances
+foreach vt {LVT SLVT} {
+    foreach lib [kit_libs $vt $corner] {
+        read_liberty $lib
+    }
+}
+read_verilog $tile_netlist
+read_verilog $top_netlist
+link_design trg_top
+for {set tile 0} {$tile < $tiles} {incr tile} {
+    set cells [llength [get_cells -quiet u_tile$tile/*]]
+    if {$cells == 0} {
+        error "flat_timing: u_tile$tile holds no cells after linking"
+    }
+}
+
+# The SDC's port budgets read the clock arrivals, and its loads must come
+# after the parasitics, so the parasitics are read before and after it.
+proc read_parasitics {} {
+    read_spef $::top_spef
+    for {set tile 0} {$tile < $::tiles} {incr tile} {
+        read_spef -path u_tile$tile $::tile_spef
+    }
+}
+if {!$dry_run} {
+    read_parasitics
+}
+set ::clock_tree_built 1
+sta::redirect_string_begin
+read_sdc $sdc
+set sdc_text [sta::redirect_string_end]
+puts -nonewline $sdc_text
+set sdc_warnings [regexp -all -line {^(Warning \d+|\[WARNING STA-\d+\])} $sdc_text]
+set_propagated_clock [all_clocks]
+if {!$dry_run} {
+    read_parasitics
+    sta::redirect_string_begin
+    report_parasitic_annotation
+    set annotation [sta::redirect_string_end]
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+        error "flat_timing: no annotation count in '$annotation'"
+    }
+    regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+    if {$unannotated || [info exists partial] && $partial} {
+        error "flat_timing: drivers without full parasitics: $annotation"
+    }
+}
+
+# slack across both levels
+set out [setting OUT build/checks/flat/${mode}_$corner]
+file mkdir $out
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+set setup_tns [sta::total_negative_slack_cmd max]
+report_checks -path_delay max -group_path_count 20 -digits 1 > $out/setup.rpt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $out/hold.rpt
+report_checks -path_delay min -through [get_pins u_tile*/*] -group_path_count 20 -digits 1 > $out/hold_boundary.rpt
+report_checks -path_delay max -through [get_pins u_tile*/*] -group_path_count 20 -digits 1 > $out/setup_boundary.rpt
+puts [format "flat_timing: %s %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps%s" $mode $corner \
+    [sta::time_sta_ui $setup] [sta::time_sta_ui $setup_tns] [sta::time_sta_ui $hold] \
+    [expr {$dry_run ? ", dry run without parasitics" : ""}]]
+
+# setup is judged at SS, hold at SS and FF
+set failed {}
+if {$sdc_warnings} {
+    lappend failed "$sdc_warnings warnings on reading $sdc"
+}
+if {$corner eq "SS" && $setup < 0} {
+    lappend failed "setup missed"
+}
+if {$corner in {SS FF} && $hold < 0} {
+    lappend failed "hold missed"
+}
+if {[llength $failed]} {
+    puts "flat_timing: FAIL, [join $failed {, }], paths in $out"
+    exit 1
+}
+puts "flat_timing: PASS"

@@ -1,0 +1,372 @@
+#!/usr/bin/env python3
+"""Shifts random data through every scan chain of a level's netlist in Icarus."""
+import argparse
+import os
+import random
+import re
+import shutil
+import subprocess
+import sys
+
+import vcd_window
+
+TILES = 8
+TILE_CHAINS = 8
+TILE_PERIOD_NS = 5.0
+TEST_PERIOD_NS = 1.25
+
+HEADER = re.compile(
+    r"^chain (\d+) input (\S+) output (\S+) length (\d+) output_inverted ([01])$")
+CELL = re.compile(r"^(\d+) (\S+) (\S+) ([01])$")
+PORT = re.compile(r"^(scan_in|scan_out)\[(\d+)\]$")
+
+
+def fail(message):
+    print(f"scan_shift: FAIL, {message}")
+    sys.exit(1)
+
+
+def read_chains(path, listed=True):
+    if not os.path.isfile(path):
+        fail(f"{path} is missing")
+    chains = []
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            line = line.rstrip("\n")
+            if not line or line.startswith("#"):
+                continue
+            header = HEADER.match(line)
+            cell = CELL.match(line)
+            if header:
+                index, source, sink, length, inverted = header.groups()
+                source_port = PORT.match(source)
+                sink_port = PORT.match(sink)
+                if not source_port or not sink_port:
+                    fail(f"{path}:{number}: chain {index} does not run between scan ports")
+                chains.append({
+                    "port": int(source_port.group(2)),
+                    "output": int(sink_port.group(2)),
+                    "length": int(length),
+                    "inverted": int(inverted),
+                    "cells": [],
+                })
+            elif cell and chains:
+                position, name, master, parity = cell.groups()
+                chain = chains[-1]
+                if int(position) != len(chain["cells"]):
+                    fail(f"{path}:{number}: cell {position} out of order")
+                name = name.replace("\\", "")
+                chain["cells"].append((name, master, int(parity)))
+            else:
+                fail(f"{path}:{number}: unparsed line '{line}'")
+    if not chains:
+        fail(f"{path} describes no chain")
+    for chain in chains:
+        if not chain["cells"] and not listed:
+            continue
+        if len(chain["cells"]) != chain["length"]:
+            fail(f"{path}: chain on scan_in[{chain['port']}] lists {len(chain['cells'])} cells "
+                 f"for length {chain['length']}")
+        if chain["port"] != chain["output"]:
+            fail(f"{path}: chain on scan_in[{chain['port']}] ends on scan_out[{chain['output']}]")
+    return chains
+
+
+def top_chains(top_path, tile_path, tiles_only):
+    """The top's chains: its own, and each tile's seen through its ports."""
+    # a chain through a tile may leave its cells to the tile's description
+    described = {chain["port"]: chain for chain in read_chains(top_path, listed=False)}
+    tile = {chain["port"]: chain for chain in read_chains(tile_path)}
+    chains = []
+    for port in range(TILES * TILE_CHAINS):
+        if port not in described:
+            fail(f"{top_path} gives no chain on scan_in[{port}] through u_tile{port // TILE_CHAINS}")
+        chain = described[port]
+        inner = tile[port % TILE_CHAINS]
+        if chain["length"] != inner["length"]:
+            fail(f"scan_in[{port}] is {chain['length']} long at the top and {inner['length']} in the tile")
+        if not chain["cells"]:
+            prefix = f"u_tile{port // TILE_CHAINS}/"
+            chain["cells"] = [(prefix + name, master, parity) for name, master, parity in inner["cells"]]
+        chains.append(chain)
+    own = sorted(port for port in described if port >= TILES * TILE_CHAINS)
+    if not own and not tiles_only:
+        fail(f"{top_path} gives none of the top's own chains")
+    chains += [described[port] for port in own]
+    return chains
+
+
+def phase_of(level, port):
+    if level == "trg_tile" or port >= TILES * TILE_CHAINS:
+        return 0
+    return port // (2 * TILE_CHAINS)
+
+
+def ports_of(netlist, module):
+    """Input and output ports of the module, with their widths."""
+    text = open(netlist).read()
+    start = text.find(f"module {module} ")
+    if start < 0:
+        start = text.find(f"module {module}(")
+    if start < 0:
+        fail(f"{netlist} holds no module {module}")
+    end = text.find("endmodule", start)
+    body = text[start:end]
+    ports = {}
+    for direction, width, name in re.findall(
+            r"^\s*(input|output)\s+(\[\d+:\d+\])?\s*(\S+?)\s*;", body, re.M):
+        ports[name] = (direction, width)
+    if not ports:
+        fail(f"no ports found on {module} in {netlist}")
+    return ports
+
+
+def port_width(ports, name):
+    if name not in ports:
+        fail(f"the netlist has no port {name}")
+    bounds = re.match(r"\[(\d+):(\d+)\]", ports[name][1] or "[0:0]")
+    return abs(int(bounds.group(1)) - int(bounds.group(2))) + 1
+
+
+def hierarchical(name):
+    parts = name.split("/")
+    return ".".join(f"\\{part} " if re.search(r"[^A-Za-z0-9_]", part) else part for part in parts)
+
+
+def write_bench(path, level, ports, chains, shifts, vcd):
+    width = port_width(ports, "scan_in")
+    lines = ["`timescale 1ns/1ps", "module scan_shift_tb;", ""]
+    lines.append(f"reg [{width - 1}:0] stimulus [0:{shifts}];")
+    lines.append(f"reg [{width - 1}:0] expected [0:{shifts}];")
+    lines.append(f"reg [{width - 1}:0] care [0:{shifts}];")
+    lines.append(f"reg [{width - 1}:0] phase_mask [0:3];")
+    lines.append(f"reg [{width - 1}:0] scan_in;")
+    lines.append(f"wire [{width - 1}:0] scan_out;")
+    lines += ["reg clock;", "reg test_mode;", "integer errors;", "integer shift;",
+              "integer edges;", "integer phase;", "integer cells;", ""]
+
+    clock_port = "clk" if level == "trg_tile" else "test_clk"
+    connections = []
+    for name, (direction, _) in sorted(ports.items()):
+        if name == clock_port:
+            connections.append(f".{name}(clock)")
+        elif name == "test_mode":
+            connections.append(f".{name}(test_mode)")
+        elif name == "scan_en":
+            connections.append(f".{name}(1'b1)")
+        elif name == "scan_in":
+            connections.append(f".{name}(scan_in)")
+        elif name == "scan_out":
+            connections.append(f".{name}(scan_out)")
+        elif direction == "input":
+            connections.append(f".{name}('0)")
+    lines.append(f"{level} dut (")
+    lines.append(",\n".join("    " + item for item in connections))
+    lines += [");", ""]
+
+    period = TILE_PERIOD_NS if level == "trg_tile" else TEST_PERIOD_NS
+    lines += [f"always #{period / 2} clock = ~clock;", ""]
+
+    lines += ["task check_cells;", "begin"]
+    for chain in chains:
+        for position, (name, _, parity) in enumerate(chain["cells"]):
+            bit = chain["bits"][shifts - 1 - position] ^ parity
+            lines.append(f"    if (dut.{hierarchical(name)}.QN !== 1'b{1 - bit}) begin "
+                         f"errors = errors + 1; if (errors < 20) $display(\"scan_shift: {name} "
+                         f"holds %b\", dut.{hierarchical(name)}.QN); end")
+        lines.append(f"    cells = cells + {len(chain['cells'])};")
+    lines += ["end", "endtask", ""]
+
+    stop_shift = shifts - 1
+    lines += [
+        "initial begin",
+        '    $readmemb("stimulus.mem", stimulus);',
+        '    $readmemb("expected.mem", expected);',
+        '    $readmemb("care.mem", care);',
+        '    $readmemb("phases.mem", phase_mask);',
+        "    errors = 0;",
+        "    cells = 0;",
+        "    edges = 0;",
+        "    clock = 0;",
+        "    test_mode = 0;",
+        "    scan_in = stimulus[0];",
+        f"    #{4 * period};",
+        "    @(negedge clock);",
+        "    test_mode = 1;",
+    ]
+    if vcd:
+        # the timer takes activity by cell pin, so the dump reaches into every cell
+        lines += ['    $dumpfile("activity.vcd");', "    $dumpvars(0, dut);", "    $dumpoff;"]
+    lines += [
+        "    forever begin",
+        "        @(posedge clock);",
+        "        edges = edges + 1;",
+    ]
+    if level == "trg_tile":
+        lines += ["        phase = 0;", "        shift = edges - 1;"]
+    else:
+        lines += [
+            "        phase = (edges - 1) % 4;",
+            "        shift = (edges - 1) / 4;",
+            "        @(negedge clock);",
+            "        if (dut.shift_clk0_out !== (phase < 2)) begin",
+            '            $display("scan_shift: shift_clk0_out is %b after test_clk edge %0d", dut.shift_clk0_out, edges);',
+            "            errors = errors + 1;",
+            "        end",
+        ]
+    if level == "trg_tile":
+        lines.append("        @(negedge clock);")
+    if vcd:
+        lines += [f"        if (shift == {shifts // 2} && phase == 0) begin",
+                  "            $dumpon;",
+                  '            $display("scan_shift: window from %0.3f", $realtime);',
+                  "        end"]
+    lines += [
+        "        if (((scan_out ^ expected[shift]) & care[shift] & phase_mask[phase]) != 0) begin",
+        "            errors = errors + 1;",
+        '            if (errors < 20) $display("scan_shift: shift %0d phase %0d scan_out %h expected %h care %h",',
+        "                shift, phase, scan_out & phase_mask[phase], expected[shift] & phase_mask[phase], care[shift] & phase_mask[phase]);",
+        "        end",
+        "        scan_in = (scan_in & ~phase_mask[phase]) | (stimulus[shift + 1] & phase_mask[phase]);",
+        f"        if (shift == {stop_shift} && phase == {3 if level != 'trg_tile' else 0}) begin",
+        "            check_cells;",
+        '            $display("scan_shift: window to %0.3f", $realtime);',
+        '            $display("scan_shift: %0d shifts, %0d cells checked, %0d errors", shift + 1, cells, errors);',
+        '            if (errors == 0) $display("scan_shift: PASS");',
+        '            else $display("scan_shift: FAIL");',
+        "            $finish;",
+        "        end",
+        "    end",
+        "end",
+        "",
+        "endmodule",
+    ]
+    with open(path, "w") as file:
+        file.write("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("level", choices=["trg_tile", "trg_top"])
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--chains", required=True, help="the level's chain description")
+    parser.add_argument("--tile-netlist", help="the tile's netlist, for the top")
+    parser.add_argument("--tile-chains", help="the tile's chain description, for the top")
+    parser.add_argument("--cells", required=True, nargs="+", help="cell models")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--vcd", help="activity of the second half of the shifts")
+    parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--tiles-only", action="store_true",
+                        help="shift the tiles' chains at the top while the top's own are missing, and still fail")
+    parser.add_argument("--fault", action="store_true",
+                        help="drop the last cell of one chain from the description")
+    options = parser.parse_args()
+
+    for tool in ("iverilog", "vvp"):
+        if not shutil.which(tool):
+            fail(f"{tool} is not installed")
+    netlists = [options.netlist]
+    if options.level == "trg_top":
+        if not options.tile_netlist or not options.tile_chains:
+            fail("the top needs --tile-netlist and --tile-chains")
+        netlists.append(options.tile_netlist)
+    for path in netlists + options.cells:
+        if not os.path.isfile(path):
+            fail(f"{path} is missing")
+
+    if options.level == "trg_tile":
+        chains = read_chains(options.chains)
+        if len(chains) != TILE_CHAINS:
+            fail(f"the tile has {len(chains)} chains, not {TILE_CHAINS}")
+    else:
+        chains = top_chains(options.chains, options.tile_chains, options.tiles_only)
+    if options.fault:
+        chain = chains[len(chains) // 2]
+        chain["cells"].pop()
+        chain["length"] -= 1
+        print(f"scan_shift: fault, scan_in[{chain['port']}] described one cell short")
+
+    # random bits, and what each chain's output must show
+    generator = random.Random(options.seed)
+    longest = max(chain["length"] for chain in chains)
+    shifts = 2 * longest + 8
+    ports = ports_of(options.netlist, options.level)
+    width = port_width(ports, "scan_in")
+    if max(chain["port"] for chain in chains) >= width:
+        fail(f"a chain starts beyond scan_in[{width - 1}]")
+    unused = sorted(set(range(width)) - {chain["port"] for chain in chains})
+    if unused and not options.tiles_only:
+        fail(f"no chain is described on scan_in[{unused[0]}] and {len(unused) - 1} more")
+    stimulus = [[0] * width for _ in range(shifts + 1)]
+    expected = [[0] * width for _ in range(shifts + 1)]
+    care = [[0] * width for _ in range(shifts + 1)]
+    for chain in chains:
+        bits = [generator.randint(0, 1) for _ in range(shifts + 1)]
+        chain["bits"] = bits
+        port = chain["port"]
+        for shift in range(shifts + 1):
+            stimulus[shift][port] = bits[shift]
+            entered = shift - chain["length"] + 1
+            if 0 <= entered and shift < shifts:
+                expected[shift][port] = bits[entered] ^ chain["inverted"]
+                care[shift][port] = 1
+    phases = [[0] * width for _ in range(4)]
+    for chain in chains:
+        phases[phase_of(options.level, chain["port"])][chain["port"]] = 1
+
+    os.makedirs(options.out, exist_ok=True)
+
+    def write_memory(name, rows):
+        with open(os.path.join(options.out, name), "w") as file:
+            for row in rows:
+                file.write("".join(str(bit) for bit in reversed(row)) + "\n")
+
+    write_memory("stimulus.mem", stimulus)
+    write_memory("expected.mem", expected)
+    write_memory("care.mem", care)
+    write_memory("phases.mem", phases)
+    bench = os.path.join(options.out, "scan_shift_tb.v")
+    write_bench(bench, options.level, ports, chains, shifts, bool(options.vcd))
+
+    # build and run
+    binary = os.path.join(options.out, "scan_shift.vvp")
+    sources = [os.path.abspath(path) for path in options.cells + netlists] + [os.path.abspath(bench)]
+    build = subprocess.run(["iverilog", "-g2012", "-o", os.path.abspath(binary), "-s", "scan_shift_tb"] + sources,
+                           capture_output=True, text=True, cwd=options.out, timeout=options.timeout)
+    with open(os.path.join(options.out, "build.log"), "w") as log:
+        log.write(build.stdout + build.stderr)
+    if build.returncode:
+        fail(f"iverilog stopped, see {options.out}/build.log:\n{build.stderr[-2000:]}")
+    try:
+        run = subprocess.run(["vvp", "-n", os.path.abspath(binary)], capture_output=True, text=True,
+                             cwd=options.out, timeout=options.timeout)
+    except subprocess.TimeoutExpired:
+        fail(f"simulation ran past {options.timeout} s")
+    with open(os.path.join(options.out, "run.log"), "w") as log:
+        log.write(run.stdout + run.stderr)
+    report = [line for line in run.stdout.splitlines() if line.startswith("scan_shift:")]
+    for line in report[-25:]:
+        print(line)
+    counts = re.search(r"(\d+) shifts, (\d+) cells checked, (\d+) errors", run.stdout)
+    expected_cells = sum(len(chain["cells"]) for chain in chains)
+    if run.returncode or not counts or report[-1] != "scan_shift: PASS":
+        fail(f"simulation did not pass, see {options.out}/run.log")
+    if int(counts.group(2)) != expected_cells:
+        fail(f"{counts.group(2)} cells checked of {expected_cells}")
+    if options.vcd:
+        window = [float(time) for time in re.findall(r"^scan_shift: window (?:from|to) (\S+)$", run.stdout, re.M)]
+        if len(window) != 2:
+            fail(f"no activity window in {options.out}/run.log")
+        try:
+            vcd_window.cut(os.path.join(options.out, "activity.vcd"), {options.vcd: tuple(window)})
+        except ValueError as error:
+            fail(str(error))
+    print(f"scan_shift: {options.level} {len(chains)} chains of {min(c['length'] for c in chains)} "
+          f"to {longest} flip-flops, {shifts} shifts, every bit out and every cell matched")
+    if options.tiles_only:
+        fail("the top's own chains were left out")
+
+
+if __name__ == "__main__":
+    main()
