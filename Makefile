@@ -21,14 +21,19 @@ TOP := build/trg_top
 TILE_RTL ?= $(sort $(wildcard rtl/tile/*.v))
 TOP_RTL ?= $(sort $(wildcard rtl/lib/*.v)) $(sort $(wildcard rtl/top/*.v))
 
-.PHONY: tile-synth tile-floorplan tile-place-global tile-place tile-cts tile-eco tile-check-floorplan top-synth top-floorplan clean-tile FORCE
+.PHONY: tile-synth tile-floorplan tile-place-global tile-place tile-scan tile-cts tile-route-global tile-route tile-final tile-gds tile-views tile-eco tile-check-floorplan top-synth top-floorplan clean-tile FORCE
 FORCE:
 
 tile-synth: $(TILE)/1_synth.v
 tile-floorplan: $(TILE)/2_floorplan.odb
 tile-place-global: $(TILE)/3_1_place_global.odb
 tile-place: $(TILE)/3_3_place_detail.odb
+tile-scan: $(TILE)/3_4_place_scan.odb
 tile-cts: $(TILE)/4_cts.odb
+tile-route-global: $(TILE)/5_1_global_route.odb
+tile-route: $(TILE)/5_2_route.odb
+tile-final: $(TILE)/6_final.odb
+tile-gds: $(TILE)/6_final.gds
 tile-eco: $(TILE)/5_eco.odb
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -97,12 +102,98 @@ $(TILE)/stamps/place_detail: $(TILE)/3_2_place_repair.odb FORCE
 $(TILE)/3_3_place_detail.odb: $(TILE)/stamps/place_detail
 	$(call openroad_stage,trg_tile,$(TILE),3_3_place_detail,place_detail)
 
+# tile scan chains, stitched by placement and traced from the database
+$(TILE)/stamps/place_scan: $(TILE)/3_3_place_detail.odb FORCE
+	$(call stamp,$@,$< $(FLOW_LIB) flow/lib/place_scan.tcl flow/lib/stitch.tcl flow/lib/pins.tcl scripts/scan_chains.tcl flow/trg_tile/setup.tcl constraints/trg_tile.func.sdc)
+
+$(TILE)/3_4_place_scan.odb: $(TILE)/stamps/place_scan
+	$(call openroad_stage,trg_tile,$(TILE),3_4_place_scan,place_scan)
+	LEVEL=trg_tile ODB=$@ CHAINS=$(TILE)/reports/3_4_scan_chains.txt \
+		$(OPENROAD) -no_init -exit scripts/scan_chains.tcl > $(TILE)/logs/3_4_scan_chains.log
+	@tail -1 $(TILE)/logs/3_4_scan_chains.log
+
 # tile clock tree, with the port budgets measured on it
-$(TILE)/stamps/cts: $(TILE)/3_3_place_detail.odb FORCE
-	$(call stamp,$@,$< $(FLOW_LIB) flow/lib/clock.tcl flow/trg_tile/clock.tcl flow/trg_tile/setup.tcl constraints/trg_tile.func.sdc)
+$(TILE)/stamps/cts: $(TILE)/3_4_place_scan.odb FORCE
+	$(call stamp,$@,$< $(FLOW_LIB) flow/lib/clock.tcl flow/lib/stitch.tcl flow/lib/corners.tcl flow/trg_tile/clock.tcl flow/trg_tile/setup.tcl constraints/trg_tile.func.sdc)
 
 $(TILE)/4_cts.odb: $(TILE)/stamps/cts
 	$(call openroad_stage,trg_tile,$(TILE),4_cts,clock)
+
+# tile routing, judged for congestion at global route before detailed routing
+$(TILE)/stamps/route_global: $(TILE)/4_cts.odb FORCE
+	$(call stamp,$@,$< $(FLOW_LIB) flow/lib/route_global.tcl flow/lib/stitch.tcl flow/lib/corners.tcl flow/trg_tile/setup.tcl constraints/trg_tile.func.sdc)
+
+$(TILE)/5_1_global_route.odb: $(TILE)/stamps/route_global
+	$(call openroad_stage,trg_tile,$(TILE),5_1_global_route,route_global)
+
+$(TILE)/stamps/route_detail: $(TILE)/5_1_global_route.odb FORCE
+	$(call stamp,$@,$< $(FLOW_LIB) flow/lib/route_detail.tcl flow/trg_tile/setup.tcl)
+
+$(TILE)/5_2_route.odb: $(TILE)/stamps/route_detail
+	$(call openroad_stage,trg_tile,$(TILE),5_2_route,route_detail)
+
+# tile fill, final database, DEF, netlist and parasitics
+$(TILE)/stamps/final: $(TILE)/5_2_route.odb FORCE
+	$(call stamp,$@,$< $(FLOW_LIB) flow/lib/final.tcl flow/lib/stitch.tcl flow/lib/corners.tcl flow/trg_tile/setup.tcl constraints/trg_tile.func.sdc)
+
+$(TILE)/6_final.odb: $(TILE)/stamps/final
+	$(call openroad_stage,trg_tile,$(TILE),6_final,final)
+
+$(TILE)/6_final.def $(TILE)/6_final.v $(TILE)/6_final.spef: $(TILE)/6_final.odb
+
+# layout stream, the kit's cells kept as instances
+TILE_STREAM_INPUTS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
+	$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(TILE)/6_final.gds: $(TILE)/6_final.odb flow/lib/stream.py
+	$(TIME) -o $(TILE)/logs/6_stream.time $(PYTHON_EXE) flow/lib/stream.py $(TILE)/6_final.def $@.tmp trg_tile \
+		$(TILE_STREAM_INPUTS) > $(TILE)/logs/6_stream.log
+	@tail -1 $(TILE)/logs/6_stream.log
+	mv $@.tmp $@
+
+# scan chain description of the final tile
+$(TILE)/views/trg_tile.scan: $(TILE)/6_final.odb scripts/scan_chains.tcl
+	@mkdir -p $(dir $@)
+	LEVEL=trg_tile ODB=$< CHAINS=$@ $(OPENROAD) -no_init -exit scripts/scan_chains.tcl > $(TILE)/logs/scan_chains.log
+	@tail -1 $(TILE)/logs/scan_chains.log
+
+# tile hand-off views, from the final database and its extracted parasitics
+TILE_LIBS := $(foreach corner,SS TT FF,$(TILE)/views/trg_tile_$(corner).lib)
+
+tile-views: $(TILE)/views/trg_tile.lef $(TILE_LIBS) \
+	$(TILE)/views/trg_tile.v $(TILE)/views/trg_tile.spef $(TILE)/views/trg_tile.func.sdc \
+	$(TILE)/views/trg_tile.shift.sdc $(TILE)/views/trg_tile.scan $(TILE)/6_final.gds
+
+$(TILE)/stamps/views: $(TILE)/6_final.odb FORCE
+	$(call stamp,$@,$< $(TILE)/6_final.spef flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/abstract.tcl flow/lib/views.tcl constraints/trg_tile.func.sdc)
+
+$(TILE)/views/trg_tile.lef: $(TILE)/stamps/views
+	@mkdir -p $(dir $@)
+	LEVEL=trg_tile OUT=$(TILE) $(OPENROAD) -no_init -exit -threads $(THREADS) \
+		-log $(TILE)/logs/views_abstract.log flow/lib/abstract.tcl > /dev/null
+
+# one session a corner, since with several loaded every view gets the slow
+# clock-to-output
+$(TILE_LIBS): $(TILE)/views/trg_tile_%.lib: $(TILE)/stamps/views $(KIT_LIB_DIR)/.unpacked
+	@mkdir -p $(dir $@)
+	LEVEL=trg_tile OUT=$(TILE) CORNER=$* $(TIME) -o $(TILE)/logs/views_$*.time $(OPENROAD) -no_init -exit \
+		-threads $(THREADS) -log $(TILE)/logs/views_$*.log flow/lib/views.tcl > /dev/null
+	@cat $(TILE)/logs/views_$*.time
+
+$(TILE)/views/trg_tile.v: $(TILE)/6_final.v
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(TILE)/views/trg_tile.spef: $(TILE)/6_final.spef
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(TILE)/views/trg_tile.%.sdc: constraints/trg_tile.%.sdc
+	@mkdir -p $(dir $@)
+	cp $< $@
 
 # tile repair round on the clock tree database
 $(TILE)/stamps/eco: $(TILE)/4_cts.odb FORCE
@@ -137,3 +228,16 @@ tile-check-floorplan: $(TILE)/3_1_place_global.odb
 clean-tile:
 	rm -rf $(TILE)
 include flow/trg_top/top.mk
+
+include flow/checks.mk
+
+# picture of the placed tile for the README
+TILE_PICTURE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
+
+.PHONY: tile-image
+tile-image: $(TILE)/3_3_place_detail.odb scripts/layout_image.py
+	ODB=$< DEF=$(TILE)/reports/3_3_place_detail.def $(OPENROAD) -no_init -exit scripts/write_def.tcl > /dev/null
+	$(PYTHON_EXE) scripts/layout_image.py $(TILE)/reports/3_3_place_detail.def doc/images/trg_tile_placed.png 310 400 $(TILE_PICTURE_LEFS)

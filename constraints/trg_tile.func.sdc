@@ -43,16 +43,18 @@ set_output_delay {*}$outside -max 250 $spine_outputs
 set_output_delay {*}$outside -min -40 $spine_outputs
 
 # static configuration
-# The cfg_* pins come from the top's APB registers. A lane is written only while
-# its root clock gate is closed, and every arm is followed by a restart of 16
-# cycles, so no edge of clk samples a changing value. The top bounds its part
-# of the crossing to one sample period and the tile bounds the rest to two,
-# because cfg_gain and cfg_frame_length feed the mean update and the frame
-# counter through their own arithmetic. Hold has no meaning on a static input.
+# The cfg_* pins come from the top's APB registers, in another clock domain. A
+# lane is written only while its root clock gate is closed, and every arm is
+# followed by a restart of 16 cycles, so no edge of clk samples a changing
+# value. The pins are asynchronous static inputs and have no input delay.
 set config_inputs [get_ports {cfg_*}]
-set_input_delay {*}$outside -max 0 $config_inputs
-set_input_delay {*}$outside -min 0 $config_inputs
+
+# The bound keeps the configuration routes short. Two sample periods leave room
+# for cfg_gain and cfg_frame_length, which reach the mean update and the frame
+# counter through their own arithmetic, and lie well inside the restart.
 set_max_delay 1806 -ignore_clock_latency -from $config_inputs
+
+# A static input has no hold requirement.
 set_false_path -hold -from $config_inputs
 
 # scan ports

@@ -94,11 +94,13 @@ set_false_path -hold -to $synchronisers
 
 # static configuration into the tiles
 # A lane is written only while it is disarmed, so its root clock gate is closed
-# and no tile edge samples a changing cfg_* pin. The top bounds its part of the
-# route to one sample period, and the tile bounds the rest to two.
+# and no tile edge samples a changing cfg_* pin. The crossing is split into one
+# sample period from the configuration registers to the tile pin, bounded
+# here, and two from the pin to the tile's registers, bounded by the tile's own
+# constraints. The tile's timing model therefore gives these pins a setup time
+# of zero and no hold check, so that this bound ends at the pin.
 set tile_config [get_pins u_tile*/cfg_*]
 set_max_delay 903 -ignore_clock_latency -to $tile_config
-set_false_path -hold -to $tile_config
 
 # merge masks into T7
 # The A and B masks are written only while the merge is disabled, and the merge

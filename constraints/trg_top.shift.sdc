@@ -97,4 +97,3 @@ set_false_path -hold -to $synchronisers
 # bound of func mode is kept.
 set tile_config [get_pins u_tile*/cfg_*]
 set_max_delay 903 -ignore_clock_latency -to $tile_config
-set_false_path -hold -to $tile_config

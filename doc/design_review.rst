@@ -19,7 +19,7 @@ The plan of Tartan-TRG was reviewed against the requirements by working concrete
      - A disarmed tile gets no clock edge, so it never takes its synchronous reset. From power-up ``evt_*`` is unknown in four-state simulation, and means such as 10, 20, 30 and 170 leave level 0 empty, so the lane does not lock. A sample reset alone gives a disarmed tile one edge at most.
      - The root gates are held open during the sample reset and the 16-cycle restart after it. Each rise of the synchronised arm restarts the tile with its clock running. The means start from the programmed nominal levels.
      - four-state Icarus run, ``bench run smp_reset``, ``bench run lock``
-     - passes (bench runs smp_reset and lock), four-state Icarus run planned
+     - passes (bench runs smp_reset and lock; four-state Icarus run of the RTL, 583 cycles with no unknown output)
    * - R2
      - serious
      - Lane 2 is disarmed while a term hit sits in its T6 register. The stopped tile holds the hit and the merge samples it in every cycle, so B matches in every word. After re-arming, the lane reports a stale lock and its frozen outputs carry new timestamps.
@@ -127,4 +127,4 @@ The plan of Tartan-TRG was reviewed against the requirements by working concrete
      - The arm synchroniser flip-flops are clocked from the unmuxed sample branch, so in shift mode they see ``smp_clk`` and not a shift phase. Stitched into a chain, they would corrupt it.
      - Both arm synchroniser stages and the gate-enable flip-flops on that branch are excluded from scan. Before stitching, the clock of every scan flip-flop must trace to a shift phase.
      - scan shift simulation, clock-trace check before stitching
-     - planned, and the top's floorplan stage still swaps the second arm stages and the gate-enable flip-flops (16) for scan flip-flops
+     - the top's floorplan stage keeps both arm stages and the gate-enable flip-flops plain; the clock-trace check and the scan shift simulation are planned

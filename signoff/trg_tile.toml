@@ -56,3 +56,8 @@ output_ns = [0.0, 2.6]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
+
+[[crossing]]
+scheme = "static"
+from = ["cfg_*"]
+reason = "the top's APB registers, written only while the lane's root clock gate is closed, with a restart of 16 cycles after every arm, so no edge of clk samples a changing value"

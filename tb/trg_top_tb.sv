@@ -286,6 +286,14 @@ module trg_top_tb;
     return word;
   endfunction
 
+  // The divider is cleared asynchronously while test_mode is low, and a
+  // simulated clear acts only on its edge, so test_mode rises at power-up and
+  // falls before the first sample edge.
+  initial begin
+    test_mode = 1'b1;
+    #0.2ns test_mode = 1'b0;
+  end
+
   // sample domain: check the outputs of this cycle, then present the next words
   always @(negedge smp_clk) begin
     string      report;
@@ -1579,7 +1587,6 @@ module trg_top_tb;
     apb_pwdata = '0;
     apb_pstrb = '0;
     apb_pprot = '0;
-    test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
     lane_valid = '0;

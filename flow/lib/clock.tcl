@@ -1,33 +1,25 @@
 source flow/lib/stage.tcl
+source flow/lib/stitch.tcl
+source flow/lib/corners.tcl
 
 # hold is repaired at the fast corner as well, so both are loaded here
-define_corners slow fast
-foreach vt {LVT SLVT} {
-    foreach lib [kit_libs $vt SS] {
-        read_liberty -corner slow $lib
-    }
-    foreach lib [kit_libs $vt FF] {
-        read_liberty -corner fast $lib
-    }
-}
-read_lef $tech_lef
-foreach lef $cell_lefs {
-    read_lef $lef
-}
-read_db $out/3_3_place_detail.odb
-read_constraints $sdc_func
-source $platform/setRC.tcl
-set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
-set_dont_use $place_dont_use
+open_stage_corners $out/3_4_place_scan.odb 0
 
 source flow/$level/clock.tcl
 
 # port budgets follow the tree
 set ::clock_tree_built 1
 read_constraints $sdc_func
+release_scan_enable
 estimate_parasitics -placement
 
-repair_timing -setup -repair_tns 100
+# Placement parasitics read slews up to a quarter lower than the extracted
+# routes (long configuration nets into the marker compare) and the mean update
+# about 50 ps faster than global routing does, so both are repaired with a
+# margin. The hold margin covers hold inside the tile reading 4 to 6 ps worse
+# in flat timing of the top than in the tile alone.
+repair_design -slew_margin 30 -cap_margin 20
+repair_timing -setup -repair_tns 100 -setup_margin 30
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
@@ -38,7 +30,7 @@ check_constrained
 check_slvt
 
 estimate_parasitics -placement
+report_corners 4_cts
 report_stage 4_cts
 report_clock_skew -digits 1 >> $out/reports/4_cts.rpt
-report_clock_latency -digits 1 >> $out/reports/4_cts.rpt
 save_stage 4_cts

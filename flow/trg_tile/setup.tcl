@@ -28,6 +28,11 @@ set aspect 1.3
 set core_margin 1.08
 set scan_enable scan_en
 
+# scan
+set scan_input scan_in
+set scan_output scan_out
+set scan_stripes 4
+
 # placement
 set place_density 0.62
 set slvt_limit 0.32
@@ -36,5 +41,10 @@ set slvt_limit 0.32
 set west_pins {smp_data* smp_valid}
 set clock_pin clk
 set pin_layers {M4 M6}
+set port_buffer BUFx2_ASAP7_75t_L
 set supply_layer M6
 set top_routing_layer M6
+
+# routing and fill
+set global_route_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -18,9 +18,10 @@ set kept_registers {}
 set kept_register_bits 0
 set abc_period 903
 
-# tile views, written from the newest placed or routed tile database
-set macro_lefs {build/trg_tile/views/trg_tile.lef}
-set macro_libs {build/trg_tile/views/trg_tile_SS.lib}
+# tile views, written by the top's own rules from a tile database
+set macro_lefs {build/trg_top/tile_views/trg_tile.lef}
+set macro_libs {build/trg_top/tile_views/trg_tile_SS.lib}
+set macro_libs_fast {build/trg_top/tile_views/trg_tile_FF.lib}
 
 # constraints
 set sdc_func constraints/trg_top.func.sdc
@@ -40,6 +41,9 @@ set port_buffer BUFx2_ASAP7_75t_L
 # plain, and so does every flip-flop on the unmuxed smp_clk branch (both arm
 # synchroniser stages and the gate enable), which sees no shift phase.
 set plain_flops {*u_meta *reset_sync* *u_shift_clocks* *.u_clock.u_arm_sync.u_hold *.u_clock.gate_enable_reg}
+
+# The top's chains are no longer than the tile's longest chain.
+set scan_chain_limit 461
 
 # placement
 set place_density 0.60

@@ -1,20 +1,29 @@
-TOP_THREADS ?= 6
-TILE_VIEWS := $(TILE)/views
+TOP_THREADS ?= 4
 TILE_CORNERS := SS TT FF
 
-# The tile's views follow, by content, the newest of its placed and later
-# databases, so that no top target rebuilds the tile.
+# The top keeps its own copies of the tile's abstract and timing views, since
+# the tile's hand-off views are made only from its final database. They follow,
+# by content, the newest of the tile's placed and later databases, so that no
+# top target rebuilds the tile. While the tile's back end runs, pin the source
+# on the command line (TILE_SOURCE=...).
+TILE_VIEWS := $(TOP)/tile_views
 TILE_DATABASES = $(wildcard $(TILE)/3_3_place_detail.odb $(TILE)/4_cts.odb $(TILE)/5_eco.odb $(TILE)/6_final.odb)
 TILE_SOURCE = $(if $(TILE_DATABASES),$(firstword $(shell ls -t $(TILE_DATABASES))))
 
 TOP_FLOW := $(FLOW_LIB) flow/trg_top/stage.tcl flow/trg_top/setup.tcl constraints/trg_top.func.sdc \
 	$(TILE_VIEWS)/trg_tile.lef $(TILE_VIEWS)/trg_tile_SS.lib
 
-.PHONY: top-views top-place-global top-place
+.PHONY: top-views top-place-global top-place top-scan top-cts top-route-global top-route top-final top-gds
 
 top-views: $(TILE_VIEWS)/trg_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/trg_tile_$(corner).lib)
 top-place-global: $(TOP)/3_1_place_global.odb
 top-place: $(TOP)/3_3_place_detail.odb $(TOP)/reports/3_3_place_detail.png
+top-scan: $(TOP)/3_4_place_scan.odb $(TOP)/reports/3_4_scan_chains.txt
+top-cts: $(TOP)/4_cts.odb
+top-route-global: $(TOP)/5_1_global_route.odb
+top-route: $(TOP)/5_2_route.odb
+top-final: $(TOP)/6_final.odb $(TOP)/trg_top.scan
+top-gds: $(TOP)/6_final.gds
 
 define top_stage
 	@mkdir -p $(TOP)/logs $(TOP)/reports
@@ -44,6 +53,8 @@ $(TILE_VIEWS)/trg_tile_%.lib: $(TOP)/stamps/tile_views $(KIT_LIB_DIR)/.unpacked
 
 # the floorplan rule reads these views
 $(TOP)/stamps/floorplan: $(TILE_VIEWS)/trg_tile.lef $(TILE_VIEWS)/trg_tile_SS.lib
+$(TOP)/2_floorplan.odb: $(TILE_VIEWS)/trg_tile.lef $(TILE_VIEWS)/trg_tile_SS.lib
+$(TOP)/2_floorplan.odb: export THREADS := $(TOP_THREADS)
 
 # placement
 $(TOP)/stamps/place_global: $(TOP)/2_floorplan.odb FORCE
@@ -72,3 +83,80 @@ TOP_PICTURE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 
 $(TOP)/reports/3_3_place_detail.png: $(TOP)/3_3_place_detail.odb flow/trg_top/image.py
 	$(PYTHON_EXE) flow/trg_top/image.py $(TOP)/3_3_place_detail.def $@ $(TOP_PICTURE_LEFS)
+
+# Every scan flip-flop must see shift phase 0 alone in shift mode, which is
+# checked before the chains are stitched.
+$(TOP)/reports/3_3_shift_clocks.rpt: $(TOP)/3_3_place_detail.odb constraints/trg_top.shift.sdc flow/trg_top/check_shift_clocks.tcl
+	LEVEL=trg_top OUT=$(TOP) THREADS=$(TOP_THREADS) ODB=$< SDC=constraints/trg_top.shift.sdc REPORT=$@ \
+		$(OPENROAD) -no_init -exit -threads $(TOP_THREADS) flow/trg_top/check_shift_clocks.tcl > $(TOP)/logs/3_3_shift_clocks.log 2>&1
+	@tail -1 $(TOP)/logs/3_3_shift_clocks.log
+
+# the top's own chains, stitched by placement within each clock root
+$(TOP)/stamps/place_scan: $(TOP)/3_3_place_detail.odb $(TOP)/reports/3_3_shift_clocks.rpt FORCE
+	$(call stamp,$@,$< $(TOP_FLOW) flow/trg_top/corners.tcl flow/trg_top/place_scan.tcl flow/lib/stitch.tcl flow/lib/pins.tcl)
+
+$(TOP)/3_4_place_scan.odb: $(TOP)/stamps/place_scan
+	$(call top_stage,3_4_place_scan,place_scan)
+
+define top_chains
+	LEVEL=trg_top OUT=$(TOP) THREADS=$(TOP_THREADS) ODB=$1 CHAINS=$2 \
+		$(OPENROAD) -no_init -exit -threads $(TOP_THREADS) flow/trg_top/scan_chains.tcl > $(TOP)/logs/$3.log 2>&1
+	@tail -1 $(TOP)/logs/$3.log
+endef
+
+$(TOP)/reports/3_4_scan_chains.txt: $(TOP)/3_4_place_scan.odb flow/trg_top/scan_chains.tcl flow/trg_top/corners.tcl flow/lib/pins.tcl
+	$(call top_chains,$<,$@,3_4_scan_chains)
+
+# clock trunks and trees, then repair at the slow and fast corners
+TOP_CORNERS_FLOW := $(TOP_FLOW) flow/trg_top/corners.tcl $(TILE_VIEWS)/trg_tile_FF.lib
+
+$(TOP)/stamps/clock_tree: $(TOP)/3_4_place_scan.odb FORCE
+	$(call stamp,$@,$< $(TOP_CORNERS_FLOW) flow/trg_top/clock.tcl)
+
+$(TOP)/4_1_clock_tree.odb: $(TOP)/stamps/clock_tree
+	$(call top_stage,4_1_clock_tree,clock)
+
+$(TOP)/stamps/cts: $(TOP)/4_1_clock_tree.odb FORCE
+	$(call stamp,$@,$< $(TOP_CORNERS_FLOW) flow/trg_top/clock_repair.tcl)
+
+$(TOP)/4_cts.odb: $(TOP)/stamps/cts
+	$(call top_stage,4_cts,clock_repair)
+
+# routing, judged for overflow at global route before detailed routing
+$(TOP)/stamps/route_global: $(TOP)/4_cts.odb FORCE
+	$(call stamp,$@,$< $(TOP_CORNERS_FLOW) flow/trg_top/route_global.tcl)
+
+$(TOP)/5_1_global_route.odb: $(TOP)/stamps/route_global
+	$(call top_stage,5_1_global_route,route_global)
+
+$(TOP)/stamps/route_detail: $(TOP)/5_1_global_route.odb FORCE
+	$(call stamp,$@,$< $(TOP_FLOW) flow/trg_top/route_detail.tcl)
+
+$(TOP)/5_2_route.odb: $(TOP)/stamps/route_detail
+	$(call top_stage,5_2_route,route_detail)
+
+# fill, final database, DEF, netlist and parasitics
+$(TOP)/stamps/final: $(TOP)/5_2_route.odb FORCE
+	$(call stamp,$@,$< $(TOP_CORNERS_FLOW) flow/trg_top/final.tcl)
+
+$(TOP)/6_final.odb: $(TOP)/stamps/final
+	$(call top_stage,6_final,final)
+
+$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
+
+$(TOP)/trg_top.scan: $(TOP)/6_final.odb flow/trg_top/scan_chains.tcl flow/trg_top/corners.tcl flow/lib/pins.tcl
+	$(call top_chains,$<,$@,6_scan_chains)
+
+# layout stream, with the tile's own layout in each copy, which the tile's
+# flow must have written
+TOP_STREAM_INPUTS := $(TOP_PICTURE_LEFS) \
+	$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
+	$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds \
+	$(TILE)/6_final.gds
+
+$(TOP)/6_final.gds: $(TOP)/6_final.def flow/lib/stream.py
+	@test -f $(TILE)/6_final.gds || { echo "no tile layout in $(TILE)/6_final.gds"; exit 1; }
+	$(TIME) -o $(TOP)/logs/6_stream.time $(PYTHON_EXE) flow/lib/stream.py $< $@.tmp trg_top \
+		$(TOP_STREAM_INPUTS) > $(TOP)/logs/6_stream.log
+	@tail -1 $(TOP)/logs/6_stream.log
+	mv $@.tmp $@

@@ -1,0 +1,36 @@
+source flow/lib/stage.tcl
+source flow/lib/stitch.tcl
+set corner $::env(CORNER)
+set views $out/views
+
+foreach vt {LVT SLVT} {
+    foreach lib [kit_libs $vt $corner] {
+        read_liberty $lib
+    }
+}
+read_db $out/6_final.odb
+read_spef $out/6_final.spef
+
+# The model leaves out the driving cell, whose delay it would count into every
+# arc, and the derates, which the top applies to the model's arcs itself.
+set source [open $sdc_func]
+set lines [split [read $source] "\n"]
+close $source
+set kept [lsearch -all -inline -not -regexp $lines {^set_(driving_cell|timing_derate) }]
+if {[llength $lines] - [llength $kept] != 3} {
+    error "views: expected one set_driving_cell and two set_timing_derate lines in $sdc_func"
+}
+set model_sdc $views/model_$corner.sdc
+set copy [open $model_sdc w]
+puts $copy [join $kept "\n"]
+close $copy
+set ::clock_tree_built 1
+read_constraints $model_sdc
+
+# scan_en is left free, so that the model keeps the scan_in and scan_out arcs
+# that the top times in shift mode
+release_scan_enable
+
+write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib.tmp
+file rename -force $views/${design}_$corner.lib.tmp $views/${design}_$corner.lib
+puts "views: $views/${design}_$corner.lib"

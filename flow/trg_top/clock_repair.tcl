@@ -1,0 +1,21 @@
+source flow/trg_top/stage.tcl
+source flow/trg_top/corners.tcl
+open_stage_corners $out/4_1_clock_tree.odb
+
+# port budgets follow the tree
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -setup_margin 10
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+
+global_connect
+check_supplies
+check_constrained
+check_slvt
+
+estimate_parasitics -placement
+report_corners 4_cts
+report_stage 4_cts
+report_latencies 4_cts
+save_stage 4_cts

@@ -1,0 +1,105 @@
+source flow/trg_top/stage.tcl
+source flow/lib/stitch.tcl
+source flow/lib/pins.tcl
+source flow/trg_top/corners.tcl
+open_stage $out/3_3_place_detail.odb
+
+set block [ord::get_db_block]
+
+set flops {sample {} apb {}}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    dict lappend flops [clock_root $inst] [list $inst $x $y]
+}
+
+# chains shared between the roots by their flip-flops
+set inputs [lrange [bus_bits scan_in] 64 end]
+set outputs [lrange [bus_bits scan_out] 64 end]
+set chains [llength $inputs]
+set total [expr {[llength [dict get $flops sample]] + [llength [dict get $flops apb]]}]
+set apb_chains [expr {max(1, min($chains - 1, round(double($chains) * [llength [dict get $flops apb]] / $total)))}]
+set count {}
+dict set count apb $apb_chains
+dict set count sample [expr {$chains - $apb_chains}]
+foreach root {sample apb} {
+    set longest [expr {int(ceil(double([llength [dict get $flops $root]]) / [dict get $count $root]))}]
+    puts "scan: [llength [dict get $flops $root]] flip-flops on the $root root in [dict get $count $root] chains of up to $longest"
+    if {$longest > $scan_chain_limit} {
+        error "scan: $root chains of $longest flip-flops exceed $scan_chain_limit"
+    }
+}
+
+# the tie cells that held the unstitched outputs low
+set tie_nets {}
+foreach output $outputs {
+    set bterm [$block findBTerm $output]
+    if {[$bterm getNet] ne "NULL"} {
+        dict set tie_nets [[$bterm getNet] getName] [$bterm getNet]
+        $bterm disconnect
+    }
+}
+dict for {name net} $tie_nets {
+    if {[llength [$net getBTerms]]} continue
+    foreach iterm [$net getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $net
+}
+
+# Each root's flip-flops are cut north to south into one band per chain. A
+# chain runs south along the west half of its band and back north along the
+# east half, so that it starts and ends near the north ports.
+set chain 0
+foreach root {apb sample} {
+    set members [lsort -integer -decreasing -index 2 [dict get $flops $root]]
+    set size [llength $members]
+    set bands [dict get $count $root]
+    for {set band 0} {$band < $bands} {incr band} {
+        set part [lrange $members [expr {$band * $size / $bands}] [expr {($band + 1) * $size / $bands - 1}]]
+        set part [lsort -integer -index 1 $part]
+        set half [expr {[llength $part] / 2}]
+        set order [concat \
+            [lsort -integer -decreasing -index 2 [lrange $part 0 [expr {$half - 1}]]] \
+            [lsort -integer -increasing -index 2 [lrange $part $half end]]]
+
+        set input [$block findBTerm [lindex $inputs $chain]]
+        set previous [port_buffer $input $port_buffer scan_in_buffer_[expr {64 + $chain}]]
+        foreach entry $order {
+            set inst [lindex $entry 0]
+            [$inst findITerm SI] connect $previous
+            set previous [[$inst findITerm QN] getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block [$inst getName]_scan]
+                [$inst findITerm QN] connect $previous
+            }
+        }
+        set output [$block findBTerm [lindex $outputs $chain]]
+        set output_net [odb::dbNet_create $block [$output getName]]
+        $output connect $output_net
+        set last_buffer [port_buffer $output $port_buffer scan_out_buffer_[expr {64 + $chain}]]
+        [$last_buffer findITerm A] connect $previous
+        puts "scan: chain [expr {64 + $chain}] on the $root root, [llength $order] flip-flops"
+        incr chain
+    }
+}
+detailed_placement
+global_connect
+
+# scan enable tree, and the flip-flops that now drive a scan input too
+release_scan_enable
+estimate_parasitics -placement
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement -incremental
+check_placement -verbose
+
+global_connect
+check_supplies
+check_constrained
+check_slvt
+
+estimate_parasitics -placement
+report_stage 3_4_place_scan
+save_stage 3_4_place_scan

@@ -4,7 +4,7 @@ Tartan-TRG is the PAM4 serial pattern trigger of an oscilloscope's acquisition A
 
 ![Placed tile](doc/images/trg_tile_placed.png)
 
-The placed tile (flow run 5): input registers in red along the west edge, logic in green, buffers in amber. The picture is drawn by `scripts/layout_image.py` from `build/trg_tile/3_3_place_detail.odb` (`make tile-image`).
+The placed tile (flow run 8): input registers in red along the west edge, logic in green, buffers in amber. The picture is drawn by `scripts/layout_image.py` from `build/trg_tile/3_3_place_detail.odb` (`make tile-image`).
 
 ## Targets and results
 
@@ -16,8 +16,8 @@ Figures are from commit `COMMIT`. Each names the run that gave it; runs/ has the
 | trigger latency, every lane and mode | 11 cycles | 11 on every run that measures it | bench runs workload and flit |
 | threshold loop latency | 8 cycles | 8 | bench run workload |
 | bench runs on the RTL of both levels | all pass | 11 of 11 | `signoff run --only lock,design,bench` (trg_tile, trg_top) |
-| line and branch coverage | 90% | passes | `signoff run signoff/trg_top.toml --only coverage` |
-| mutants caught | 85% of 30, 70% of 20 in control | TOP_MUTANTS (trg_top), TILE_MUTANTS (trg_tile) | `signoff run --only mutants` |
+| line and branch coverage | 90% each | 100% and 99.5% (trg_top), 100% and 100% (trg_tile) | CI trial of `.ci/run`, `signoff run --only coverage` |
+| mutants caught | 85% of 30, 70% of 20 in control | 90% and 100% (trg_top), 93% and 95% (trg_tile) | CI trial of `.ci/run`, `signoff run --only mutants` |
 | tile cells at synthesis | plan 27,000 | 56,406 at TERMS 4, 55,568 at TERMS 3 | tile flow runs 1 and 5 |
 | top cells at synthesis, tile a black box | plan 14,000 | 23,962 | `make top-synth` |
 | tile outline at 54% | plan 74 x 96 um | core 101.03 x 131.22 um (54.1%) | tile flow run 5 |
@@ -58,7 +58,19 @@ The testbench (`tb/trg_top_tb.sv`) compares every event word and every register 
 | gray | marker and term programmed with the link's bits from the transmitter's definition |
 | shift | the shift phase output after `test_mode` rises |
 
-Known weaknesses of the bench: MUTANT_SURVIVORS
+A four-state Icarus run of the RTL from power-up (`scripts/four_state.sh`) arms lane 0 with every lane's words valid and finds no unknown output in 583 sample cycles after reset. Its `--fault` form removes the reset of the lock state machine in a copy of the RTL and fails (370 cycles with an unknown output).
+
+Known weaknesses of the bench, each a surviving mutant that still needs a better test:
+
+| module | mutant | why it survives |
+|---|---|---|
+| `trg_status_bridge` | the request's hold term stuck at 0, so the request pulses and is raised again until answered | the status reads still complete with data from within the capture window that the bench accepts; only the exact wait count and capture cycle change |
+| `trg_clock_mux` (lane 1) | the shift-phase input inverted | it acts only in shift mode, where the RTL has no chains to show a tile's clock at the ports |
+| `trg_shift_clocks` | phase 3 stuck | the same: phase 3 clocks tiles 6 and 7 only in shift mode |
+| `trg_tile_first` | a constant bit and an OR term of the lowest-match tree | no run puts two marker matches in one hunting word at the offsets that these bits separate |
+| `trg_tile_shifter` | one OR term of the mean's gain shift stuck at 0 | no run reaches that mean bit at that gain |
+
+The shift-mode survivors are left to the scan shift simulation of the final netlists, which is not written yet.
 
 ## Running it
 
