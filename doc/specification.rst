@@ -302,7 +302,7 @@ The sample clock runs from its port through the centre channel to the spine, the
 
 The test clock runs from its north port down the spine to the divider, a two-bit Johnson counter at the spine's centre beside the sample clock root. Its outputs and their inverses give the four 200 MHz phases a quarter period apart. It is cleared asynchronously while ``test_mode`` is low, so the phases start in a known order on entering shift mode and are never unknown in simulation. Tiles 0 and 1 and the top shift on phase 0, tiles 2 and 3 on phase 1, tiles 4 and 5 on phase 2, and tiles 6 and 7 on phase 3, so the package never sees all eight tiles shift on one edge. Each phase leaves the divider along a route matched to the sample trunk, and the top's sample and APB roots take phase 0 at the centre. In shift mode the top and tiles 0 and 1 therefore see the same insertion delay as in func mode, and hold closes where they meet. Paths between the top and the other tiles cross phases that are 1.25 ns apart or more, which covers their hold. Phase 0 also leaves on the north output ``shift_clk0_out``, to which the scan port timing refers.
 
-No clock tree has yet been built in a flow run. A trial tree on the flow run 5 placement left the T0 registers at the west edge about 60 ps later than the mean, because ``clk`` enters at the east centre. The tree must be balanced towards the west edge before its hold figures are used.
+The tile's tree is built from the east clock pin with M5 wire resistance, and each branch buffer that drives more than 15 leaf buffers gets a twin that takes half its loads, because the dense T0 and T1 columns otherwise arrive late. Every port register then sits within 11 ps of the mean arrival at SS and FF, and the registers' arrivals run from 202 to 224 ps at SS and 117 to 131 ps at FF (tile flow run 7). Hold repair adds about 3,090 buffers, 769 of them on the sample inputs, whose minimum budget of 0 ps against the mean arrival needs about 35 ps of data delay at FF.
 
 Power grid
 ==========
@@ -331,7 +331,7 @@ The limit is 3% static drop per rail (18.9 mV at 0.63 V) at 1.25 times the highe
 Scan
 ====
 
-Every flip-flop of the tile is a scan flip-flop, 3,688 at TERMS 3 (flow run 5), which gives eight chains of 461. The flow stitches the chains from the placement after detailed placement, one band of the tile per chain, with lengths that differ by one at most. Stitching has not yet run. The top has 16 chains (```TRG_TOP_CHAINS``), each kept to one clock root and no longer than a tile's chains. Chains stay inside a tile or the top, and each chain is shifted in a simulation of the final netlists. Before stitching, the clock of every scan flip-flop must trace to a shift phase.
+Every flip-flop of the tile is a scan flip-flop, 3,688 at TERMS 3 (flow run 5), which gives eight chains of 461. The flow stitches the chains from the placement after detailed placement, one north-to-south band of the tile per chain walked in four stripes, so that each chain starts and ends beside its ports at the east centre. Tile flow run 7 gave eight chains of exactly 461. Each SDFH cell inverts, so a chain's output is its input inverted, and the chain description records the parity of every cell. The top has 16 chains (```TRG_TOP_CHAINS``), each kept to one clock root and no longer than a tile's chains. Chains stay inside a tile or the top, and each chain is shifted in a simulation of the final netlists. Before stitching, the clock of every scan flip-flop must trace to a shift phase.
 
 The top's flip-flops below are kept out of scan. The other 5,145 of the top's 5,186 flip-flops at TERMS 3 (top synthesis) are scan flip-flops, which gives 16 chains of about 322.
 
@@ -598,7 +598,7 @@ The tile was timed at SS after detailed placement with ideal clocks, 5% derates,
      - 0 ps
      - 84 (0.1%)
 
-Every failing endpoint of runs 1 and 2 and the ten worst paths of run 5 are in the mean update (``sts_mean`` to ``sts_mean``). In run 5 the configuration bound of 1,806 ps has 473 ps of slack, and hold shows -7.9 ps with ideal clocks, which is left to the repair after the clock tree. Clock tree synthesis, routing, extraction and sign-off timing have not yet been run at either level.
+Every failing endpoint of runs 1 and 2 and the ten worst paths of run 5 are in the mean update (``sts_mean`` to ``sts_mean``). In run 5 the configuration bound of 1,806 ps has 473 ps of slack, and hold shows -7.9 ps with ideal clocks, which is left to the repair after the clock tree. The tile has since been routed (tile flow run 8): on the extracted layout, setup at SS is +13.4 ps and hold +18.2 ps at SS and +3.0 ps at FF in func mode. The top has its scan chains and its clock trunk, but its repair after the tree fails on the skew of the APB tree, and it has not been routed.
 
 Verification
 ============
@@ -654,7 +654,7 @@ The testbench's coverage of the top passes the bars of 90% for lines and for bra
 Integration
 ===========
 
-The port budgets of both levels count from the mean arrival of the clock at the block's port registers, not from the clock port. The interpolator's and the memory controller's port registers must therefore be clocked at that insertion delay. It is given for each corner in the hand-off once the clock trees are built, and is planned at about 350 ps at SS (estimate). Measured from the ``smp_clk`` port instead, the event outputs would have 903 - 450 - 27 - 350 = 76 ps left, and each of the 6,152 lane inputs would need about 350 ps of hold delay. The same rule holds for the APB ports and the insertion delay of ``apb_pclk``.
+The port budgets of both levels count from the mean arrival of the clock at the block's port registers, not from the clock port. The interpolator's and the memory controller's port registers must therefore be clocked at that insertion delay. It is given for each corner in the hand-off once the top is routed. It was planned at about 350 ps at SS, but the designed trunk of the built top reaches the tiles' leaves at about 745 ps at SS (568 ps to the tile pin and 177 ps inside the tile), before routing. Measured from the ``smp_clk`` port instead, the event outputs would have 903 - 450 - 27 - 350 = 76 ps left, and each of the 6,152 lane inputs would need about 350 ps of hold delay. The same rule holds for the APB ports and the insertion delay of ``apb_pclk``.
 
 In shift mode the tester sees the shift clocks only through ``shift_clk0_out``, which carries phase 0. All scan port timing is relative to its rising edge, with 1.25 ns added for each phase step, as given in Tartan-TRG interface, section Shift mode. The divider is cleared while ``test_mode`` is low, so the first phase edge follows a known ``test_clk`` edge after ``test_mode`` rises.
 

@@ -59,5 +59,32 @@ Runs
      - not routed
      - not run
      - 120.42 x 1,103.49 um die, spine 34.1%
+   * - tile flow run 7 (TERMS 3)
+     - tile
+     - GDS
+     - -0.3, extracted
+     - -0.3
+     - +19.1 SS, +1.1 FF
+     - 0
+     - 0 router markers
+     - 60% of the core
+   * - tile flow run 8
+     - tile
+     - GDS and views
+     - +13.4, extracted
+     - 0
+     - +20.0 SS, +3.0 FF
+     - 0
+     - 0 router markers
+     - 7,972 um2, 60% of the core
+   * - top scan and clock tree run 1
+     - top
+     - clock tree, repair failed
+     - -119.5
+     - -570
+     - -352.3
+     - not routed
+     - not run
+     - spine 32.9%
 
 WNS and TNS are setup at SS in func mode with 5% derates and the locked uncertainty. Each run that decided something has a record in this folder, titled by the run.

@@ -23,22 +23,32 @@ Figures are from commit `COMMIT`. Each names the run that gave it; runs/ has the
 | tile outline at 54% | plan 74 x 96 um | core 101.03 x 131.22 um (54.1%) | tile flow run 5 |
 | top die | plan 90 x 815 um | 120.42 x 1103.49 um | top placement run 1 |
 | tile setup at SS, placed, ideal clock | WNS no worse than -45 ps | 0.0 ps, TNS 0 | tile flow run 5 |
-| top setup at SS, placed, ideal clock (smp_clk) | met | +32.6 ps | top placement run 1 |
-| setup and hold at SS and FF, both modes, routed | met | not run yet | |
-| SLVT share | at most 32% | 0.1% (tile), 3.7% (top), placed | tile flow run 5, top placement run 1 |
-| static IR drop | 3% per rail at 1.25 x load | not run yet | |
-| idle power | at most 15% of full load | not run yet | |
+| tile, routed and extracted, func | setup at SS, hold at SS and FF | setup +13.4 ps, hold +18.2 ps (SS) and +3.0 ps (FF) | sign-off of tile flow run 8 |
+| tile, routed and extracted, shift | setup at SS, hold at SS and FF | setup +833.6 ps, hold +17.7 ps (SS) and +3.0 ps (FF) | sign-off of tile flow run 8 |
+| tile DRC, LVS, routing | clean | router 0 markers; drc and lvs pass | sign-off of tile flow runs 7 and 8 |
+| tile port registers against the mean clock arrival | 5% of the period or 30 ps | within 11 ps at SS and FF | tile flow run 7 |
+| top setup at SS, placed, ideal clock (smp_clk) | met | +3.0 ps | top scan and clock tree run 1 |
+| top, after the clock tree | setup and hold met | setup -119.5 ps, hold -352.3 ps; hold repair ran out of buffers | top scan and clock tree run 1 |
+| SLVT share | at most 32% | 1.1% (tile, routed), 3.7% (top's own cells, placed) | tile flow run 8, `scripts/checks/slvt_share.tcl` |
+| static IR drop, tile | 0.6% of the supply | 0.48% at 1.25 times the functional load, estimate from the clock tree database at TT | `scripts/checks/ir_maps.tcl` |
+| idle power | at most 15% of full load | 8.1%, estimate from placed databases at TT without the top's clock tree | `scripts/checks/idle_power.py` |
+| scan chains, tile | 8 chains within 5% | 8 of 461; every bit shifts through in simulation of the clock tree netlist | tile flow run 7, `scripts/checks/scan_shift.py` |
+| scan chains, top | no longer than a tile's, one root each | 14 of 320 or 321 (APB), 2 of 332 (sample) | top scan and clock tree run 1 |
 
 ## Status
 
-Closed: the specification, the interface and the design review table; the reference model and the self-checking testbench; the RTL of both levels, which passes every bench run; the constraints of both levels in both modes; the flow through placement of the tile and of the top with eight copies of the tile's abstract; CI.
+The design is not signed off. No level has a SIGNOFF PASS.
+
+Closed: the specification, the interface and the design review table; the reference model and the self-checking testbench, which passes on the RTL of both levels; the RTL of both levels; the constraints of both levels in both modes; the tile's flow from RTL to GDS and views; the top's flow through placement, scan stitching and its clock trunk; CI.
 
 Open:
 - The tile is 2.06 times its planned cell count even at TERMS 3, so its outline and the top's die are larger than planned (the record of tile flow run 1 gives the cause).
-- Clock trees, routing, GDS, hand-off views from the routed tile and the whole sign-off at both levels have not been run. The RTL is not frozen.
-- The top's bound on the tiles' configuration pins does not yet match the tile's timing model (top placement run 1).
-- Three mutants survive in the top: see Verification below.
-- The project's own scripts (scan shift simulation, flat timing, four-state run, SLVT, idle power, IR maps, skew) are not written yet.
+- The top's hold repair after the clock tree runs out of buffers on the skew of its APB tree (byte-gated against ungated flip-flops), so the top is not routed and has no GDS, and its sign-off has not run.
+- The sample clock's insertion at the top reaches 745 ps at SS at the tiles' leaves through the designed trunk (top scan and clock tree run 1), against the 350 ps planned. The interpolator and the controller must clock their port registers at that latency, and the figure will be restated per corner from the routed top.
+- The tile's whole sign-off run has open items, listed in signoff/pending with their figures.
+- The RTL is not frozen.
+- Five mutants survive: see Verification below.
+- The top's scan shift simulation and the flat timing of both levels wait for the top's final netlist.
 
 ## Verification
 
