@@ -8,7 +8,7 @@ The placed tile (flow run 8): input registers in red along the west edge, logic 
 
 ## Targets and results
 
-Figures are from commit `COMMIT`. Each names the run that gave it; runs/ has the records.
+Figures are from the design and flow of commit `8fabddc`; later commits changed only documents and the list of open items. Each figure names the run that gave it, and runs/ has the records.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -25,7 +25,7 @@ Figures are from commit `COMMIT`. Each names the run that gave it; runs/ has the
 | tile setup at SS, placed, ideal clock | WNS no worse than -45 ps | 0.0 ps, TNS 0 | tile flow run 5 |
 | tile, routed and extracted, func | setup at SS, hold at SS and FF | setup +13.4 ps, hold +18.2 ps (SS) and +3.0 ps (FF) | sign-off of tile flow run 8 |
 | tile, routed and extracted, shift | setup at SS, hold at SS and FF | setup +833.6 ps, hold +17.7 ps (SS) and +3.0 ps (FF) | sign-off of tile flow run 8 |
-| tile DRC, LVS, routing | clean | router 0 markers; drc and lvs pass | sign-off of tile flow runs 7 and 8 |
+| tile DRC, LVS, routing | clean | router 0 markers; drc passes on the run 7 layout, lvs and routing on run 8 | sign-off of tile flow runs 7 and 8 |
 | tile port registers against the mean clock arrival | 5% of the period or 30 ps | within 11 ps at SS and FF | tile flow run 7 |
 | top setup at SS, placed, ideal clock (smp_clk) | met | +3.0 ps | top scan and clock tree run 1 |
 | top, after the clock tree | setup and hold met | setup -119.5 ps, hold -352.3 ps; hold repair ran out of buffers | top scan and clock tree run 1 |
@@ -45,7 +45,7 @@ Open:
 - The tile is 2.06 times its planned cell count even at TERMS 3, so its outline and the top's die are larger than planned (the record of tile flow run 1 gives the cause).
 - The top's hold repair after the clock tree runs out of buffers on the skew of its APB tree (byte-gated against ungated flip-flops), so the top is not routed and has no GDS, and its sign-off has not run.
 - The sample clock's insertion at the top reaches 745 ps at SS at the tiles' leaves through the designed trunk (top scan and clock tree run 1), against the 350 ps planned. The interpolator and the controller must clock their port registers at that latency, and the figure will be restated per corner from the routed top.
-- The tile's whole sign-off run has open items, listed in signoff/pending with their figures.
+- The tile's second whole sign-off run, on tile flow run 8, passed lock, design, size, structure, placement, crossings, equiv, rtl, lvs, grid, parasitics, electrical, slack, corners, routing, power and bench before this state was recorded. Its gatesim, coverage, mutants, drc, clocks, sdc, constrained, exceptions, ir, goals and record had not been judged. The items known to be open stand in signoff/pending with their reasons, as do all layout checks of the top.
 - The RTL is not frozen.
 - Five mutants survive: see Verification below.
 - The top's scan shift simulation and the flat timing of both levels wait for the top's final netlist.
