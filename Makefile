@@ -168,7 +168,7 @@ tile-views: $(TILE)/views/trg_tile.lef $(TILE_LIBS) \
 	$(TILE)/views/trg_tile.shift.sdc $(TILE)/views/trg_tile.scan $(TILE)/6_final.gds
 
 $(TILE)/stamps/views: $(TILE)/6_final.odb FORCE
-	$(call stamp,$@,$< $(TILE)/6_final.spef flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/abstract.tcl flow/lib/views.tcl constraints/trg_tile.func.sdc)
+	$(call stamp,$@,$< $(TILE)/6_final.spef flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/abstract.tcl flow/lib/views.tcl flow/lib/model_config.tcl constraints/trg_tile.func.sdc)
 
 $(TILE)/views/trg_tile.lef: $(TILE)/stamps/views
 	@mkdir -p $(dir $@)
@@ -216,7 +216,7 @@ $(TOP)/1_synth.v: $(TOP)/stamps/synth $(KIT_LIB_DIR)/.unpacked
 
 # top floorplan on the tile's views
 $(TOP)/stamps/floorplan: $(TOP)/1_synth.v FORCE
-	$(call stamp,$@,$< $(TILE)/views/trg_tile.lef $(TILE)/views/trg_tile_SS.lib $(FLOW_LIB) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/pins.tcl flow/trg_top/setup.tcl flow/trg_top/floorplan.tcl constraints/trg_top.func.sdc)
+	$(call stamp,$@,$< $(TOP)/tile_views/trg_tile.lef $(TOP)/tile_views/trg_tile_SS.lib $(FLOW_LIB) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/pins.tcl flow/trg_top/setup.tcl flow/trg_top/floorplan.tcl constraints/trg_top.func.sdc)
 
 $(TOP)/2_floorplan.odb: $(TOP)/stamps/floorplan
 	$(call openroad_stage,trg_top,$(TOP),2_floorplan,floorplan)
@@ -237,7 +237,10 @@ TILE_PICTURE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
 
-.PHONY: tile-image
+.PHONY: tile-image tile-image-routed
+tile-image-routed: $(TILE)/6_final.gds scripts/gds_image.py
+	$(PYTHON_EXE) scripts/gds_image.py $< doc/images/trg_tile_routed.png 620 800
+
 tile-image: $(TILE)/3_3_place_detail.odb scripts/layout_image.py
 	ODB=$< DEF=$(TILE)/reports/3_3_place_detail.def $(OPENROAD) -no_init -exit scripts/write_def.tcl > /dev/null
 	$(PYTHON_EXE) scripts/layout_image.py $(TILE)/reports/3_3_place_detail.def doc/images/trg_tile_placed.png 310 400 $(TILE_PICTURE_LEFS)

@@ -168,7 +168,7 @@ Each term holds a 32-symbol pattern, a 64-bit mask and a frame offset O. From th
 Event merge
 ===========
 
-T7 registers each lane's outputs in the spine beside its tile. While a lane does not run (its synchronised arm is low or its restart runs), T7 takes zeros in place of its hits, lock and valid, because a stopped tile holds its last outputs. On the way into T7 the lane's hits are masked by the A and B masks and reduced to the lane's earliest A index, latest A index and latest B index. Forming them there leaves T8 only the lanes to combine after a spine route of up to about 480 um from the outer tiles to the centre.
+T7 registers each lane's outputs in the spine beside its tile. While a lane does not run (its synchronised arm is low or its restart runs), T7 takes zeros in place of its hits, lock and valid, because a stopped tile holds its last outputs. On the way into T7 the lane's hits are masked by the A and B masks and reduced to the lane's earliest A index, latest A index and latest B index. Every pair of terms is compared at once and the winning term is selected one-hot, so the reduction is one comparator deep for any TERMS. Of equal indices the lowest term wins, which gives the same value. Forming them there leaves T8 only the lanes to combine after a spine route of up to about 480 um from the outer tiles to the centre.
 
 T8 combines the lanes of each half (lanes 0 to 3 in the north, 4 to 7 in the south) and registers a_match, b_match and the earliest A, latest A and latest B of each half. T9 compares the halves pairwise, so that no compare waits for the overall minimum or maximum, and runs the sequencer of Tartan-TRG interface, section A and B sequencing. A and B are ordered by cycle, and within a word by symbol index, since the lanes share symbol timing. T10 registers the event word at the east edge.
 
@@ -253,7 +253,7 @@ Floorplan
 Tile floorplan
 --------------
 
-The tile is a rectangle 1.3 times as tall as wide at 54% utilisation, because it is wire-bound. The flow sizes the core from the cell area measured after the scan flip-flops are swapped in. Flow run 5 gives a core of 101.03 um by 131.22 um and a die of 103.23 um by 133.55 um (see Tile outline). The outline is fixed at RTL freeze, which has not been declared.
+The tile is a rectangle 1.3 times as tall as wide at 54% utilisation, because it is wire-bound. The flow sizes the core from the cell area measured after the scan flip-flops are swapped in. Flow run 5 gives a core of 101.03 um by 131.22 um and a die of 103.23 um by 133.55 um (see Tile outline). The outline is fixed at RTL freeze (see the README for its commit).
 
 Samples are ordered north to south, so the input register, slicer and decoder form bit-sliced columns from the west edge. The marker compare and term windows fill the middle, and the event, status and configuration logic sits at the east edge. The reduction trees of the threshold loop lie in a column beside the slicer, with a threshold copy at the centre of each quarter. All pins are on M4. The west edge carries ``smp_data`` with sample 0 at the north and ``smp_valid`` at the centre (769 pins). The east edge carries 676 pins at TERMS 3, with ``clk`` at the centre between equal halves and the event, scan and reset pins around it. Tap cells are placed every 25 um. The tile routes on M1 to M6.
 
@@ -354,7 +354,7 @@ The top's flip-flops below are kept out of scan. The other 5,145 of the top's 5,
      - 24
      - clocked from the unmuxed sample branch, so in shift mode they see ``smp_clk`` and not a phase, and would corrupt a chain
 
-Of the last group, the top's floorplan stage keeps only the first arm stages plain and swaps 5,161 flip-flops (top floorplan), so the second arm stages and the gate-enable flip-flops (16) are still to be added to its plain list.
+The top's floorplan stage keeps all of these plain and swaps the other 5,145 flip-flops (top scan and clock tree run 1).
 
 Sizes and margins
 =================
@@ -660,7 +660,7 @@ In shift mode the tester sees the shift clocks only through ``shift_clk0_out``, 
 
 The supply is taken from the bump array on M8 and M9 at 45 um pitch. The block's static drop is held to 2.4% at the functional load with each bump modelled as source points on the M9 straps under a 16 um pad, so the drop of the bumps and package lies outside this budget.
 
-The block's outline is 120.42 um by 1,103.49 um with the tile of flow run 5, and it changes with the tile until RTL freeze.
+The block's outline is 120.42 um by 1,103.49 um, derived in section Top outline and fixed at RTL freeze.
 
 The hand-off holds the following, built by make from the repository:
 

@@ -41,9 +41,10 @@ check-scan-tile: $(CHECKS)/trg_tile.v $(CELL_MODELS)
 	$(PYTHON3) scripts/checks/scan_shift.py trg_tile --netlist $< --chains $(CHECK_TILE_CHAINS) \
 		--cells $(CELL_MODELS) --out $(CHECKS)/scan/trg_tile --vcd $(CHECKS)/scan/trg_tile/shift.vcd
 
+# The top runs every tile's chains too, about half an hour in Icarus.
 check-scan-top: $(CHECKS)/trg_top.v $(CHECKS)/trg_tile.v $(CELL_MODELS)
 	$(PYTHON3) scripts/checks/scan_shift.py trg_top --netlist $< --chains $(CHECK_TOP_CHAINS) \
-		--tile-netlist $(CHECKS)/trg_tile.v --tile-chains $(CHECK_TILE_CHAINS) \
+		--tile-netlist $(CHECKS)/trg_tile.v --tile-chains $(CHECK_TILE_CHAINS) --timeout 5400 \
 		--cells $(CELL_MODELS) --out $(CHECKS)/scan/trg_top --vcd $(CHECKS)/scan/trg_top/shift.vcd
 
 check-slvt:
@@ -141,7 +142,35 @@ check-faults: $(CHECKS)/trg_tile.v $(CHECKS)/trg_top.v $(CELL_MODELS)
 	$(call expect_failure,ir_maps,MODE=compare OUT=tests/cases/ir_shift_higher $(CHECK_OPENROAD) scripts/checks/ir_maps.tcl)
 	$(call expect_failure,scan_shift,$(PYTHON3) scripts/checks/scan_shift.py trg_tile --fault \
 		--netlist $(CHECKS)/trg_tile.v --chains $(CHECK_TILE_CHAINS) --cells $(CELL_MODELS) --out $(CHECKS)/faults/scan)
+	$(call expect_failure,scan_shift_top,$(PYTHON3) scripts/checks/scan_shift.py trg_top --fault \
+		--netlist $(CHECKS)/trg_top.v --chains $(CHECK_TOP_CHAINS) \
+		--tile-netlist $(CHECKS)/trg_tile.v --tile-chains $(CHECK_TILE_CHAINS) \
+		--cells $(CELL_MODELS) --out $(CHECKS)/faults/scan_top)
 	$(call expect_failure,idle_power,KIT_LIB_DIR=$(KIT_LIB_DIR) $(PYTHON3) scripts/checks/idle_power.py --fault \
 		--top-design $(CHECK_TOP_DB) --top-netlist $(CHECKS)/trg_top.v \
 		--tile-design $(CHECK_TILE_DB) --tile-netlist $(CHECKS)/trg_tile.v \
 		--cells $(CELL_MODELS) --out $(CHECKS)/faults/power)
+
+# Whole sign-off from a clean checkout: both levels to GDS and views, the
+# command on each level, then the project's own checks. Every part runs, and
+# the target fails if any did.
+SIGNOFF_LOGS := build/signoff_logs
+
+.PHONY: signoff
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) tile-views
+	$(MAKE) tile-image-routed
+	$(MAKE) top-gds top-final top-image TILE_SOURCE=$(TILE)/6_final.odb
+	@failed=""; \
+	for level in trg_tile trg_top; do \
+		signoff run signoff/$$level.toml > $(SIGNOFF_LOGS)/$$level.log 2>&1 || failed="$$failed $$level"; \
+		tail -1 $(SIGNOFF_LOGS)/$$level.log; \
+	done; \
+	$(MAKE) -k checks check-faults > $(SIGNOFF_LOGS)/checks.log 2>&1 || failed="$$failed checks"; \
+	grep -h '^[a-z_]*: \|^[a-z_]*_share\|^clock_report\|^flat_timing\|^ir_maps\|^scan_shift\|^idle_power' $(SIGNOFF_LOGS)/checks.log || true; \
+	bash scripts/four_state.sh > $(SIGNOFF_LOGS)/four_state.log 2>&1 || failed="$$failed four_state"; \
+	tail -1 $(SIGNOFF_LOGS)/four_state.log; \
+	bash scripts/four_state.sh --fault > $(SIGNOFF_LOGS)/four_state_fault.log 2>&1 && failed="$$failed four_state_fault"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every part passed"

@@ -32,5 +32,9 @@ read_constraints $model_sdc
 release_scan_enable
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib.tmp
+if {$design eq "trg_tile"} {
+    source flow/lib/model_config.tcl
+    zero_config_setup $views/${design}_$corner.lib.tmp
+}
 file rename -force $views/${design}_$corner.lib.tmp $views/${design}_$corner.lib
 puts "views: $views/${design}_$corner.lib"

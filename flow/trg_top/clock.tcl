@@ -36,6 +36,16 @@ proc clock_buffer {name master x y input} {
     return $output
 }
 
+proc input_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
 proc move_load {iterm net} {
     $iterm disconnect
     $iterm connect $net
@@ -63,6 +73,28 @@ for {set tile 0} {$tile < 8} {incr tile} {
         set inst [find_inst lane\[$tile\].u_clock.$cell]
         $inst setLocation [um $column] [um $y]
         set column [expr {$column + 1.5}]
+    }
+}
+
+# Each root mux sits beside the buffer that feeds it. Placed apart, a NAND2x1
+# of the sample root drove 11 fF of wire and reached its gate with a slew that
+# cost 60 ps of late latency at SS. Both paths of every mux take the larger
+# drive.
+set nand2 [[ord::get_db] findMaster NAND2x2_ASAP7_75t_L]
+foreach mux {u_smp_root u_apb_root lane[0].u_clock.u_mux lane[1].u_clock.u_mux lane[2].u_clock.u_mux
+             lane[3].u_clock.u_mux lane[4].u_clock.u_mux lane[5].u_clock.u_mux lane[6].u_clock.u_mux
+             lane[7].u_clock.u_mux} {
+    foreach path {u_path0 u_path1} {
+        [find_inst $mux.$path] swapMaster $nand2
+    }
+}
+set apb_port [[find_inst port_buffer_apb_pclk] getBBox]
+set apb_x [expr {[$apb_port xMin] / double($units) - 6.0}]
+set apb_y [expr {[$apb_port yMin] / double($units)}]
+foreach {mux x y} [list u_smp_root [expr {$pin_x + 1.0}] $centre_y u_apb_root $apb_x $apb_y] {
+    foreach cell {u_select u_path0 u_path1 u_cell} {
+        [find_inst $mux.$cell] setLocation [um $x] [um $y]
+        set x [expr {$x + 1.0}]
     }
 }
 detailed_placement
@@ -117,6 +149,15 @@ set channel_net [clock_buffer clock_smp_channel $trunk_buffer [expr {$sample_x /
 set root_net [clock_buffer clock_smp_root $trunk_buffer $sample_x $centre_y $channel_net]
 set taps [trunk clock_smp $sample_x $root_net]
 
+# Each tile's clock pin (11.5 fF) is driven by a buffer after its lane's mux,
+# since the mux's NAND2x2 alone gave it a slew near the 320 ps limit at SS.
+for {set tile 0} {$tile < 8} {incr tile} {
+    set clock_pin [[find_inst u_tile$tile] findITerm clk]
+    set mux_net [$clock_pin getNet]
+    set tile_net [clock_buffer clock_smp_tile$tile $trunk_buffer [expr {$pin_x + 0.5}] [lindex $pin_y $tile] $mux_net]
+    move_load $clock_pin $tile_net
+}
+
 # Lane loads move to their tile's tap, and the top's own root mux stays at the
 # centre.
 foreach iterm $loads {
@@ -166,19 +207,33 @@ for {set phase 0} {$phase < 4} {incr phase} {
 }
 detailed_placement
 
-# Trees below the top's own roots and their clock gates. The lane root gates
-# drive one clock mux each and get no tree. Named nets keep the trunks as
-# they are.
+# Trees below the top's own roots. The lane root gates drive one clock mux
+# each and get no tree. Named nets keep the trunks as they are. A byte's clock
+# gate drives at most eight flip-flops beside it and is a sink of its root's
+# tree, so that the tree builder balances the gates with the ungated
+# flip-flops instead of building a tree of its own below each gate, which it
+# does not balance against the rest (top scan and clock tree run 1: ungated
+# flip-flops at 266 ps, gated ones at 600 to 700 ps).
 set tree_nets {}
 foreach cell {u_smp_root.u_cell u_apb_root.u_cell} {
     lappend tree_nets [[[find_inst $cell] findITerm Y] getNet]
 }
 lappend tree_nets [[[find_inst port_buffer_test_clk] findITerm Y] getNet]
+set byte_gates 0
+set byte_loads 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     if {[regexp {^lane\\?\[\d\\?\]\.u_clock\.u_gate} [$inst getName]]} continue
-    lappend tree_nets [[$inst findITerm GCLK] getNet]
+    set net [[$inst findITerm GCLK] getNet]
+    set loads [llength [input_loads $net]]
+    if {$loads <= 8} {
+        incr byte_gates
+        set byte_loads [expr {max($byte_loads, $loads)}]
+    } else {
+        lappend tree_nets $net
+    }
 }
+puts "clock: $byte_gates byte clock gates without a tree, up to $byte_loads flip-flops each"
 puts "clock: trees on [llength $tree_nets] nets"
 
 # The tree builder looks the nets up by name, and a gate's net named after its
@@ -194,12 +249,93 @@ foreach net $tree_nets {
 set_wire_rc -clock -layer M5
 # Leaf clusters are kept small, because a leaf buffer that drove four clock
 # gates spread over the spine gave them a slew at which each gate took 600 ps
-# at the slow corner.
+# at the slow corner. The byte gates form a tree of their own, apart from the
+# flip-flops, and are clustered by the macro settings, whose default diameter
+# left one gate 480 um from its leaf buffer.
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
     -root_buf $trunk_buffer \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 20 \
+    -macro_clustering_size 10 -macro_clustering_max_diameter 20 \
     -apply_ndr none
+
+# The tree builder hangs a few sinks on a leaf buffer far away (one pair of
+# byte gates 450 um from its leaf), and repair_clock_nets then strings wire
+# buffers to them, which left those bytes 300 ps late. Each sink whose driver
+# lies more than 25 um away moves to the nearest leaf buffer of its own tree,
+# and the buffers that are left without loads are removed.
+proc distance {a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    expr {(abs($ax - $bx) + abs($ay - $by)) / double($::units)}
+}
+
+proc upstream_leaf {sink} {
+    set net [$sink getNet]
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        set inst [[$net getFirstOutput] getInst]
+        if {[string match clkbuf_leaf_* [$inst getName]]} {
+            return $inst
+        }
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> tree]} {
+        dict lappend leaves $tree $inst
+    }
+}
+set moved 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] && ![string match ICG* [$master getName]]} continue
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    set driver [[$clock getNet] getFirstOutput]
+    if {$driver eq "NULL" || [distance [$driver getInst] $inst] <= 25.0} continue
+    set leaf [upstream_leaf $clock]
+    if {$leaf eq ""} continue
+    regexp {^clkbuf_leaf_\d+_(.+)$} [$leaf getName] -> tree
+    set nearest ""
+    foreach candidate [dict get $leaves $tree] {
+        set gap [distance $candidate $inst]
+        if {$nearest eq "" || $gap < $best} {
+            set nearest $candidate
+            set best $gap
+        }
+    }
+    if {$best > 25.0} {
+        puts [format "clock: no leaf within 25 um of %s, nearest %.1f um" [$inst getName] $best]
+        continue
+    }
+    move_load $clock [[$nearest findITerm Y] getNet]
+    incr moved
+}
+set removed 0
+set found 1
+while {$found} {
+    set idle {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL" || [llength [input_loads $output]] || [llength [$output getBTerms]]} continue
+        lappend idle $inst $output
+    }
+    foreach {inst output} $idle {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+    }
+    set found [llength $idle]
+}
+puts "clock: $moved sinks moved to a nearer leaf, $removed buffers removed"
+
 repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
@@ -233,15 +369,6 @@ proc delay_chain {net loads count prefix box} {
     return $net
 }
 
-proc input_loads {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    return $loads
-}
 
 # The tile's leaves are its clock pin's arrival plus the insertion delay that
 # its model gives. Every flip-flop of the top's sample domain is delayed to
@@ -292,40 +419,87 @@ dict for {group latency} [own_latencies] {
     puts [format "clock: %s flip-flops %.1f ps, tile leaves %.1f ps at the slow corner" $group $latency $leaves]
 }
 
-# The tree builder leaves the few ungated APB flip-flops about 400 ps ahead of
-# the gated ones. Each leaf net whose registers are all over 100 ps early gets
-# a chain that delays it to the mean.
-set apb_pins [dict get [::clock_arrival::latencies [::clock_arrival::macros]] apb_pclk]
-set apb_sum 0.0
-dict for {pin corners} $apb_pins {
-    set apb_sum [expr {$apb_sum + [dict get $corners slow] * 1e12}]
+# The status holding register takes the addressed lane's status from as far as
+# the outer tiles, and its only reader is the APB domain, under a bound that
+# ignores clock latency. Its clock is therefore delayed by about 150 ps beyond
+# the sample mean, which that capture needs at SS.
+set status_loads {}
+foreach inst [$block getInsts] {
+    if {[string match status_data* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+        dict lappend status_loads [[[$inst findITerm CLK] getNet] getName] [$inst findITerm CLK]
+    }
 }
-set apb_mean [expr {$apb_sum / [dict size $apb_pins]}]
-set early_nets {}
-set late_nets {}
-dict for {pin corners} $apb_pins {
-    set latency [expr {[dict get $corners slow] * 1e12}]
-    set name [string map {\\ ""} [get_full_name $pin]]
-    set inst [find_inst [string range $name 0 [expr {[string last / $name] - 1}]]]
-    set net [[$inst findITerm CLK] getNet]
-    if {$latency < $apb_mean - 100.0} {
-        dict lappend early_nets [$net getName] $latency
-    } else {
-        dict set late_nets [$net getName] 1
+if {![dict size $status_loads]} {
+    error "clock: no status holding register found"
+}
+set index 0
+dict for {name loads} $status_loads {
+    set net [$block findNet $name]
+    set driver [[$net getFirstOutput] getInst]
+    delay_chain $net $loads [expr {round(150.0 / $step)}] clock_status_delay$index [$driver getBBox]
+    incr index
+}
+puts "clock: [tcl::mathop::+ {*}[lmap {name loads} $status_loads {llength $loads}]] status flip-flops delayed by [expr {round(150.0 / $step)}] buffers"
+
+# The ungated APB flip-flops sit one clock gate ahead of the gated ones. Each
+# that is more than half a delay buffer early is moved with its leaf net's
+# other early flip-flops behind a chain that delays them to the gated mean.
+proc apb_latencies {} {
+    set result {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] apb_pclk] {
+        set name [string map {\\ ""} [get_full_name $pin]]
+        set inst [find_inst [string range $name 0 [expr {[string last / $name] - 1}]]]
+        set iterm [$inst findITerm CLK]
+        set driver [[[$iterm getNet] getFirstOutput] getInst]
+        set gated [string match ICG* [[$driver getMaster] getName]]
+        dict set result $iterm [list $gated [expr {[dict get $corners slow] * 1e12}]]
+    }
+    return $result
+}
+set gated_sum 0.0
+set gated_count 0
+set apb [apb_latencies]
+dict for {iterm entry} $apb {
+    lassign $entry gated latency
+    if {$gated} {
+        set gated_sum [expr {$gated_sum + $latency}]
+        incr gated_count
+    }
+}
+if {!$gated_count} {
+    error "clock: no gated APB flip-flops found"
+}
+set gated_mean [expr {$gated_sum / $gated_count}]
+set early {}
+dict for {iterm entry} $apb {
+    lassign $entry gated latency
+    if {!$gated && $latency < $gated_mean - $step / 2} {
+        dict lappend early [[$iterm getNet] getName] [list $iterm $latency]
     }
 }
 set index 0
-dict for {name latencies} $early_nets {
-    if {[dict exists $late_nets $name]} continue
+dict for {name members} $early {
     set net [$block findNet $name]
+    set latencies [lmap member $members {lindex $member 1}]
     set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-    set count [expr {round(($apb_mean - $mean) / $step)}]
+    set count [expr {round(($gated_mean - $mean) / $step)}]
+    if {!$count} continue
     set driver [[$net getFirstOutput] getInst]
-    delay_chain $net [input_loads $net] $count clock_apb_delay${index} [$driver getBBox]
-    puts [format "clock: %d apb flip-flops at %.1f ps on %s delayed by %d buffers to %.1f ps" \
-        [llength $latencies] $mean $name $count $apb_mean]
+    delay_chain $net [lmap member $members {lindex $member 0}] $count clock_apb_delay${index} [$driver getBBox]
+    puts [format "clock: %d ungated apb flip-flops at %.1f ps on %s delayed by %d buffers to %.1f ps" \
+        [llength $members] $mean $name $count $gated_mean]
     incr index
 }
 detailed_placement
 estimate_parasitics -placement
+set spread {}
+dict for {iterm entry} [apb_latencies] {
+    lassign $entry gated latency
+    dict lappend spread $gated $latency
+}
+dict for {gated latencies} $spread {
+    puts [format "clock: %s apb flip-flops %d, %.1f to %.1f ps at the slow corner" \
+        [expr {$gated ? "gated" : "ungated"}] [llength $latencies] \
+        [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
+}
 save_stage 4_1_clock_tree

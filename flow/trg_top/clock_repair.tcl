@@ -5,7 +5,11 @@ open_stage_corners $out/4_1_clock_tree.odb
 # port budgets follow the tree
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -setup_margin 10
-repair_timing -hold -hold_margin 10
+# Each of the 6,152 lane inputs needs about 60 ps at FF against the tiles' hold
+# arcs, across the trunk's derated latency. The kit's hold buffers give that in
+# one cell, where the platform's dont-use list bars them.
+unset_dont_use [get_lib_cells HB*]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 100
 detailed_placement
 check_placement -verbose
 

@@ -1,7 +1,10 @@
 source flow/trg_top/stage.tcl
 open_stage $out/2_floorplan.odb
 
-global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
+# Timing-driven placement aborts in its rebuffering pass on this netlist
+# (RequiredCmp::requiredsSave, at 4 and 8 threads alike), so the top is placed
+# for wire length, and placement repair takes up timing.
+global_placement -density $place_density -pad_left 1 -pad_right 1
 
 global_connect
 check_supplies

@@ -19,14 +19,15 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-# The driving cell on the tile's inputs is left out, because the model would
-# count its delay into every arc and the top drives these pins itself.
+# The model leaves out the driving cell, whose delay it would count into every
+# arc, and the derates, which the top applies to the model's arcs itself, as
+# the tile's hand-off views do.
 set source [open constraints/trg_tile.func.sdc]
 set lines [split [read $source] "\n"]
 close $source
-set kept [lsearch -all -inline -not -glob $lines "set_driving_cell *"]
-if {[llength $lines] - [llength $kept] != 1} {
-    error "timing model: expected one set_driving_cell in constraints/trg_tile.func.sdc"
+set kept [lsearch -all -inline -not -regexp $lines {^set_(driving_cell|timing_derate) }]
+if {[llength $lines] - [llength $kept] != 3} {
+    error "timing model: expected one set_driving_cell and two set_timing_derate lines in constraints/trg_tile.func.sdc"
 }
 set lib $::env(TILE_LIB)
 file mkdir [file dirname $lib]
@@ -36,44 +37,28 @@ puts $copy [join $kept "\n"]
 close $copy
 read_sdc $sdc
 
-source $platform/setRC.tcl
-estimate_parasitics -placement
+# a routed tile brings its extracted parasitics, an earlier one is estimated
+set spef [file rootname $::env(TILE_DB)].spef
+if {[file exists $spef]} {
+    read_spef $spef
+} else {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+}
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# scan_en is left free, as in the hand-off views, so that the model keeps the
+# scan_in and scan_out arcs on which the top repairs shift hold
+set scan_port [get_ports scan_en]
+unset_case_analysis $scan_port
+set_input_delay {*}[at_mean_arrival clk] 0 $scan_port
+set_false_path -setup -from $scan_port
+
 write_timing_model -library_name trg_tile_$corner -cell_name trg_tile $lib.tmp
 
-# The tile's set_max_delay on cfg_* cannot be written into a model, which
-# carries the whole route inside the tile as a setup time against clk instead,
-# so that the top would check it a second time against its own bound to the
-# pin. The setup arcs of cfg_* are set to zero. They are kept, because the
-# timer accepts a set_max_delay -to a macro pin only where the pin has a check.
-set source [open $lib.tmp]
-set lines [split [read $source] "\n"]
-close $source
-set config_pin 0
-set config_pins 0
-set zeroed 0
-set edited {}
-foreach line $lines {
-    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-        set config_pin [string match cfg_* $pin]
-        incr config_pins $config_pin
-    } elseif {$config_pin && [regexp {^\s*timing_type : (\S+);} $line -> type] && $type ne "setup_rising"} {
-        error "timing model: $pin has a $type arc"
-    } elseif {$config_pin && [regexp {^(\s*values\(")[^"]*("\);)$} $line -> head tail]} {
-        set line "${head}0.0$tail"
-        incr zeroed
-    }
-    lappend edited $line
-}
-if {!$config_pins || $zeroed != 2 * $config_pins} {
-    error "timing model: $zeroed setup values zeroed on $config_pins cfg_* pins"
-}
-set target [open $lib.tmp w]
-puts -nonewline $target [join $edited "\n"]
-close $target
+source flow/lib/model_config.tcl
+zero_config_setup $lib.tmp
 file rename -force $lib.tmp $lib
-puts "timing model: setup of $config_pins cfg_* pins set to zero"
 puts "timing model: $lib at $corner"

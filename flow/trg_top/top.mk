@@ -13,7 +13,7 @@ TILE_SOURCE = $(if $(TILE_DATABASES),$(firstword $(shell ls -t $(TILE_DATABASES)
 TOP_FLOW := $(FLOW_LIB) flow/trg_top/stage.tcl flow/trg_top/setup.tcl constraints/trg_top.func.sdc \
 	$(TILE_VIEWS)/trg_tile.lef $(TILE_VIEWS)/trg_tile_SS.lib
 
-.PHONY: top-views top-place-global top-place top-scan top-cts top-route-global top-route top-final top-gds
+.PHONY: top-image top-views top-place-global top-place top-scan top-cts top-route-global top-route top-final top-gds
 
 top-views: $(TILE_VIEWS)/trg_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/trg_tile_$(corner).lib)
 top-place-global: $(TOP)/3_1_place_global.odb
@@ -22,7 +22,7 @@ top-scan: $(TOP)/3_4_place_scan.odb $(TOP)/reports/3_4_scan_chains.txt
 top-cts: $(TOP)/4_cts.odb
 top-route-global: $(TOP)/5_1_global_route.odb
 top-route: $(TOP)/5_2_route.odb
-top-final: $(TOP)/6_final.odb $(TOP)/trg_top.scan
+top-final: $(TOP)/6_final.odb $(TOP)/views/trg_top.scan
 top-gds: $(TOP)/6_final.gds
 
 define top_stage
@@ -35,7 +35,7 @@ endef
 # tile abstract and timing views
 $(TOP)/stamps/tile_views: FORCE
 	@test -n "$(TILE_SOURCE)" || { echo "no placed tile database in $(TILE)"; exit 1; }
-	$(call stamp,$@,$(TILE_SOURCE) flow/trg_top/abstract.tcl flow/trg_top/timing_model.tcl flow/lib/kit.tcl constraints/trg_tile.func.sdc)
+	$(call stamp,$@,$(TILE_SOURCE) flow/trg_top/abstract.tcl flow/trg_top/timing_model.tcl flow/lib/model_config.tcl flow/lib/kit.tcl constraints/trg_tile.func.sdc)
 
 $(TILE_VIEWS)/trg_tile.lef: $(TOP)/stamps/tile_views
 	@mkdir -p $(TOP)/logs
@@ -51,9 +51,10 @@ $(TILE_VIEWS)/trg_tile_%.lib: $(TOP)/stamps/tile_views $(KIT_LIB_DIR)/.unpacked
 		$(OPENROAD) -no_init -exit flow/trg_top/timing_model.tcl > $(TOP)/logs/tile_model_$*.log 2>&1
 	@cat $(TOP)/logs/tile_model_$*.time
 
-# the floorplan rule reads these views
+# the floorplan rule reads these views, and the later stages the fast one too
 $(TOP)/stamps/floorplan: $(TILE_VIEWS)/trg_tile.lef $(TILE_VIEWS)/trg_tile_SS.lib
 $(TOP)/2_floorplan.odb: $(TILE_VIEWS)/trg_tile.lef $(TILE_VIEWS)/trg_tile_SS.lib
+$(TOP)/stamps/clock_tree $(TOP)/stamps/cts $(TOP)/stamps/route_global $(TOP)/stamps/final: $(TILE_VIEWS)/trg_tile_FF.lib
 $(TOP)/2_floorplan.odb: export THREADS := $(TOP_THREADS)
 
 # placement
@@ -98,14 +99,18 @@ $(TOP)/stamps/place_scan: $(TOP)/3_3_place_detail.odb $(TOP)/reports/3_3_shift_c
 $(TOP)/3_4_place_scan.odb: $(TOP)/stamps/place_scan
 	$(call top_stage,3_4_place_scan,place_scan)
 
+# The tiles' cells on the chains come from the tile's description of the same
+# stage.
 define top_chains
-	LEVEL=trg_top OUT=$(TOP) THREADS=$(TOP_THREADS) ODB=$1 CHAINS=$2 \
+	@mkdir -p $(dir $2)
+	LEVEL=trg_top OUT=$(TOP) THREADS=$(TOP_THREADS) ODB=$1 CHAINS=$2 TILE_CHAINS=$4 \
 		$(OPENROAD) -no_init -exit -threads $(TOP_THREADS) flow/trg_top/scan_chains.tcl > $(TOP)/logs/$3.log 2>&1
 	@tail -1 $(TOP)/logs/$3.log
 endef
 
-$(TOP)/reports/3_4_scan_chains.txt: $(TOP)/3_4_place_scan.odb flow/trg_top/scan_chains.tcl flow/trg_top/corners.tcl flow/lib/pins.tcl
-	$(call top_chains,$<,$@,3_4_scan_chains)
+$(TOP)/reports/3_4_scan_chains.txt: $(TOP)/3_4_place_scan.odb $(TILE)/reports/3_4_scan_chains.txt \
+		flow/trg_top/scan_chains.tcl flow/trg_top/corners.tcl flow/lib/pins.tcl
+	$(call top_chains,$<,$@,3_4_scan_chains,$(TILE)/reports/3_4_scan_chains.txt)
 
 # clock trunks and trees, then repair at the slow and fast corners
 TOP_CORNERS_FLOW := $(TOP_FLOW) flow/trg_top/corners.tcl $(TILE_VIEWS)/trg_tile_FF.lib
@@ -144,8 +149,10 @@ $(TOP)/6_final.odb: $(TOP)/stamps/final
 
 $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
 
-$(TOP)/trg_top.scan: $(TOP)/6_final.odb flow/trg_top/scan_chains.tcl flow/trg_top/corners.tcl flow/lib/pins.tcl
-	$(call top_chains,$<,$@,6_scan_chains)
+# The tile's final description is read but not made a prerequisite, so that
+# no top target rebuilds the tile.
+$(TOP)/views/trg_top.scan: $(TOP)/6_final.odb flow/trg_top/scan_chains.tcl flow/trg_top/corners.tcl flow/lib/pins.tcl
+	$(call top_chains,$<,$@,6_scan_chains,$(TILE)/views/trg_tile.scan)
 
 # layout stream, with the tile's own layout in each copy, which the tile's
 # flow must have written
@@ -160,3 +167,7 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def flow/lib/stream.py
 		$(TOP_STREAM_INPUTS) > $(TOP)/logs/6_stream.log
 	@tail -1 $(TOP)/logs/6_stream.log
 	mv $@.tmp $@
+
+# picture of the routed top for the README
+top-image: $(TOP)/6_final.gds scripts/gds_image.py
+	$(PYTHON_EXE) scripts/gds_image.py $< doc/images/trg_top_routed.png 240 2000

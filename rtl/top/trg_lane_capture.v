@@ -40,61 +40,66 @@ generate
     end
 endgenerate
 
-// earliest A, latest A and latest B over this lane's terms, as trees of
-// eight leaves; leaves without a hit hold 127 for the minimum and 0 for the maxima
-function [6:0] lower;
-    input [6:0] x;
-    input [6:0] y;
-    begin
-        lower = (x < y) ? x : y;
-    end
-endfunction
+// earliest A, latest A and latest B over this lane's terms
+// Every pair of terms is compared at once and the winner selected one-hot, so
+// the reduction is one comparator deep whatever TERMS is. A chain of pairwise
+// minima took two comparators in series and missed T7 by 150 ps at SS.
+// A term without a hit holds 127 for the minimum and 0 for the maxima, which
+// leaves an empty lane at 127 and 0. Of equal values the lowest term wins.
+wire [7*TERMS-1:0] a_first_leaf;
+wire [7*TERMS-1:0] a_last_leaf;
+wire [7*TERMS-1:0] b_last_leaf;
+wire [TERMS-1:0]   a_first_win;
+wire [TERMS-1:0]   a_last_win;
+wire [TERMS-1:0]   b_last_win;
 
-function [6:0] higher;
-    input [6:0] x;
-    input [6:0] y;
-    begin
-        higher = (x > y) ? x : y;
-    end
-endfunction
-
-wire [55:0] a_first_leaf;
-wire [55:0] a_last_leaf;
-wire [55:0] b_last_leaf;
-wire [27:0] a_first_pair;
-wire [27:0] a_last_pair;
-wire [27:0] b_last_pair;
-wire [13:0] a_first_quad;
-wire [13:0] a_last_quad;
-wire [13:0] b_last_quad;
-
+genvar j;
 generate
-    for (i = 0; i < 8; i = i + 1) begin : leaf
-        if (i < TERMS) begin : used
-            assign a_first_leaf[7*i +: 7] = a_hit[i] ? tile_index[7*i +: 7] : 7'd127;
-            assign a_last_leaf[7*i +: 7] = a_hit[i] ? tile_index[7*i +: 7] : 7'd0;
-            assign b_last_leaf[7*i +: 7] = b_hit[i] ? tile_index[7*i +: 7] : 7'd0;
-        end else begin : spare
-            assign a_first_leaf[7*i +: 7] = 7'd127;
-            assign a_last_leaf[7*i +: 7] = 7'd0;
-            assign b_last_leaf[7*i +: 7] = 7'd0;
+    for (i = 0; i < TERMS; i = i + 1) begin : leaf
+        assign a_first_leaf[7*i +: 7] = a_hit[i] ? tile_index[7*i +: 7] : 7'd127;
+        assign a_last_leaf[7*i +: 7] = a_hit[i] ? tile_index[7*i +: 7] : 7'd0;
+        assign b_last_leaf[7*i +: 7] = b_hit[i] ? tile_index[7*i +: 7] : 7'd0;
+    end
+    for (i = 0; i < TERMS; i = i + 1) begin : win
+        wire [TERMS-1:0] a_first_beats;
+        wire [TERMS-1:0] a_last_beats;
+        wire [TERMS-1:0] b_last_beats;
+        for (j = 0; j < TERMS; j = j + 1) begin : rival
+            if (j < i) begin : lower_term
+                assign a_first_beats[j] = a_first_leaf[7*i +: 7] < a_first_leaf[7*j +: 7];
+                assign a_last_beats[j] = a_last_leaf[7*i +: 7] > a_last_leaf[7*j +: 7];
+                assign b_last_beats[j] = b_last_leaf[7*i +: 7] > b_last_leaf[7*j +: 7];
+            end else if (j > i) begin : higher_term
+                assign a_first_beats[j] = a_first_leaf[7*i +: 7] <= a_first_leaf[7*j +: 7];
+                assign a_last_beats[j] = a_last_leaf[7*i +: 7] >= a_last_leaf[7*j +: 7];
+                assign b_last_beats[j] = b_last_leaf[7*i +: 7] >= b_last_leaf[7*j +: 7];
+            end else begin : self
+                assign a_first_beats[j] = 1'b1;
+                assign a_last_beats[j] = 1'b1;
+                assign b_last_beats[j] = 1'b1;
+            end
         end
-    end
-    for (i = 0; i < 4; i = i + 1) begin : pair
-        assign a_first_pair[7*i +: 7] = lower(a_first_leaf[14*i +: 7], a_first_leaf[14*i + 7 +: 7]);
-        assign a_last_pair[7*i +: 7] = higher(a_last_leaf[14*i +: 7], a_last_leaf[14*i + 7 +: 7]);
-        assign b_last_pair[7*i +: 7] = higher(b_last_leaf[14*i +: 7], b_last_leaf[14*i + 7 +: 7]);
-    end
-    for (i = 0; i < 2; i = i + 1) begin : quad
-        assign a_first_quad[7*i +: 7] = lower(a_first_pair[14*i +: 7], a_first_pair[14*i + 7 +: 7]);
-        assign a_last_quad[7*i +: 7] = higher(a_last_pair[14*i +: 7], a_last_pair[14*i + 7 +: 7]);
-        assign b_last_quad[7*i +: 7] = higher(b_last_pair[14*i +: 7], b_last_pair[14*i + 7 +: 7]);
+        assign a_first_win[i] = &a_first_beats;
+        assign a_last_win[i] = &a_last_beats;
+        assign b_last_win[i] = &b_last_beats;
     end
 endgenerate
 
-wire [6:0] a_first_next = lower(a_first_quad[6:0], a_first_quad[13:7]);
-wire [6:0] a_last_next = higher(a_last_quad[6:0], a_last_quad[13:7]);
-wire [6:0] b_last_next = higher(b_last_quad[6:0], b_last_quad[13:7]);
+reg [6:0] a_first_next;
+reg [6:0] a_last_next;
+reg [6:0] b_last_next;
+integer term;
+
+always @(*) begin
+    a_first_next = 7'd0;
+    a_last_next = 7'd0;
+    b_last_next = 7'd0;
+    for (term = 0; term < TERMS; term = term + 1) begin
+        a_first_next = a_first_next | (a_first_leaf[7*term +: 7] & {7{a_first_win[term]}});
+        a_last_next = a_last_next | (a_last_leaf[7*term +: 7] & {7{a_last_win[term]}});
+        b_last_next = b_last_next | (b_last_leaf[7*term +: 7] & {7{b_last_win[term]}});
+    end
+end
 
 // T7
 always @(posedge clk) begin

@@ -60,9 +60,32 @@ proc read_parasitics {} {
 if {!$dry_run} {
     read_parasitics
 }
+# The top's SDC bounds the configuration route only to the tile's cfg_* pins,
+# which are a module's pins once the tile is linked in, and the tile's own SDC
+# bounds the rest (two sample periods from the pin). Flat, the one bound is
+# laid through those pins over the whole route, the sum of both shares, and
+# hold is not checked on a static input, as at the tile's pin.
+set source [open $sdc]
+set sdc_lines [split [read $source] "\n"]
+close $source
+set pattern {^set_max_delay 903 -ignore_clock_latency -to \$tile_config$}
+set found [lsearch -all -regexp $sdc_lines $pattern]
+if {[llength $found] != 1} {
+    error "flat_timing: expected one configuration bound in $sdc, found [llength $found]"
+}
+set sdc_lines [lreplace $sdc_lines [lindex $found 0] [lindex $found 0] \
+    "set_max_delay [expr {903 + 1806}] -ignore_clock_latency -through \$tile_config" \
+    "set_false_path -hold -through \$tile_config"]
+set out [setting OUT build/checks/flat/${mode}_$corner]
+file mkdir $out
+set flat_sdc $out/flat.sdc
+set copy [open $flat_sdc w]
+puts $copy [join $sdc_lines "\n"]
+close $copy
+
 set ::clock_tree_built 1
 sta::redirect_string_begin
-read_sdc $sdc
+read_sdc $flat_sdc
 set sdc_text [sta::redirect_string_end]
 puts -nonewline $sdc_text
 set sdc_warnings [regexp -all -line {^(Warning \d+|\[WARNING STA-\d+\])} $sdc_text]
@@ -82,8 +105,6 @@ if {!$dry_run} {
 }
 
 # slack across both levels
-set out [setting OUT build/checks/flat/${mode}_$corner]
-file mkdir $out
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 set setup_tns [sta::total_negative_slack_cmd max]

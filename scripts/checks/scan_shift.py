@@ -14,6 +14,7 @@ TILES = 8
 TILE_CHAINS = 8
 TILE_PERIOD_NS = 5.0
 TEST_PERIOD_NS = 1.25
+TOP_WINDOW_SHIFTS = 32
 
 HEADER = re.compile(
     r"^chain (\d+) input (\S+) output (\S+) length (\d+) output_inverted ([01])$")
@@ -26,7 +27,7 @@ def fail(message):
     sys.exit(1)
 
 
-def read_chains(path, listed=True):
+def read_chains(path):
     if not os.path.isfile(path):
         fail(f"{path} is missing")
     chains = []
@@ -62,8 +63,6 @@ def read_chains(path, listed=True):
     if not chains:
         fail(f"{path} describes no chain")
     for chain in chains:
-        if not chain["cells"] and not listed:
-            continue
         if len(chain["cells"]) != chain["length"]:
             fail(f"{path}: chain on scan_in[{chain['port']}] lists {len(chain['cells'])} cells "
                  f"for length {chain['length']}")
@@ -72,28 +71,32 @@ def read_chains(path, listed=True):
     return chains
 
 
-def top_chains(top_path, tile_path, tiles_only):
-    """The top's chains: its own, and each tile's seen through its ports."""
-    # a chain through a tile may leave its cells to the tile's description
-    described = {chain["port"]: chain for chain in read_chains(top_path, listed=False)}
+def top_chains(top_path, tile_path, fault):
+    """The top's chains, each tile's checked against the tile's own description."""
+    chains = read_chains(top_path)
+    described = {chain["port"]: chain for chain in chains}
+    if fault and TILES * TILE_CHAINS // 2 in described:
+        cells = described[TILES * TILE_CHAINS // 2]["cells"]
+        cells[0], cells[1] = (cells[1][0],) + cells[0][1:], (cells[0][0],) + cells[1][1:]
+        print(f"scan_shift: fault, the first two cells on scan_in[{TILES * TILE_CHAINS // 2}] swapped")
     tile = {chain["port"]: chain for chain in read_chains(tile_path)}
-    chains = []
     for port in range(TILES * TILE_CHAINS):
         if port not in described:
             fail(f"{top_path} gives no chain on scan_in[{port}] through u_tile{port // TILE_CHAINS}")
         chain = described[port]
-        inner = tile[port % TILE_CHAINS]
+        inner = tile.get(port % TILE_CHAINS)
+        if not inner:
+            fail(f"{tile_path} gives no chain on scan_in[{port % TILE_CHAINS}]")
         if chain["length"] != inner["length"]:
             fail(f"scan_in[{port}] is {chain['length']} long at the top and {inner['length']} in the tile")
-        if not chain["cells"]:
-            prefix = f"u_tile{port // TILE_CHAINS}/"
-            chain["cells"] = [(prefix + name, master, parity) for name, master, parity in inner["cells"]]
-        chains.append(chain)
-    own = sorted(port for port in described if port >= TILES * TILE_CHAINS)
-    if not own and not tiles_only:
+        prefix = f"u_tile{port // TILE_CHAINS}/"
+        inversion = chain["cells"][0][2] ^ inner["cells"][0][2]
+        for position, (outer, cell) in enumerate(zip(chain["cells"], inner["cells"])):
+            if outer != (prefix + cell[0], cell[1], cell[2] ^ inversion):
+                fail(f"scan_in[{port}] cell {position} is {outer[0]} at the top and {prefix + cell[0]} in the tile")
+    if not any(port >= TILES * TILE_CHAINS for port in described):
         fail(f"{top_path} gives none of the top's own chains")
-    chains += [described[port] for port in own]
-    return chains
+    return sorted(chains, key=lambda chain: chain["port"])
 
 
 def phase_of(level, port):
@@ -102,19 +105,21 @@ def phase_of(level, port):
     return port // (2 * TILE_CHAINS)
 
 
-def ports_of(netlist, module):
-    """Input and output ports of the module, with their widths."""
+def module_body(netlist, module):
     text = open(netlist).read()
     start = text.find(f"module {module} ")
     if start < 0:
         start = text.find(f"module {module}(")
     if start < 0:
         fail(f"{netlist} holds no module {module}")
-    end = text.find("endmodule", start)
-    body = text[start:end]
+    return text[start:text.find("endmodule", start)]
+
+
+def ports_of(netlist, module):
+    """Input and output ports of the module, with their widths."""
     ports = {}
     for direction, width, name in re.findall(
-            r"^\s*(input|output)\s+(\[\d+:\d+\])?\s*(\S+?)\s*;", body, re.M):
+            r"^\s*(input|output)\s+(\[\d+:\d+\])?\s*(\S+?)\s*;", module_body(netlist, module), re.M):
         ports[name] = (direction, width)
     if not ports:
         fail(f"no ports found on {module} in {netlist}")
@@ -178,6 +183,9 @@ def write_bench(path, level, ports, chains, shifts, vcd):
     lines += ["end", "endtask", ""]
 
     stop_shift = shifts - 1
+    # The top's window is its last few shifts, since all eight tiles over half
+    # the run would take gigabytes.
+    window_start = shifts // 2 if level == "trg_tile" else stop_shift - TOP_WINDOW_SHIFTS
     lines += [
         "initial begin",
         '    $readmemb("stimulus.mem", stimulus);',
@@ -195,8 +203,7 @@ def write_bench(path, level, ports, chains, shifts, vcd):
         "    test_mode = 1;",
     ]
     if vcd:
-        # the timer takes activity by cell pin, so the dump reaches into every cell
-        lines += ['    $dumpfile("activity.vcd");', "    $dumpvars(0, dut);", "    $dumpoff;"]
+        lines.append('    $dumpfile("activity.vcd");')
     lines += [
         "    forever begin",
         "        @(posedge clock);",
@@ -217,20 +224,29 @@ def write_bench(path, level, ports, chains, shifts, vcd):
     if level == "trg_tile":
         lines.append("        @(negedge clock);")
     if vcd:
-        lines += [f"        if (shift == {shifts // 2} && phase == 0) begin",
-                  "            $dumpon;",
+        # The timer takes activity by cell pin, so the dump reaches into every
+        # cell. It starts at the window, because Icarus slows down for every
+        # dumped signal even while the dump is off.
+        lines += [f"        if (shift == {window_start} && phase == 0) begin",
+                  "            $dumpvars(0, dut);",
                   '            $display("scan_shift: window from %0.3f", $realtime);',
-                  "        end"]
+                  "        end",
+                  f"        if (shift == {stop_shift} && phase == 0)",
+                  '            $display("scan_shift: window to %0.3f", $realtime);']
     lines += [
         "        if (((scan_out ^ expected[shift]) & care[shift] & phase_mask[phase]) != 0) begin",
         "            errors = errors + 1;",
         '            if (errors < 20) $display("scan_shift: shift %0d phase %0d scan_out %h expected %h care %h",',
         "                shift, phase, scan_out & phase_mask[phase], expected[shift] & phase_mask[phase], care[shift] & phase_mask[phase]);",
         "        end",
+        "        if (errors >= 20) begin",
+        '            $display("scan_shift: %0d shifts, %0d cells checked, %0d errors, stopped", shift + 1, cells, errors);',
+        '            $display("scan_shift: FAIL");',
+        "            $finish;",
+        "        end",
         "        scan_in = (scan_in & ~phase_mask[phase]) | (stimulus[shift + 1] & phase_mask[phase]);",
         f"        if (shift == {stop_shift} && phase == {3 if level != 'trg_tile' else 0}) begin",
         "            check_cells;",
-        '            $display("scan_shift: window to %0.3f", $realtime);',
         '            $display("scan_shift: %0d shifts, %0d cells checked, %0d errors", shift + 1, cells, errors);',
         '            if (errors == 0) $display("scan_shift: PASS");',
         '            else $display("scan_shift: FAIL");',
@@ -255,12 +271,10 @@ def main():
     parser.add_argument("--cells", required=True, nargs="+", help="cell models")
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--vcd", help="activity of the second half of the shifts")
+    parser.add_argument("--vcd", help="activity of the second half of the shifts, or of the last 32 at the top")
     parser.add_argument("--timeout", type=int, default=1800)
-    parser.add_argument("--tiles-only", action="store_true",
-                        help="shift the tiles' chains at the top while the top's own are missing, and still fail")
     parser.add_argument("--fault", action="store_true",
-                        help="drop the last cell of one chain from the description")
+                        help="drop the last cell of one tile chain, or swap two at the top")
     options = parser.parse_args()
 
     for tool in ("iverilog", "vvp"):
@@ -280,8 +294,8 @@ def main():
         if len(chains) != TILE_CHAINS:
             fail(f"the tile has {len(chains)} chains, not {TILE_CHAINS}")
     else:
-        chains = top_chains(options.chains, options.tile_chains, options.tiles_only)
-    if options.fault:
+        chains = top_chains(options.chains, options.tile_chains, options.fault)
+    if options.fault and options.level == "trg_tile":
         chain = chains[len(chains) // 2]
         chain["cells"].pop()
         chain["length"] -= 1
@@ -296,7 +310,7 @@ def main():
     if max(chain["port"] for chain in chains) >= width:
         fail(f"a chain starts beyond scan_in[{width - 1}]")
     unused = sorted(set(range(width)) - {chain["port"] for chain in chains})
-    if unused and not options.tiles_only:
+    if unused:
         fail(f"no chain is described on scan_in[{unused[0]}] and {len(unused) - 1} more")
     stimulus = [[0] * width for _ in range(shifts + 1)]
     expected = [[0] * width for _ in range(shifts + 1)]
@@ -362,10 +376,10 @@ def main():
             vcd_window.cut(os.path.join(options.out, "activity.vcd"), {options.vcd: tuple(window)})
         except ValueError as error:
             fail(str(error))
+    phase_count = len({phase_of(options.level, chain["port"]) for chain in chains})
     print(f"scan_shift: {options.level} {len(chains)} chains of {min(c['length'] for c in chains)} "
-          f"to {longest} flip-flops, {shifts} shifts, every bit out and every cell matched")
-    if options.tiles_only:
-        fail("the top's own chains were left out")
+          f"to {longest} flip-flops on {phase_count} shift phase{'s' if phase_count > 1 else ''}, "
+          f"{shifts} shifts, every bit out and every cell matched")
 
 
 if __name__ == "__main__":
