@@ -27,6 +27,7 @@ proc open_stage_corners {odb {tree_built 1}} {
     read_constraints $::sdc_func
     release_scan_enable
     source $::platform/setRC.tcl
+    set_wire_rc -clock -layer M5
     set_routing_layers -signal M2-$::top_routing_layer -clock M4-$::top_routing_layer
     set_dont_use $::place_dont_use
 }

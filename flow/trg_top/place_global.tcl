@@ -1,10 +1,58 @@
 source flow/trg_top/stage.tcl
 open_stage $out/2_floorplan.odb
 
-# Timing-driven placement aborts in its rebuffering pass on this netlist
-# (RequiredCmp::requiredsSave, at 4 and 8 threads alike), so the top is placed
-# for wire length, and placement repair takes up timing.
-global_placement -density $place_density -pad_left 1 -pad_right 1
+# Each lane's registers (its own cells and the configuration flip-flops behind
+# its byte gates) are held to the west half of the spine beside their tile.
+# The placer keeps other cells out of a region, so the east half is left to
+# them. Placed freely, the
+# configuration registers gathered toward the APB slave at the centre and took
+# their tile's cfg_* nets along the spine, where 700 to 1,300 nets crossed each
+# cut of a spine that holds about 600 vertical tracks (top global route run 1).
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+for {set tile 0} {$tile < 8} {incr tile} {
+    set outline [[$block findInst u_tile$tile] getBBox]
+    set region [odb::dbRegion_create $block lane$tile]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {[$outline xMax] + 540}] [$outline yMin] \
+        [expr {[$outline xMax] + 540 + ([$core xMax] - [$outline xMax] - 540) / 2}] [$outline yMax]
+    set group [odb::dbGroup_create $region lane$tile]
+    set members 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match [string map [list N $tile] {lane\\\[N\\\].*}] $name]} continue
+        $group addInst $inst
+        incr members
+        if {[string match *u_gate.u_cell $name] && ![string match *u_clock.* $name]} {
+            foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+                if {[$load isInputSignal] && [[$load getInst] getGroup] eq "NULL"} {
+                    $group addInst [$load getInst]
+                    incr members
+                }
+            }
+        }
+    }
+    puts "place_global: lane $tile region holds $members cells"
+}
+
+# Timing-driven placement aborts in its rebuffering pass at the second
+# reweighting (RequiredCmp::requiredsSave, at 4 and 8 threads alike), so the
+# nets are reweighted once, at 79% overflow.
+global_placement -density $place_density -timing_driven -timing_driven_net_reweight_overflow {79} \
+    -pad_left 1 -pad_right 1
+
+# Each lane's restart register drives its tile's rst_n, whose model needs the
+# value 324 ps before the tile's clock pin at SS. Placed by wire length, the
+# registers of the outer lanes sat near the centre, 400 um from their pins, so
+# each is put beside its pin before repair buffers the nets.
+for {set tile 0} {$tile < 8} {incr tile} {
+    set pin [[[$block findInst u_tile$tile] findITerm rst_n] getBBox]
+    set register [$block findInst "lane\\\[$tile\\\].u_restart.restart_reg"]
+    if {$register eq "NULL"} {
+        error "place_global: no restart register for lane $tile"
+    }
+    $register setLocation [expr {[$pin xMax] + 1000}] [$pin yMin]
+}
 
 global_connect
 check_supplies

@@ -6,9 +6,14 @@ estimate_parasitics -placement
 # loads on one net, and each later update of that net stalls timing repair.
 # Its case analysis is lifted while the net is buffered, which shift mode
 # needs anyway.
+# test_mode reaches every clock mux and the divider across the whole spine,
+# and left whole it reached them with a slew of 6.9 ns at SS, which the timer
+# carries into every clock path through the muxes.
 unset_case_analysis [get_ports $scan_enable]
+unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports $scan_enable]
+set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 estimate_parasitics -placement

@@ -30,7 +30,10 @@ set sdc_shift constraints/trg_top.shift.sdc
 # floorplan (um)
 set core_margin 1.08
 set strip_width 3.0
-set spine_width 12.0
+# The spine was planned at 12 um. Global routing of the first routed top found
+# 700 to 1,300 nets crossing each cut of it against about 600 vertical tracks
+# on M3, M5 and M7, so it is twice as wide.
+set spine_width 24.0
 set channel 4.0
 set centre_channel 8.0
 set tile_halo 0.54

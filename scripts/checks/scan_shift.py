@@ -225,8 +225,8 @@ def write_bench(path, level, ports, chains, shifts, vcd):
         lines.append("        @(negedge clock);")
     if vcd:
         # The timer takes activity by cell pin, so the dump reaches into every
-        # cell. It starts at the window, because Icarus slows down for every
-        # dumped signal even while the dump is off.
+        # cell. It is set up only at the window, since the top ran half as long
+        # again with the dump set up at the start and switched off.
         lines += [f"        if (shift == {window_start} && phase == 0) begin",
                   "            $dumpvars(0, dut);",
                   '            $display("scan_shift: window from %0.3f", $realtime);',
