@@ -64,9 +64,11 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 # asynchronous resets
 # Each reset port reaches only its synchronisers, which clear at once and
 # release on their own clock. The bound keeps the route to them short, and hold
-# has no meaning on an asynchronous input.
-set_input_delay {*}$sample 0 [get_ports smp_rst_n]
-set_input_delay {*}$apb 0 [get_ports apb_presetn]
+# has no meaning on an asynchronous input. The input delays name no reference
+# register, whose clock arrival (about 860 ps at SS) would otherwise count
+# against the bound and leave 60 ps for the route from the port.
+set_input_delay -clock smp_clk 0 [get_ports smp_rst_n]
+set_input_delay -clock apb_pclk 0 [get_ports apb_presetn]
 set reset_ports [get_ports {smp_rst_n apb_presetn}]
 set_max_delay 903 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports

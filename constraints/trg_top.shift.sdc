@@ -78,7 +78,7 @@ set_output_delay {*}$phase0 -min 0 $top_outputs
 # Each reset port reaches only its synchronisers, which clear at once and
 # release on their own clock. The bound keeps the route to them short, and hold
 # has no meaning on an asynchronous input.
-set_input_delay {*}$phase0 0 [get_ports {smp_rst_n apb_presetn}]
+set_input_delay -clock shift_clk0 0 [get_ports {smp_rst_n apb_presetn}]
 set reset_ports [get_ports {smp_rst_n apb_presetn}]
 set_max_delay 903 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports

@@ -49,19 +49,19 @@ The plan of Tartan-TRG was reviewed against the requirements by working concrete
      - An APB reset alone clears lane 3's configuration in the same cycle as its arm bit while the tile still takes two or three edges, so a mix of old and new pattern bits reaches running logic. The merge masks cross into the running sample domain with no qualifier.
      - An APB reset alone clears only ``ARM`` and ``MERGE``, and the configuration resets only under both resets. Lane settings are written only while the lane is disarmed and masks only while the merge is off. Other writes end with ``apb_pslverr``.
      - ``bench run apb_reset``, ``bench run registers``, crossings check
-     - passes (bench runs apb_reset and registers), crossings check planned
+     - passes (bench runs apb_reset and registers; crossings check of the top with its listed crossings, top flow run 7)
    * - R7
      - serious
      - The test clock divider has no reset, so in four-state simulation both of its bits and all four phases stay unknown, and no chain shifts in the simulation of the final netlist.
      - The divider is cleared asynchronously while ``test_mode`` is low.
      - scan shift simulation, ``bench run shift``
-     - passes (bench run shift), scan shift simulation planned
+     - passes (bench run shift; scan shift simulation with the final tile, 80 chains on four phases, every bit out, on a placed top of top clock tree runs 2 to 5, and on the final netlists of top flow run 7 and tile flow run 9: 930 shifts, 34,649 cells, 0 errors)
    * - R8
      - serious
      - With the divider at the north end, tiles 0 and 1 receive phase 0 about 680 um of clock route ahead of the top's phase-0 flip-flops, which are balanced through the centre trunk. About 100 hold paths from those tiles into the spine fail by about 200 ps at FF in shift mode.
      - The divider sits at the spine's centre beside the sample clock root, and each phase follows a route matched to the sample trunk.
      - signoff timing (shift, FF), flat timing script
-     - planned
+     - fails on top flow run 7: shift hold at FF -382.1 ps (lane inputs against their phase) and paths from the arm synchronisers on smp_clk into the restart logic on phase 0; listed in signoff/pending
    * - R9
      - minor
      - The plan gave eleven register stages as ten cycles of trigger latency. Counted from the start of the cycle in which a word is presented, the event word takes 11 cycles and the thresholds 8, each equal to its limit.
@@ -73,13 +73,13 @@ The plan of Tartan-TRG was reviewed against the requirements by working concrete
      - The reduction at T2 needs the samples beside their T1 levels, but T0 already holds the next word. The 768 missing flip-flops raise the tile from about 2,600 to 3,370 flip-flops, its outline to about 74 x 96 um and the top to about 815 um.
      - T1 registers a copy of the samples, and the sizes and outline are recomputed.
      - first synthesis count
-     - measured at TERMS 3 (flow run 5): 3,688 flip-flops, tile core 101.03 x 131.22 um and die 103.23 x 133.55 um, top die 120.42 x 1,103.49 um
+     - measured at TERMS 3 (flow run 5): 3,688 flip-flops, tile core 101.03 x 131.22 um and die 103.23 x 133.55 um, top die 120.42 x 1,103.49 um, then 132.46 x 1,103.49 um once the spine was doubled for routing (top flow run 6)
    * - R11
      - minor
      - 5.5 ns in, 5.5 ns out and 0.3 ns of uncertainty exceed the 10 ns APB period, so any combinational path from an APB input to an APB output fails.
      - Every APB output comes from a flip-flop, the address is decoded in the setup phase, and a read takes one wait state.
      - signoff timing (APB ports)
-     - planned
+     - the flow's extracted report of top flow run 7 gives the APB group +2.5 ns of setup at SS; the sign-off's APB port paths were not read apart from its worst paths
    * - R12
      - minor
      - ``sts_*`` must carry the lock state, four means with their fraction bits and three thresholds, which is 90 bits and not 40.
@@ -97,13 +97,13 @@ The plan of Tartan-TRG was reviewed against the requirements by working concrete
      - No port carries a shift clock or its phase, so a tester cannot tell which ``test_clk`` edge started the divider. The phases can then sit 1.25 ns later than assumed, inside the scan input window.
      - Phase 0 leaves on the north output ``shift_clk0_out``, and all scan port timing is stated from its rising edge.
      - ``bench run shift``, signoff timing (shift), scan shift simulation
-     - passes (bench run shift), signoff timing and scan shift simulation planned
+     - passes (bench run shift); sign-off timing in shift mode fails on top flow run 7 (setup -1,268.8 ps, hold -514.8 ps), listed in signoff/pending
    * - R15
      - serious
      - The port budgets leave out the sample clock's insertion delay of about 350 ps at SS. Measured from the clock port, the event outputs keep 76 ps, and each of the 6,152 lane inputs would need about 350 ps of hold delay.
      - The budgets count from the mean clock arrival at the port registers. The interpolator's and controller's port registers must be clocked at that latency, which the hand-off gives for each corner.
      - signoff timing (port budgets with ``at_mean_arrival``), Tartan-TRG specification, section Integration
-     - notes written, timing planned
+     - notes written; the top's func timing with ``at_mean_arrival`` misses setup by 116.1 ps and hold by 34.1 ps at FF (top flow run 7), listed in signoff/pending
    * - R16
      - serious
      - The order of Gray decode and precoder inversion is open, and decoding first is wrong. Received levels 1 then 1 must give bits 11, but decoding first gives 10.
@@ -121,10 +121,10 @@ The plan of Tartan-TRG was reviewed against the requirements by working concrete
      - The reset synchronisers, with their asynchronous clear, feed synchronous logic directly, so reset assertion reaches it unsynchronised. This can leave a flip-flop metastable, send a false event, or end a status read as good with bad data.
      - Two plain flip-flops follow each reset synchroniser, the APB copy of the sample reset included, and only their output is used as the synchronous reset.
      - ``bench run smp_reset``, ``bench run apb_reset``, crossings check
-     - passes (bench runs smp_reset and apb_reset), crossings check planned
+     - passes (bench runs smp_reset and apb_reset; crossings check of the top, top flow run 7)
    * - R19
      - serious
      - The arm synchroniser flip-flops are clocked from the unmuxed sample branch, so in shift mode they see ``smp_clk`` and not a shift phase. Stitched into a chain, they would corrupt it.
      - Both arm synchroniser stages and the gate-enable flip-flops on that branch are excluded from scan. Before stitching, the clock of every scan flip-flop must trace to a shift phase.
      - scan shift simulation, clock-trace check before stitching
-     - the top's floorplan stage keeps both arm stages and the gate-enable flip-flops plain; the clock-trace check and the scan shift simulation are planned
+     - passes (the clock-trace check, 5,145 of 5,145 scan flip-flops on ``shift_clk0`` alone, and the scan shift simulation of a placed top of top clock tree runs 2 to 5)

@@ -279,7 +279,7 @@ From west to east the top holds a strip for the input-port buffers, the column o
      - 103.226 um
    * - spine
      - 12 um
-     - 12.010 um
+     - 24.022 um
    * - channels between tiles
      - 4 um
      - 4.118 um
@@ -288,17 +288,21 @@ From west to east the top holds a strip for the input-port buffers, the column o
      - 8.150 um
    * - die width
      - 90 um
-     - 1.08 + 3.024 + 103.226 + 12.010 + 1.08 = 120.42 um
+     - 1.08 + 3.024 + 103.226 + 24.022 + 1.08 = 132.462 um
    * - die height
      - 815 um
      - 1.08 + 0.072 + 8 x 133.546 + 6 x 4.118 + 8.150 + 0.032 + 1.08 = 1,103.49 um
 
-Tile origins are snapped to 0.192 um, the common pitch of the M4 and M6 tracks, so that each tile's edge pins stay on the top's tracks. The 0.072 um and 0.032 um at the south and north ends are left by that snapping. Each lane port is placed on the west edge level with the tile pin that it feeds, and its buffer fills about 19% of the strip beside the tile (56.1 um2 in 302 um2 of rows, top floorplan). The sample clock and reset ports sit in the centre channel on the west edge. The event word and APB ports sit within 36 um of the middle of the east edge, with the APB clock in the middle. The scan and test ports are on the north edge over the spine on M5 and M7, because the tiles block M1 to M6 above them. Each lane's registers sit in the spine beside their tile. The event merge, APB slave and event word register sit at the spine's centre beside the east ports. The top routes on M7 over the tiles and channels.
+Tile origins are snapped to 0.192 um, the common pitch of the M4 and M6 tracks, so that each tile's edge pins stay on the top's tracks. The 0.072 um and 0.032 um at the south and north ends are left by that snapping. Each lane port is placed on the west edge level with the tile pin that it feeds, and its buffer fills about 19% of the strip beside the tile (56.1 um2 in 302 um2 of rows, top floorplan). The sample clock and reset ports sit in the centre channel on the west edge. The event word and APB ports sit within 36 um of the middle of the east edge, with the APB clock in the middle. The scan and test ports are on the north edge over the spine on M5 and M7, because the tiles block M1 to M6 above them. Each lane's registers, and the configuration flip-flops behind its byte gates, are held by a placement region to the west half of the spine beside their tile, so that each tile's ``cfg_*`` nets stay beside it. The restart register of each lane is placed beside its tile's ``rst_n`` pin. The event merge, APB slave and event word register sit at the spine's centre beside the east ports. The top routes on M7 over the tiles and channels.
 
 Clock distribution
 ------------------
 
 The sample clock runs from its port through the centre channel to the spine, then down a binary trunk of equal length to the eight root gates, one beside each tile's clock pin. The longest branch, to tiles 0 and 7, is about 480 um. The top's own sample-domain flip-flops are balanced to the tiles' leaves, whose latency the tile's timing model gives. The planned insertion delay from the ``smp_clk`` port to the port registers is about 350 ps at SS (estimate).
+
+The APB clock leaves its root mux beside the ``apb_pclk`` port buffer. The 568 byte gates are sinks of the APB tree and get no tree of their own, since each drives at most eight flip-flops beside it. The tree builder builds separate trees for the gates and for the 169 ungated APB flip-flops, so the ungated ones are delayed to the gated mean by buffer chains, and any sink left more than 25 um from its leaf buffer is moved to the nearest leaf of its own tree. The gated flip-flops then arrive from 473 to 626 ps at SS and the ungated ones from 530 to 671 ps (top clock tree run 5). Hold between them is repaired. Every clock mux sits beside the buffer that feeds it, with NAND2x2 paths, and each tile's clock pin is driven by a BUFx12f after its mux.
+
+The status holding register is clocked about 150 ps after the sample mean. It takes the addressed lane's status from as far as the outer tiles, and its only reader is the APB domain, under a bound that ignores clock latency, so the later clock costs nothing downstream.
 
 The test clock runs from its north port down the spine to the divider, a two-bit Johnson counter at the spine's centre beside the sample clock root. Its outputs and their inverses give the four 200 MHz phases a quarter period apart. It is cleared asynchronously while ``test_mode`` is low, so the phases start in a known order on entering shift mode and are never unknown in simulation. Tiles 0 and 1 and the top shift on phase 0, tiles 2 and 3 on phase 1, tiles 4 and 5 on phase 2, and tiles 6 and 7 on phase 3, so the package never sees all eight tiles shift on one edge. Each phase leaves the divider along a route matched to the sample trunk, and the top's sample and APB roots take phase 0 at the centre. In shift mode the top and tiles 0 and 1 therefore see the same insertion delay as in func mode, and hold closes where they meet. Paths between the top and the other tiles cross phases that are 1.25 ns apart or more, which covers their hold. Phase 0 also leaves on the north output ``shift_clk0_out``, to which the scan port timing refers.
 
@@ -481,7 +485,7 @@ After placement and repair the core holds 57,629 cells and 1,948 tap and end cel
 Top outline
 -----------
 
-The top's die is 120.42 um by 1,103.49 um (see Top floorplan), against the planned 90 um by 815 um, because the tile grew. The top's cells take 5,201 um2 at the start of global placement, scan flip-flops and port buffers included, against 17,318 um2 of free rows (top global placement). The spine alone is 13,230 um2.
+The top's die is 132.46 um by 1,103.49 um (see Top floorplan), against the planned 90 um by 815 um. The height follows from the tile, which grew. The width follows from the spine, which was doubled to 24 um when the first global route of the 12 um spine found 650 to 1,332 nets across each horizontal cut against about 600 vertical tracks on M3, M5 and M7 (top clock tree runs 2 to 5 and global route run 1). The top's cells take 5,269 um2 at the start of global placement, scan flip-flops and port buffers included (top flow run 6).
 
 Stage timing
 ------------
@@ -660,7 +664,7 @@ In shift mode the tester sees the shift clocks only through ``shift_clk0_out``, 
 
 The supply is taken from the bump array on M8 and M9 at 45 um pitch. The block's static drop is held to 2.4% at the functional load with each bump modelled as source points on the M9 straps under a 16 um pad, so the drop of the bumps and package lies outside this budget.
 
-The block's outline is 120.42 um by 1,103.49 um, derived in section Top outline and fixed at RTL freeze.
+The block's outline is 132.46 um by 1,103.49 um, derived in section Top outline and fixed at RTL freeze.
 
 The hand-off holds the following, built by make from the repository:
 

@@ -64,6 +64,7 @@ $(CHECK_CLOCK_RUNS): check-clock-%: $(KIT_LIB_DIR)/.unpacked
 	$(eval run := $(subst -, ,$*))
 	LEVEL=$(word 1,$(run)) MODE=$(word 2,$(run)) CORNER=$(word 3,$(run)) \
 		DESIGN=$(if $(filter trg_tile,$(word 1,$(run))),$(CHECK_TILE_DB),$(CHECK_TOP_DB)) \
+		SPEF=$(basename $(if $(filter trg_tile,$(word 1,$(run))),$(CHECK_TILE_DB),$(CHECK_TOP_DB))).spef \
 		$(CHECK_OPENROAD) scripts/checks/clock_report.tcl > $(CHECKS)/clock/$*.log 2>&1 \
 		|| { tail -3 $(CHECKS)/clock/$*.log; exit 1; }
 	@grep '^clock_report' $(CHECKS)/clock/$*.log
@@ -111,7 +112,7 @@ check-ir-tile: check-power check-scan-tile
 	$(call ir_images,trg_tile,$(TILE_IR_SCALE_MV))
 	MODE=compare OUT=$(CHECKS)/ir/trg_tile $(CHECK_OPENROAD) scripts/checks/ir_maps.tcl | grep '^ir_maps'
 
-check-ir-top: check-power check-scan-top
+check-ir-top: check-power check-scan-top $(TILE_VIEWS)/trg_tile_TT.lib
 	@mkdir -p $(CHECKS)/ir
 	LEVEL=trg_top DESIGN=$(CHECK_TOP_DB) MODE=func VCD=$(CHECKS)/power/armed.vcd \
 		SCOPE=trg_top_power_tb/dut OUT=$(CHECKS)/ir/trg_top $(CHECK_OPENROAD) scripts/checks/ir_maps.tcl \

@@ -86,5 +86,41 @@ Runs
      - not routed
      - not run
      - spine 32.9%
+   * - tile flow run 9
+     - tile
+     - GDS, views, SIGNOFF PASS
+     - +13.4, extracted
+     - 0
+     - +18.2 SS, +3.0 FF
+     - 0
+     - 0 router markers; drc passes
+     - 7,915 um2, 60% of the core
+   * - top clock tree runs 2 to 5
+     - top
+     - clock tree, then global route
+     - -152.7 to -46.1 at the tree
+     - not recorded
+     - -157.7 (run 2, repair stopped) to +10.0
+     - 162,083 (run 5)
+     - not run
+     - spine 12 um
+   * - top flow run 6
+     - top
+     - GDS
+     - -41.4 at global route, 0 markers after routing
+     - not recorded
+     - +15.6 SS after the tree
+     - 0
+     - 0 router markers
+     - 132.46 x 1,103.49 um die, spine 24 um
+   * - top flow run 7
+     - top
+     - GDS, whole sign-off run
+     - -116.1, extracted (sign-off)
+     - -2.44 ns over 60 endpoints (sign-off)
+     - -17.7 SS, -34.1 FF (sign-off)
+     - 0
+     - 0 router markers
+     - 116,954 um2 of cells with the tiles, 81% of the core
 
 WNS and TNS are setup at SS in func mode with 5% derates and the locked uncertainty. Each run that decided something has a record in this folder, titled by the run.

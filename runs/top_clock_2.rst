@@ -60,3 +60,14 @@ Global route run 1
 ==================
 
 Global routing of run 4 did not converge. After five extra passes 162,083 gcell overflows remained, 126,171 of them on M3, and most lay over the tiles, where no horizontal layer is free, on nets that the router pushed out of the spine. Counting the nets whose pins span each horizontal cut of the spine gave 650 to 1,332, against about 600 vertical tracks on M3, M5 and M7 in a 12 um spine. Many were configuration nets: the configuration registers had gathered toward the APB slave at the centre and ran their tile's ``cfg_*`` nets along the spine (192 ``cfg_term_pattern`` and 192 ``cfg_term_mask`` nets across the cut at 450 um). Each lane's registers and the configuration flip-flops behind its byte gates are now held to the spine beside their tile, and the spine is 24 um wide, which makes the die 132.46 um by 1,103.49 um.
+
+Top flow runs 6 and 7
+=====================
+
+With the lanes' registers held beside their tiles and a 24 um spine, global routing converged after one extra pass with no overflow (27.9% of the routing resource, M3 at 46.9%), and setup at SS read -41.4 ps on global-route parasitics. At the tree, setup at SS was +10.1 ps and hold was met at both corners with 7,515 hold cells.
+
+Run 6 routed with 0 markers in 2,130 s at 4 threads. It was built with the reset input delays that still named a reference register, whose clock arrival of about 860 ps left 60 ps of the 903 ps bound for the route from the reset ports (-49.6 ps at global route). The SDC now gives those ports a plain input delay, and run 7 rebuilt the top from synthesis with it (routing at 8 threads, 1,289 s, 0 markers). At the tree it gave the same slack as run 6 in every group but the bounds on the reset paths.
+
+Run 7 is the top that was signed off (record: top sign-off 1). Its final stage renames the 300 nets that the clock stage named after their buffers, since the sign-off netlist reader refused a cell and a net of one name.
+
+The scan shift simulation of run 7's final netlist with the tile's (``make check-scan-top``) passed: 80 chains of 320 to 461 flip-flops on four phases, 930 shifts, 34,649 cells checked, 0 errors.

@@ -1505,11 +1505,14 @@ module trg_top_tb;
     bit      expected;
     power_up();
     wait_cycles(20);
+    // in a netlist with chains, scan_en alone turns every register to its scan
+    // input, so event words and read data are no longer compared from here on
+    check_events = 1'b0;
+    check_apb = 1'b0;
     scan_en = 1'b1;
     test_clock_run = 1'b1;
     repeat (5) @(posedge test_clk);
     #0.3;
-    check_events = 1'b0;
     test_mode = 1'b1;
     start = $realtime;
     edges = 0;

@@ -4,6 +4,7 @@ open_stage_corners $out/4_1_clock_tree.odb
 
 # port budgets follow the tree
 estimate_parasitics -placement
+repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -repair_tns 100 -setup_margin 10
 # Each of the 6,152 lane inputs needs about 60 ps at FF against the tiles' hold
 # arcs, across the trunk's derated latency. The kit's hold buffers give that in

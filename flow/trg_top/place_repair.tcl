@@ -11,6 +11,13 @@ estimate_parasitics -placement
 # carries into every clock path through the muxes.
 unset_case_analysis [get_ports $scan_enable]
 unset_case_analysis [get_ports test_mode]
+
+# Synthesis gives each constant one tie cell, and the lane gates' tied test
+# enables then hung on one net along the spine with a slew of 1.9 ns. Each
+# load gets a tie cell of its own.
+repair_tie_fanout -separation 1.0 [lindex $tie_low 0]/[lindex $tie_low 1]
+repair_tie_fanout -separation 1.0 [lindex $tie_high 0]/[lindex $tie_high 1]
+estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports $scan_enable]
 set_case_analysis 0 [get_ports test_mode]

@@ -1,8 +1,8 @@
 source flow/trg_top/stage.tcl
 open_stage $out/5_1_global_route.odb
 
-detailed_route -output_drc $out/reports/5_2_route_drc.rpt -save_guide_updates \
-    -bottom_routing_layer M2 -top_routing_layer $top_routing_layer -verbose 1
+set_routing_layers -signal M2-$top_routing_layer
+detailed_route -output_drc $out/reports/5_2_route_drc.rpt -save_guide_updates -verbose 1
 set source [open $out/reports/5_2_route_drc.rpt]
 set markers [llength [regexp -all -inline -line {^violation type} [read $source]]]
 close $source

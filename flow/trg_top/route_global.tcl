@@ -7,6 +7,16 @@ open_stage_corners $out/4_cts.odb
 set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
 global_route -congestion_report_file $out/reports/5_1_congestion.rpt -verbose
 
+# slew and capacitance repair on global-route parasitics, rerouting only what
+# changed; the first routed top left 14 port buffers over the capacitance
+# limit on the long scan input nets
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/5_1_congestion_incremental.rpt
+check_placement -verbose
+
 # The kit has no antenna rules and no diode cell, so any finding stops here.
 if {[check_antennas -report_file $out/reports/5_1_antenna.rpt]} {
     error "antenna violations with no diode cell to repair them"

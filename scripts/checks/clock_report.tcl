@@ -64,17 +64,29 @@ puts "clock_report: $block $mode $corner, $design, parasitics $parasitics"
 puts [format "clock_report: cell area %.0f um2, utilisation %.1f%%" $cell_area $utilisation]
 
 # A register on a port's net means that no tree was built.
+# A clock that the mode's case analysis stops at its mux reaches none of its
+# registers, and is reported as stopped. One that reaches only some of them
+# stops the check.
 proc summary {label pins} {
     set latencies {}
+    set stopped {}
     foreach pin $pins {
         if {[llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]]} {
             error "clock_report: [get_full_name $pin] hangs on a port's net, so the database has no clock tree"
         }
         set arrival [get_property $pin arrival_max_rise]
         if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-            error "clock_report: [get_full_name $pin] has no clock arrival ($arrival)"
+            lappend stopped [get_full_name $pin]
+            continue
         }
         lappend latencies $arrival
+    }
+    if {[llength $stopped] && [llength $latencies]} {
+        error "clock_report: $label reaches [llength $latencies] registers, and [llength $stopped] have no arrival, [lindex $stopped 0] among them"
+    }
+    if {![llength $latencies]} {
+        puts "clock_report: $label stopped in this mode at all [llength $stopped] registers"
+        return 0
     }
     set count [llength $latencies]
     set min [tcl::mathfunc::min {*}$latencies]
@@ -82,19 +94,19 @@ proc summary {label pins} {
     set mean [expr {[tcl::mathop::+ {*}$latencies] / $count}]
     puts [format "clock_report: %-14s %6d pins  latency min %6.1f max %6.1f mean %6.1f ps  skew %5.1f ps" \
         $label $count $min $max $mean [expr {$max - $min}]]
+    return 1
 }
 
 # latency at the registers, per clock
 set measured 0
-foreach clock [all_clocks] {
-    set name [get_name $clock]
+foreach measured_clock [all_clocks] {
+    set name [get_name $measured_clock]
     set pins [all_registers -clock_pins -clock $name]
     if {![llength $pins]} {
         puts "clock_report: $name reaches no register"
         continue
     }
-    summary $name $pins
-    incr measured
+    incr measured [summary $name $pins]
 }
 if {!$measured} {
     error "clock_report: no clock reaches a register"

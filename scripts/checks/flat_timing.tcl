@@ -99,8 +99,46 @@ if {!$dry_run} {
         error "flat_timing: no annotation count in '$annotation'"
     }
     regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
-    if {$unannotated || [info exists partial] && $partial} {
-        error "flat_timing: drivers without full parasitics: $annotation"
+    # A driver whose net reaches nothing (an unread input port, a dummy load
+    # of the clock tree) has no parasitics to read and is counted apart.
+    set dangling 0
+    set missing {}
+    if {$unannotated} {
+        sta::redirect_string_begin
+        report_parasitic_annotation -report_unannotated
+        set listing [sta::redirect_string_end]
+        set section 0
+        foreach line [split $listing "\n"] {
+            if {[regexp {Found \d+ unannotated drivers} $line]} {
+                set section 1
+                continue
+            }
+            if {[regexp {Found \d+ partially unannotated drivers} $line]} {
+                set section 0
+                continue
+            }
+            if {!$section || ![regexp {^\s+(\S+)$} $line -> name]} continue
+            set object [get_pins -quiet $name]
+            if {![llength $object]} {
+                set object [get_ports -quiet $name]
+            }
+            if {![llength $object]} {
+                error "flat_timing: unannotated driver $name is neither a pin nor a port"
+            }
+            set net [get_nets -quiet -of_objects $object]
+            if {![llength $net] || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] <= 1} {
+                incr dangling
+            } else {
+                lappend missing $name
+            }
+        }
+        if {$dangling + [llength $missing] != $unannotated} {
+            error "flat_timing: read [expr {$dangling + [llength $missing]}] of $unannotated unannotated drivers from the listing"
+        }
+    }
+    puts "flat_timing: $dangling drivers with nothing to drive left without parasitics"
+    if {[llength $missing] || [info exists partial] && $partial} {
+        error "flat_timing: drivers without full parasitics: [llength $missing] loaded, [lrange $missing 0 9]; $annotation"
     }
 }
 

@@ -2,53 +2,64 @@
 
 Tartan-TRG is the PAM4 serial pattern trigger of an oscilloscope's acquisition ASIC. Eight lane tiles (`trg_tile`, placed as `u_tile0` to `u_tile7`) each take 96 interpolated 8-bit samples per cycle from one lane, slice them against three thresholds held by a decision-directed loop, invert the precoder and Gray-decode, hunt and lock to a 32-symbol frame marker and match TERMS trigger terms under mask. The top (`trg_top`) merges the lanes' hits with a 64-bit timestamp, runs A-then-B qualification, sends one event word per cycle to the acquisition memory controller and holds the APB registers, the root clock gates and the shift clock divider. It is built in ASAP7 for 1.107 GHz at SS (0.63 V, 100 C) with staggered-shift scan.
 
-![Placed tile](doc/images/trg_tile_placed.png)
+![Routed tile](doc/images/trg_tile_routed.png)
 
-The placed tile (flow run 8): input registers in red along the west edge, logic in green, buffers in amber. The picture is drawn by `scripts/layout_image.py` from `build/trg_tile/3_3_place_detail.odb` (`make tile-image`).
+The routed tile of tile flow run 9, drawn from its GDS by `scripts/gds_image.py` (`make tile-image-routed`): M5 in violet and M6 in cyan (the supply straps), with M2 to M4 beneath. The placed tile of the same flow is in doc/images/trg_tile_placed.png (`make tile-image`).
+
+<img src="doc/images/trg_top_routed.png" alt="Routed top" height="600">
+
+The routed top of top flow run 7 (`make top-image`): the eight tiles stacked north to south, the 24 um spine on the east side with its M7 routing (magenta), and the M8 and M9 supply mesh.
 
 ## Targets and results
 
-Figures are from the design and flow of commit `8fabddc`; later commits changed only documents and the list of open items. Each figure names the run that gave it, and runs/ has the records.
+Each figure names the run that gave it, and runs/ has the records. The tile figures are from the design of this commit; the top figures are from the runs named, on the design of this commit unless a row says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| lane throughput | 212.5 Gb/s | 212.6 Gb/s | bench run workload, `signoff run --only lock,design,bench,goals` |
-| trigger latency, every lane and mode | 11 cycles | 11 on every run that measures it | bench runs workload and flit |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | `signoff run signoff/trg_tile.toml` on tile flow run 9 |
+| lane throughput | 212.5 Gb/s | 212.6 Gb/s | bench run workload, `signoff run --only lock,design,bench,coverage,mutants,goals` on trg_top |
+| trigger latency, every lane and mode | 11 cycles | 11 on every run that measures it, spread 0 | bench runs workload and flit |
 | threshold loop latency | 8 cycles | 8 | bench run workload |
-| bench runs on the RTL of both levels | all pass | 11 of 11 | `signoff run --only lock,design,bench` (trg_tile, trg_top) |
-| line and branch coverage | 90% each | 100% and 99.5% (trg_top), 100% and 100% (trg_tile) | CI trial of `.ci/run`, `signoff run --only coverage` |
-| mutants caught | 85% of 30, 70% of 20 in control | 90% and 100% (trg_top), 93% and 95% (trg_tile) | CI trial of `.ci/run`, `signoff run --only mutants` |
-| tile cells at synthesis | plan 27,000 | 56,406 at TERMS 4, 55,568 at TERMS 3 | tile flow runs 1 and 5 |
-| top cells at synthesis, tile a black box | plan 14,000 | 23,962 | `make top-synth` |
-| tile outline at 54% | plan 74 x 96 um | core 101.03 x 131.22 um (54.1%) | tile flow run 5 |
-| top die | plan 90 x 815 um | 120.42 x 1103.49 um | top placement run 1 |
-| tile setup at SS, placed, ideal clock | WNS no worse than -45 ps | 0.0 ps, TNS 0 | tile flow run 5 |
-| tile, routed and extracted, func | setup at SS, hold at SS and FF | setup +13.4 ps, hold +18.2 ps (SS) and +3.0 ps (FF) | sign-off of tile flow run 8 |
-| tile, routed and extracted, shift | setup at SS, hold at SS and FF | setup +833.6 ps, hold +17.7 ps (SS) and +3.0 ps (FF) | sign-off of tile flow run 8 |
-| tile DRC, LVS, routing | clean | router 0 markers; drc passes on the run 7 layout, lvs and routing on run 8 | sign-off of tile flow runs 7 and 8 |
-| tile port registers against the mean clock arrival | 5% of the period or 30 ps | within 11 ps at SS and FF | tile flow run 7 |
-| top setup at SS, placed, ideal clock (smp_clk) | met | +3.0 ps | top scan and clock tree run 1 |
-| top, after the clock tree | setup and hold met | setup -119.5 ps, hold -352.3 ps; hold repair ran out of buffers | top scan and clock tree run 1 |
-| SLVT share | at most 32% | 1.1% (tile, routed), 3.7% (top's own cells, placed) | tile flow run 8, `scripts/checks/slvt_share.tcl` |
-| static IR drop, tile | 0.6% of the supply | 0.48% at 1.25 times the functional load, estimate from the clock tree database at TT | `scripts/checks/ir_maps.tcl` |
-| idle power | at most 15% of full load | 8.1%, estimate from placed databases at TT without the top's clock tree | `scripts/checks/idle_power.py` |
-| scan chains, tile | 8 chains within 5% | 8 of 461; every bit shifts through in simulation of the clock tree netlist | tile flow run 7, `scripts/checks/scan_shift.py` |
-| scan chains, top | no longer than a tile's, one root each | 14 of 320 or 321 (APB), 2 of 332 (sample) | top scan and clock tree run 1 |
-
+| bench runs on the RTL of both levels | all pass | 11 of 11 | as above, and the tile's sign-off |
+| line and branch coverage | 90% each | pass on both levels | the same runs |
+| mutants caught | 85% of 30, 70% of 20 in control | pass on both levels | the same runs |
+| tile cells at synthesis | plan 27,000 | 55,568 at TERMS 3 | tile flow run 9 |
+| top cells at synthesis, tile a black box | plan 14,000 | 24,013 | `make top-synth` |
+| tile outline at 54% | plan 74 x 96 um | core 101.03 x 131.22 um, die 103.23 x 133.55 um | tile flow run 5 |
+| top die | plan 90 x 815 um | 132.46 x 1,103.49 um (spine 24 um) | top flow run 6 |
+| tile, extracted, func | setup at SS, hold at SS and FF | setup +13.4 ps, hold +18.2 ps (SS) and +3.0 ps (FF) | tile sign-off |
+| tile, extracted, shift | setup at SS, hold at SS and FF | setup +833.6 ps, hold +17.7 ps (SS) and +3.0 ps (FF) | tile sign-off |
+| tile port registers against the mean clock arrival | 45.2 ps | 7.2 ps at SS | tile sign-off |
+| tile static IR drop | 0.6% | 0.21% (VDD), 0.19% (VSS) | tile sign-off |
+| tile DRC, LVS, routing | clean | pass | tile sign-off |
+| SLVT share | at most 32% | 1.1% (tile, routed) | tile flow run 9 |
+| scan chains, tile | 8 chains within 5% | 8 of 461 | tile flow run 9 |
+| top setup and hold after the clock tree, placement parasitics | met at SS and FF | setup +10.1 ps (SS), hold +15.6 ps (APB, SS), +23.4 ps (sample, SS); 7,515 hold cells | top flow run 7 |
+| top global route | no overflow | 0 overflows, 27.9% of the resource; setup at SS -41.4 ps | top flow run 7 |
+| top detailed route | 0 markers | 0 markers after 34 passes (1,289 s at 8 threads) | top flow run 7 |
+| top sign-off | SIGNOFF PASS | not signed off; see signoff/pending | `signoff run signoff/trg_top.toml` on top flow run 7 |
+| top, extracted, func | setup at SS, hold at SS and FF | setup -116.1 ps (60 endpoints, a mask to lane 7's T7 under its 903 ps bound), hold -17.7 ps (SS) and -34.1 ps (FF, 1,280 endpoints) | top sign-off |
+| top, extracted, shift | setup at SS, hold at SS and FF | setup -1,268.8 ps, hold -514.8 ps (SS) | top sign-off |
+| top electrical | within limits | 1,122 pins over the slew limit at SS (worst 1.9 ns, a tie net), 14 over the capacitance limit | top sign-off |
+| top structure, equivalence, placement, grid, parasitics, macros, power, mutants, coverage | pass | pass | top sign-off and the runs after it named in runs/top_signoff_1.rst |
+| scan chains, top | no longer than a tile's, one root each | 16 of 320 to 332 | top flow run 7 |
+| scan shift simulation of the final netlists | every bit of every chain out, four phases | 80 chains of 320 to 461, 930 shifts, 34,649 cells checked, 0 errors | `make check-scan-top` on top flow run 7 and tile flow run 9 |
+| SLVT share, top | at most 32% | 0.31% of the top's own cells | top flow run 7, `make check-slvt` |
 ## Status
 
-The design is not signed off. No level has a SIGNOFF PASS.
+The design is not signed off. The tile is: `signoff run signoff/trg_tile.toml` gives SIGNOFF PASS on tile flow run 9. The top is routed to GDS (top flow run 7) and its whole sign-off run has misses, each in signoff/pending with its figure and cause.
 
-Closed: the specification, the interface and the design review table; the reference model and the self-checking testbench, which passes on the RTL of both levels; the RTL of both levels; the constraints of both levels in both modes; the tile's flow from RTL to GDS and views; the top's flow through placement, scan stitching and its clock trunk; CI.
+The RTL is frozen as of commit ef8c839, the last to change rtl/. That change rewrote the T7 lane reduction for timing (proven equal to the previous RTL, see runs/top_clock_2.rst). The tile's outline and the top's die are in the specification, sections Tile outline and Top outline. After the freeze an RTL change needs a reason from a report, a review or a failing test.
+
+Closed: the specification, the interface and the design review table; the reference model and the self-checking testbench; the RTL of both levels; the constraints of both levels in both modes; the tile from RTL to GDS and views, signed off; the top from RTL to GDS; CI.
 
 Open:
-- The tile is 2.06 times its planned cell count even at TERMS 3, so its outline and the top's die are larger than planned (the record of tile flow run 1 gives the cause).
-- The top's hold repair after the clock tree runs out of buffers on the skew of its APB tree (byte-gated against ungated flip-flops), so the top is not routed and has no GDS, and its sign-off has not run.
-- The sample clock's insertion at the top reaches 745 ps at SS at the tiles' leaves through the designed trunk (top scan and clock tree run 1), against the 350 ps planned. The interpolator and the controller must clock their port registers at that latency, and the figure will be restated per corner from the routed top.
-- The tile's second whole sign-off run, on tile flow run 8, passed lock, design, size, structure, placement, crossings, equiv, rtl, lvs, grid, parasitics, electrical, slack, corners, routing, power and bench before this state was recorded. Its gatesim, coverage, mutants, drc, clocks, sdc, constrained, exceptions, ir, goals and record had not been judged. The items known to be open stand in signoff/pending with their reasons, as do all layout checks of the top.
-- The RTL is not frozen.
+- The top's timing after extraction. Both shift-mode misses and the fast-corner hold misses appeared only once the top was extracted: the clock tree was balanced on placement parasitics, and the routed trunk reads far faster than its estimate. Paths from a shift phase into the plain gate-enable and arm flip-flops, which stay on the sample clock in shift mode, are timed as synchronous by the shift SDC. The configuration, mask and status bounds of one sample period are met only beside the tiles.
+- The top's slew and capacitance: the lane gates' test enables hang on one tie net along the spine, and the long scan input nets from the north edge have no repeaters. The flow now gives each tie load its own cell and repairs slew and capacitance after the tree and at global route, but that has not been run on the top.
+- The flow changes since top flow run 7 (tie cells, repair after the tree and at global route) and the bench's shift run, which now stops comparing event words and read data before it raises scan_en, have not been run through a whole top sign-off.
+- The sample clock reaches the tiles' pins at about 600 ps at SS (extracted, top flow run 7), against the 350 ps planned to the port registers. The interpolator and the controller must clock their port registers at the mean arrival, which the hand-off states per corner once the top is signed off.
+- `make signoff` has been run stage by stage in this state (each make target and each check named in runs/), not yet as one run from a clean checkout.
 - Five mutants survive: see Verification below.
-- The top's scan shift simulation and the flat timing of both levels wait for the top's final netlist.
 
 ## Verification
 
@@ -80,7 +91,7 @@ Known weaknesses of the bench, each a surviving mutant that still needs a better
 | `trg_tile_first` | a constant bit and an OR term of the lowest-match tree | no run puts two marker matches in one hunting word at the offsets that these bits separate |
 | `trg_tile_shifter` | one OR term of the mean's gain shift stuck at 0 | no run reaches that mean bit at that gain |
 
-The shift-mode survivors are left to the scan shift simulation of the final netlists, which is not written yet.
+The shift-mode survivors act on the RTL only through the clock muxes and the divider, which the RTL bench cannot see at its ports. The scan shift simulation of the netlists (`scripts/checks/scan_shift.py`) exercises every phase and mux, but it runs on netlists, not on the mutated RTL, so it does not kill them.
 
 ## Running it
 
@@ -92,11 +103,17 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` (goals too at th
 
 | make target | result |
 |---|---|
-| `tile-synth`, `tile-floorplan`, `tile-place-global`, `tile-place` | the tile's stages, one database each under `build/trg_tile/` |
+| `tile-synth`, `tile-floorplan`, `tile-place-global`, `tile-place`, `tile-scan`, `tile-cts`, `tile-route-global`, `tile-route`, `tile-final`, `tile-gds` | the tile's stages, one database each under `build/trg_tile/` |
+| `tile-views` | the tile's hand-off views: LEF, Liberty at SS, TT and FF (one session a corner), netlist, SPEF, SDC of each mode, scan chain description, GDS |
 | `tile-check-floorplan` | holds the placed tile and the flow's settings to the floorplan targets |
+| `tile-image`, `tile-image-routed` | the pictures in doc/images |
 | `top-synth` | the top with the tile as a black box |
-| `top-views` | the tile's LEF abstract and Liberty models, one session a corner |
-| `top-floorplan`, `top-place-global`, `top-place` | the top's stages under `build/trg_top/` |
+| `top-views` | the top's own copies of the tile's LEF abstract and Liberty models, one session a corner |
+| `top-floorplan`, `top-place-global`, `top-place`, `top-scan`, `top-cts`, `top-route-global`, `top-route`, `top-final`, `top-gds` | the top's stages under `build/trg_top/`; `top-final` also writes the top's scan chain description |
+| `top-image` | the picture of the routed top |
+| `checks` | the project's own checks on the final databases: scan shift of both levels, SLVT share, clock reports, flat timing, idle power, IR maps |
+| `check-faults` | runs each own check on its bad input, and fails if one passes |
+| `signoff` | everything from a clean checkout: both levels to GDS and views, `signoff run` on each level, `checks`, `check-faults` and the four-state run |
 
 A stage is rebuilt when the content of its inputs changes, not their dates.
 
