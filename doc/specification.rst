@@ -658,7 +658,7 @@ The testbench's coverage of the top passes the bars of 90% for lines and for bra
 Integration
 ===========
 
-The port budgets of both levels count from the mean arrival of the clock at the block's port registers, not from the clock port. The interpolator's and the memory controller's port registers must therefore be clocked at that insertion delay. It is given for each corner in the hand-off once the top is routed. It was planned at about 350 ps at SS, but the designed trunk of the built top reaches the tiles' leaves at about 745 ps at SS (568 ps to the tile pin and 177 ps inside the tile), before routing. Measured from the ``smp_clk`` port instead, the event outputs would have 903 - 450 - 27 - 350 = 76 ps left, and each of the 6,152 lane inputs would need about 350 ps of hold delay. The same rule holds for the APB ports and the insertion delay of ``apb_pclk``.
+The port budgets of both levels count from the mean arrival of the clock at the block's port registers, not from the clock port. The interpolator's and the memory controller's port registers must therefore be clocked at that insertion delay. It is given for each corner in the hand-off once the top is routed. It was planned at about 350 ps at SS. On the routed top of top flow run 7 with extracted parasitics, the sample clock reaches the tiles' clock pins at 578 to 633 ps at SS and 379 to 424 ps at FF, and the tile's model adds about 155 ps at SS inside the tile. These figures are not yet those of a signed-off top, and the hand-off will restate them. Measured from the ``smp_clk`` port instead, the event outputs would have 903 - 450 - 27 - 350 = 76 ps left, and each of the 6,152 lane inputs would need about 350 ps of hold delay. The same rule holds for the APB ports and the insertion delay of ``apb_pclk``.
 
 In shift mode the tester sees the shift clocks only through ``shift_clk0_out``, which carries phase 0. All scan port timing is relative to its rising edge, with 1.25 ns added for each phase step, as given in Tartan-TRG interface, section Shift mode. The divider is cleared while ``test_mode`` is low, so the first phase edge follows a known ``test_clk`` edge after ``test_mode`` rises.
 

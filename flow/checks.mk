@@ -81,7 +81,7 @@ $(CHECK_FLAT_RUNS): check-flat-%: $(KIT_LIB_DIR)/.unpacked
 	@grep '^flat_timing' $(CHECKS)/flat/$*.log
 
 # idle against full load, from simulation of both netlists
-check-power: $(CHECKS)/trg_top.v $(CHECKS)/trg_tile.v $(CELL_MODELS)
+check-power: $(CHECKS)/trg_top.v $(CHECKS)/trg_tile.v $(CELL_MODELS) $(TILE_VIEWS)/trg_tile_TT.lib
 	KIT_LIB_DIR=$(KIT_LIB_DIR) $(PYTHON3) scripts/checks/idle_power.py --jobs $(CHECK_JOBS) \
 		--top-design $(CHECK_TOP_DB) --top-netlist $(CHECKS)/trg_top.v \
 		--tile-design $(CHECK_TILE_DB) --tile-netlist $(CHECKS)/trg_tile.v \

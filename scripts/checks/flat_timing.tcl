@@ -119,13 +119,13 @@ if {!$dry_run} {
             }
             if {!$section || ![regexp {^\s+(\S+)$} $line -> name]} continue
             set object [get_pins -quiet $name]
-            if {![llength $object]} {
-                set object [get_ports -quiet $name]
-            }
-            if {![llength $object]} {
+            if {[llength $object]} {
+                set net [get_nets -quiet -of_objects $object]
+            } elseif {[llength [get_ports -quiet $name]]} {
+                set net [get_nets -quiet $name]
+            } else {
                 error "flat_timing: unannotated driver $name is neither a pin nor a port"
             }
-            set net [get_nets -quiet -of_objects $object]
             if {![llength $net] || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] <= 1} {
                 incr dangling
             } else {

@@ -97,6 +97,14 @@ if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $text -> watts]} {
 }
 
 # static drop of each rail, fed over the top layer of the grid
+# The platform gives M8 and M9 no resistance, which stops the analysis
+# (PSM-0021) at the top, whose mesh lies on them. They take the values of the
+# kit's extraction rules.
+if {$::env(LEVEL) eq "trg_top"} {
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
 set supply 0.7
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0

@@ -33,7 +33,7 @@ Each figure names the run that gave it, and runs/ has the records. The tile figu
 | tile static IR drop | 0.6% | 0.21% (VDD), 0.19% (VSS) | tile sign-off |
 | tile DRC, LVS, routing | clean | pass | tile sign-off |
 | SLVT share | at most 32% | 1.1% (tile, routed) | tile flow run 9 |
-| scan chains, tile | 8 chains within 5% | 8 of 461 | tile flow run 9 |
+| scan chains, tile | 8 chains within 5% | 8 of 461; the scan shift simulation of the final netlist passes every chain (930 shifts) | tile flow run 9, `make check-scan-tile` |
 | top setup and hold after the clock tree, placement parasitics | met at SS and FF | setup +10.1 ps (SS), hold +15.6 ps (APB, SS), +23.4 ps (sample, SS); 7,515 hold cells | top flow run 7 |
 | top global route | no overflow | 0 overflows, 27.9% of the resource; setup at SS -41.4 ps | top flow run 7 |
 | top detailed route | 0 markers | 0 markers after 34 passes (1,289 s at 8 threads) | top flow run 7 |
@@ -45,6 +45,13 @@ Each figure names the run that gave it, and runs/ has the records. The tile figu
 | scan chains, top | no longer than a tile's, one root each | 16 of 320 to 332 | top flow run 7 |
 | scan shift simulation of the final netlists | every bit of every chain out, four phases | 80 chains of 320 to 461, 930 shifts, 34,649 cells checked, 0 errors | `make check-scan-top` on top flow run 7 and tile flow run 9 |
 | SLVT share, top | at most 32% | 0.31% of the top's own cells | top flow run 7, `make check-slvt` |
+| idle power against full load | at most 15% | 8.0% (armed 304.1 mW, idle 24.4 mW, TT, simulation of both final netlists) | `make check-power` on top flow run 7 and tile flow run 9 |
+| tile clock tree, extracted | port registers near the mean | 3,688 sinks, 189.3 to 208.5 ps at SS (skew 19.2 ps), 109.2 to 124.2 ps at FF; utilisation 60.0% | `make check-clock` on tile flow run 9 |
+| top clock trees, extracted, SS | balanced | sample 702 sinks 578.4 to 946.5 ps (status holding register delayed by design), APB 4,490 sinks 517.2 to 700.9 ps; tile clock pins 578.4 to 633.0 ps; utilisation 81.0% | `make check-clock` on top flow run 7 |
+| flat timing, both levels, func | setup at SS, hold at SS and FF | setup -116.1 ps (SS), hold -40.2 ps (SS) and -34.1 ps (FF); TT passes | `make check-flat` on the sign-off netlists and parasitics of tile flow run 9 and top flow run 7 |
+| flat timing, both levels, shift | setup at SS, hold at SS and FF | setup -1,268.8 ps (SS), hold -449.7 ps (SS) and -323.7 ps (FF) | the same runs |
+| static IR drop, tile, project's maps | 0.6% at 1.25 times the load | func 0.46% (VDD) and 0.42% (VSS) at 36.85 mW; shift 0.08% and 0.09% at 7.28 mW, so shift is the lower load (estimate, TT, 0.7 V, supply fed over all top straps) | `make check-ir-tile` on tile flow run 9 |
+| static IR drop, top, project's maps | 1.8% at 1.25 times the load | func 0.82% (VDD) and 1.31% (VSS) at 9.13 mW of the top's own cells; the tiles' current through the top's grid is left out (estimate, TT) | `make check-ir-top` on top flow run 7 |
 ## Status
 
 The design is not signed off. The tile is: `signoff run signoff/trg_tile.toml` gives SIGNOFF PASS on tile flow run 9. The top is routed to GDS (top flow run 7) and its whole sign-off run has misses, each in signoff/pending with its figure and cause.
@@ -60,6 +67,8 @@ Open:
 - The sample clock reaches the tiles' pins at about 600 ps at SS (extracted, top flow run 7), against the 350 ps planned to the port registers. The interpolator and the controller must clock their port registers at the mean arrival, which the hand-off states per corner once the top is signed off.
 - `make signoff` has been run stage by stage in this state (each make target and each check named in runs/), not yet as one run from a clean checkout.
 - Five mutants survive: see Verification below.
+- Tiles 4 to 7 see one extra clock edge when `test_mode` rises, because phases 2 and 3 are high while the divider is held clear (found by the scan shift simulation). It repeats the first bit of their chains, so the check passes, but pattern generation must allow for it.
+- The project's clock report of the top in shift mode stops: the 4,328 byte-gated flip-flops have no clock arrival there, because OpenSTA passes no edge through a clock gate whose test enable is held at 1. Sign-off times them.
 
 ## Verification
 
