@@ -51,7 +51,7 @@ Each figure names the run that gave it, and runs/ has the records. The tile figu
 | flat timing, both levels, func | setup at SS, hold at SS and FF | setup -116.1 ps (SS), hold -40.2 ps (SS) and -34.1 ps (FF); TT passes | `make check-flat` on the sign-off netlists and parasitics of tile flow run 9 and top flow run 7 |
 | flat timing, both levels, shift | setup at SS, hold at SS and FF | setup -1,268.8 ps (SS), hold -449.7 ps (SS) and -323.7 ps (FF) | the same runs |
 | static IR drop, tile, project's maps | 0.6% at 1.25 times the load | func 0.46% (VDD) and 0.42% (VSS) at 36.85 mW; shift 0.08% and 0.09% at 7.28 mW, so shift is the lower load (estimate, TT, 0.7 V, supply fed over all top straps) | `make check-ir-tile` on tile flow run 9 |
-| static IR drop, top, project's maps | 1.8% at 1.25 times the load | func 0.82% (VDD) and 1.31% (VSS) at 9.13 mW of the top's own cells; the tiles' current through the top's grid is left out (estimate, TT) | `make check-ir-top` on top flow run 7 |
+| static IR drop, top, project's maps | 1.8% at 1.25 times the load, shift the lower load | func 0.82% (VDD) and 1.31% (VSS) at 9.13 mW of the top's own cells; shift 0.94% and 0.74% at 7.83 mW, so on VDD shift drops further and the check fails; the tiles' current through the top's grid is left out of both (estimate, TT) | `make check-ir-top` on top flow run 7 |
 ## Status
 
 The design is not signed off. The tile is: `signoff run signoff/trg_tile.toml` gives SIGNOFF PASS on tile flow run 9. The top is routed to GDS (top flow run 7) and its whole sign-off run has misses, each in signoff/pending with its figure and cause.
