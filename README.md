@@ -4,7 +4,7 @@ Tartan-TRG is the PAM4 serial pattern trigger of an oscilloscope's acquisition A
 
 ![Routed tile](doc/images/trg_tile_routed.png)
 
-The routed tile of tile flow run 9, drawn from its GDS by `scripts/gds_image.py` (`make tile-image-routed`): M5 in violet and M6 in cyan (the supply straps), with M2 to M4 beneath. The placed tile of the same flow is in doc/images/trg_tile_placed.png (`make tile-image`).
+The routed tile of tile flow run 9, drawn from its GDS by `scripts/gds_image.py` (`make tile-image-routed`): M5 in violet and M6 in cyan (the supply straps), with M2 to M4 beneath. The placed tile in doc/images/trg_tile_placed.png (`make tile-image`) is from tile flow run 8, which run 9 repeated exactly.
 
 <img src="doc/images/trg_top_routed.png" alt="Routed top" height="600">
 
@@ -12,7 +12,7 @@ The routed top of top flow run 7 (`make top-image`): the eight tiles stacked nor
 
 ## Targets and results
 
-Each figure names the run that gave it, and runs/ has the records. The tile figures are from the design of this commit; the top figures are from the runs named, on the design of this commit unless a row says otherwise.
+Each figure names the run that gave it, and runs/ has the records. The tile figures are from the design and flow of this commit. The top figures are from top flow run 7, which has this commit's RTL and constraints but predates the flow changes listed under Status (tie cells, repair after the tree and at global route).
 
 | target | limit | measured | run |
 |---|---|---|---|
