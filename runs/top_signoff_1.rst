@@ -2,7 +2,7 @@
 Top sign-off 1, on top flow run 7
 =====================================
 
-`signoff run signoff/trg_top.toml` on the routed top of top flow run 7, with the tile's hand-off views of tile flow run 9, followed by runs with ``--only`` and their own output folders after the configuration and the bench were corrected.
+`signoff run signoff/trg_top.toml` on the routed top of top flow run 7, with the tile's hand-off views of tile flow run 9, followed by runs with ``--only`` and their own output folders after the configuration and the bench were corrected. The whole run was killed by the kernel for lack of memory (exit 137) 18 minutes in, after it had judged 20 checks, while three flat timing sessions of 8.5 GB each ran beside it. Its ir, drc, lvs, routing, clocks, sdc, constrained, exceptions, levels and record checks were therefore not judged on the routed top, and it gave no verdict. The top's sdc, constrained and exceptions checks pass in the early run on the synthesised top that CI makes.
 
 The first whole run found, besides the layout checks that the old pending rows had covered and that now passed (equiv, rtl, placement, grid, parasitics, corners, power, macros):
 

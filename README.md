@@ -37,7 +37,7 @@ Each figure names the run that gave it, and runs/ has the records. The tile figu
 | top setup and hold after the clock tree, placement parasitics | met at SS and FF | setup +10.1 ps (SS), hold +15.6 ps (APB, SS), +23.4 ps (sample, SS); 7,515 hold cells | top flow run 7 |
 | top global route | no overflow | 0 overflows, 27.9% of the resource; setup at SS -41.4 ps | top flow run 7 |
 | top detailed route | 0 markers | 0 markers after 34 passes (1,289 s at 8 threads) | top flow run 7 |
-| top sign-off | SIGNOFF PASS | not signed off; see signoff/pending | `signoff run signoff/trg_top.toml` on top flow run 7 |
+| top sign-off | SIGNOFF PASS | no verdict: the run was killed for lack of memory after 20 checks; see signoff/pending | `signoff run signoff/trg_top.toml` on top flow run 7 |
 | top, extracted, func | setup at SS, hold at SS and FF | setup -116.1 ps (60 endpoints, a mask to lane 7's T7 under its 903 ps bound), hold -17.7 ps (SS) and -34.1 ps (FF, 1,280 endpoints) | top sign-off |
 | top, extracted, shift | setup at SS, hold at SS and FF | setup -1,268.8 ps, hold -514.8 ps (SS) | top sign-off |
 | top electrical | within limits | 1,122 pins over the slew limit at SS (worst 1.9 ns, a tie net), 14 over the capacitance limit | top sign-off |
@@ -54,7 +54,7 @@ Each figure names the run that gave it, and runs/ has the records. The tile figu
 | static IR drop, top, project's maps | 1.8% at 1.25 times the load, shift the lower load | func 0.82% (VDD) and 1.31% (VSS) at 9.13 mW of the top's own cells; shift 0.94% and 0.74% at 7.83 mW, so on VDD shift drops further and the check fails; the tiles' current through the top's grid is left out of both (estimate, TT) | `make check-ir-top` on top flow run 7 |
 ## Status
 
-The design is not signed off. The tile is: `signoff run signoff/trg_tile.toml` gives SIGNOFF PASS on tile flow run 9. The top is routed to GDS (top flow run 7) and its whole sign-off run has misses, each in signoff/pending with its figure and cause.
+The design is not signed off. The tile is: `signoff run signoff/trg_tile.toml` gives SIGNOFF PASS on tile flow run 9. The top is routed to GDS (top flow run 7). Its whole sign-off run was killed for lack of memory after 20 checks, so it gave no verdict; the misses it found stand in signoff/pending with their figures and causes, and the checks it did not reach (ir, drc, lvs, routing, clocks, sdc, constrained, exceptions, levels, record) are still to be judged on the routed top.
 
 The RTL is frozen as of commit ef8c839, the last to change rtl/. That change rewrote the T7 lane reduction for timing (proven equal to the previous RTL, see runs/top_clock_2.rst). The tile's outline and the top's die are in the specification, sections Tile outline and Top outline. After the freeze an RTL change needs a reason from a report, a review or a failing test.
 
