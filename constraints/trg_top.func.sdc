@@ -75,15 +75,18 @@ set_false_path -hold -from $reset_ports
 
 # scan ports
 # In func mode scan_en is 0, so scan_in reaches only unselected mux inputs and
-# scan_out repeats the last register of each chain, which nothing reads. Setup
-# is dropped, and hold is kept because the ports are clocked.
+# scan_out repeats the last register of each chain, which nothing reads. The
+# specification gives the scan ports no budget in func mode. The inputs carry
+# no data there and are held as the asynchronous inputs are, to a bound of one
+# sample period on their route and no hold check. The outputs keep zero delay
+# with setup dropped.
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$sample -max 0 $scan_inputs
-set_input_delay {*}$sample -min 0 $scan_inputs
+set_input_delay {*}$sample 0 $scan_inputs
+set_max_delay 903 -ignore_clock_latency -from $scan_inputs
+set_false_path -hold -from $scan_inputs
 set_output_delay {*}$sample -max 0 $scan_outputs
 set_output_delay {*}$sample -min 0 $scan_outputs
-set_false_path -setup -from $scan_inputs
 set_false_path -setup -to $scan_outputs
 
 # synchronisers between apb_pclk and smp_clk
@@ -105,11 +108,13 @@ set tile_config [get_pins u_tile*/cfg_*]
 set_max_delay 903 -ignore_clock_latency -to $tile_config
 
 # merge masks into T7
-# The A and B masks are written only while the merge is disabled, and the merge
-# enable reaches the sample domain through its own synchroniser two cycles
-# later, so the masks are static whenever T8 reads them.
+# The APB slave takes a write to the A and B masks only while the merge is
+# disabled. The merge enable is written in a later transfer, at least 20 ns
+# on, and reaches T8 through its own two-stage synchroniser, so a T7 register
+# that samples a changing mask is loaded again at least twice before T8 reads
+# it. The bound is two sample periods, the time the synchroniser alone gives.
 set merge_masks [get_cells {a_mask*_reg b_mask*_reg}]
-set_max_delay 903 -ignore_clock_latency -from $merge_masks -to [get_clocks smp_clk]
+set_max_delay 1806 -ignore_clock_latency -from $merge_masks -to [get_clocks smp_clk]
 set_false_path -hold -from $merge_masks -to [get_clocks smp_clk]
 
 # status holding register

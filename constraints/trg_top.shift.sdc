@@ -44,23 +44,43 @@ source /opt/signoff/sdc.tcl
 # ports against their chain's phase
 # Tiles 2p and 2p+1 shift on phase p and the top on phase 0. Every timed port
 # is held to 2.0 ns each way against the phase of the registers behind it.
-for {set phase 0} {$phase < 4} {incr phase} {
-    set clock($phase) [at_mean_arrival shift_clk$phase]
-    set inputs {}
-    set outputs {}
-    for {set tile [expr {2 * $phase}]} {$tile < 2 * $phase + 2} {incr tile} {
-        lappend inputs lane${tile}_data[*] lane${tile}_valid
-        for {set bit [expr {8 * $tile}]} {$bit < 8 * $tile + 8} {incr bit} {
-            lappend inputs scan_in[$bit]
-            lappend outputs scan_out[$bit]
-        }
+# Phase 0 reaches the top's own registers, and its ports count from their mean
+# arrival. Phases 1 to 3 reach no register outside the tiles when the tile is
+# read as its timing model, so the mean arrival has no register to count, and
+# each tile's ports then count from the tile's clock pin once the tree is
+# built; the model carries the tile's own insertion delay from that pin to its
+# registers. Timed flat, the tiles' registers give the mean as for phase 0.
+proc tile_phase_reference {phase tile} {
+    set reference [at_mean_arrival shift_clk$phase]
+    if {[llength $reference] > 2 || !([info exists ::clock_tree_built] && $::clock_tree_built)} {
+        return $reference
     }
-    set_input_delay {*}$clock($phase) -max 2000 [get_ports $inputs]
-    set_input_delay {*}$clock($phase) -min 0 [get_ports $inputs]
-    set_output_delay {*}$clock($phase) -max 2000 [get_ports $outputs]
-    set_output_delay {*}$clock($phase) -min 0 [get_ports $outputs]
+    return [list -clock shift_clk$phase -reference_pin [get_pins u_tile$tile/clk]]
 }
-set phase0 $clock(0)
+for {set tile 0} {$tile < 8} {incr tile} {
+    set reference [tile_phase_reference [expr {$tile / 2}] $tile]
+    set inputs [list lane${tile}_data[*] lane${tile}_valid]
+    set outputs {}
+    for {set bit [expr {8 * $tile}]} {$bit < 8 * $tile + 8} {incr bit} {
+        lappend inputs scan_in[$bit]
+        lappend outputs scan_out[$bit]
+    }
+    set_input_delay {*}$reference -max 2000 [get_ports $inputs]
+    set_input_delay {*}$reference -min 0 [get_ports $inputs]
+    set_output_delay {*}$reference -max 2000 [get_ports $outputs]
+    set_output_delay {*}$reference -min 0 [get_ports $outputs]
+}
+
+# lane inputs in shift mode
+# Every register that a lane input reaches is a tile port register, a scan
+# flip-flop that takes its scan input while scan_en is 1, so the lane inputs
+# carry no data in shift mode. They keep their budgets above, and their paths
+# are not timed. The scan shift simulation of the final netlists drives them
+# with new random values on every falling test clock edge and checks every
+# chain.
+set_false_path -from [get_ports {lane*_data[*] lane*_valid}]
+
+set phase0 [at_mean_arrival shift_clk0]
 set inputs {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}
 set outputs {evt_data[*] evt_valid apb_prdata[*] apb_pready apb_pslverr}
 for {set bit 64} {$bit < 80} {incr bit} {
@@ -90,6 +110,20 @@ set_false_path -hold -from $reset_ports
 set synchronisers [get_pins *u_meta/D]
 set_max_delay 903 -ignore_clock_latency -to $synchronisers
 set_false_path -hold -to $synchronisers
+
+# registers left on smp_clk
+# The arm synchronisers and the gate-enable flip-flops are on no chain and stay
+# on smp_clk in shift mode, a clock unrelated to the shift phases. The
+# synchronised arm reaches phase 0 registers only at D inputs, which no scan
+# flip-flop takes while scan_en is 1, and the gate enable only opens the gated
+# branch that each tile clock mux leaves unselected in test mode, so no shift
+# data crosses either way. The bound of func mode keeps each route short, and
+# hold has no meaning between unrelated clocks.
+set smp_held [get_cells {lane*.u_clock.u_arm_sync.u_hold lane*.u_clock.gate_enable_reg}]
+set_max_delay 903 -ignore_clock_latency -from $smp_held -to [get_clocks shift_clk0]
+set_false_path -hold -from $smp_held -to [get_clocks shift_clk0]
+set_max_delay 903 -ignore_clock_latency -from [get_clocks shift_clk0] -to $smp_held
+set_false_path -hold -from [get_clocks shift_clk0] -to $smp_held
 
 # static configuration into the tiles
 # The configuration registers shift on phase 0 and the tiles on their own

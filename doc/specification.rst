@@ -172,7 +172,7 @@ T7 registers each lane's outputs in the spine beside its tile. While a lane does
 
 T8 combines the lanes of each half (lanes 0 to 3 in the north, 4 to 7 in the south) and registers a_match, b_match and the earliest A, latest A and latest B of each half. T9 compares the halves pairwise, so that no compare waits for the overall minimum or maximum, and runs the sequencer of Tartan-TRG interface, section A and B sequencing. A and B are ordered by cycle, and within a word by symbol index, since the lanes share symbol timing. T10 registers the event word at the east edge.
 
-The ``MERGE`` enable crosses into the sample domain through a two-flip-flop synchroniser. The A and B masks are written only while the enable is off, and an APB write takes at least two APB cycles (20 ns) against about three sample cycles (2.7 ns) for the enable to cross. The masks are therefore static whenever the merge reads them.
+The ``MERGE`` enable crosses into the sample domain through a two-flip-flop synchroniser. The A and B masks are written only while the enable is off, and an APB write takes at least two APB cycles (20 ns) against about three sample cycles (2.7 ns) for the enable to cross. The masks are therefore static whenever the merge reads them. T7 reads the masks on every cycle, and a T7 register that samples a changing mask is loaded again at least twice before T8 reads it, so the route from the mask registers into T7 is bounded to two sample periods (1,806 ps). At one period the route to lane 7 missed by 116.1 ps at SS (top flow run 7).
 
 Timestamp
 ---------
@@ -302,9 +302,27 @@ The sample clock runs from its port through the centre channel to the spine, the
 
 The APB clock leaves its root mux beside the ``apb_pclk`` port buffer. The 568 byte gates are sinks of the APB tree and get no tree of their own, since each drives at most eight flip-flops beside it. The tree builder builds separate trees for the gates and for the 169 ungated APB flip-flops, so the ungated ones are delayed to the gated mean by buffer chains, and any sink left more than 25 um from its leaf buffer is moved to the nearest leaf of its own tree. The gated flip-flops then arrive from 473 to 626 ps at SS and the ungated ones from 530 to 671 ps (top clock tree run 5). Hold between them is repaired. Every clock mux sits beside the buffer that feeds it, with NAND2x2 paths, and each tile's clock pin is driven by a BUFx12f after its mux.
 
-The status holding register is clocked about 150 ps after the sample mean. It takes the addressed lane's status from as far as the outer tiles, and its only reader is the APB domain, under a bound that ignores clock latency, so the later clock costs nothing downstream.
+The status holding register is clocked about 150 ps after the sample mean. It takes the addressed lane's status from as far as the outer tiles, and its only reader is the APB domain, under a bound that ignores clock latency, so the later clock costs nothing downstream. In shift mode the lane select and the holding register both shift on phase 0, and the later clock would break hold from the select by up to 250.5 ps at SS (top flow run 7). Each of the three lane select registers therefore drives its loads through five hold buffers. In func mode the select is static for two sample periods before a capture, under a bound of 1,806 ps, so the delay costs nothing there, where buffers at the holding register's inputs would also delay the tiles' status paths.
 
 The test clock runs from its north port down the spine to the divider, a two-bit Johnson counter at the spine's centre beside the sample clock root. Its outputs and their inverses give the four 200 MHz phases a quarter period apart. It is cleared asynchronously while ``test_mode`` is low, so the phases start in a known order on entering shift mode and are never unknown in simulation. Tiles 0 and 1 and the top shift on phase 0, tiles 2 and 3 on phase 1, tiles 4 and 5 on phase 2, and tiles 6 and 7 on phase 3, so the package never sees all eight tiles shift on one edge. Each phase leaves the divider along a route matched to the sample trunk, and the top's sample and APB roots take phase 0 at the centre. In shift mode the top and tiles 0 and 1 therefore see the same insertion delay as in func mode, and hold closes where they meet. Paths between the top and the other tiles cross phases that are 1.25 ns apart or more, which covers their hold. Phase 0 also leaves on the north output ``shift_clk0_out``, to which the scan port timing refers.
+
+The top's shift SDC differs from its func SDC in three ways besides the clocks and case analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - constraint
+     - reason
+   * - ports of tiles 2 to 7
+     - 2.0 ns each way, counted from the tile's clock pin
+     - Phases 1 to 3 reach no register outside the tiles, so the mean arrival has no register to count. The tile's clock pin is the last point of the phase that the top can name, and the tile's timing model carries the insertion from it to the tile's registers. Phase 0 counts from the mean arrival at the top's own registers.
+   * - lane inputs (``lane*_data``, ``lane*_valid``)
+     - budgets set, paths not timed
+     - Every register that a lane input reaches is a tile port register: all 769 endpoints behind ``smp_data`` and ``smp_valid`` on the tile's final netlist (tile flow run 9) are D pins of SDFHx1 scan flip-flops, which take their scan input while ``scan_en`` is 1. The lane inputs therefore carry no data in shift mode. The scan shift simulation drives them with new random values on every falling test clock edge and checks every chain.
+   * - arm synchronisers and gate enables
+     - crossing to and from phase 0, bounded to 903 ps, no hold
+     - They stay on ``smp_clk``, a clock unrelated to the phases. The synchronised arm reaches phase 0 registers only at D inputs, which no scan flip-flop takes while ``scan_en`` is 1, and the gate enable opens only the gated branch that the tile's clock mux leaves unselected in test mode.
 
 The tile's tree is built from the east clock pin with M5 wire resistance, and each branch buffer that drives more than 15 leaf buffers gets a twin that takes half its loads, because the dense T0 and T1 columns otherwise arrive late. Every port register then sits within 11 ps of the mean arrival at SS and FF, and the registers' arrivals run from 202 to 224 ps at SS and 117 to 131 ps at FF (tile flow run 7). Hold repair adds about 3,090 buffers, 769 of them on the sample inputs, whose minimum budget of 0 ps against the mean arrival needs about 35 ps of data delay at FF.
 

@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Shifts random data through every scan chain of a level's netlist in Icarus."""
+"""Shifts random data through every scan chain of a level's netlist in Icarus.
+
+The sample data inputs (lane data and valid at the top, sample data and valid
+at the tile) take new random values on every falling clock edge, so a pass
+also shows that no register loads them while scan_en is 1, which the shift
+SDC's exception on those ports rests on."""
 import argparse
 import os
 import random
@@ -20,6 +25,7 @@ HEADER = re.compile(
     r"^chain (\d+) input (\S+) output (\S+) length (\d+) output_inverted ([01])$")
 CELL = re.compile(r"^(\d+) (\S+) (\S+) ([01])$")
 PORT = re.compile(r"^(scan_in|scan_out)\[(\d+)\]$")
+NOISE = re.compile(r"^(lane\d+_data|lane\d+_valid|smp_data|smp_valid)$")
 
 
 def fail(message):
@@ -151,6 +157,13 @@ def write_bench(path, level, ports, chains, shifts, vcd):
               "integer edges;", "integer phase;", "integer cells;", ""]
 
     clock_port = "clk" if level == "trg_tile" else "test_clk"
+    noisy = sorted(name for name, (direction, _) in ports.items()
+                   if direction == "input" and NOISE.match(name))
+    if not noisy:
+        fail(f"{level} has no sample data inputs to drive")
+    for name in noisy:
+        lines.append(f"reg [{port_width(ports, name) - 1}:0] noise_{name};")
+    lines.append("integer noise_bit;")
     connections = []
     for name, (direction, _) in sorted(ports.items()):
         if name == clock_port:
@@ -163,6 +176,8 @@ def write_bench(path, level, ports, chains, shifts, vcd):
             connections.append(f".{name}(scan_in)")
         elif name == "scan_out":
             connections.append(f".{name}(scan_out)")
+        elif name in noisy:
+            connections.append(f".{name}(noise_{name})")
         elif direction == "input":
             connections.append(f".{name}('0)")
     lines.append(f"{level} dut (")
@@ -171,6 +186,11 @@ def write_bench(path, level, ports, chains, shifts, vcd):
 
     period = TILE_PERIOD_NS if level == "trg_tile" else TEST_PERIOD_NS
     lines += [f"always #{period / 2} clock = ~clock;", ""]
+    lines.append("always @(negedge clock) begin")
+    for name in noisy:
+        lines += [f"    for (noise_bit = 0; noise_bit < {port_width(ports, name)}; noise_bit = noise_bit + 1)",
+                  f"        noise_{name}[noise_bit] = $random;"]
+    lines += ["end", ""]
 
     lines += ["task check_cells;", "begin"]
     for chain in chains:
