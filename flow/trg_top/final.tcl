@@ -1,6 +1,6 @@
 source flow/trg_top/stage.tcl
 source flow/trg_top/corners.tcl
-open_stage_corners $out/5_2_route.odb
+open_stage_corners $out/5_3_eco.odb
 
 # SLVT cells need the SLVT fillers beside them
 set fill_cells {}
@@ -12,18 +12,8 @@ global_connect
 check_placement -verbose
 check_supplies
 
-# The clock stage names each buffer's output net after the buffer, and a
-# netlist reader refuses a cell and a net of one name, so those nets take a
-# suffix.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-        $net rename "[$net getName]_net"
-        incr renamed
-    }
-}
-puts "final: $renamed nets renamed apart from their drivers"
+# nets named after an instance, if any are left (see separate_net_names)
+puts "final: [separate_net_names] nets renamed apart from their drivers"
 
 # database and DEF first, since extraction drops the router's patches
 write_db $out/6_final.odb.tmp

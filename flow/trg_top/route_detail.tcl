@@ -12,4 +12,5 @@ if {$markers} {
     error "detailed routing left $markers violations, database in 5_2_route.failed.odb"
 }
 
+puts "route: [separate_net_names] nets renamed apart from their drivers"
 save_stage 5_2_route

@@ -37,3 +37,18 @@ proc check_constrained {} {
         error "[llength $pins] unconstrained endpoints: [lrange $pins 0 9]"
     }
 }
+
+# The clock stage names each buffer's output net after the buffer. A netlist
+# reader refuses a cell and a net of one name, and a SPEF reader takes such a
+# net's nodes for the cell's pins, so those nets take a suffix once routed.
+proc separate_net_names {} {
+    set block [ord::get_db_block]
+    set renamed 0
+    foreach net [$block getNets] {
+        if {[$block findInst [$net getName]] ne "NULL"} {
+            $net rename "[$net getName]_net"
+            incr renamed
+        }
+    }
+    return $renamed
+}

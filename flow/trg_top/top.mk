@@ -13,7 +13,7 @@ TILE_SOURCE = $(if $(TILE_DATABASES),$(firstword $(shell ls -t $(TILE_DATABASES)
 TOP_FLOW := $(FLOW_LIB) flow/trg_top/stage.tcl flow/trg_top/setup.tcl constraints/trg_top.func.sdc \
 	$(TILE_VIEWS)/trg_tile.lef $(TILE_VIEWS)/trg_tile_SS.lib
 
-.PHONY: top-image top-views top-place-global top-place top-scan top-cts top-route-global top-route top-final top-gds
+.PHONY: top-image top-views top-place-global top-place top-scan top-cts top-route-global top-route top-eco top-final top-gds
 
 top-views: $(TILE_VIEWS)/trg_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/trg_tile_$(corner).lib)
 top-place-global: $(TOP)/3_1_place_global.odb
@@ -22,6 +22,7 @@ top-scan: $(TOP)/3_4_place_scan.odb $(TOP)/reports/3_4_scan_chains.txt
 top-cts: $(TOP)/4_cts.odb
 top-route-global: $(TOP)/5_1_global_route.odb
 top-route: $(TOP)/5_2_route.odb
+top-eco: $(TOP)/5_3_eco.odb
 top-final: $(TOP)/6_final.odb $(TOP)/views/trg_top.scan
 top-gds: $(TOP)/6_final.gds
 
@@ -140,8 +141,21 @@ $(TOP)/stamps/route_detail: $(TOP)/5_1_global_route.odb FORCE
 $(TOP)/5_2_route.odb: $(TOP)/stamps/route_detail
 	$(call top_stage,5_2_route,route_detail)
 
+# parasitics of the routed database, in a session of their own
+$(TOP)/5_2_route.spef: $(TOP)/5_2_route.odb flow/trg_top/extract.tcl
+	LEVEL=trg_top OUT=$(TOP) THREADS=$(TOP_THREADS) EXTRACT_INPUT=$< EXTRACT_OUTPUT=$@ $(TIME) -o $(TOP)/logs/5_2_extract.time \
+		$(OPENROAD) -no_init -exit -threads $(TOP_THREADS) flow/trg_top/extract.tcl > $(TOP)/logs/5_2_extract.log 2>&1
+	@cat $(TOP)/logs/5_2_extract.time
+
+# post-route ECO on those parasitics
+$(TOP)/stamps/eco: $(TOP)/5_2_route.odb $(TOP)/5_2_route.spef FORCE
+	$(call stamp,$@,$< $(TOP)/5_2_route.spef $(TOP_CORNERS_FLOW) flow/trg_top/eco.tcl)
+
+$(TOP)/5_3_eco.odb: $(TOP)/stamps/eco
+	$(call top_stage,5_3_eco,eco)
+
 # fill, final database, DEF, netlist and parasitics
-$(TOP)/stamps/final: $(TOP)/5_2_route.odb FORCE
+$(TOP)/stamps/final: $(TOP)/5_3_eco.odb FORCE
 	$(call stamp,$@,$< $(TOP_CORNERS_FLOW) flow/trg_top/final.tcl)
 
 $(TOP)/6_final.odb: $(TOP)/stamps/final

@@ -34,6 +34,18 @@ set ::clock_tree_built 1
 read_sdc [set sdc_$mode]
 set_propagated_clock [all_clocks]
 
+# OpenSTA passes no rising edge through a clock gate whose test enable is
+# held at 1, and the top's byte gates take scan_en there. A gate's delay does
+# not depend on its enables, so in shift mode the report leaves scan_en free;
+# test_mode, which selects the clock muxes, stays held.
+if {$mode eq "shift"} {
+    set port [get_ports -quiet scan_en]
+    if {![llength $port]} {
+        error "clock_report: no scan_en port"
+    }
+    unset_case_analysis $port
+}
+
 # the tree builder names its buffers clkbuf_*
 if {![llength [get_cells -quiet clkbuf_*]]} {
     error "clock_report: $design has no clock tree buffers"
@@ -64,24 +76,40 @@ puts "clock_report: $block $mode $corner, $design, parasitics $parasitics"
 puts [format "clock_report: cell area %.0f um2, utilisation %.1f%%" $cell_area $utilisation]
 
 # A register on a port's net means that no tree was built.
-# A clock that the mode's case analysis stops at its mux reaches none of its
-# registers, and is reported as stopped. One that reaches only some of them
-# stops the check.
-proc summary {label pins} {
+# Each pin's latency is the arrival of the named clock alone, from the
+# helper that the SDCs source, since a pin can see several clocks and the
+# mode's case analysis stops some of them. A clock that reaches none of its
+# registers in the mode is reported as stopped. In func mode one that
+# reaches only some of them stops the check; in shift mode the sample and
+# APB clocks are selected away from all but the few registers ahead of the
+# clock muxes, and the rest are counted as stopped.
+proc arrival_ps {pin clock} {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $times $clock]} {
+        return ""
+    }
+    set values [dict values [dict get $times $clock]]
+    if {[llength $values] != 1} {
+        error "clock_report: [get_full_name $pin] has [llength $values] corners for $clock"
+    }
+    return [expr {1e12 * [lindex $values 0]}]
+}
+
+proc summary {label clock pins} {
     set latencies {}
     set stopped {}
     foreach pin $pins {
         if {[llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]]} {
             error "clock_report: [get_full_name $pin] hangs on a port's net, so the database has no clock tree"
         }
-        set arrival [get_property $pin arrival_max_rise]
-        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        set arrival [arrival_ps $pin $clock]
+        if {$arrival eq ""} {
             lappend stopped [get_full_name $pin]
             continue
         }
         lappend latencies $arrival
     }
-    if {[llength $stopped] && [llength $latencies]} {
+    if {[llength $stopped] && [llength $latencies] && $::mode eq "func"} {
         error "clock_report: $label reaches [llength $latencies] registers, and [llength $stopped] have no arrival, [lindex $stopped 0] among them"
     }
     if {![llength $latencies]} {
@@ -92,12 +120,14 @@ proc summary {label pins} {
     set min [tcl::mathfunc::min {*}$latencies]
     set max [tcl::mathfunc::max {*}$latencies]
     set mean [expr {[tcl::mathop::+ {*}$latencies] / $count}]
-    puts [format "clock_report: %-14s %6d pins  latency min %6.1f max %6.1f mean %6.1f ps  skew %5.1f ps" \
-        $label $count $min $max $mean [expr {$max - $min}]]
+    set note [expr {[llength $stopped] ? ", [llength $stopped] stopped by case analysis" : ""}]
+    puts [format "clock_report: %-22s %6d pins  latency min %6.1f max %6.1f mean %6.1f ps  skew %5.1f ps%s" \
+        $label $count $min $max $mean [expr {$max - $min}] $note]
     return 1
 }
 
-# latency at the registers, per clock
+# latency at the registers, per clock, once the arrivals are found
+sta::worst_slack_cmd max
 set measured 0
 foreach measured_clock [all_clocks] {
     set name [get_name $measured_clock]
@@ -106,19 +136,28 @@ foreach measured_clock [all_clocks] {
         puts "clock_report: $name reaches no register"
         continue
     }
-    incr measured [summary $name $pins]
+    incr measured [summary $name $name $pins]
 }
 if {!$measured} {
     error "clock_report: no clock reaches a register"
 }
 
-# the tiles' clock pins at the top
+# the tiles' clock pins at the top, for each clock that reaches them
 set macro_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
         lappend macro_pins [get_pins [$inst getName]/clk]
     }
 }
-if {[llength $macro_pins]} {
-    summary "tile clk" $macro_pins
+foreach measured_clock [all_clocks] {
+    set name [get_name $measured_clock]
+    set reached {}
+    foreach pin $macro_pins {
+        if {[arrival_ps $pin $name] ne ""} {
+            lappend reached $pin
+        }
+    }
+    if {[llength $reached]} {
+        summary "tile clk ($name)" $name $reached
+    }
 }
