@@ -82,7 +82,7 @@ set_false_path -hold -from $reset_ports
 # with setup dropped.
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$sample 0 $scan_inputs
+set_input_delay -clock smp_clk 0 $scan_inputs
 set_max_delay 903 -ignore_clock_latency -from $scan_inputs
 set_false_path -hold -from $scan_inputs
 set_output_delay {*}$sample -max 0 $scan_outputs
