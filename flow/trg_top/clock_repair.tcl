@@ -59,4 +59,9 @@ estimate_parasitics -placement
 report_corners 4_cts
 report_stage 4_cts
 report_latencies 4_cts
-save_stage 4_cts
+
+# Hold in shift mode is repaired in a session of its own with the shift SDC,
+# which writes the stage's database. The func SDC leaves the scan inputs
+# without a hold check, since they carry no data there.
+write_db $out/4_cts.func.odb
+exec openroad -no_init -exit -threads $::env(THREADS) flow/trg_top/shift_hold.tcl >@ stdout 2>@ stderr

@@ -1,5 +1,6 @@
-# Slow and fast corners in one session, each with its own tile model.
-proc open_stage_corners {odb {tree_built 1}} {
+# Slow and fast corners in one session, each with its own tile model, in
+# func mode unless shift is named.
+proc open_stage_corners {odb {tree_built 1} {mode func}} {
     define_corners slow fast
     foreach vt {LVT SLVT} {
         foreach lib [kit_libs $vt SS] {
@@ -24,8 +25,12 @@ proc open_stage_corners {odb {tree_built 1}} {
     }
     read_db $odb
     set ::clock_tree_built $tree_built
-    read_constraints $::sdc_func
-    release_scan_enable
+    if {$mode eq "func"} {
+        read_constraints $::sdc_func
+        release_scan_enable
+    } else {
+        read_constraints $::sdc_shift
+    }
     source $::platform/setRC.tcl
     set_wire_rc -clock -layer M5
     set_routing_layers -signal M2-$::top_routing_layer -clock M4-$::top_routing_layer

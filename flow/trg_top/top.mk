@@ -123,7 +123,7 @@ $(TOP)/4_1_clock_tree.odb: $(TOP)/stamps/clock_tree
 	$(call top_stage,4_1_clock_tree,clock)
 
 $(TOP)/stamps/cts: $(TOP)/4_1_clock_tree.odb FORCE
-	$(call stamp,$@,$< $(TOP_CORNERS_FLOW) flow/trg_top/clock_repair.tcl)
+	$(call stamp,$@,$< $(TOP_CORNERS_FLOW) flow/trg_top/clock_repair.tcl flow/trg_top/shift_hold.tcl constraints/trg_top.shift.sdc)
 
 $(TOP)/4_cts.odb: $(TOP)/stamps/cts
 	$(call top_stage,4_cts,clock_repair)
