@@ -20,6 +20,13 @@ set kept [lsearch -all -inline -not -regexp $lines {^set_(driving_cell|timing_de
 if {[llength $lines] - [llength $kept] != 3} {
     error "views: expected one set_driving_cell and two set_timing_derate lines in $sdc_func"
 }
+# It keeps the scan ports' setup arcs, which the func SDC drops, so that the
+# top times scan_in setup in shift mode and bounds it in func mode.
+set scan_setup {^set_false_path -setup -(from \$scan_inputs|to \$scan_outputs)$}
+if {[llength [lsearch -all -regexp $kept $scan_setup]] != 2 && $design eq "trg_tile"} {
+    error "views: expected the two scan port setup exceptions in $sdc_func"
+}
+set kept [lsearch -all -inline -not -regexp $kept $scan_setup]
 set model_sdc $views/model_$corner.sdc
 set copy [open $model_sdc w]
 puts $copy [join $kept "\n"]

@@ -110,9 +110,12 @@ for {set attempt 1} {1} {incr attempt} {
     if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $found -> pin]} {
         error "eco: detailed routing stopped: $message"
     }
-    set pin [string map {\\ {}} $pin]
     set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+    }
     if {$inst eq "NULL"} {
         error "eco: detailed routing stopped on $pin, whose instance is not found: $message"
     }
