@@ -6,8 +6,8 @@ open_stage_corners $out/5_2_route.odb
 # repair sized on placement parasitics, and extraction reads the routed trunk
 # faster than that estimate, so the last setup, hold, slew and capacitance
 # misses are mended here on the routed database: repair on the extracted
-# parasitics of both corners, legalise only new and resized cells, and reroute
-# only the nets whose pins changed or moved.
+# parasitics of both corners, legalise only new and resized cells, and route
+# again on the guides of an incremental global route.
 
 # The routed database's parasitics come from a session of their own
 # (extract.tcl), since extraction drops the router's patches.
@@ -59,72 +59,34 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Wires go from every net whose pins changed, or whose cells were resized or
-# moved, so that the router connects them afresh.
+# Every signal wire is removed and the design routed afresh on the guides
+# that global routing keeps. Routing only the nets whose pins changed left the
+# router without an access point on untouched neighbours' pins (DRT-1231), and
+# a second routing in the same session left 432 shorts and spacing markers
+# (top flow run 7's database).
 lassign [eco_snapshot] insts_after nets_after
-set changed_insts {}
+set changed 0
 dict for {name state} $insts_after {
     if {![dict exists $insts_before $name] || [dict get $insts_before $name] ne $state} {
-        dict set changed_insts $name 1
+        incr changed
     }
 }
 set destroyed 0
-dict for {name pins} $nets_after {
-    set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
-    if {!$touched} {
-        foreach pin $pins {
-            if {[dict exists $changed_insts [file dirname $pin]]} {
-                set touched 1
-                break
-            }
-        }
-    }
-    if {!$touched} continue
-    set net [$block findNet $name]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr destroyed
     }
 }
-puts "eco: [dict size $changed_insts] instances new, resized or moved; wires of $destroyed nets removed"
+puts "eco: $changed instances new, resized or moved; wires of $destroyed nets removed"
 
 global_route -end_incremental -congestion_report_file $out/reports/5_3_eco_congestion.rpt
 global_connect
 check_supplies
 
-# The router can stop with DRT-1231 on a pin whose net the ECO did not touch,
-# when a new neighbour takes the access point that its old wire ends on. That
-# net's wire is then removed too and the routing run again, three times at
-# most.
 set_routing_layers -signal M2-$top_routing_layer
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $out/reports/5_3_eco_drc.rpt -save_guide_updates -verbose 1} message]} {
-        break
-    }
-    # the message names the pin only in the log, which it reaches at once
-    set log $out/logs/5_3_eco.log
-    set found ""
-    if {$message eq "DRT-1231" && [file exists $log]} {
-        catch {set found [exec grep -o {Pin [^ ]* does not have access point} $log | tail -1]}
-    }
-    if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $found -> pin]} {
-        error "eco: detailed routing stopped: $message"
-    }
-    set slash [string last / $pin]
-    set name [string range $pin 0 [expr {$slash - 1}]]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $name]]
-    }
-    if {$inst eq "NULL"} {
-        error "eco: detailed routing stopped on $pin, whose instance is not found: $message"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    puts "eco: routing attempt $attempt stopped on $pin without access point; wire of [$net getName] removed"
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
+detailed_route -output_drc $out/reports/5_3_eco_drc.rpt -save_guide_updates -verbose 1
 set source [open $out/reports/5_3_eco_drc.rpt]
 set markers [llength [regexp -all -inline -line {^violation type} [read $source]]]
 close $source
