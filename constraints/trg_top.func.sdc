@@ -77,13 +77,15 @@ set_false_path -hold -from $reset_ports
 # In func mode scan_en is 0, so scan_in reaches only unselected mux inputs and
 # scan_out repeats the last register of each chain, which nothing reads. The
 # specification gives the scan ports no budget in func mode. The inputs carry
-# no data there and are held as the asynchronous inputs are, to a bound of one
-# sample period on their route and no hold check. The outputs keep zero delay
-# with setup dropped.
+# no data there and are held as the asynchronous inputs are, with no hold
+# check, to the bound that shift mode leaves their route: 5,000 ps less the
+# tester's 2,000 ps and 150 ps of uncertainty. One sample period failed by
+# 1,149.6 ps on the route from the north edge into tile 6's first chain
+# register (top flow run 10). The outputs keep zero delay with setup dropped.
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay -clock smp_clk 0 $scan_inputs
-set_max_delay 903 -ignore_clock_latency -from $scan_inputs
+set_max_delay 2850 -ignore_clock_latency -from $scan_inputs
 set_false_path -hold -from $scan_inputs
 set_output_delay {*}$sample -max 0 $scan_outputs
 set_output_delay {*}$sample -min 0 $scan_outputs
