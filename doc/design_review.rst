@@ -55,13 +55,13 @@ The plan of Tartan-TRG was reviewed against the requirements by working concrete
      - The test clock divider has no reset, so in four-state simulation both of its bits and all four phases stay unknown, and no chain shifts in the simulation of the final netlist.
      - The divider is cleared asynchronously while ``test_mode`` is low.
      - scan shift simulation, ``bench run shift``
-     - passes (bench run shift; scan shift simulation with the final tile, 80 chains on four phases, every bit out, on a placed top of top clock tree runs 2 to 5, and on the final netlists of top flow run 7 and tile flow run 9: 930 shifts, 34,649 cells, 0 errors)
+     - passes (bench run shift; scan shift simulation with the final tile, 80 chains on four phases, every bit out, on a placed top of top clock tree runs 2 to 5, and on the final netlists of top flow runs 7 and 10 and tile flow run 9: 930 shifts, 34,649 cells, 0 errors; in the run on top flow run 10 the lane inputs took new random values on every falling test clock edge)
    * - R8
      - serious
      - With the divider at the north end, tiles 0 and 1 receive phase 0 about 680 um of clock route ahead of the top's phase-0 flip-flops, which are balanced through the centre trunk. About 100 hold paths from those tiles into the spine fail by about 200 ps at FF in shift mode.
      - The divider sits at the spine's centre beside the sample clock root, and each phase follows a route matched to the sample trunk.
      - signoff timing (shift, FF), flat timing script
-     - fails on top flow run 7: shift hold at FF -382.1 ps (lane inputs against their phase) and paths from the arm synchronisers on smp_clk into the restart logic on phase 0; listed in signoff/pending
+     - fails on top flow run 10 by less: shift hold at SS -154.5 ps and at FF -105.6 ps on the top's own scan inputs (``scan_in[64]`` to its chain's first register, 3 endpoints at SS and 13 at FF), and the shift phases into tiles 0 to 7 meet hold. Top flow run 7 had failed by -514.8 ps at SS, when the shift SDC timed tiles 2 to 7's ports from the divider's output and the arm synchronisers' paths as synchronous; listed in signoff/pending
    * - R9
      - minor
      - The plan gave eleven register stages as ten cycles of trigger latency. Counted from the start of the cycle in which a word is presented, the event word takes 11 cycles and the thresholds 8, each equal to its limit.

@@ -122,5 +122,23 @@ Runs
      - 0
      - 0 router markers
      - 116,954 um2 of cells with the tiles, 81% of the core
+   * - top flow runs 8 and 9
+     - top
+     - stopped in detailed routing and at global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0 (run 8)
+     - not run
+     - stopped for SDC changes, see runs/top_flow_10.rst
+   * - top flow run 10
+     - top
+     - GDS after a post-route ECO, whole sign-off run
+     - -1,149.6, extracted (sign-off); -51.8 with the later scan input bound
+     - -11.22 ns over 39 endpoints (sign-off)
+     - met at SS, -34.6 FF (sign-off)
+     - 0
+     - 0 router markers; drc, lvs and routing pass
+     - 116,576 um2 of cells with the tiles, 81% of the core
 
 WNS and TNS are setup at SS in func mode with 5% derates and the locked uncertainty. Each run that decided something has a record in this folder, titled by the run.

@@ -15,3 +15,20 @@ trg_tile,setup_slack_ns,0.013432
 trg_tile,synth_cells,55568
 trg_tile,timed_endpoints,14984
 trg_tile,wire_length_um,324074
+trg_top,bench_lane_gbps,212.6
+trg_top,bench_loop_latency_cycles,8
+trg_top,bench_trigger_latency_cycles,11
+trg_top,cell_area_um2,5814.88
+trg_top,core_area_um2,143506
+trg_top,die_area_um2,146170
+trg_top,excepted_endpoints,16292
+trg_top,exceptions,28
+trg_top,hold_slack_ns,-0.154544
+trg_top,max_delays_ns,7.709
+trg_top,period_ns,0.903
+trg_top,power_mw,169.365
+trg_top,setup_slack_ns,-1.14959
+trg_top,synth_cells,24005
+trg_top,timed_endpoints,37136
+trg_top,trigger_latency_spread,0
+trg_top,wire_length_um,870993

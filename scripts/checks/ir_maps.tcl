@@ -40,7 +40,7 @@ if {$mode eq "compare"} {
         puts "ir_maps: FAIL, shift drops at least as far as func on $higher"
         exit 1
     }
-    puts "ir_maps: PASS, shift is the lower load"
+    puts "ir_maps: PASS, shift drops less than func on both rails"
     exit 0
 }
 

@@ -8,11 +8,11 @@ The routed tile of tile flow run 9, drawn from its GDS by `scripts/gds_image.py`
 
 <img src="doc/images/trg_top_routed.png" alt="Routed top" height="600">
 
-The routed top of top flow run 7 (`make top-image`): the eight tiles stacked north to south, the 24 um spine on the east side with its M7 routing (magenta), and the M8 and M9 supply mesh.
+The routed top of top flow run 10 (`make top-image`): the eight tiles stacked north to south, the 24 um spine on the east side with its M7 routing (magenta), and the M8 and M9 supply mesh.
 
 ## Targets and results
 
-Each figure names the run that gave it, and runs/ has the records. The tile figures are from the design and flow of this commit. The top figures are from top flow run 7, which has this commit's RTL and constraints but predates the flow changes listed under Status (tie cells, repair after the tree and at global route).
+Each figure names the run that gave it, and runs/ has the records. The tile figures are from the design and flow of this commit; its hand-off views were written again by this commit's views script, which keeps the scan ports' setup arcs. The top figures are from top flow run 10 and its sign-off, which had this commit's RTL and flow; its func SDC has since widened the scan inputs' bound from 903 ps to 2,850 ps, whose effect on the same database is given separately (runs/top_flow_10.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -34,41 +34,45 @@ Each figure names the run that gave it, and runs/ has the records. The tile figu
 | tile DRC, LVS, routing | clean | pass | tile sign-off |
 | SLVT share | at most 32% | 1.1% (tile, routed) | tile flow run 9 |
 | scan chains, tile | 8 chains within 5% | 8 of 461; the scan shift simulation of the final netlist passes every chain (930 shifts) | tile flow run 9, `make check-scan-tile` |
-| top setup and hold after the clock tree, placement parasitics | met at SS and FF | setup +10.1 ps (SS), hold +15.6 ps (APB, SS), +23.4 ps (sample, SS); 7,515 hold cells | top flow run 7 |
-| top global route | no overflow | 0 overflows, 27.9% of the resource; setup at SS -41.4 ps | top flow run 7 |
-| top detailed route | 0 markers | 0 markers after 34 passes (1,289 s at 8 threads) | top flow run 7 |
-| top sign-off | SIGNOFF PASS | no verdict: the run was killed for lack of memory after 20 checks; see signoff/pending | `signoff run signoff/trg_top.toml` on top flow run 7 |
-| top, extracted, func | setup at SS, hold at SS and FF | setup -116.1 ps (60 endpoints, a mask to lane 7's T7 under its 903 ps bound), hold -17.7 ps (SS) and -34.1 ps (FF, 1,280 endpoints) | top sign-off |
-| top, extracted, shift | setup at SS, hold at SS and FF | setup -1,268.8 ps, hold -514.8 ps (SS) | top sign-off |
-| top electrical | within limits | 1,122 pins over the slew limit at SS (worst 1.9 ns, a tie net), 14 over the capacitance limit | top sign-off |
-| top structure, equivalence, placement, grid, parasitics, macros, power, mutants, coverage | pass | pass | top sign-off and the runs after it named in runs/top_signoff_1.rst |
-| scan chains, top | no longer than a tile's, one root each | 16 of 320 to 332 | top flow run 7 |
-| scan shift simulation of the final netlists | every bit of every chain out, four phases | 80 chains of 320 to 461, 930 shifts, 34,649 cells checked, 0 errors | `make check-scan-top` on top flow run 7 and tile flow run 9 |
-| SLVT share, top | at most 32% | 0.31% of the top's own cells | top flow run 7, `make check-slvt` |
-| idle power against full load | at most 15% | 8.0% (armed 304.1 mW, idle 24.4 mW, TT, simulation of both final netlists) | `make check-power` on top flow run 7 and tile flow run 9 |
-| tile clock tree, extracted | port registers near the mean | 3,688 sinks, 189.3 to 208.5 ps at SS (skew 19.2 ps), 109.2 to 124.2 ps at FF; utilisation 60.0% | `make check-clock` on tile flow run 9 |
-| top clock trees, extracted, SS | balanced | sample 702 sinks 578.4 to 946.5 ps (status holding register delayed by design), APB 4,490 sinks 517.2 to 700.9 ps; tile clock pins 578.4 to 633.0 ps; utilisation 81.0% | `make check-clock` on top flow run 7 |
+| top setup and hold after the clock tree, placement parasitics | met at SS and FF | setup +10.9 ps (SS); hold +21.9 ps (APB, SS), +18.7 ps (sample, SS); shift hold met | top flow run 10 |
+| top global route | no overflow | 0 overflows, 28.0% of the resource; setup at SS -7.3 ps | top flow run 10 |
+| top detailed route | 0 markers | 0 markers (1,208 s at 8 threads), then 0 after the ECO's routing (1,467 s for the whole ECO) | top flow run 10 |
+| top post-route ECO, flow's extraction | met | setup at SS -30.6 ps before, -19.6 ps after; hold at FF -41.3 ps before, -4.6 ps after | top flow run 10 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; slack, clocks, electrical and ir open; routing, drc, lvs, levels and record fail only on the pending rows that they now pass | `signoff run signoff/trg_top.toml --record` on top flow run 10 |
+| top, extracted, func | setup at SS, hold at SS and FF | setup -1,149.6 ps (24 scan inputs under the old bound of 903 ps; -51.8 ps with the bound of this commit, lane 7's arm), T7 to T8 -14.3 ps; hold met at SS, -34.6 ps at FF (4,031 lane inputs), -17.3 ps at TT | top sign-off; `signoff run --only slack` with this commit's SDC |
+| top, extracted, shift | setup at SS, hold at SS and FF | setup -51.8 ps (lane 7's arm); hold -154.5 ps (SS) and -105.6 ps (FF) on the top's own scan inputs, 3 and 13 endpoints | top sign-off |
+| top electrical | within limits | 13 pins over the slew limit at SS (worst 438.5 ps, lane 7's clock mux select), 2 over the capacitance limit (196.7 fF, scan input buffers) | top sign-off |
+| top clock pin slew at TT | 60 ps | 235.1 ps, 351 of 5,186 pins over | top sign-off |
+| top static IR drop | 1.8% | VDD 2.418% at tile 0, each tile at its own run's power; VSS passes | top sign-off |
+| top DRC, LVS, routing, grid, placement, macros | clean | pass (the DRC deck on 311 of 1,554 windows, as sign-off draws them) | top sign-off |
+| top structure, crossings, equivalence, gatesim, bench, coverage, mutants, power, corners, parasitics, sdc, constrained, exceptions, levels, goals | pass | pass | top sign-off |
+| scan chains, top | no longer than a tile's, one root each | 16 of 320 to 332 | top flow run 10 |
+| scan shift simulation of the final netlists | every bit of every chain out, four phases | 80 chains of 320 to 461, 930 shifts, 34,649 cells checked, 0 errors, with the lane inputs at random on every falling test clock edge | `make check-scan-top` on top flow run 10 and tile flow run 9 |
+| SLVT share, top | at most 32% | 0.68% of the top's own cells (298 of 43,899) | top flow run 10, `make check-slvt` |
+| idle power against full load | at most 15% | 7.6% (armed 302.9 mW, idle 23.1 mW, TT, simulation of both final netlists) | `make check-power` on top flow run 10 and tile flow run 9 |
+| tile clock tree, extracted | port registers near the mean | 3,688 sinks, 184.1 to 202.7 ps at SS (skew 18.6 ps), 106.8 to 121.3 ps at FF; utilisation 60.0% | `make check-clock` on tile flow run 9 |
+| top clock trees, extracted | balanced | func at SS: sample 702 sinks 536.2 to 891.4 ps (status holding register delayed by design), APB 4,490 sinks 499.3 to 676.8 ps, tile clock pins 536.2 to 589.1 ps; shift at SS: phase 0 5,162 sinks 906.7 to 1,297.8 ps, tile clock pins of the four phases 876.0 to 932.6 ps; utilisation 81.0% | `make check-clock` on top flow run 10 |
 | flat timing, both levels, func | setup at SS, hold at SS and FF | setup -116.1 ps (SS), hold -40.2 ps (SS) and -34.1 ps (FF); TT passes | `make check-flat` on the sign-off netlists and parasitics of tile flow run 9 and top flow run 7 |
 | flat timing, both levels, shift | setup at SS, hold at SS and FF | setup -1,268.8 ps (SS), hold -449.7 ps (SS) and -323.7 ps (FF) | the same runs |
 | static IR drop, tile, project's maps | 0.6% at 1.25 times the load | func 0.46% (VDD) and 0.42% (VSS) at 36.85 mW; shift 0.08% and 0.09% at 7.28 mW, so shift is the lower load (estimate, TT, 0.7 V, supply fed over all top straps) | `make check-ir-tile` on tile flow run 9 |
-| static IR drop, top, project's maps | 1.8% at 1.25 times the load, shift the lower load | func 0.82% (VDD) and 1.31% (VSS) at 9.13 mW of the top's own cells; shift 0.94% and 0.74% at 7.83 mW, so on VDD shift drops further and the check fails; the tiles' current through the top's grid is left out of both (estimate, TT) | `make check-ir-top` on top flow run 7 |
+| static IR drop, top, project's maps | 1.8% at 1.25 times the load, shift the lower load | func 0.78% (VDD) and 1.37% (VSS) at 7.85 mW of the top's own cells; shift 0.76% and 0.71% at 10.74 mW, with the lane inputs toggled at random in the shift run, so shift drops less on both rails; the tiles' current through the top's grid is left out of both (estimate, TT) | `make check-ir-top` on top flow run 10 |
 ## Status
 
-The design is not signed off. The tile is: `signoff run signoff/trg_tile.toml` gives SIGNOFF PASS on tile flow run 9. The top is routed to GDS (top flow run 7). Its whole sign-off run was killed for lack of memory after 20 checks, so it gave no verdict; the misses it found stand in signoff/pending with their figures and causes, and the checks it did not reach (ir, drc, lvs, routing, clocks, sdc, constrained, exceptions, levels, record) are still to be judged on the routed top.
+The design is not signed off. The tile is: `signoff run signoff/trg_tile.toml` gives SIGNOFF PASS on tile flow run 9. The top is routed to GDS (top flow run 10), and its whole sign-off run has a recorded verdict (runs/signoff.csv): SIGNOFF FAIL, with 21 checks passing, slack, clocks, electrical and ir open, and routing, drc, lvs, levels and record failing only because the pending rows that had covered them, from the earlier killed run, were still listed (removed since). The misses stand in signoff/pending with their figures and causes.
 
 The RTL is frozen as of commit ef8c839, the last to change rtl/. That change rewrote the T7 lane reduction for timing (proven equal to the previous RTL, see runs/top_clock_2.rst). The tile's outline and the top's die are in the specification, sections Tile outline and Top outline. After the freeze an RTL change needs a reason from a report, a review or a failing test.
 
 Closed: the specification, the interface and the design review table; the reference model and the self-checking testbench; the RTL of both levels; the constraints of both levels in both modes; the tile from RTL to GDS and views, signed off; the top from RTL to GDS; CI.
 
 Open:
-- The top's timing after extraction. Both shift-mode misses and the fast-corner hold misses appeared only once the top was extracted: the clock tree was balanced on placement parasitics, and the routed trunk reads far faster than its estimate. Paths from a shift phase into the plain gate-enable and arm flip-flops, which stay on the sample clock in shift mode, are timed as synchronous by the shift SDC. The configuration, mask and status bounds of one sample period are met only beside the tiles.
-- The top's slew and capacitance: the lane gates' test enables hang on one tie net along the spine, and the long scan input nets from the north edge have no repeaters. The flow now gives each tie load its own cell and repairs slew and capacitance after the tree and at global route, but that has not been run on the top.
-- The flow changes since top flow run 7 (tie cells, repair after the tree and at global route) and the bench's shift run, which now stops comparing event words and read data before it raises scan_en, have not been run through a whole top sign-off.
-- The sample clock reaches the tiles' pins at about 600 ps at SS (extracted, top flow run 7), against the 350 ps planned to the port registers. The interpolator and the controller must clock their port registers at the mean arrival, which the hand-off states per corner once the top is signed off.
-- `make signoff` has been run stage by stage in this state (each make target and each check named in runs/), not yet as one run from a clean checkout.
+- The top's timing (signoff/pending, trg_top:slack). Func hold at FF misses by 34.6 ps on 4,031 lane inputs: sign-off's fast corner takes minimum RC, while the flow repaired hold on one extraction for both corners, and the lane inputs' budget of 0 ps against the mean leaves them no margin. Lane 7's arm misses its 903 ps bound into its synchroniser by 51.8 ps in both modes, and T7 to T8 by up to 14.3 ps. The top's own scan inputs miss hold in shift mode by up to 154.5 ps: the func SDC no longer times their hold, and the flow's setup repair chased their old bound of 903 ps.
+- The post-route ECO repairs on the extracted parasitics and then routes again on the kept guides, which moves the T7 to T8 paths by 20 to 50 ps. A second round on run 10's database with margins of 25 ps (setup) and 15 ps (hold) still read -25.9 ps of setup at SS after its routing, so the last setup paths need placement, not margin.
+- Clock pin slew on the top's APB flip-flops (235.1 ps at TT against 60 ps), 13 slew and 2 capacitance pins, and the top's static drop of 2.418% on VDD against its share of 1.8% with the tiles' current (signoff/pending).
+- The sample clock reaches the tiles' pins at about 560 ps at SS (extracted, top flow run 10), against the 350 ps planned to the port registers. The interpolator and the controller must clock their port registers at the mean arrival, which the hand-off states per corner once the top is signed off.
+- `make signoff` has been run stage by stage (each make target and each check named in runs/), not yet as one run from a clean checkout.
 - Five mutants survive: see Verification below.
 - Tiles 4 to 7 see one extra clock edge when `test_mode` rises, because phases 2 and 3 are high while the divider is held clear (found by the scan shift simulation). It repeats the first bit of their chains, so the check passes, but pattern generation must allow for it.
-- The project's clock report of the top in shift mode stops: the 4,328 byte-gated flip-flops have no clock arrival there, because OpenSTA passes no edge through a clock gate whose test enable is held at 1. Sign-off times them.
+- The project's IR maps of the top count only the top's own cells. OpenROAD's grid analysis takes a macro's power (set_pdnsim_inst_power) as a current at one M1 node at the macro's centre; tried on top flow run 7 with each tile at 36.85 mW, it gave 4.24% on VDD, highest in the channels between the tiles, which says nothing of how the current enters the tiles' own grids, so the maps leave the tiles out. Sign-off's worst drop lies at the same point, tile 0's centre; how much of its 2.418% that model contributes has not been separated.
 
 ## Verification
 
