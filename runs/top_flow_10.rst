@@ -103,4 +103,4 @@ Sign-off
 
 ``signoff run signoff/trg_top.toml --only slack --out build/signoff/top_slack_sdc`` on the same database, with the func SDC's scan inputs bounded to 2,850 ps: setup -51.8 ps (lane 7's arm), hold -154.5 ps; the 24 scan input endpoints pass.
 
-The project's own checks on run 10 and tile flow run 9: scan shift of all 80 chains passes with the lane inputs at random (930 shifts, 34,649 cells); SLVT 0.68% of the top's own cells; idle power 7.6% of full load (302.9 mW armed, 23.1 mW idle); the top's own IR maps 0.78% and 1.37% func, 0.76% and 0.71% shift at 1.25 times the load (VDD, VSS), shift dropping less on both rails; clock reports in both modes, now also in shift mode through the byte gates.
+The project's own checks on run 10 and tile flow run 9: scan shift of all 80 chains passes with the lane inputs at random (930 shifts, 34,649 cells); SLVT 0.68% of the top's own cells; idle power 7.6% of full load (302.9 mW armed, 23.1 mW idle); the top's own IR maps 0.78% and 1.37% func, 0.76% and 0.71% shift at 1.25 times the load (VDD, VSS), shift dropping less on both rails; clock reports in both modes, now also in shift mode through the byte gates; flat timing across both levels with this commit's SDCs: func setup -51.8 ps at SS, hold -26.7 ps at SS and -37.4 ps at FF, shift setup -62.4 ps at SS and hold -10.2 ps at FF.

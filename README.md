@@ -52,8 +52,8 @@ Each figure names the run that gave it, and runs/ has the records. The tile figu
 | idle power against full load | at most 15% | 7.6% (armed 302.9 mW, idle 23.1 mW, TT, simulation of both final netlists) | `make check-power` on top flow run 10 and tile flow run 9 |
 | tile clock tree, extracted | port registers near the mean | 3,688 sinks, 184.1 to 202.7 ps at SS (skew 18.6 ps), 106.8 to 121.3 ps at FF; utilisation 60.0% | `make check-clock` on tile flow run 9 |
 | top clock trees, extracted | balanced | func at SS: sample 702 sinks 536.2 to 891.4 ps (status holding register delayed by design), APB 4,490 sinks 499.3 to 676.8 ps, tile clock pins 536.2 to 589.1 ps; shift at SS: phase 0 5,162 sinks 906.7 to 1,297.8 ps, tile clock pins of the four phases 876.0 to 932.6 ps; utilisation 81.0% | `make check-clock` on top flow run 10 |
-| flat timing, both levels, func | setup at SS, hold at SS and FF | setup -116.1 ps (SS), hold -40.2 ps (SS) and -34.1 ps (FF); TT passes | `make check-flat` on the sign-off netlists and parasitics of tile flow run 9 and top flow run 7 |
-| flat timing, both levels, shift | setup at SS, hold at SS and FF | setup -1,268.8 ps (SS), hold -449.7 ps (SS) and -323.7 ps (FF) | the same runs |
+| flat timing, both levels, func | setup at SS, hold at SS and FF | setup -51.8 ps (SS, lane 7's arm); hold -26.7 ps (SS) and -37.4 ps (FF), worst on APB scan paths (`a_mask` and `b_mask` into configuration registers); TT passes the script's test | `make check-flat` on the sign-off netlists and parasitics of tile flow run 9 and top flow run 10, with this commit's SDC |
+| flat timing, both levels, shift | setup at SS, hold at SS and FF | setup -62.4 ps (SS); hold +24.9 ps (SS) and -10.2 ps (FF, lane select into the status holding register) | the same runs |
 | static IR drop, tile, project's maps | 0.6% at 1.25 times the load | func 0.46% (VDD) and 0.42% (VSS) at 36.85 mW; shift 0.08% and 0.09% at 7.28 mW, so shift is the lower load (estimate, TT, 0.7 V, supply fed over all top straps) | `make check-ir-tile` on tile flow run 9 |
 | static IR drop, top, project's maps | 1.8% at 1.25 times the load, shift the lower load | func 0.78% (VDD) and 1.37% (VSS) at 7.85 mW of the top's own cells; shift 0.76% and 0.71% at 10.74 mW, with the lane inputs toggled at random in the shift run, so shift drops less on both rails; the tiles' current through the top's grid is left out of both (estimate, TT) | `make check-ir-top` on top flow run 10 |
 ## Status
@@ -122,7 +122,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` (goals too at th
 | `tile-image`, `tile-image-routed` | the pictures in doc/images |
 | `top-synth` | the top with the tile as a black box |
 | `top-views` | the top's own copies of the tile's LEF abstract and Liberty models, one session a corner |
-| `top-floorplan`, `top-place-global`, `top-place`, `top-scan`, `top-cts`, `top-route-global`, `top-route`, `top-final`, `top-gds` | the top's stages under `build/trg_top/`; `top-final` also writes the top's scan chain description |
+| `top-floorplan`, `top-place-global`, `top-place`, `top-scan`, `top-cts`, `top-route-global`, `top-route`, `top-eco`, `top-final`, `top-gds` | the top's stages under `build/trg_top/`; `top-cts` repairs hold in both modes, `top-eco` repairs the routed top on its extracted parasitics and routes it again, and `top-final` also writes the top's scan chain description |
 | `top-image` | the picture of the routed top |
 | `checks` | the project's own checks on the final databases: scan shift of both levels, SLVT share, clock reports, flat timing, idle power, IR maps |
 | `check-faults` | runs each own check on its bad input, and fails if one passes |
