@@ -21,9 +21,15 @@ set outside [at_mean_arrival clk]
 # The top's lane ports reach these pins through its 3 um buffer strip only.
 # 400 ps at the top's port plus 30 ps for one strip buffer at SS with late
 # derate leaves 903 - 430 - 27 = 446 ps to the T0 registers.
+# For hold the top counts the lane inputs from the mean arrival of its own
+# sample flip-flops with early derate, and the tile's clock pin with late
+# derate, with no common-path credit across the reference pin: at FF that is
+# 5% each way on about 420 ps of the top's sample tree, or about 42 ps (top
+# flow run 10, lane input hold -34.6 ps at FF with a budget of 0 ps). -60 ps
+# covers it with 18 ps to spare.
 set lane_inputs [get_ports {smp_data[*] smp_valid}]
 set_input_delay {*}$outside -max 430 $lane_inputs
-set_input_delay {*}$outside -min 0 $lane_inputs
+set_input_delay {*}$outside -min -60 $lane_inputs
 
 # reset from the top's restart sequencer
 # Its register sits in the spine beside the tile. 60 ps clock to output, 100 ps

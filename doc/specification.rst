@@ -346,7 +346,9 @@ Power grid
      - straps 0.544 um wide at 10.8 um pitch that join M8 to the tiles' M6
    * - M8, M9
      - none
-     - mesh of 1.6 um straps under the bump array at 45 um pitch, VDD and VSS 22.5 um apart
+     - M9: 1.6 um straps under the bump array at 45 um pitch, VDD and VSS 22.5 um apart; M8: 2 um straps (the layer's widest) at 11.25 um pitch, VDD and VSS 5.625 um apart
+
+M8 was first laid at the bump pitch like M9. Each tile's current then crossed up to 22 um of M8 to the nearest M9 strap, and the drop at the tiles' centres was 2.41% against the top's share of 1.8% (top flow run 10, sign-off). With M8 four times as dense and at its widest, the same floorplan drops 1.10% with the eight tiles' power alone (``scripts/tile_grid_drop.tcl`` on the floorplan, each tile at 19.9 mW, its own run's power in the top's sign-off; the same script gives 2.40% on run 10's floorplan). M8 carries no signal, so the denser straps cost no routing.
 
 The limit is 3% static drop per rail (18.9 mV at 0.63 V) at 1.25 times the higher of the functional and shift loads. Drop scales with current, so this is 2.4% (15.1 mV) at the load itself. The two levels' drops add, and the budget is shared as 0.6% (3.8 mV) inside the tile and 1.8% (11.3 mV) in the top, measured at the functional workload's power. The top takes the larger share because its grid carries the current of all eight tiles from the bumps down to their M6 pins. The shift load is expected to be the lower one, since only two tiles and the top shift on each edge of a 200 MHz phase. The drop is mapped in both modes to confirm it. No drop has yet been measured.
 
@@ -570,8 +572,8 @@ The tile's ports are budgeted against the top as follows.
      - budget
      - derivation
    * - ``smp_data``, ``smp_valid``
-     - 430 ps input delay
-     - The top's 400 ps plus 30 ps for one strip buffer at SS with late derate, which leaves 903 - 430 - 27 = 446 ps to T0.
+     - 430 ps input delay, -60 ps for hold
+     - The top's 400 ps plus 30 ps for one strip buffer at SS with late derate, which leaves 903 - 430 - 27 = 446 ps to T0. For hold the top counts these inputs from its own sample flip-flops with early derate and the tile's clock pin with late derate, with no common-path credit across the reference pin: 5% each way on about 420 ps of the top's tree at FF, about 42 ps (top flow run 10 missed lane input hold by 34.6 ps at FF with a budget of 0 ps). -60 ps leaves 18 ps to spare.
    * - ``rst_n``
      - 250 ps input delay
      - 60 ps clock-to-Q of the restart register, 100 ps of spine route and buffering and 50 ps of skew give 210 ps, rounded up, which leaves 626 ps for the reset tree in the tile.

@@ -356,12 +356,18 @@ proc own_latencies {} {
 }
 
 # count buffers in series between a net and the given loads, which end on the
-# returned net
+# returned net. A chain that drives more than four flip-flops ends on a leaf
+# buffer: the APB chains' last BUFx4 drove up to 12 flip-flops with up to
+# 164 ps of slew at TT, against the limit of 60 ps (top flow run 10).
 proc delay_chain {net loads count prefix box} {
     set x [expr {[$box xMin] / double($::units)}]
     set y [expr {[$box yMin] / double($::units)}]
     for {set step 0} {$step < $count} {incr step} {
-        set net [clock_buffer ${prefix}_$step $::delay_buffer $x $y $net]
+        set master $::delay_buffer
+        if {$step == $count - 1 && [llength $loads] > 4} {
+            set master $::tap_buffer
+        }
+        set net [clock_buffer ${prefix}_$step $master $x $y $net]
     }
     foreach iterm $loads {
         move_load $iterm $net

@@ -39,7 +39,13 @@ lassign [eco_snapshot] insts_before nets_before
 set block [ord::get_db_block]
 
 global_route -start_incremental
+# test_mode is constant in func mode, so repair_design would leave its net
+# alone: the routed top of top flow run 10 had 438.5 ps of slew at SS on its
+# last branch, at lane 7's clock mux select. Its case analysis is lifted
+# for the repair, as in placement repair.
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_buffer_percent 20
 

@@ -71,9 +71,14 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # power grid
 # M1 and M2 rails with M5 and M6 straps serve the strip, channels and spine,
 # where the tiles block those layers. M7 straps cross the tiles' M6 supply pins
-# and carry the M8 and M9 mesh, whose straps lie under the supply bumps of a
-# 45 um array, VDD and VSS interleaved 22.5 um apart. The first M5 pair is set
-# in the middle of the strip.
+# and carry the M8 and M9 mesh. The M9 straps lie under the supply bumps of a
+# 45 um array, VDD and VSS interleaved 22.5 um apart. M8 carries no signal, so
+# its straps are as wide as the layer allows (2 um) and four times as dense as
+# the bumps: with M8 at the bump pitch, each tile's current crossed up to
+# 22 um of M8 to the nearest M9 strap, and the drop at the tiles' centres was
+# 2.41% against the top's share of 1.8% (top flow run 10; the same grid with
+# M8 at a quarter of the pitch gave 1.10% on the floorplan with the tiles'
+# power alone, scripts/tile_grid_drop.tcl). The first M5 pair is set in the middle of the strip.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -86,8 +91,11 @@ set mesh_width 1.6
 set mesh_spacing [expr {$bump_pitch / 2 - $mesh_width}]
 set m9_count [expr {int(($core_width - $mesh_width) / ($bump_pitch / 2)) + 1}]
 set m9_offset [expr {($core_width - ($m9_count - 1) * $bump_pitch / 2 - $mesh_width) / 2}]
-set m8_count [expr {int(($core_height - $mesh_width) / ($bump_pitch / 2)) + 1}]
-set m8_offset [expr {($core_height - ($m8_count - 1) * $bump_pitch / 2 - $mesh_width) / 2}]
+set m8_pitch [expr {$bump_pitch / 4}]
+set m8_width 2.0
+set m8_spacing [expr {$m8_pitch / 2 - $m8_width}]
+set m8_count [expr {int(($core_height - $m8_width) / ($m8_pitch / 2)) + 1}]
+set m8_offset [expr {($core_height - ($m8_count - 1) * $m8_pitch / 2 - $m8_width) / 2}]
 
 define_pdn_grid -name core -pins $supply_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -95,7 +103,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -32,6 +32,22 @@ for {set tile 0} {$tile < 8} {incr tile} {
             }
         }
     }
+    # The inverters that synthesis put after the arm and gate enable
+    # registers (ASAP7's flip-flops have only QN) carry the lane's name on
+    # their output net only. Left outside the region, lane 7's arm inverter
+    # sat at the centre beside the APB read mux, and the arm took 930 ps to
+    # reach its synchroniser against its bound of 903 ps (top flow run 10).
+    foreach signal {arm gate_enable} {
+        set net [$block findNet "lane\\\[$tile\\\].u_clock.$signal"]
+        if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+            error "place_global: no driver of lane $tile's $signal"
+        }
+        set driver [[$net getFirstOutput] getInst]
+        if {[$driver getGroup] eq "NULL"} {
+            $group addInst $driver
+            incr members
+        }
+    }
     puts "place_global: lane $tile region holds $members cells"
 }
 
@@ -53,6 +69,56 @@ for {set tile 0} {$tile < 8} {incr tile} {
     }
     $register setLocation [expr {[$pin xMax] + 1000}] [$pin yMin]
 }
+
+# The placer pulls each byte gate toward the APB slave, since its clock and
+# enable come from there, and its eight flip-flops toward the tile's cfg_*
+# pins: lane 7's gates sat at their region's north edge up to 98 um from their
+# flip-flops, whose clock pins then saw up to 235 ps of slew at TT against the
+# limit of 60 ps (top flow run 10). Each byte gate is put at the centre of its
+# flip-flops. Each lane's arm register and the inverter after it are put
+# beside the lane's arm synchroniser, whose bound ignores clock latency; the
+# APB read of the arm register has the whole APB period.
+proc centre_of {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] ix iy
+        set x [expr {$x + $ix}]
+        set y [expr {$y + $iy}]
+    }
+    list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+}
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {![regexp {^lane\\?\[\d\\?\]\.u_registers\.} [$inst getName]]} continue
+    set loads {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {![llength $loads]} {
+        error "place_global: byte gate [$inst getName] drives nothing"
+    }
+    $inst setLocation {*}[centre_of $loads]
+    incr gates
+}
+if {$gates != 568} {
+    error "place_global: $gates byte gates moved, expected 568"
+}
+for {set tile 0} {$tile < 8} {incr tile} {
+    set sync [$block findInst "lane\\\[$tile\\\].u_clock.u_arm_sync.u_meta"]
+    set register [$block findInst "lane\\\[$tile\\\].u_clock.arm_reg"]
+    set inverter [[[$block findNet "lane\\\[$tile\\\].u_clock.arm"] getFirstOutput] getInst]
+    if {$sync eq "NULL" || $register eq "NULL"} {
+        error "place_global: no arm synchroniser or arm register in lane $tile"
+    }
+    lassign [$sync getLocation] x y
+    $register setLocation $x [expr {$y + 2160}]
+    $inverter setLocation $x [expr {$y + 1080}]
+}
+puts "place_global: $gates byte gates at the centre of their flip-flops, arm registers beside their synchronisers"
 
 global_connect
 check_supplies

@@ -12,7 +12,13 @@ global_route -congestion_report_file $out/reports/5_1_congestion.rpt -verbose
 # limit on the long scan input nets
 estimate_parasitics -global_routing
 global_route -start_incremental
+# test_mode is constant in func mode, so repair_design would leave its net
+# alone: the routed top of top flow run 10 had 438.5 ps of slew at SS on its
+# last branch, at lane 7's clock mux select. Its case analysis is lifted
+# for the repair, as in placement repair.
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/5_1_congestion_incremental.rpt
 check_placement -verbose

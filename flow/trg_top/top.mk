@@ -1,4 +1,4 @@
-TOP_THREADS ?= 4
+TOP_THREADS ?= 8
 TILE_CORNERS := SS TT FF
 
 # The top keeps its own copies of the tile's abstract and timing views, since
