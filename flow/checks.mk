@@ -153,21 +153,27 @@ check-faults: $(CHECKS)/trg_tile.v $(CHECKS)/trg_top.v $(CELL_MODELS)
 		--cells $(CELL_MODELS) --out $(CHECKS)/faults/power)
 
 # Whole sign-off from a clean checkout: both levels to GDS and views, the
-# command on each level, then the project's own checks. Every part runs, and
-# the target fails if any did.
+# command on each level, then the project's own checks. The tile's sign-off
+# runs on TILE_SIGNOFF_CORES beside the top's flow (TOP_THREADS), which reads
+# only the tile's views. Every part runs, and the target fails if any did.
+# SIGNOFF_FLAGS reaches both sign-off runs (--record for a recorded run).
 SIGNOFF_LOGS := build/signoff_logs
+TILE_SIGNOFF_CORES ?= 6
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) tile-views
 	$(MAKE) tile-image-routed
-	$(MAKE) top-gds top-final top-image TILE_SOURCE=$(TILE)/6_final.odb
 	@failed=""; \
-	for level in trg_tile trg_top; do \
-		signoff run signoff/$$level.toml > $(SIGNOFF_LOGS)/$$level.log 2>&1 || failed="$$failed $$level"; \
-		tail -1 $(SIGNOFF_LOGS)/$$level.log; \
-	done; \
+	signoff run -j $(TILE_SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/trg_tile.toml > $(SIGNOFF_LOGS)/trg_tile.log 2>&1 & tile=$$!; \
+	$(MAKE) top-gds top-final top-image TILE_SOURCE=$(TILE)/6_final.odb > $(SIGNOFF_LOGS)/top_flow.log 2>&1 || failed="$$failed top_flow"; \
+	wait $$tile || failed="$$failed trg_tile"; \
+	tail -1 $(SIGNOFF_LOGS)/trg_tile.log; \
+	if [ -n "$$failed" ] && [ "$$failed" != " trg_tile" ]; then tail -5 $(SIGNOFF_LOGS)/top_flow.log; echo "make signoff: failed:$$failed"; exit 1; fi; \
+	signoff run $(SIGNOFF_FLAGS) signoff/trg_top.toml > $(SIGNOFF_LOGS)/trg_top.log 2>&1 || failed="$$failed trg_top"; \
+	tail -1 $(SIGNOFF_LOGS)/trg_top.log; \
 	$(MAKE) -k checks check-faults > $(SIGNOFF_LOGS)/checks.log 2>&1 || failed="$$failed checks"; \
 	grep -h '^[a-z_]*: \|^[a-z_]*_share\|^clock_report\|^flat_timing\|^ir_maps\|^scan_shift\|^idle_power' $(SIGNOFF_LOGS)/checks.log || true; \
 	bash scripts/four_state.sh > $(SIGNOFF_LOGS)/four_state.log 2>&1 || failed="$$failed four_state"; \
