@@ -20,7 +20,14 @@ estimate_parasitics -placement
 # in flat timing of the top than in the tile alone.
 repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -repair_tns 100 -setup_margin 30
+# The kit's hold buffers (HB*, which the *xp* pattern of dont_use bars) give
+# several times a BUFx2's delay for their area. The tile's lane inputs need
+# about 60 ps at FF each (their hold budget): with BUFx2 alone, hold repair
+# inserted 7,939 buffers at the west edge, and global routing overflowed on
+# 1,974 edges.
+unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin 10
+set_dont_use [get_lib_cells HB*]
 detailed_placement
 check_placement -verbose
 

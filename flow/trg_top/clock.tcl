@@ -292,6 +292,7 @@ foreach inst [$block getInsts] {
     }
 }
 set moved 0
+set own_leaves 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] && ![string match ICG* [$master getName]]} continue
@@ -300,7 +301,21 @@ foreach inst [$block getInsts] {
     set driver [[$clock getNet] getFirstOutput]
     if {$driver eq "NULL" || [distance [$driver getInst] $inst] <= 25.0} continue
     set leaf [upstream_leaf $clock]
-    if {$leaf eq ""} continue
+    if {$leaf eq ""} {
+        # A flip-flop that the tree builder hung on an inner net, far from
+        # its driver, gets a leaf of its own there: lanes 6 and 7's arm
+        # registers, placed beside their synchronisers, were otherwise
+        # reached through repeaters with up to 95 ps of slew at TT.
+        if {![string match clkbuf_* [[$driver getInst] getName]]} continue
+        lassign [$inst getLocation] x y
+        set own_leaf [clock_buffer clock_own_leaf$own_leaves $::tap_buffer \
+            [expr {$x / double($::units)}] [expr {$y / double($::units)}] [$clock getNet]]
+        move_load $clock $own_leaf
+        puts [format "clock: %s, %.1f um from its driver on an inner net, gets a leaf of its own" \
+            [$inst getName] [distance [$driver getInst] $inst]]
+        incr own_leaves
+        continue
+    }
     regexp {^clkbuf_leaf_\d+_(.+)$} [$leaf getName] -> tree
     set nearest ""
     foreach candidate [dict get $leaves $tree] {
@@ -311,7 +326,17 @@ foreach inst [$block getInsts] {
         }
     }
     if {$best > 25.0} {
-        puts [format "clock: no leaf within 25 um of %s, nearest %.1f um" [$inst getName] $best]
+        # A sink placed apart, such as a restart register beside its tile's
+        # pin, gets a leaf buffer of its own beside it, fed from the nearest
+        # leaf's input (lane 0's restart register had 153 ps of slew at TT
+        # at 56 um from its leaf).
+        lassign [$inst getLocation] x y
+        set feed [[$nearest findITerm A] getNet]
+        set own_leaf [clock_buffer clock_own_leaf$own_leaves $::tap_buffer \
+            [expr {$x / double($::units)}] [expr {$y / double($::units)}] $feed]
+        move_load $clock $own_leaf
+        puts [format "clock: %s, %.1f um from the nearest leaf, gets a leaf of its own" [$inst getName] $best]
+        incr own_leaves
         continue
     }
     move_load $clock [[$nearest findITerm Y] getNet]
@@ -337,6 +362,18 @@ while {$found} {
 puts "clock: $moved sinks moved to a nearer leaf, $removed buffers removed"
 
 repair_clock_nets
+
+# A leaf buffer with many sinks spread over the spine gave them 61 to 67 ps
+# of slew at TT on placement parasitics, against the limit of 60 ps: the
+# leaves with six or more sinks take the trunk's buffer.
+set upsized 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} continue
+    if {[llength [input_loads [[$inst findITerm Y] getNet]]] < 6} continue
+    $inst swapMaster [[ord::get_db] findMaster $trunk_buffer]
+    incr upsized
+}
+puts "clock: $upsized leaf buffers with six or more sinks take $trunk_buffer"
 detailed_placement
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
@@ -360,8 +397,12 @@ proc own_latencies {} {
 # buffer: the APB chains' last BUFx4 drove up to 12 flip-flops with up to
 # 164 ps of slew at TT, against the limit of 60 ps (top flow run 10).
 proc delay_chain {net loads count prefix box} {
-    set x [expr {[$box xMin] / double($::units)}]
-    set y [expr {[$box yMin] / double($::units)}]
+    if {[llength $box] == 2} {
+        lassign $box x y
+    } else {
+        set x [expr {[$box xMin] / double($::units)}]
+        set y [expr {[$box yMin] / double($::units)}]
+    }
     for {set step 0} {$step < $count} {incr step} {
         set master $::delay_buffer
         if {$step == $count - 1 && [llength $loads] > 4} {
@@ -483,18 +524,46 @@ dict for {iterm entry} $apb {
         dict lappend early [[$iterm getNet] getName] [list $iterm $latency]
     }
 }
+# The early flip-flops of one net can lie along the spine, some hanging on an
+# inner net of the tree: one chain for them all, at the net's driver, left
+# up to 13 flip-flops on 130 um of wire with 132 ps of slew at TT (limit
+# 60 ps). They are split, north to south, into groups no taller than 20 um,
+# and each group gets its own chain at its centre.
+proc spatial_groups {members} {
+    set sorted [lsort -real -index 2 [lmap member $members {
+        lassign [[[lindex $member 0] getInst] getLocation] x y
+        list {*}$member [expr {$y / double($::units)}] [expr {$x / double($::units)}]
+    }]]
+    set groups {}
+    set group {}
+    foreach member $sorted {
+        if {[llength $group] && ([lindex $member 2] - [lindex $group 0 2] > 20.0 || [llength $group] >= 8)} {
+            lappend groups $group
+            set group {}
+        }
+        lappend group $member
+    }
+    if {[llength $group]} {
+        lappend groups $group
+    }
+    return $groups
+}
 set index 0
 dict for {name members} $early {
     set net [$block findNet $name]
-    set latencies [lmap member $members {lindex $member 1}]
-    set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-    set count [expr {round(($gated_mean - $mean) / $step)}]
-    if {!$count} continue
-    set driver [[$net getFirstOutput] getInst]
-    delay_chain $net [lmap member $members {lindex $member 0}] $count clock_apb_delay${index} [$driver getBBox]
-    puts [format "clock: %d ungated apb flip-flops at %.1f ps on %s delayed by %d buffers to %.1f ps" \
-        [llength $members] $mean $name $count $gated_mean]
-    incr index
+    foreach group [spatial_groups $members] {
+        set latencies [lmap member $group {lindex $member 1}]
+        set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+        set count [expr {round(($gated_mean - $mean) / $step)}]
+        if {!$count} continue
+        set ys [lmap member $group {lindex $member 2}]
+        set xs [lmap member $group {lindex $member 3}]
+        set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        delay_chain $net [lmap member $group {lindex $member 0}] $count clock_apb_delay${index} $centre
+        puts [format "clock: %d ungated apb flip-flops at %.1f ps on %s delayed by %d buffers to %.1f ps" \
+            [llength $group] $mean $name $count $gated_mean]
+        incr index
+    }
 }
 detailed_placement
 estimate_parasitics -placement

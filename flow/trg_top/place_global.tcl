@@ -74,10 +74,14 @@ for {set tile 0} {$tile < 8} {incr tile} {
 # enable come from there, and its eight flip-flops toward the tile's cfg_*
 # pins: lane 7's gates sat at their region's north edge up to 98 um from their
 # flip-flops, whose clock pins then saw up to 235 ps of slew at TT against the
-# limit of 60 ps (top flow run 10). Each byte gate is put at the centre of its
-# flip-flops. Each lane's arm register and the inverter after it are put
-# beside the lane's arm synchroniser, whose bound ignores clock latency; the
-# APB read of the arm register has the whole APB period.
+# limit of 60 ps (top flow run 10). With the gate at their centre, a byte's
+# flip-flops still lay along 100 um of the region, after their pins, and
+# their clock net reached 175 ps. Each byte's flip-flops are therefore
+# gathered at their centre, in a column beside the gate; their outputs are
+# static configuration, bounded to 1,806 ps, and can take the longer route to
+# the pins. Each lane's arm register and the inverter after it are put beside
+# the lane's arm synchroniser, whose bound ignores clock latency; the APB read
+# of the arm register has the whole APB period.
 proc centre_of {iterms} {
     set x 0
     set y 0
@@ -101,7 +105,13 @@ foreach inst [$block getInsts] {
     if {![llength $loads]} {
         error "place_global: byte gate [$inst getName] drives nothing"
     }
-    $inst setLocation {*}[centre_of $loads]
+    lassign [centre_of $loads] x y
+    $inst setLocation $x $y
+    set row 1
+    foreach iterm $loads {
+        [$iterm getInst] setLocation $x [expr {$y + $row * 270}]
+        incr row
+    }
     incr gates
 }
 if {$gates != 568} {
