@@ -112,12 +112,12 @@ check-ir-tile: check-power check-scan-tile
 	$(call ir_images,trg_tile,$(TILE_IR_SCALE_MV))
 	MODE=compare OUT=$(CHECKS)/ir/trg_tile $(CHECK_OPENROAD) scripts/checks/ir_maps.tcl | grep '^ir_maps'
 
-check-ir-top: check-power check-scan-top $(TILE_VIEWS)/trg_tile_TT.lib
+check-ir-top: check-power check-scan-top check-ir-tile $(TILE_VIEWS)/trg_tile_TT.lib
 	@mkdir -p $(CHECKS)/ir
-	LEVEL=trg_top DESIGN=$(CHECK_TOP_DB) MODE=func VCD=$(CHECKS)/power/armed.vcd \
+	LEVEL=trg_top DESIGN=$(CHECK_TOP_DB) MODE=func TILE_LOADS=$(CHECKS)/ir/trg_tile VCD=$(CHECKS)/power/armed.vcd \
 		SCOPE=trg_top_power_tb/dut OUT=$(CHECKS)/ir/trg_top $(CHECK_OPENROAD) scripts/checks/ir_maps.tcl \
 		> $(CHECKS)/ir/trg_top_func.log 2>&1 || { tail -3 $(CHECKS)/ir/trg_top_func.log; exit 1; }
-	LEVEL=trg_top DESIGN=$(CHECK_TOP_DB) MODE=shift VCD=$(CHECKS)/scan/trg_top/shift.vcd \
+	LEVEL=trg_top DESIGN=$(CHECK_TOP_DB) MODE=shift TILE_LOADS=$(CHECKS)/ir/trg_tile VCD=$(CHECKS)/scan/trg_top/shift.vcd \
 		SCOPE=scan_shift_tb/dut OUT=$(CHECKS)/ir/trg_top $(CHECK_OPENROAD) scripts/checks/ir_maps.tcl \
 		> $(CHECKS)/ir/trg_top_shift.log 2>&1 || { tail -3 $(CHECKS)/ir/trg_top_shift.log; exit 1; }
 	@grep -h '^ir_maps' $(CHECKS)/ir/trg_top_func.log $(CHECKS)/ir/trg_top_shift.log

@@ -1,4 +1,5 @@
 # usage: LEVEL=trg_tile DESIGN=database MODE=func|shift VCD=file SCOPE=bench/instance OUT=folder
+#        [TILE_LOADS=tile maps folder, at the top]
 #        KIT_LIB_DIR=build/lib/asap7 openroad -no_init -exit scripts/checks/ir_maps.tcl
 #        MODE=compare OUT=folder openroad -no_init -exit scripts/checks/ir_maps.tcl
 # One mode a session, each with its own SDC and activity. The map of each
@@ -94,6 +95,36 @@ report_power -digits 6
 set text [sta::redirect_string_end]
 if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $text -> watts]} {
     error "ir_maps: no total in the power report"
+}
+
+# At the top, each tile draws its own measured load of the same mode, from
+# the tile's maps (TILE_LOADS, the tile's output folder), as a current over
+# its supply pins; the tile's timing view carries no power.
+if {$::env(LEVEL) eq "trg_top"} {
+    if {![info exists ::env(TILE_LOADS)]} {
+        error "ir_maps: the top needs TILE_LOADS, the tile's maps folder"
+    }
+    set tile_file $::env(TILE_LOADS)/$mode.txt
+    if {![file exists $tile_file]} {
+        error "ir_maps: $tile_file is missing"
+    }
+    set handle [open $tile_file]
+    set tile_text [read $handle]
+    close $handle
+    if {![regexp -line {^VDD power_w (\S+) drop_mv} $tile_text -> tile_watts]} {
+        error "ir_maps: no VDD load in $tile_file"
+    }
+    set tiles 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "trg_tile"} continue
+        psm::set_inst_power $inst [sta::cmd_scene] $tile_watts
+        incr tiles
+    }
+    if {$tiles != 8} {
+        error "ir_maps: $tiles tiles in $::env(DESIGN), expected 8"
+    }
+    puts [format "ir_maps: %s top's own cells %.2f mW, each tile %.2f mW" $mode [expr {1e3 * $watts}] [expr {1e3 * $tile_watts}]]
+    set watts [expr {$watts + $tiles * $tile_watts}]
 }
 
 # static drop of each rail, fed over the top layer of the grid
