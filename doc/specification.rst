@@ -293,14 +293,14 @@ From west to east the top holds a strip for the input-port buffers, the column o
      - 815 um
      - 1.08 + 0.072 + 8 x 133.546 + 6 x 4.118 + 8.150 + 0.032 + 1.08 = 1,103.49 um
 
-Tile origins are snapped to 0.192 um, the common pitch of the M4 and M6 tracks, so that each tile's edge pins stay on the top's tracks. The 0.072 um and 0.032 um at the south and north ends are left by that snapping. Each lane port is placed on the west edge level with the tile pin that it feeds, and its buffer fills about 19% of the strip beside the tile (56.1 um2 in 302 um2 of rows, top floorplan). The sample clock and reset ports sit in the centre channel on the west edge. The event word and APB ports sit within 36 um of the middle of the east edge, with the APB clock in the middle. The scan and test ports are on the north edge over the spine on M5 and M7, because the tiles block M1 to M6 above them. Each lane's registers, and the configuration flip-flops behind its byte gates, are held by a placement region to the west half of the spine beside their tile, so that each tile's ``cfg_*`` nets stay beside it. The restart register of each lane is placed beside its tile's ``rst_n`` pin. The event merge, APB slave and event word register sit at the spine's centre beside the east ports. The top routes on M7 over the tiles and channels.
+Tile origins are snapped to 0.192 um, the common pitch of the M4 and M6 tracks, so that each tile's edge pins stay on the top's tracks. The 0.072 um and 0.032 um at the south and north ends are left by that snapping. Each lane port is placed on the west edge level with the tile pin that it feeds, and its buffer fills about 19% of the strip beside the tile (56.1 um2 in 302 um2 of rows, top floorplan). The sample clock and reset ports sit in the centre channel on the west edge. The event word and APB ports sit within 36 um of the middle of the east edge, with the APB clock in the middle. The scan and test ports are on the north edge over the spine on M5 and M7, because the tiles block M1 to M6 above them. Each lane's registers, and the configuration flip-flops behind its byte gates, are held by a placement region to the west half of the spine beside their tile, so that each tile's ``cfg_*`` nets stay beside it. The restart register of each lane is placed beside its tile's ``rst_n`` pin. After global placement each byte gate and its flip-flops are gathered at the flip-flops' centre, since the placer had spread a byte's flip-flops along 100 um of the region after their tile pins, and their clock pins saw up to 235 ps of slew at TT against the limit of 60 ps (top flow run 10). Each lane's arm register and the inverter after it are placed beside the lane's arm synchroniser, since lane 7's arm had run through the spine's centre and missed its 903 ps bound by 51.8 ps (top flow run 10). The event merge, APB slave and event word register sit at the spine's centre beside the east ports. The top routes on M7 over the tiles and channels.
 
 Clock distribution
 ------------------
 
 The sample clock runs from its port through the centre channel to the spine, then down a binary trunk of equal length to the eight root gates, one beside each tile's clock pin. The longest branch, to tiles 0 and 7, is about 480 um. The top's own sample-domain flip-flops are balanced to the tiles' leaves, whose latency the tile's timing model gives. The planned insertion delay from the ``smp_clk`` port to the port registers is about 350 ps at SS (estimate).
 
-The APB clock leaves its root mux beside the ``apb_pclk`` port buffer. The 568 byte gates are sinks of the APB tree and get no tree of their own, since each drives at most eight flip-flops beside it. The tree builder builds separate trees for the gates and for the 169 ungated APB flip-flops, so the ungated ones are delayed to the gated mean by buffer chains, and any sink left more than 25 um from its leaf buffer is moved to the nearest leaf of its own tree. The gated flip-flops then arrive from 473 to 626 ps at SS and the ungated ones from 530 to 671 ps (top clock tree run 5). Hold between them is repaired. Every clock mux sits beside the buffer that feeds it, with NAND2x2 paths, and each tile's clock pin is driven by a BUFx12f after its mux.
+The APB clock leaves its root mux beside the ``apb_pclk`` port buffer. The 568 byte gates are sinks of the APB tree and get no tree of their own, since each drives at most eight flip-flops beside it. The tree builder builds separate trees for the gates and for the 169 ungated APB flip-flops, so the ungated ones are delayed to the gated mean by buffer chains, one for each group of such flip-flops no taller than 20 um, at the group's centre. Any sink left more than 25 um from its leaf buffer is moved to the nearest leaf of its own tree, or, with no leaf within 25 um, or hung by the tree builder on an inner net far from its driver, gets a leaf buffer of its own beside it. Leaf buffers with six or more sinks take the trunk's BUFx12f. On placement parasitics at TT these steps took the clock pins over the 60 ps slew limit from 302 to 0 of 5,762 (clock stage before and after them). The gated flip-flops then arrive from 473 to 626 ps at SS and the ungated ones from 530 to 671 ps (top clock tree run 5). Hold between them is repaired. Every clock mux sits beside the buffer that feeds it, with NAND2x2 paths, and each tile's clock pin is driven by a BUFx12f after its mux.
 
 The status holding register is clocked about 150 ps after the sample mean. It takes the addressed lane's status from as far as the outer tiles, and its only reader is the APB domain, under a bound that ignores clock latency, so the later clock costs nothing downstream. In shift mode the lane select and the holding register both shift on phase 0, and the later clock would break hold from the select by up to 250.5 ps at SS (top flow run 7). Each of the three lane select registers therefore drives its loads through five hold buffers. In func mode the select is static for two sample periods before a capture, under a bound of 1,806 ps, so the delay costs nothing there, where buffers at the holding register's inputs would also delay the tiles' status paths.
 
@@ -324,7 +324,7 @@ The top's shift SDC differs from its func SDC in three ways besides the clocks a
      - crossing to and from phase 0, bounded to 903 ps, no hold
      - They stay on ``smp_clk``, a clock unrelated to the phases. The synchronised arm reaches phase 0 registers only at D inputs, which no scan flip-flop takes while ``scan_en`` is 1, and the gate enable opens only the gated branch that the tile's clock mux leaves unselected in test mode.
 
-The tile's tree is built from the east clock pin with M5 wire resistance, and each branch buffer that drives more than 15 leaf buffers gets a twin that takes half its loads, because the dense T0 and T1 columns otherwise arrive late. Every port register then sits within 11 ps of the mean arrival at SS and FF, and the registers' arrivals run from 202 to 224 ps at SS and 117 to 131 ps at FF (tile flow run 7). Hold repair adds about 3,090 buffers, 769 of them on the sample inputs, whose minimum budget of 0 ps against the mean arrival needs about 35 ps of data delay at FF.
+The tile's tree is built from the east clock pin with M5 wire resistance, and each branch buffer that drives more than 15 leaf buffers gets a twin that takes half its loads, because the dense T0 and T1 columns otherwise arrive late. Every port register then sits within 11 ps of the mean arrival at SS and FF, and the registers' arrivals run from 202 to 224 ps at SS and 117 to 131 ps at FF (tile flow run 7). Hold repair adds about 3,090 buffers, 769 of them on the sample inputs, whose minimum budget of 0 ps against the mean arrival needs about 35 ps of data delay at FF (tile flow run 9). With the sample inputs' hold budget of -60 ps (section Port paths), hold repair with the kit's BUFx2 alone inserted 7,939 buffers at the west edge and global routing overflowed on 1,974 edges; it may now use the kit's hold buffers (HB cells), and inserts 2,408 cells with no overflow.
 
 Power grid
 ==========
