@@ -573,7 +573,7 @@ The tile's ports are budgeted against the top as follows.
      - derivation
    * - ``smp_data``, ``smp_valid``
      - 430 ps input delay, -60 ps for hold
-     - The top's 400 ps plus 30 ps for one strip buffer at SS with late derate, which leaves 903 - 430 - 27 = 446 ps to T0. For hold the top counts these inputs from its own sample flip-flops with early derate and the tile's clock pin with late derate, with no common-path credit across the reference pin: 5% each way on about 420 ps of the top's tree at FF, about 42 ps (top flow run 10 missed lane input hold by 34.6 ps at FF with a budget of 0 ps). -60 ps leaves 18 ps to spare.
+     - The top's 400 ps plus 30 ps for one strip buffer at SS with late derate, which leaves 903 - 430 - 27 = 446 ps to T0. For hold the top counts these inputs from its own sample flip-flops with early derate and the tile's clock pin with late derate, with no common-path credit across the reference pin: 5% each way on about 420 ps of the top's tree at FF, about 42 ps (top flow run 10 missed lane input hold by 34.6 ps at FF with a budget of 0 ps). -60 ps was to leave 18 ps to spare; the same derates cost setup at SS, see below.
    * - ``rst_n``
      - 250 ps input delay
      - 60 ps clock-to-Q of the restart register, 100 ps of spine route and buffering and 50 ps of skew give 210 ps, rounded up, which leaves 626 ps for the reset tree in the tile.
@@ -586,6 +586,44 @@ The tile's ports are budgeted against the top as follows.
    * - ``scan_in``, ``scan_out``, and every port in shift mode
      - 2.6 ns each way
      - The top's 2.0 ns plus about 600 ps for the buffered route of about 800 um from the north ports to tile 7 leaves 5000 - 2600 - 150 = 2,250 ps in the tile.
+
+The same missing credit costs the lane inputs at SS for setup: the reference's late derate and the tile pin's early derate take about 45 ps more at the top than in the tile's own timing, where the reference and the port registers share the tile's short tree (``smp_data[5]``: +14.3 ps in the tile after routing, -31.4 ps at the top). The tile's input path must therefore be long enough at FF and short enough at SS. With the hold budget of -60 ps the tile's hold repair placed three or four HB4xp67 cells (about 29 ps each at FF, 85 ps at SS) on each sample input, and the tile's own setup slack on these inputs fell from 233.6 ps (tile flow run 9) to 10.6 ps at global route (tile flow run 10), and the top's sign-off of top flow run 11 reads lane input setup at SS as -31.4 ps on 8 inputs, ``smp_data[5]`` of every tile, whose path in the tile takes four HB cells, while their hold at FF and TT, which missed by 34.6 ps and 17.3 ps on run 10, now passes with 16.6 ps and 45.4 ps to spare. Runs of the tile's clock and global route stages from tile flow run 10's placement, with other budgets and cells (the first row from the same placement in a make signoff attempt that stopped at the tile's global route):
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold budget, cells for hold repair
+     - hold cells
+     - tile global route
+     - lane input setup at SS, global route
+     - lane input hold at FF, global route
+   * - -60 ps, BUFx2 only
+     - 7,939
+     - 1,974 overflows
+     - not timed
+     - not timed
+   * - -60 ps, BUFx2 and HB cells (tile flow run 10)
+     - 2,408
+     - no overflow, setup -15.9 ps
+     - +10.6 ps
+     - +25.9 ps against the budget
+   * - -45 ps, BUFx2 and HB cells
+     - 2,392
+     - no overflow, setup -15.9 ps
+     - +45.7 ps
+     - +20.7 ps against the budget
+   * - -45 ps, BUFx2 and HB1xp67
+     - 6,383
+     - no overflow, setup -141.2 ps
+     - not timed
+     - not timed
+   * - -45 ps, BUFx2 only
+     - 6,832
+     - overflow
+     - not timed
+     - not timed
+
+A budget of -45 ps would give the tile's inputs about 35 ps more setup at SS for about 20 ps less hold margin at FF, which on run 11's figures would leave about +4 ps of setup and -3 ps of hold at the top; it has not been run through the top. Each picosecond of hold delay at FF costs about three at SS, so the window is narrow while the 5% derates apply across a sample tree of about 740 ps at SS with no common-path credit; less derated latency between the reference and the tiles' pins would widen it.
 
 In func mode the scan ports are clocked with zero delay and their setup is not timed, because ``scan_en`` is 0 and nothing reads them. The shift budget was derived for the planned die of 815 um. On the built die the route from the north ports to tile 7 is about 1,040 um, or about 620 ps at the same rate, which exceeds the 600 ps allowance by about 20 ps and must be settled in the top's shift timing.
 

@@ -140,5 +140,23 @@ Runs
      - 0
      - 0 router markers; drc, lvs and routing pass
      - 116,576 um2 of cells with the tiles, 81% of the core
+   * - tile flow run 10 (make signoff run 1)
+     - tile
+     - GDS and views, signed off
+     - +11.3, extracted (sign-off)
+     - 0
+     - +26.5 SS, +6.2 FF (sign-off)
+     - 0
+     - 0 router markers
+     - 7,936 um2 of cells, 60% of the core
+   * - top flow run 11 (make signoff run 1)
+     - top
+     - GDS after a post-route ECO, whole sign-off run
+     - -56.3, extracted (sign-off)
+     - -0.41 ns over 29 endpoints (sign-off)
+     - met at SS, TT and FF (sign-off); shift -121.5 SS
+     - 0
+     - 0 router markers; drc, lvs and routing pass
+     - 116,676 um2 of cells with the tiles, 81% of the core
 
 WNS and TNS are setup at SS in func mode with 5% derates and the locked uncertainty. Each run that decided something has a record in this folder, titled by the run.

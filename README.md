@@ -4,75 +4,73 @@ Tartan-TRG is the PAM4 serial pattern trigger of an oscilloscope's acquisition A
 
 ![Routed tile](doc/images/trg_tile_routed.png)
 
-The routed tile of tile flow run 9, drawn from its GDS by `scripts/gds_image.py` (`make tile-image-routed`): M5 in violet and M6 in cyan (the supply straps), with M2 to M4 beneath. The placed tile in doc/images/trg_tile_placed.png (`make tile-image`) is from tile flow run 8, which run 9 repeated exactly.
+The routed tile of tile flow run 10 (make signoff run 1), drawn from its GDS by `scripts/gds_image.py` (`make tile-image-routed`): M5 in violet and M6 in cyan (the supply straps), with M2 to M4 beneath. The placed tile in doc/images/trg_tile_placed.png (`make tile-image`) is from tile flow run 8.
 
 <img src="doc/images/trg_top_routed.png" alt="Routed top" height="600">
 
-The routed top of top flow run 10 (`make top-image`): the eight tiles stacked north to south, the 24 um spine on the east side with its M7 routing (magenta), and the M8 and M9 supply mesh.
+The routed top of top flow run 11 (make signoff run 1, `make top-image`): the eight tiles stacked north to south, the 24 um spine on the east side with its M7 routing (magenta), and the M8 and M9 supply mesh.
 
 ## Targets and results
 
-Each figure names the run that gave it, and runs/ has the records. The tile figures are from the design and flow of this commit; its hand-off views were written again by this commit's views script, which keeps the scan ports' setup arcs. The top figures are from top flow run 10 and its sign-off, which had this commit's RTL and flow; its func SDC has since widened the scan inputs' bound from 903 ps to 2,850 ps, whose effect on the same database is given separately (runs/top_flow_10.rst).
+Each figure names the run that gave it, and runs/ has the records. Make signoff run 1 (runs/make_signoff_1.rst) rebuilt both levels from a clean checkout of commit 67f9de0 as tile flow run 10 and top flow run 11, and ran both sign-offs and the project's checks; the commits after it change only the top's IR maps script, which now carries the tiles' current (its figures below are from that script on the same databases), and documents.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | `signoff run signoff/trg_tile.toml` on tile flow run 9 |
-| lane throughput | 212.5 Gb/s | 212.6 Gb/s | bench run workload, `signoff run --only lock,design,bench,coverage,mutants,goals` on trg_top |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 25 checks passed | `signoff run signoff/trg_tile.toml --record` in make signoff run 1 (tile flow run 10) |
+| lane throughput | 212.5 Gb/s | 212.6 Gb/s | bench run workload, in both sign-offs of make signoff run 1 |
 | trigger latency, every lane and mode | 11 cycles | 11 on every run that measures it, spread 0 | bench runs workload and flit |
 | threshold loop latency | 8 cycles | 8 | bench run workload |
-| bench runs on the RTL of both levels | all pass | 11 of 11 | as above, and the tile's sign-off |
+| bench runs on the RTL of both levels | all pass | 11 of 11 | as above |
 | line and branch coverage | 90% each | pass on both levels | the same runs |
 | mutants caught | 85% of 30, 70% of 20 in control | pass on both levels | the same runs |
-| tile cells at synthesis | plan 27,000 | 55,568 at TERMS 3 | tile flow run 9 |
-| top cells at synthesis, tile a black box | plan 14,000 | 24,013 | `make top-synth` |
+| tile cells at synthesis | plan 27,000 | 55,568 at TERMS 3 | tile flow run 10 |
+| top cells at synthesis, tile a black box | plan 14,000 | 24,005 | top flow run 11 |
 | tile outline at 54% | plan 74 x 96 um | core 101.03 x 131.22 um, die 103.23 x 133.55 um | tile flow run 5 |
 | top die | plan 90 x 815 um | 132.46 x 1,103.49 um (spine 24 um) | top flow run 6 |
-| tile, extracted, func | setup at SS, hold at SS and FF | setup +13.4 ps, hold +18.2 ps (SS) and +3.0 ps (FF) | tile sign-off |
-| tile, extracted, shift | setup at SS, hold at SS and FF | setup +833.6 ps, hold +17.7 ps (SS) and +3.0 ps (FF) | tile sign-off |
-| tile port registers against the mean clock arrival | 45.2 ps | 7.2 ps at SS | tile sign-off |
-| tile static IR drop | 0.6% | 0.21% (VDD), 0.19% (VSS) | tile sign-off |
-| tile DRC, LVS, routing | clean | pass | tile sign-off |
-| SLVT share | at most 32% | 1.1% (tile, routed) | tile flow run 9 |
-| scan chains, tile | 8 chains within 5% | 8 of 461; the scan shift simulation of the final netlist passes every chain (930 shifts) | tile flow run 9, `make check-scan-tile` |
-| top setup and hold after the clock tree, placement parasitics | met at SS and FF | setup +10.9 ps (SS); hold +21.9 ps (APB, SS), +18.7 ps (sample, SS); shift hold met | top flow run 10 |
-| top global route | no overflow | 0 overflows, 28.0% of the resource; setup at SS -7.3 ps | top flow run 10 |
-| top detailed route | 0 markers | 0 markers (1,208 s at 8 threads), then 0 after the ECO's routing (1,467 s for the whole ECO) | top flow run 10 |
-| top post-route ECO, flow's extraction | met | setup at SS -30.6 ps before, -19.6 ps after; hold at FF -41.3 ps before, -4.6 ps after | top flow run 10 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; slack, clocks, electrical and ir open; routing, drc, lvs, levels and record fail only on the pending rows that they now pass | `signoff run signoff/trg_top.toml --record` on top flow run 10 |
-| top, extracted, func | setup at SS, hold at SS and FF | setup -1,149.6 ps (24 scan inputs under the old bound of 903 ps; -51.8 ps with the bound of this commit, lane 7's arm), T7 to T8 -14.3 ps; hold met at SS, -34.6 ps at FF (4,031 lane inputs), -17.3 ps at TT | top sign-off; `signoff run --only slack` with this commit's SDC |
-| top, extracted, shift | setup at SS, hold at SS and FF | setup -51.8 ps (lane 7's arm); hold -154.5 ps (SS) and -105.6 ps (FF) on the top's own scan inputs, 3 and 13 endpoints | top sign-off |
-| top electrical | within limits | 13 pins over the slew limit at SS (worst 438.5 ps, lane 7's clock mux select), 2 over the capacitance limit (196.7 fF, scan input buffers) | top sign-off |
-| top clock pin slew at TT | 60 ps | 235.1 ps, 351 of 5,186 pins over | top sign-off |
-| top static IR drop | 1.8% | VDD 2.418% at tile 0, each tile at its own run's power; VSS passes | top sign-off |
-| top DRC, LVS, routing, grid, placement, macros | clean | pass (the DRC deck on 311 of 1,554 windows, as sign-off draws them) | top sign-off |
-| top structure, crossings, equivalence, gatesim, bench, coverage, mutants, power, corners, parasitics, sdc, constrained, exceptions, levels, goals | pass | pass | top sign-off |
-| scan chains, top | no longer than a tile's, one root each | 16 of 320 to 332 | top flow run 10 |
+| tile, extracted, func | setup at SS, hold at SS and FF | setup +11.3 ps, hold +26.5 ps (SS) and +6.2 ps (FF) | tile sign-off, make signoff run 1 |
+| tile, extracted, shift | setup at SS, hold at SS and FF | setup +825.9 ps, hold +19.7 ps (SS) and +5.1 ps (FF) | tile sign-off, make signoff run 1 |
+| tile port registers against the mean clock arrival | 45.2 ps | 11.1 ps | tile sign-off, make signoff run 1 |
+| tile static IR drop | 0.6% | 0.20% (VDD) | tile sign-off, make signoff run 1 |
+| tile DRC, LVS, routing | clean | pass | tile sign-off, make signoff run 1 |
+| top after the clock tree, flow's timing on placement parasitics | met at SS and FF | setup -68.4 ps at SS (lane inputs; sign-off reads them 44 ps better), bounded crossings +140.0 ps; hold at FF +9.9 ps (APB) and +6.4 ps (sample) | top flow run 11 |
+| top global route | no overflow | 0 overflows, 28.5% of the resource | top flow run 11 |
+| top detailed route | 0 markers | 0 markers (1,290 s at 8 threads), then 0 after the ECO's routing (1,876 s for the whole ECO) | top flow run 11 |
+| top post-route ECO, flow's extraction | met | setup at SS -85.7 ps before, -75.0 ps after (lane inputs); hold at FF -41.6 ps before, +2.1 ps after | top flow run 11 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass, slack and electrical open; ir and clocks fail only on pending rows that they now pass (removed since) | `signoff run signoff/trg_top.toml --record` in make signoff run 1 |
+| top, extracted, func | setup at SS, hold at SS, TT and FF | setup -56.3 ps on 29 endpoints (status from tile 7 into the holding register, T7 to T8 -14.0 ps, 8 lane inputs -31.4 ps); hold met at every corner (+2.1 ps at FF; lane inputs +16.6 ps) | top sign-off, make signoff run 1 |
+| top, extracted, shift | setup at SS, hold at SS, TT and FF | setup +84.4 ps; hold -121.5 ps (SS), -95.0 ps (TT), -90.1 ps (FF) on 2 to 5 of the top's own scan inputs | top sign-off, make signoff run 1 |
+| top electrical | within limits | 6 pins over the slew limit at SS (worst 365.9 ps), 3 scan input port buffers over the capacitance limit (208.7 fF) | top sign-off, make signoff run 1 |
+| top clock pin slew at TT | 60 ps | 50.2 ps, 0 of 5,186 pins over | top sign-off, make signoff run 1 |
+| top static IR drop | 1.8% | 1.07% (VDD), 0.58% (VSS), each tile at its own run's 19.41 mW | top sign-off, make signoff run 1 |
+| top DRC, LVS, routing, grid, placement, macros | clean | pass (the DRC deck on the windows that sign-off draws) | top sign-off, make signoff run 1 |
+| top structure, crossings, equivalence, gatesim, bench, coverage, mutants, power, corners, parasitics, sdc, constrained, exceptions, levels, goals | pass | pass | top sign-off, make signoff run 1 |
+| scan chains, top | no longer than a tile's, one root each | 16 of 320 to 332 | top flow run 11 |
 | scan shift simulation of the final netlists | every bit of every chain out, four phases | 80 chains of 320 to 461, 930 shifts, 34,649 cells checked, 0 errors, with the lane inputs at random on every falling test clock edge | `make check-scan-top` on top flow run 10 and tile flow run 9 |
-| SLVT share, top | at most 32% | 0.68% of the top's own cells (298 of 43,899) | top flow run 10, `make check-slvt` |
+| SLVT share | at most 32% | tile 1.07% (669 of 62,553 cells), top 4.53% of its own cells (1,966 of 43,397; the ECO swapped 746 cells to a faster Vt) | `make check-slvt` on tile flow run 10 and top flow run 11 |
 | idle power against full load | at most 15% | 7.6% (armed 302.9 mW, idle 23.1 mW, TT, simulation of both final netlists) | `make check-power` on top flow run 10 and tile flow run 9 |
-| tile clock tree, extracted | port registers near the mean | 3,688 sinks, 184.1 to 202.7 ps at SS (skew 18.6 ps), 106.8 to 121.3 ps at FF; utilisation 60.0% | `make check-clock` on tile flow run 9 |
-| top clock trees, extracted | balanced | func at SS: sample 702 sinks 536.2 to 891.4 ps (status holding register delayed by design), APB 4,490 sinks 499.3 to 676.8 ps, tile clock pins 536.2 to 589.1 ps; shift at SS: phase 0 5,162 sinks 906.7 to 1,297.8 ps, tile clock pins of the four phases 876.0 to 932.6 ps; utilisation 81.0% | `make check-clock` on top flow run 10 |
+| tile clock tree, extracted | port registers near the mean | 3,688 sinks, 180.9 to 198.4 ps at SS (skew 17.6 ps), 105.2 to 119.1 ps at FF; utilisation 60.0% | `make check-clock` on tile flow run 10 |
+| top clock trees, extracted | balanced | func at SS: sample 702 sinks 575.6 to 908.7 ps (status holding register delayed by design), APB 4,490 sinks 495.6 to 668.9 ps, tile clock pins 575.6 to 602.8 ps; shift at SS: phase 0 5,162 sinks 932.9 to 1,326.4 ps, tile clock pins of the four phases 904.8 to 934.1 ps; utilisation 81.0% | `make check-clock` on top flow run 11 |
 | flat timing, both levels, func | setup at SS, hold at SS and FF | setup -51.8 ps (SS, lane 7's arm); hold -26.7 ps (SS) and -37.4 ps (FF), worst on APB scan paths (`a_mask` and `b_mask` into configuration registers); TT passes the script's test | `make check-flat` on the sign-off netlists and parasitics of tile flow run 9 and top flow run 10, with this commit's SDC |
 | flat timing, both levels, shift | setup at SS, hold at SS and FF | setup -62.4 ps (SS); hold +24.9 ps (SS) and -10.2 ps (FF, lane select into the status holding register) | the same runs |
 | static IR drop, tile, project's maps | 0.6% at 1.25 times the load | func 0.46% (VDD) and 0.42% (VSS) at 36.85 mW; shift 0.08% and 0.09% at 7.28 mW, so shift is the lower load (estimate, TT, 0.7 V, supply fed over all top straps) | `make check-ir-tile` on tile flow run 9 |
 | static IR drop, top, project's maps | 1.8% at 1.25 times the load, shift the lower load | func 0.78% (VDD) and 1.37% (VSS) at 7.85 mW of the top's own cells; shift 0.76% and 0.71% at 10.74 mW, with the lane inputs toggled at random in the shift run, so shift drops less on both rails; the tiles' current through the top's grid is left out of both (estimate, TT) | `make check-ir-top` on top flow run 10 |
 ## Status
 
-The design is not signed off. The tile is: `signoff run signoff/trg_tile.toml` gives SIGNOFF PASS on tile flow run 9. The top is routed to GDS (top flow run 10), and its whole sign-off run has a recorded verdict (runs/signoff.csv): SIGNOFF FAIL, with 21 checks passing, slack, clocks, electrical and ir open, and routing, drc, lvs, levels and record failing only because the pending rows that had covered them, from the earlier killed run, were still listed (removed since). The misses stand in signoff/pending with their figures and causes.
+The design is not signed off. The tile is: make signoff run 1 rebuilt it from a clean checkout (tile flow run 10), and `signoff run signoff/trg_tile.toml` gives SIGNOFF PASS. The top is routed to GDS in the same run (top flow run 11), and its recorded verdict (runs/signoff.csv) is SIGNOFF FAIL, with 24 checks passing, slack and electrical open, and ir and clocks failing only on the pending rows of run 10's misses, which they now pass (removed since). The misses stand in signoff/pending with their figures and causes.
 
 The RTL is frozen as of commit ef8c839, the last to change rtl/. That change rewrote the T7 lane reduction for timing (proven equal to the previous RTL, see runs/top_clock_2.rst). The tile's outline and the top's die are in the specification, sections Tile outline and Top outline. After the freeze an RTL change needs a reason from a report, a review or a failing test.
 
-Closed: the specification, the interface and the design review table; the reference model and the self-checking testbench; the RTL of both levels; the constraints of both levels in both modes; the tile from RTL to GDS and views, signed off; the top from RTL to GDS; CI.
+Closed: the specification, the interface and the design review table; the reference model and the self-checking testbench; the RTL of both levels; the constraints of both levels in both modes; the tile from RTL to GDS and views, signed off; the top from RTL to GDS, with its static drop and clock pin slew within their limits; `make signoff` from a clean checkout; CI.
 
 Open:
-- The top's timing (signoff/pending, trg_top:slack). Func hold at FF misses by 34.6 ps on 4,031 lane inputs: sign-off's fast corner takes minimum RC, while the flow repaired hold on one extraction for both corners, and the lane inputs' budget of 0 ps against the mean leaves them no margin. Lane 7's arm misses its 903 ps bound into its synchroniser by 51.8 ps in both modes, and T7 to T8 by up to 14.3 ps. The top's own scan inputs miss hold in shift mode by up to 154.5 ps: the func SDC no longer times their hold, and the flow's setup repair chased their old bound of 903 ps.
-- The post-route ECO repairs on the extracted parasitics and then routes again on the kept guides, which moves the T7 to T8 paths by 20 to 50 ps. A second round on run 10's database with margins of 25 ps (setup) and 15 ps (hold) still read -25.9 ps of setup at SS after its routing, so the last setup paths need placement, not margin.
-- Clock pin slew on the top's APB flip-flops (235.1 ps at TT against 60 ps), 13 slew and 2 capacitance pins, and the top's static drop of 2.418% on VDD against its share of 1.8% with the tiles' current (signoff/pending).
-- The sample clock reaches the tiles' pins at about 560 ps at SS (extracted, top flow run 10), against the 350 ps planned to the port registers. The interpolator and the controller must clock their port registers at the mean arrival, which the hand-off states per corner once the top is signed off.
-- `make signoff` has been run stage by stage (each make target and each check named in runs/), not yet as one run from a clean checkout.
+- The top's func setup at SS (signoff/pending, trg_top:slack): -56.3 ps on 29 endpoints. Status from tile 7 into the status holding register takes 480 ps of spine after a clock-to-output of 480 ps in the tile's model, since the tile's status registers lie up to 100 um from its east edge; a tighter output budget on the tile's `sts_*` pins would shorten it. T7 to T8 misses by up to 14.0 ps after the ECO's routing, which again moved these paths by more than the ECO's margin.
+- The lane inputs' window (specification, section Port paths): at the top, the 5% derates across about 740 ps of sample tree with no common-path credit at the reference pin cost about 45 ps of setup at SS and 40 ps of hold at FF beyond the tile's own timing. With the tile's hold budget of -60 ps the top's lane input hold passes at every corner (+16.6 ps at FF) and setup misses by 31.4 ps on `smp_data[5]` of each tile; -45 ps would trade about 35 ps of setup for 20 ps of hold and has not been run through the top.
+- Shift hold on the top's own scan inputs, -121.5 ps at SS on 2 endpoints (`scan_in[64]` into `cfg_term_pattern[51]_reg/SI`): the flow repairs shift hold after the tree, but its post-route ECO works in func mode only.
+- 6 slew pins and 3 capacitance pins on the top's long scan and configuration nets (trg_top:electrical).
+- The top's own IR maps, which now carry each tile's measured load, read above the top's share at the project's workload (ir_maps in signoff/pending); sign-off's analysis, at each tile's sign-off power, passes.
+- The sample clock reaches the tiles' pins at about 590 ps at SS (extracted, top flow run 11), against the 350 ps planned to the port registers. The interpolator and the controller must clock their port registers at the mean arrival, which the hand-off states per corner once the top is signed off.
 - Five mutants survive: see Verification below.
 - Tiles 4 to 7 see one extra clock edge when `test_mode` rises, because phases 2 and 3 are high while the divider is held clear (found by the scan shift simulation). It repeats the first bit of their chains, so the check passes, but pattern generation must allow for it.
-- The project's IR maps of the top count only the top's own cells. OpenROAD's grid analysis takes a macro's power (set_pdnsim_inst_power) as a current at one M1 node at the macro's centre; tried on top flow run 7 with each tile at 36.85 mW, it gave 4.24% on VDD, highest in the channels between the tiles, which says nothing of how the current enters the tiles' own grids, so the maps leave the tiles out. Sign-off's worst drop lies at the same point, tile 0's centre; how much of its 2.418% that model contributes has not been separated.
 
 ## Verification
 
