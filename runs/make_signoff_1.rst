@@ -75,7 +75,7 @@ Sign-off
 
 ``signoff run -j 6 signoff/trg_tile.toml --record`` (beside the top's flow): SIGNOFF PASS, 25 checks passed. Func setup +11.3 ps at SS, hold +26.5 ps at SS and +6.2 ps at FF; shift setup +825.9 ps, hold +19.7 ps at SS and +5.1 ps at FF; port registers within 11.1 ps of the mean; static drop 0.20%; power 19.41 mW.
 
-``signoff run signoff/trg_top.toml --record`` (1 hour 7 minutes, all cores): SIGNOFF FAIL, 24 checks passed, among them drc, lvs, routing, crossings, equiv, gatesim, sdc, constrained, exceptions, corners, parasitics, grid, power and levels. ir and clocks fail only on the pending rows of run 10's misses, which nothing fails under any more, and which are removed. Open:
+``signoff run signoff/trg_top.toml --record`` (1 hour 3 minutes, all cores): SIGNOFF FAIL, 24 checks passed, among them drc, lvs, routing, crossings, equiv, gatesim, sdc, constrained, exceptions, corners, parasitics, grid, power and levels. ir and clocks fail only on the pending rows of run 10's misses, which nothing fails under any more, and which are removed. Open:
 
 .. list-table::
    :header-rows: 1
@@ -104,3 +104,35 @@ Sign-off
    * - ir
      - pass, VDD 1.07%, VSS 0.58% (limit 1.8%), each tile at 19.41 mW
      - VDD 2.418%
+
+Project's checks
+================
+
+make signoff runs the project's checks one after another once both sign-offs have ended. The scan shift simulations ran there; the SLVT share, clock reports, flat timing and idle power ran beside them as ``make -k -j 4 CHECKS=build/checks_par check-slvt check-clock check-flat check-power`` in the same checkout on the same databases, so that their figures were ready sooner; the IR maps ran with the script of the commit after this run, which carries the tiles' current, by its make recipe's commands on the same files. The make signoff run was stopped before its own copies of these checks and ``check-faults`` had finished, so the run has no closing line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift, tile
+     - PASS: 8 chains of 461, 930 shifts, 3,688 cells, 0 errors
+   * - scan shift, top
+     - PASS: 80 chains of 320 to 461 on four phases, 930 shifts, 34,649 cells, 0 errors, lane inputs at random
+   * - SLVT share
+     - PASS: tile 1.07% (669 of 62,553), top 4.53% (1,966 of 43,397 of its own cells)
+   * - clock reports
+     - tile 3,688 sinks, 180.9 to 198.4 ps at SS, 105.2 to 119.1 ps at FF; top func at SS: sample 575.6 to 908.7 ps, APB 495.6 to 668.9 ps, tile clock pins 575.6 to 602.8 ps; shift at SS: phase 0 932.9 to 1,326.4 ps, the four phases' tile clock pins 904.8 to 934.1 ps
+   * - flat timing
+     - FAIL: func setup at SS -721.7 ps and shift setup at SS -804.6 ps on scan input paths into tiles 4 to 7, each through one HB4xp67 cell read at 3.3 ns (not traced; both sign-offs time these paths as met); func hold at FF -2.2 ps, shift hold at FF -10.2 ps
+   * - idle power
+     - PASS: 6.8% (armed 300.1 mW, idle 20.3 mW)
+   * - IR maps, tile
+     - func 0.37% (VDD) and 0.36% (VSS) at 36.33 mW, 0.46% at 1.25 times the load; shift 0.07% and 0.08% at 7.49 mW; shift the lower load
+   * - IR maps, top, each tile at its map's load
+     - func 1.90% (VDD) and 0.64% (VSS) at 299.9 mW, 2.38% and 0.80% at 1.25 times the load; shift 0.39% and 0.38% at 71.7 mW; shift the lower load; VDD over the top's share of 1.8%
+
+Time
+====
+
+The tile's flow took 43 minutes to its views and picture, the tile's sign-off 22 minutes beside the top's flow, the top's flow 1 hour 22 minutes from synthesis to GDS (the ECO 31 minutes of it), and the top's sign-off 1 hour 3 minutes: 3 hours 8 minutes from an empty folder to both verdicts. The project's checks after them take about an hour more one after another; the scan shift simulation of the top alone took 37 minutes.

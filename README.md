@@ -44,16 +44,17 @@ Each figure names the run that gave it, and runs/ has the records. Make signoff 
 | top static IR drop | 1.8% | 1.07% (VDD), 0.58% (VSS), each tile at its own run's 19.41 mW | top sign-off, make signoff run 1 |
 | top DRC, LVS, routing, grid, placement, macros | clean | pass (the DRC deck on the windows that sign-off draws) | top sign-off, make signoff run 1 |
 | top structure, crossings, equivalence, gatesim, bench, coverage, mutants, power, corners, parasitics, sdc, constrained, exceptions, levels, goals | pass | pass | top sign-off, make signoff run 1 |
+| scan chains, tile | 8 chains within 5% | 8 of 461 | tile flow run 10 |
 | scan chains, top | no longer than a tile's, one root each | 16 of 320 to 332 | top flow run 11 |
-| scan shift simulation of the final netlists | every bit of every chain out, four phases | 80 chains of 320 to 461, 930 shifts, 34,649 cells checked, 0 errors, with the lane inputs at random on every falling test clock edge | `make check-scan-top` on top flow run 10 and tile flow run 9 |
+| scan shift simulation of the final netlists | every bit of every chain out, four phases | tile: 8 chains of 461, 930 shifts, 3,688 cells, 0 errors; top: 80 chains of 320 to 461, 930 shifts, 34,649 cells checked, 0 errors, with the lane inputs at random on every falling test clock edge | make signoff run 1 (`make check-scan-tile`, `check-scan-top` on tile flow run 10 and top flow run 11) |
 | SLVT share | at most 32% | tile 1.07% (669 of 62,553 cells), top 4.53% of its own cells (1,966 of 43,397; the ECO swapped 746 cells to a faster Vt) | `make check-slvt` on tile flow run 10 and top flow run 11 |
-| idle power against full load | at most 15% | 7.6% (armed 302.9 mW, idle 23.1 mW, TT, simulation of both final netlists) | `make check-power` on top flow run 10 and tile flow run 9 |
+| idle power against full load | at most 15% | 6.8% (armed 300.1 mW, idle 20.3 mW, TT, simulation of both final netlists) | `make check-power` on tile flow run 10 and top flow run 11 |
 | tile clock tree, extracted | port registers near the mean | 3,688 sinks, 180.9 to 198.4 ps at SS (skew 17.6 ps), 105.2 to 119.1 ps at FF; utilisation 60.0% | `make check-clock` on tile flow run 10 |
 | top clock trees, extracted | balanced | func at SS: sample 702 sinks 575.6 to 908.7 ps (status holding register delayed by design), APB 4,490 sinks 495.6 to 668.9 ps, tile clock pins 575.6 to 602.8 ps; shift at SS: phase 0 5,162 sinks 932.9 to 1,326.4 ps, tile clock pins of the four phases 904.8 to 934.1 ps; utilisation 81.0% | `make check-clock` on top flow run 11 |
-| flat timing, both levels, func | setup at SS, hold at SS and FF | setup -51.8 ps (SS, lane 7's arm); hold -26.7 ps (SS) and -37.4 ps (FF), worst on APB scan paths (`a_mask` and `b_mask` into configuration registers); TT passes the script's test | `make check-flat` on the sign-off netlists and parasitics of tile flow run 9 and top flow run 10, with this commit's SDC |
-| flat timing, both levels, shift | setup at SS, hold at SS and FF | setup -62.4 ps (SS); hold +24.9 ps (SS) and -10.2 ps (FF, lane select into the status holding register) | the same runs |
-| static IR drop, tile, project's maps | 0.6% at 1.25 times the load | func 0.46% (VDD) and 0.42% (VSS) at 36.85 mW; shift 0.08% and 0.09% at 7.28 mW, so shift is the lower load (estimate, TT, 0.7 V, supply fed over all top straps) | `make check-ir-tile` on tile flow run 9 |
-| static IR drop, top, project's maps | 1.8% at 1.25 times the load, shift the lower load | func 0.78% (VDD) and 1.37% (VSS) at 7.85 mW of the top's own cells; shift 0.76% and 0.71% at 10.74 mW, with the lane inputs toggled at random in the shift run, so shift drops less on both rails; the tiles' current through the top's grid is left out of both (estimate, TT) | `make check-ir-top` on top flow run 10 |
+| flat timing, both levels, func | setup at SS, hold at SS and FF | setup at SS -721.7 ps on scan input paths into tiles 4 to 7, each through one HB4xp67 cell read at 3.3 ns at the tile's scan input (neither sign-off shows it; not traced), and -57.7 ps on a lane input; hold +17.4 ps (SS) and -2.2 ps (FF, `lane[4].u_restart.restart_reg` into `u_tile4/rst_n`) | `make check-flat` on the sign-off netlists and parasitics of tile flow run 10 and top flow run 11 |
+| flat timing, both levels, shift | setup at SS, hold at SS and FF | setup at SS -804.6 ps on the same scan input paths into the tiles; hold +19.0 ps (SS) and -10.2 ps (FF, `scan_in[78]` into `lane[0].u_restart.restart_reg`) | the same runs |
+| static IR drop, tile, project's maps | 0.6% at 1.25 times the load | func 0.46% (VDD and VSS) at 36.33 mW; shift 0.09% at 7.49 mW, so shift is the lower load (estimate, TT, 0.7 V, supply fed over all top straps) | `ir_maps.tcl` on tile flow run 10 (make signoff run 1's databases and activity) |
+| static IR drop, top, project's maps | 1.8% at the load (2.25% at 1.25 times), shift the lower load | func 1.90% (VDD; 2.38% at 1.25 times) and 0.64% (VSS) at 299.9 mW, each tile drawing its own map's 36.33 mW; shift 0.39% and 0.38% at 71.7 mW, so shift drops less on both rails (estimate, TT) | `ir_maps.tcl` of this commit on top flow run 11 (make signoff run 1's databases and activity) |
 ## Status
 
 The design is not signed off. The tile is: make signoff run 1 rebuilt it from a clean checkout (tile flow run 10), and `signoff run signoff/trg_tile.toml` gives SIGNOFF PASS. The top is routed to GDS in the same run (top flow run 11), and its recorded verdict (runs/signoff.csv) is SIGNOFF FAIL, with 24 checks passing, slack and electrical open, and ir and clocks failing only on the pending rows of run 10's misses, which they now pass (removed since). The misses stand in signoff/pending with their figures and causes.
@@ -67,7 +68,7 @@ Open:
 - The lane inputs' window (specification, section Port paths): at the top, the 5% derates across about 740 ps of sample tree with no common-path credit at the reference pin cost about 45 ps of setup at SS and 40 ps of hold at FF beyond the tile's own timing. With the tile's hold budget of -60 ps the top's lane input hold passes at every corner (+16.6 ps at FF) and setup misses by 31.4 ps on `smp_data[5]` of each tile; -45 ps would trade about 35 ps of setup for 20 ps of hold and has not been run through the top.
 - Shift hold on the top's own scan inputs, -121.5 ps at SS on 2 endpoints (`scan_in[64]` into `cfg_term_pattern[51]_reg/SI`): the flow repairs shift hold after the tree, but its post-route ECO works in func mode only.
 - 6 slew pins and 3 capacitance pins on the top's long scan and configuration nets (trg_top:electrical).
-- The top's own IR maps, which now carry each tile's measured load, read above the top's share at the project's workload (ir_maps in signoff/pending); sign-off's analysis, at each tile's sign-off power, passes.
+- The top's own IR maps, which now carry each tile's measured load (36.33 mW, against the 19.41 mW of the tile's sign-off workload), read 1.90% on VDD against the top's share of 1.8% (ir_maps in signoff/pending); VSS reads 0.64%. The VDD straps on M9 lie at x = 31, 76 and 121 um, the last beyond the tiles' east edge, and the VSS straps at 53 and 98 um over the tiles; whether that placement gives the difference has not been run. Sign-off's analysis, at each tile's sign-off power, passes (1.07%).
 - The sample clock reaches the tiles' pins at about 590 ps at SS (extracted, top flow run 11), against the 350 ps planned to the port registers. The interpolator and the controller must clock their port registers at the mean arrival, which the hand-off states per corner once the top is signed off.
 - Five mutants survive: see Verification below.
 - Tiles 4 to 7 see one extra clock edge when `test_mode` rises, because phases 2 and 3 are high while the divider is held clear (found by the scan shift simulation). It repeats the first bit of their chains, so the check passes, but pattern generation must allow for it.
