@@ -463,8 +463,13 @@ dict for {group latency} [own_latencies] {
 
 # The status holding register takes the addressed lane's status from as far as
 # the outer tiles, and its only reader is the APB domain, under a bound that
-# ignores clock latency. Its clock is therefore delayed by about 150 ps beyond
-# the sample mean, which that capture needs at SS.
+# ignores clock latency. Its clock is therefore delayed beyond the sample mean.
+# With 150 ps (top flow run 12, tile status outputs budgeted 600 ps) sign-off
+# read the status paths at +79.2 ps of setup at SS, but their hold at +0.3 ps
+# (SS) and +0.9 ps (FF), flat timing at -27.7 ps (SS), and the 90 late
+# registers raised the mean clock arrival, the lane inputs' reference, by
+# 29 ps. 100 ps keeps about 30 ps of that setup and moves the rest to hold.
+set status_delay 100.0
 set status_loads {}
 foreach inst [$block getInsts] {
     if {[string match status_data* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
@@ -478,10 +483,10 @@ set index 0
 dict for {name loads} $status_loads {
     set net [$block findNet $name]
     set driver [[$net getFirstOutput] getInst]
-    delay_chain $net $loads [expr {round(150.0 / $step)}] clock_status_delay$index [$driver getBBox]
+    delay_chain $net $loads [expr {round($::status_delay / $step)}] clock_status_delay$index [$driver getBBox]
     incr index
 }
-puts "clock: [tcl::mathop::+ {*}[lmap {name loads} $status_loads {llength $loads}]] status flip-flops delayed by [expr {round(150.0 / $step)}] buffers"
+puts "clock: [tcl::mathop::+ {*}[lmap {name loads} $status_loads {llength $loads}]] status flip-flops delayed by [expr {round($::status_delay / $step)}] buffers"
 
 # The ungated APB flip-flops sit one clock gate ahead of the gated ones. Each
 # that is more than half a delay buffer early is moved with its leaf net's

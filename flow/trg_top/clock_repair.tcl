@@ -8,7 +8,7 @@ repair_design -slew_margin 30 -cap_margin 20
 # the same margin as after placement, for the drift to the routed top
 repair_timing -setup -repair_tns 100 -setup_margin 25
 # Shift mode clocks the lane select and the status holding register from
-# phase 0 alike, and the holding register's clock runs about 150 ps later
+# phase 0 alike, and the holding register's clock runs about 100 ps later
 # than the sample mean (clock stage), so their hold in shift mode needs the
 # select delayed: the routed top of top flow run 7 missed it by 250.5 ps at SS
 # and 182.6 ps at FF on 86 endpoints. In func mode the select is static for
