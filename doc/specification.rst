@@ -302,7 +302,11 @@ The sample clock runs from its port along the centre channel to the spine, then 
 
 The APB clock leaves its root mux beside the ``apb_pclk`` port buffer. The 568 byte gates are sinks of the APB tree and get no tree of their own, since each drives at most eight flip-flops beside it. The tree builder builds separate trees for the gates and for the 169 ungated APB flip-flops, so the ungated ones are delayed to the gated mean by buffer chains, one for each group of such flip-flops no taller than 20 um, at the group's centre. Any sink left more than 25 um from its leaf buffer is moved to the nearest leaf of its own tree, or, with no leaf within 25 um, or hung by the tree builder on an inner net far from its driver, gets a leaf buffer of its own beside it. Leaf buffers with six or more sinks take the trunk's BUFx12f. On placement parasitics at TT these steps took the clock pins over the 60 ps slew limit from 302 to 0 of 5,762 (clock stage before and after them). The gated flip-flops then arrive from 473 to 626 ps at SS and the ungated ones from 530 to 671 ps (top clock tree run 5). Hold between them is repaired. Every clock mux sits beside the buffer that feeds it, with NAND2x2 paths, and each tile's clock pin is driven by a BUFx12f after its mux.
 
-The status holding register is clocked about 100 ps after the sample mean. It takes the addressed lane's status from as far as the outer tiles, and its only reader is the APB domain, under a bound that ignores clock latency, so the later clock costs nothing downstream. With 150 ps, top flow run 12's sign-off read the tiles' status paths at +79.2 ps of setup at SS but +0.3 ps of hold at SS, flat timing read that hold at -27.7 ps, and the 90 late registers raised the mean clock arrival, the lane inputs' reference, by 29 ps; 100 ps moves about 50 ps of that setup to hold. In shift mode the lane select and the holding register both shift on phase 0, and the later clock would break hold from the select by up to 250.5 ps at SS (top flow run 7). Each of the three lane select registers therefore drives its loads through five hold buffers. In func mode the select is static for two sample periods before a capture, under a bound of 1,806 ps, so the delay costs nothing there, where buffers at the holding register's inputs would also delay the tiles' status paths.
+The status holding register is clocked about 125 ps after the sample mean. It takes the addressed lane's status from as far as the outer tiles, and its only reader is the APB domain, under a bound that ignores clock latency, so the later clock costs nothing downstream. With 150 ps, top flow run 12's sign-off read the tiles' status paths at +79.2 ps of setup at SS but +0.3 ps of hold at SS, flat timing read that hold at -27.7 ps, and the 90 late registers raised the mean clock arrival, the lane inputs' reference, by 29 ps. The post-route clock balance below makes the tiles' status launch up to about 35 ps later, and 125 ps keeps about 20 ps of that setup while moving the rest to hold. In shift mode the lane select and the holding register both shift on phase 0, and the later clock would break hold from the select by up to 250.5 ps at SS (top flow run 7). Each of the three lane select registers therefore drives its loads through five hold buffers. In func mode the select is static for two sample periods before a capture, under a bound of 1,806 ps, so the delay costs nothing there, where buffers at the holding register's inputs would also delay the tiles' status paths.
+
+The merge's 42 T8 registers are clocked about 70 ps after the sample mean. They take the T7 registers of all eight lanes, up to 480 um along the spine, and the own tree reaches the outer lanes' T7 registers after the merge: in top flow run 12 lane 0's ``a_first[4]_reg`` at 722.9 ps and the north merge's registers at 623 to 651 ps at SS, which gave the top's worst path (-51.8 ps). Every path from the T8 registers onward to T9 had at least 277.6 ps of setup at SS, and their hold from T7 at least 56.6 ps at SS, so the delay is taken from the T8 stage and hold repair after the tree pads what it costs at FF.
+
+The trunk and the own tree are balanced on placement parasitics, and routing moves them. In top flow run 12 the router took each of the trunk's 137 um runs on M5 or on M7, and the routed tiles' clock pins spread from 435.5 ps (tile 0) to 477.0 ps (tile 2) at SS, where the lane inputs' setup followed each tile's pin (-38.4 ps at tile 0, -0.6 ps at tile 2). Its 108 event port registers lay up to 54 ps before the sample mean, against the 45.15 ps that sign-off allows. The post-route ECO therefore measures both on the routed extraction at SS and balances them before its repair: each tile whose clock pin is more than 13 ps (half a BUFx4) before the latest tile plus a margin of 15 ps gets a BUFx4 before its tile buffer, and each event port register more than 13 ps before the mean gets one in its own clock branch, one buffer a round and measured again after each. On run 12's routed database before its ECO this took the tiles' pins from 437.3 to 488.3 ps to 498.3 to 516.3 ps with 11 buffers, and the event registers to 650.0 to 668.8 ps against a mean of 660.5 ps with 23 (a trial of the ECO's first steps on that database).
 
 The test clock runs from its north port down the spine to the divider at the spine's centre, beside the sample clock root. The divider is a two-bit Johnson counter followed by two more flip-flops, all four clocked by ``test_clk``. The counter's bits are phases 0 and 1, and the two further flip-flops take the counter's second bit one and two edges later as phases 2 and 3. This gives four 200 MHz phases a quarter period apart, each high for two ``test_clk`` periods. All four flip-flops are cleared asynchronously while ``test_mode`` is low, because the clock muxes switch to the phases as ``test_mode`` rises and a phase that is already high would give its tiles an extra edge. Every phase is therefore low on entering shift mode and never unknown in simulation. Phase 0 first rises on the first rising ``test_clk`` edge after ``test_mode`` rises, phase 1 on the second, phase 2 on the third and phase 3 on the fourth. Tiles 0 and 1 and the top shift on phase 0, tiles 2 and 3 on phase 1, tiles 4 and 5 on phase 2, and tiles 6 and 7 on phase 3, so the package never sees all eight tiles shift on one edge. Each phase leaves the divider along a route matched to the sample trunk, and the top's sample and APB roots take phase 0 at the centre. In shift mode the top and tiles 0 and 1 therefore see the same insertion delay as in func mode, and hold closes where they meet. Paths between the top and the other tiles cross phases that are 1.25 ns apart or more, which covers their hold. Phase 0 also leaves on the north output ``shift_clk0_out``, to which the scan port timing refers.
 

@@ -468,8 +468,10 @@ dict for {group latency} [own_latencies] {
 # read the status paths at +79.2 ps of setup at SS, but their hold at +0.3 ps
 # (SS) and +0.9 ps (FF), flat timing at -27.7 ps (SS), and the 90 late
 # registers raised the mean clock arrival, the lane inputs' reference, by
-# 29 ps. 100 ps keeps about 30 ps of that setup and moves the rest to hold.
-set status_delay 100.0
+# 29 ps. The post-route ECO now delays the early tiles' clock pins to the
+# latest plus 15 ps, which takes up to 35 ps more of the tiles' status setup;
+# 125 ps keeps about 20 ps of it and moves the rest to hold.
+set status_delay 125.0
 set status_loads {}
 foreach inst [$block getInsts] {
     if {[string match status_data* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
@@ -487,6 +489,35 @@ dict for {name loads} $status_loads {
     incr index
 }
 puts "clock: [tcl::mathop::+ {*}[lmap {name loads} $status_loads {llength $loads}]] status flip-flops delayed by [expr {round($::status_delay / $step)}] buffers"
+
+# The merge's T8 registers take the T7 registers of all eight lanes, up to
+# 480 um away along the spine, and the own tree reaches the outer lanes' T7
+# registers later than the merge: in top flow run 12 lane 0's
+# a_first[4]_reg at 722.9 ps and the north merge's registers at 623 to 651 ps at
+# SS, -51.8 ps of setup, the worst path of the top. From the T8 registers
+# onward to T9 every path had at least 277.6 ps of setup at SS, and their hold
+# from T7 at least 56.6 ps at SS. The T8 registers' clock is therefore
+# delayed by about 70 ps; hold repair after the tree pads what this takes
+# from their hold at FF.
+set merge_delay 70.0
+set merge_loads {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_merge\.[ab]_(first|last)_(north|south)\[\d+\]_reg$} [$inst getName]]} {
+        set iterm [$inst findITerm CLK]
+        dict lappend merge_loads [[$iterm getNet] getName] $iterm
+    }
+}
+if {![dict size $merge_loads]} {
+    error "clock: no merge T8 register found"
+}
+set index 0
+dict for {name loads} $merge_loads {
+    set net [$block findNet $name]
+    set driver [[$net getFirstOutput] getInst]
+    delay_chain $net $loads [expr {round($::merge_delay / $step)}] clock_merge_delay$index [$driver getBBox]
+    incr index
+}
+puts "clock: [tcl::mathop::+ {*}[lmap {name loads} $merge_loads {llength $loads}]] merge T8 flip-flops delayed by [expr {round($::merge_delay / $step)}] buffers"
 
 # The ungated APB flip-flops sit one clock gate ahead of the gated ones. Each
 # that is more than half a delay buffer early is moved with its leaf net's

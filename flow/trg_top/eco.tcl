@@ -100,6 +100,98 @@ set block [ord::get_db_block]
 
 global_route -start_incremental
 
+# Clock balance on the routed extraction. The trunk and the own tree were
+# balanced on placement parasitics. Routed, the tiles' clock pins of top flow
+# run 12 spread from 435.5 ps (tile 0) to 477.0 ps (tile 2) at SS, since the
+# router took each of the trunk's 137 um runs on M5 or on M7, and the lane
+# inputs' setup followed each tile's pin (-38.4 ps at tile 0, -0.6 ps at
+# tile 2). Its 108 event port registers sat up to 54 ps before the sample
+# mean, against the 45.15 ps that sign-off allows. Each early tile is delayed
+# here to the latest tile plus tile_margin, and each event register that is
+# early by more than half a buffer to the mean, by buffers in its own clock
+# net, one buffer a round and measured again after each. The tiles' status and
+# event paths into the top had at least 44.6 ps of setup at SS in run 12, and
+# the lane inputs' hold at least 56.4 ps at FF.
+set balance_buffer BUFx4_ASAP7_75t_L
+set tile_margin 15.0
+proc slow_arrival {pin} {
+    sta::worst_slack_scene [sta::find_scene slow] max
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $times smp_clk slow]} {
+        error "eco: no slow arrival of smp_clk at [get_full_name $pin] ($times)"
+    }
+    expr {1e12 * [dict get $times smp_clk slow]}
+}
+proc tile_arrivals {} {
+    set result {}
+    for {set tile 0} {$tile < 8} {incr tile} {
+        dict set result $tile [slow_arrival [get_pins u_tile$tile/clk]]
+    }
+    return $result
+}
+proc event_registers {} {
+    set pins {}
+    foreach inst [get_cells {evt_data*_reg evt_valid_reg}] {
+        lappend pins [get_pins [get_full_name $inst]/CLK]
+    }
+    if {[llength $pins] != 108} {
+        error "eco: [llength $pins] event port registers, expected 108"
+    }
+    return $pins
+}
+proc inst_location {cell} {
+    set inst [sta::sta_to_db_inst $cell]
+    lassign [$inst getLocation] x y
+    set units [expr {double([[ord::get_db_block] getDefUnits])}]
+    list [expr {$x / $units}] [expr {$y / $units}]
+}
+
+set before [tile_arrivals]
+set target [expr {[tcl::mathfunc::max {*}[dict values $before]] + $tile_margin}]
+set added 0
+for {set round 0} {$round < 8} {incr round} {
+    set inserted 0
+    dict for {tile arrival} [tile_arrivals] {
+        if {$target - $arrival < 13.0} continue
+        set input [[[$block findInst clock_smp_tile$tile] findITerm A] getNet]
+        insert_buffer -buffer_cell $balance_buffer -net [get_nets [$input getName]] \
+            -location [inst_location [get_cells clock_smp_tile$tile]] \
+            -buffer_name clock_balance_tile${tile}_$round -net_name clock_balance_tile${tile}_${round}_net
+        incr inserted
+    }
+    incr added $inserted
+    if {!$inserted} break
+}
+dict for {tile arrival} [tile_arrivals] {
+    puts [format "eco: tile %d clock pin %.1f ps at SS, was %.1f ps (target %.1f ps)" \
+        $tile $arrival [dict get $before $tile] $target]
+}
+puts "eco: $added buffers balance the tiles' clock pins"
+
+set added 0
+set mean [mean_clock_arrival smp_clk slow]
+for {set round 0} {$round < 8} {incr round} {
+    set early {}
+    foreach pin [event_registers] {
+        set gap [expr {$mean - [slow_arrival $pin]}]
+        if {$gap >= 13.0} {
+            dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+    }
+    if {![dict size $early]} break
+    dict for {net pins} $early {
+        insert_buffer -buffer_cell $balance_buffer -load_pins $pins \
+            -location [inst_location [get_cells -of_objects [lindex $pins 0]]] \
+            -buffer_name clock_balance_event${added} -net_name clock_balance_event${added}_net
+        incr added
+    }
+    set mean [mean_clock_arrival smp_clk slow]
+}
+set arrivals [lmap pin [event_registers] {slow_arrival $pin}]
+puts [format "eco: %d buffers delay event port registers; they lie at %.1f to %.1f ps at SS, the mean at %.1f ps" \
+    $added [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
+report_corners 5_3_eco.balanced
+
 # test_mode is constant in func mode, so repair_design would leave its net
 # alone: the routed top of top flow run 10 had 438.5 ps of slew at SS on its
 # last branch, at lane 7's clock mux select. Its case analysis is lifted
