@@ -502,7 +502,7 @@ puts "clock: [tcl::mathop::+ {*}[lmap {name loads} $status_loads {llength $loads
 set merge_delay 70.0
 set merge_loads {}
 foreach inst [$block getInsts] {
-    if {[regexp {^u_merge\.[ab]_(first|last)_(north|south)\[\d+\]_reg$} [$inst getName]]} {
+    if {[regexp {^u_merge\.[ab]_(first|last)_(north|south)\[\d+\]_reg$} [string map {\\ ""} [$inst getName]]]} {
         set iterm [$inst findITerm CLK]
         dict lappend merge_loads [[$iterm getNet] getName] $iterm
     }
