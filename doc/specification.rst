@@ -308,6 +308,8 @@ The merge's 42 T8 registers are clocked about 70 ps after the sample mean. They 
 
 The trunk and the own tree are balanced on placement parasitics, and routing moves them. In top flow run 12 the router took each of the trunk's 137 um runs on M5 or on M7, and the routed tiles' clock pins spread from 435.5 ps (tile 0) to 477.0 ps (tile 2) at SS, where the lane inputs' setup followed each tile's pin (-38.4 ps at tile 0, -0.6 ps at tile 2). Its 108 event port registers lay up to 54 ps before the sample mean, against the 45.15 ps that sign-off allows. The post-route ECO therefore measures both on the routed extraction at SS and balances them before its repair: each tile whose clock pin is more than 13 ps (half a BUFx4) before the latest tile plus a margin of 15 ps gets a BUFx4 before its tile buffer, and each event port register more than 13 ps before the mean gets one in its own clock branch, one buffer a round and measured again after each. On run 12's routed database before its ECO this took the tiles' pins from 437.3 to 488.3 ps to 498.3 to 516.3 ps with 11 buffers, and the event registers to 650.0 to 668.8 ps against a mean of 660.5 ps with 23 (a trial of the ECO's first steps on that database).
 
+The APB outputs' hold is counted from the register nearest the APB clock's mean arrival. Sign-off picks that register at FF alone, while the flow's sessions pick one register for both corners, and run 12's flow read ``apb_prdata[10]`` at +18.4 ps of hold at FF where sign-off read -2.5 ps: the ungated read data registers are clocked about 43 ps before the mean at FF. These outputs have over 2.5 ns of setup, so after its hold repair the ECO puts a hold buffer (HB1xp67) before each APB output whose hold at FF reads under 30 ps in its own session. On run 12's routed database this padded 15 of the 34 outputs and left every one at +30.2 ps or more there (the same trial, without the ECO's repairs).
+
 The test clock runs from its north port down the spine to the divider at the spine's centre, beside the sample clock root. The divider is a two-bit Johnson counter followed by two more flip-flops, all four clocked by ``test_clk``. The counter's bits are phases 0 and 1, and the two further flip-flops take the counter's second bit one and two edges later as phases 2 and 3. This gives four 200 MHz phases a quarter period apart, each high for two ``test_clk`` periods. All four flip-flops are cleared asynchronously while ``test_mode`` is low, because the clock muxes switch to the phases as ``test_mode`` rises and a phase that is already high would give its tiles an extra edge. Every phase is therefore low on entering shift mode and never unknown in simulation. Phase 0 first rises on the first rising ``test_clk`` edge after ``test_mode`` rises, phase 1 on the second, phase 2 on the third and phase 3 on the fourth. Tiles 0 and 1 and the top shift on phase 0, tiles 2 and 3 on phase 1, tiles 4 and 5 on phase 2, and tiles 6 and 7 on phase 3, so the package never sees all eight tiles shift on one edge. Each phase leaves the divider along a route matched to the sample trunk, and the top's sample and APB roots take phase 0 at the centre. In shift mode the top and tiles 0 and 1 therefore see the same insertion delay as in func mode, and hold closes where they meet. Paths between the top and the other tiles cross phases that are 1.25 ns apart or more, which covers their hold. Phase 0 also leaves on the north output ``shift_clk0_out``, to which the scan port timing refers.
 
 The top's shift SDC differs from its func SDC in three ways besides the clocks and case analysis.

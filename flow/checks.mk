@@ -124,6 +124,17 @@ check-ir-top: check-power check-scan-top check-ir-tile $(TILE_VIEWS)/trg_tile_TT
 	$(call ir_images,trg_top,$(TOP_IR_SCALE_MV))
 	MODE=compare OUT=$(CHECKS)/ir/trg_top $(CHECK_OPENROAD) scripts/checks/ir_maps.tcl | grep '^ir_maps'
 
+# The IR pictures of doc/images, from the maps of check-ir-tile and
+# check-ir-top: one a level and mode, VDD and VSS side by side at 1.25 times
+# the higher load, red at the level's share of the limit at that load
+# (specification, section Power grid: 3.8 mV in the tile, 11.3 mV in the top,
+# times 1.25). Generated files, committed with this recipe as their generator.
+.PHONY: ir-pictures
+ir-pictures:
+	$(PYTHON3) scripts/ir_pictures.py $(CHECKS)/ir/trg_tile trg_tile 4.75 1 doc/images > $(CHECKS)/ir/pictures.log
+	$(PYTHON3) scripts/ir_pictures.py $(CHECKS)/ir/trg_top trg_top 14.1 1 doc/images >> $(CHECKS)/ir/pictures.log
+	@cat $(CHECKS)/ir/pictures.log
+
 # Each check must fail on its bad input. A check that passes one stops here.
 define expect_failure
 	@if $2 > $(CHECKS)/faults/$1.log 2>&1; then \

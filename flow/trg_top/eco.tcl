@@ -207,7 +207,39 @@ repair_design -slew_margin 10 -cap_margin 10
 source $platform/setRC.tcl
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+
+# The APB outputs' hold is counted from the register nearest the APB mean
+# arrival. Sign-off picks it at FF alone, this session at both corners at
+# once, and top flow run 12 read apb_prdata[10] at +18.4 ps here and at
+# -2.5 ps in sign-off: the ungated read data registers are clocked about
+# 43 ps before the mean at FF. These outputs have over 2.5 ns of setup, so
+# each whose hold at FF reads under 30 ps here gets a hold buffer before its
+# port.
+proc output_hold_slack {port} {
+    sta::redirect_string_begin
+    report_checks -path_delay min -scenes fast -to $port -format end
+    set text [sta::redirect_string_end]
+    if {![regexp -line "^[string map {[ \\[ ] \\]} [get_full_name $port]] \\(output\\)\\s+\\S+\\s+\\S+\\s+(-?\\d+\\.\\d+)" $text -> slack]} {
+        error "eco: no hold slack for [get_full_name $port] in '$text'"
+    }
+    return $slack
+}
+unset_dont_use [get_lib_cells HB1xp67_ASAP7_75t_L]
+set padded 0
+foreach port [get_ports {apb_prdata[*] apb_pready apb_pslverr}] {
+    if {[output_hold_slack $port] >= 30.0} continue
+    # the port's net takes the port's name
+    set net [get_nets [get_full_name $port]]
+    if {[llength [get_pins -of_objects $net -filter "direction==output"]] != 1} {
+        error "eco: no single driver on [get_full_name $port]"
+    }
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -net $net \
+        -location [inst_location [get_cells -of_objects [lindex [get_pins -of_objects $net -filter "direction==output"] 0]]] \
+        -buffer_name apb_output_hold$padded -net_name apb_output_hold${padded}_net
+    incr padded
+}
+puts "eco: $padded APB outputs padded for hold"
 set func_setup [func_setup_slack]
 
 # shift mode
