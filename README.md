@@ -112,7 +112,7 @@ The test command that CI calls is:
 
     bash .ci/run
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` (goals too at the top) on both levels beside `make tile-place-global`, `make tile-check-floorplan`, `make top-synth` and `signoff run --early` on the placed tile and the synthesised top. Build results go to `build/`.
+It unpacks the kit's libraries, then runs four tracks side by side: `signoff run --only lock,design,bench,coverage,mutants` on the tile; the same with goals on the top; `make tile-place-global`, `make tile-check-floorplan` and `signoff run --early` on the placed tile; and `make top-synth` and `signoff run --early` on the synthesised top. Build results go to `build/`.
 
 | make target | result |
 |---|---|
@@ -128,6 +128,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` (goals too at th
 | `top-image` | the picture of the routed top |
 | `checks` | the project's own checks on the final databases: scan shift of both levels, SLVT share, clock reports, flat timing, idle power, IR maps |
 | `check-faults` | runs each own check on its bad input, and fails if one passes |
+| `ir-pictures` | the IR pictures in doc/images from the maps of `check-ir-tile` and `check-ir-top`, with each rail's worst point (`scripts/ir_pictures.py`) |
 | `signoff` | everything from a clean checkout: both levels to GDS and hand-off views, `signoff run` on each level, `checks` and `check-faults` four at a time (SIGNOFF_CHECK_JOBS), and the four-state run |
 
 A stage is rebuilt when the content of its inputs changes, not their dates. The kit's Liberty files are unpacked to `build/lib/asap7` at run time, where the ICG cells' clock arcs lose their test-enable condition, under which OpenSTA passes no rising edge while `scan_en` holds SE at 1 (sign-off reads the cells the same way).
