@@ -306,7 +306,7 @@ The status holding register is clocked about 125 ps after the sample mean. It ta
 
 The merge's 42 T8 registers are clocked about 70 ps after the sample mean. They take the T7 registers of all eight lanes, up to 480 um along the spine, and the own tree reaches the outer lanes' T7 registers after the merge: in top flow run 12 lane 0's ``a_first[4]_reg`` at 722.9 ps and the north merge's registers at 623 to 651 ps at SS, which gave the top's worst path (-51.8 ps). Every path from the T8 registers onward to T9 had at least 277.6 ps of setup at SS, and their hold from T7 at least 56.6 ps at SS, so the delay is taken from the T8 stage and hold repair after the tree pads what it costs at FF.
 
-The trunk and the own tree are balanced on placement parasitics, and routing moves them. In top flow run 12 the router took each of the trunk's 137 um runs on M5 or on M7, and the routed tiles' clock pins spread from 435.5 ps (tile 0) to 477.0 ps (tile 2) at SS, where the lane inputs' setup followed each tile's pin (-38.4 ps at tile 0, -0.6 ps at tile 2). Its 108 event port registers lay up to 54 ps before the sample mean, against the 45.15 ps that sign-off allows. The post-route ECO therefore measures both on the routed extraction at SS and balances them before its repair: each tile whose clock pin is more than 13 ps (half a BUFx4) before a target gets a BUFx4 before its tile buffer, and each event port register more than 13 ps before the mean gets one in its own clock branch, one buffer a round and measured again after each. The lane inputs count from the mean, and their setup at SS in run 12 read 11.6 ps less than the tile's pin plus its model's insertion less the mean, so the target is the mean less the model's insertion plus 30 ps. A first form of the step took the latest tile plus 15 ps as its target. On run 12's routed database before its ECO that took the tiles' pins from 437.3 to 488.3 ps to 498.3 to 516.3 ps with 11 buffers and the event registers to 650.0 to 668.8 ps against a mean of 660.5 ps with 23 (a trial of the ECO's first steps on that database), but on a later routing of the new grid the tiles' pins lay at 374.7 to 443.5 ps, and the latest tile plus 15 ps left them about 45 ps short of the mean less the insertion.
+The trunk and the own tree are balanced on placement parasitics, and routing moves them. In top flow run 12 the router took each of the trunk's 137 um runs on M5 or on M7, and the routed tiles' clock pins spread from 435.5 ps (tile 0) to 477.0 ps (tile 2) at SS, where the lane inputs' setup followed each tile's pin (-38.4 ps at tile 0, -0.6 ps at tile 2). Its 108 event port registers lay up to 54 ps before the sample mean, against the 45.15 ps that sign-off allows. The post-route ECO therefore measures both on the routed extraction at SS and balances them before its repair: each tile whose clock pin is more than 13 ps (half a BUFx4) before a target gets a BUFx4 before its tile buffer, and each event port register more than 13 ps before the mean gets one in its own clock branch, one buffer a round and measured again after each. The lane inputs count from the mean, and in run 12 their setup at SS changed by 0.91 ps for each ps of the tile's pin and was -0.6 ps with the pin 25.3 ps before the mean less the tile model's insertion (153.7 ps at SS), so the target is the mean less the insertion less 5 ps, for about 18 ps of setup. A first form of the step took the latest tile plus 15 ps as its target. On run 12's routed database before its ECO that took the tiles' pins from 437.3 to 488.3 ps to 498.3 to 516.3 ps with 11 buffers and the event registers to 650.0 to 668.8 ps against a mean of 660.5 ps with 23 (a trial of the ECO's first steps on that database), but on a later routing of the new grid the tiles' pins lay at 374.7 to 443.5 ps, and the latest tile plus 15 ps left them about 45 ps short of the mean less the insertion.
 
 The APB outputs' hold is counted from the register nearest the APB clock's mean arrival. Sign-off picks that register at FF alone, while the flow's sessions pick one register for both corners, and run 12's flow read ``apb_prdata[10]`` at +18.4 ps of hold at FF where sign-off read -2.5 ps: the ungated read data registers are clocked about 43 ps before the mean at FF. These outputs have over 2.5 ns of setup, so after its hold repair the ECO puts a hold buffer (HB1xp67) before each APB output whose hold at FF reads under 30 ps in its own session. On run 12's routed database this padded 15 of the 34 outputs and left every one at +30.2 ps or more there (the same trial, without the ECO's repairs).
 

@@ -107,15 +107,16 @@ global_route -start_incremental
 # inputs' setup followed each tile's pin (-38.4 ps at tile 0, -0.6 ps at
 # tile 2). Its 108 event port registers sat up to 54 ps before the sample
 # mean, against the 45.15 ps that sign-off allows. The lane inputs count from
-# the mean, and their setup at SS read 11.6 ps less than the tile's pin plus
-# its model's insertion less the mean. Each tile is delayed here to the mean
-# less the insertion plus tile_margin, and each event register that is early
+# the mean, and in run 12 their setup at SS was 0.91 ps for each ps of the
+# tile's pin, and -0.6 ps with the pin 25.3 ps before the mean less the tile
+# model's insertion (153.7 ps). Each tile is delayed here to the mean less the
+# insertion plus tile_margin, about 18 ps of setup, and each event register that is early
 # by more than half a buffer to the mean, by buffers in its own clock net, one
 # buffer a round and measured again after each. The tiles' status and event
 # paths into the top had at least 44.6 ps of setup at SS in run 12, and the
 # lane inputs' hold at least 56.4 ps at FF.
 set balance_buffer BUFx4_ASAP7_75t_L
-set tile_margin 30.0
+set tile_margin -5.0
 proc slow_arrival {pin} {
     sta::worst_slack_scene [sta::find_scene slow] max
     set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
