@@ -4,7 +4,7 @@ Tartan-TRG integration
 
 Tartan-TRG is delivered to chip integration as two hard blocks. The lane tile ``trg_tile`` is hardened once and placed eight times inside the top ``trg_top``, and the top is placed in the ASIC as one macro of 132.462 um by 1,103.49 um that routes up to M7 and takes its supply on M9. ``make views`` writes every view below from the final databases of both levels, and ``make signoff`` builds them before either sign-off runs. The ports, registers and their behaviour are defined in Tartan-TRG interface, and the design and its margins in Tartan-TRG specification.
 
-Measured figures in this document come from make signoff run 1 (tile flow run 10 and top flow run 11) and are kept in tables so that a later run can replace them. Where a figure was read from the databases of that run in an OpenSTA session of one corner rather than taken from sign-off, its table says so.
+Measured figures in this document come from make signoff run 2 (tile flow run 12, top flow run 13) and are kept in tables so that a later run can replace them. Each table says whether its figures come from the sign-off of that run or from ``make integration-figures``, which reads the run's final databases and parasitics in OpenROAD, one session for each corner and mode.
 
 Views
 =====
@@ -136,7 +136,7 @@ West of the tiles lies a strip of 3.024 um with the lane input buffers, and east
 Clock insertion
 ===============
 
-Every port budget counts from the mean clock arrival at the block's registers, not from the clock port. The interpolator's lane registers and the memory controller's event and APB registers must therefore be clocked with the insertion delay given as the reference below, so that their clock edge coincides with the one that the budgets count from. The lane port registers are the T0 registers inside each tile, and the event port registers are T10 in the spine. The figures are arrivals of the rising edge after the clock port, without derates, from the extracted top of make signoff run 1. The reference pins and their arrivals, the T10 and APB registers and the tile's own insertion are those of the two sign-offs. The tile clock pins are from the project's clock report at SS and FF and from an OpenSTA session at TT on the same databases.
+Every port budget counts from the mean clock arrival at the block's registers, not from the clock port. The interpolator's lane registers and the memory controller's event and APB registers must therefore be clocked with the insertion delay given as the reference below, so that their clock edge coincides with the one that the budgets count from. The lane port registers are the T0 registers inside each tile, and the event port registers are T10 in the spine. The figures are arrivals of the rising edge after the clock port, without derates, read by ``make integration-figures`` on the extracted databases of make signoff run 2. The reference at each corner is the register that the SDC's ``at_mean_arrival`` picks in that corner's session, which is also the one that the top's sign-off picked. The tile's insertion from its clock pin to T0 is read on the tile's own database, and the T0 row adds it to the arrivals at the tile clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -146,25 +146,25 @@ Every port budget counts from the mean clock arrival at the block's registers, n
      - TT
      - FF
    * - reference, lane inputs and event outputs
-     - 740.4 (``u_smp_reset_sync.u_assert``)
-     - 568.2 (``lane[4].u_capture.valid_reg``)
-     - 468.2 (``stamp[38]_reg``)
+     - 663.3 (``lane[7].u_restart.restart_reg``)
+     - 507.0 (``evt_data[35]_reg``)
+     - 418.4 (``evt_data[38]_reg``)
    * - tile clock pins
-     - 575.6 to 602.8
-     - 451.1 to 476.5
-     - 380.2 to 404.1
+     - 492.0 to 516.1
+     - 376.4 to 398.2
+     - 309.6 to 332.1
    * - inside the tile, clock pin to T0
-     - 183.3 to 193.3
-     - 134.4 to 143.3
-     - 107.1 to 116.5
+     - 173.4 to 188.7
+     - 127.4 to 141.3
+     - 101.4 to 115.0
    * - T0 registers, clock port to register
-     - 758.9 to 796.1
-     - 585.5 to 619.8
-     - 487.3 to 520.6
+     - 665.4 to 704.8
+     - 503.8 to 539.5
+     - 411.0 to 447.1
    * - T10 event registers
-     - 702.6 to 725.5
-     - 534.9 to 558.1
-     - 439.0 to 462.4
+     - 651.9 to 680.1
+     - 502.1 to 525.0
+     - 411.7 to 437.7
 
 .. list-table::
    :header-rows: 1
@@ -174,17 +174,17 @@ Every port budget counts from the mean clock arrival at the block's registers, n
      - TT
      - FF
    * - reference, APB inputs and outputs
-     - 555.2 (``cfg_term_offset[80]_reg``)
-     - 431.7 (``cfg_term_pattern[1447]_reg``)
-     - 361.8 (``cfg_term_offset[80]_reg``)
+     - 555.3 (``cfg_term_pattern[1496]_reg``)
+     - 429.8 (``cfg_term_offset[287]_reg``)
+     - 359.6 (``cfg_term_mask[878]_reg``)
    * - APB output registers (``apb_prdata``, ``apb_pready``, ``apb_pslverr``)
-     - 499.4 to 538.4
-     - 380.5 to 408.8
-     - 311.5 to 333.6
+     - 503.4 to 534.4
+     - 385.2 to 409.2
+     - 317.6 to 337.6
    * - all APB registers
-     - 496.4 to 669.6
-     - 379.1 to 545.5
-     - 311.4 to 474.6
+     - 492.1 to 630.4
+     - 374.2 to 496.6
+     - 308.2 to 422.7
 
 Port timing
 ===========
@@ -219,7 +219,7 @@ Every input is modelled as driven by ``BUFx2_ASAP7_75t_L`` and every output as l
      - 0 ps, setup not timed
      - output 2.0 ns max, 0 ns min, the chain's phase
 
-The top's sign-off in make signoff run 1 gives these slacks at the ports. Setup (recovery for the resets, the bound for ``scan_in`` in func mode) is read at SS, and hold at the worst of SS, TT and FF.
+The top's sign-off in make signoff run 2 gives these slacks at the ports, as ``scripts/integration_slacks.py`` reads them from its timing results. Setup (recovery for the resets, the bound for ``scan_in`` in func mode) is read at SS, and hold at the worst of SS, TT and FF. Sign-off keeps the worst path of each endpoint, so the figure of an input group covers the endpoints whose worst path starts at one of its ports.
 
 .. list-table::
    :header-rows: 1
@@ -230,42 +230,42 @@ The top's sign-off in make signoff run 1 gives these slacks at the ports. Setup 
      - shift setup (ps)
      - shift hold (ps)
    * - ``lane*_data``, ``lane*_valid``
-     - -31.4 (``smp_data[5]`` of every tile)
-     - +16.6 (FF)
+     - -1.5 (``lane3_data[614]``)
+     - +50.8 (FF)
      - not timed
      - not timed
    * - ``evt_data``, ``evt_valid``
-     - +162.8
-     - +35.3 (FF)
-     - +2,528.2
-     - +66.4 (FF)
+     - +123.3
+     - +49.6 (FF)
+     - +2,523.4
+     - +62.8 (FF)
    * - APB inputs
-     - +2,825.6
-     - +21.9 (TT)
-     - +1,454.0
-     - +21.0 (FF)
+     - +2,549.7
+     - +124.0 (SS)
+     - +1,191.3
+     - +124.0 (SS)
    * - APB outputs
-     - +3,940.7
-     - +43.1 (FF)
-     - +2,602.9
-     - +39.1 (FF)
+     - +4,055.9
+     - +29.8 (FF)
+     - +2,709.4
+     - +28.2 (FF)
    * - ``smp_rst_n``, ``apb_presetn``
-     - +858.5
+     - +846.6
      - not checked
-     - +330.5
+     - +324.4
      - not checked
    * - ``scan_in``
-     - +655.2
+     - +1,806.6
      - not checked
-     - +592.7
-     - -121.5 (SS, ``scan_in[64]``)
+     - +1,737.3
+     - +11.6 (FF)
    * - ``scan_out``
      - not checked
-     - +88.4 (FF)
-     - +1,488.4
-     - +74.8 (FF)
+     - +57.5 (FF)
+     - +1,473.1
+     - +74.7 (FF)
 
-The lane input setup and the top's scan input hold in shift mode are open (see Special cases). ``test_mode`` and ``scan_en`` are held constant in both modes and are not timed (see Shift mode).
+The lane input setup at SS is open on six inputs of tiles 3 and 7 (see Special cases). ``test_mode`` and ``scan_en`` are held constant in both modes and are not timed (see Shift mode).
 
 Shift mode
 ==========
@@ -310,7 +310,7 @@ To enter shift mode:
 3. Wait at least 10 ns.
 4. Start ``test_clk``. Phase 0 rises at its first rising edge, phase 1 at the second, phase 2 at the third and phase 3 at the fourth.
 
-The wait covers the slowest static net. ``scan_en`` reaches the last scan enable pin of the top 7.6 ns after the port at SS (6.1 ns at FF), through a chain of about 80 buffers that passes the tiles one after another from north to south, and needs 1.2 ns more inside a tile at SS. ``test_mode`` reaches the last clock mux (lane 7) 0.88 ns after the port and the divider 0.32 ns after it at SS. These figures were read from the extracted databases of make signoff run 1 in OpenSTA sessions at SS and FF. Neither net is timed by sign-off, because both modes hold them constant.
+The wait covers the slowest static net. ``scan_en`` reaches the last scan enable pin of the top 7.4 ns after the port at SS (5.9 ns at FF), through a chain of about 80 buffers that passes the tiles one after another from north to south. It reaches the ``scan_en`` pin of tile 7 at 7.2 ns and needs 1.25 ns more inside the tile at SS, 8.5 ns in all (6.6 ns at FF). ``test_mode`` reaches the last clock mux (lane 7) 0.89 ns after the port and the divider 0.46 ns after it at SS. These figures come from the func sessions of ``make integration-figures`` on make signoff run 2, which time each net from its port once its case analysis is lifted. Neither net is timed by sign-off, because both modes hold them constant.
 
 To leave shift mode, stop ``test_clk`` low after the rising edge of phase 3 that ends the last shift, hold ``smp_clk`` and ``apb_pclk`` low, set ``test_mode`` and ``scan_en`` to 0 and wait at least 10 ns before starting the functional clocks. The registers then hold shifted data, so both resets must be applied before functional use (see Resets).
 
@@ -319,7 +319,7 @@ Scan timing
 
 The SDC times each scan port 2.0 ns each way within the 5 ns phase period. A scan input may change from 0 ns after its chain's reference edge and must be settled 2.0 ns after it. A scan output may change from 0 ns after the reference edge and is settled from 3.0 ns after it until the next edge. The reference is the mean arrival of phase 0 at the top's registers for the top's chains and tiles 0 and 1, and the tile's clock pin for tiles 2 to 7, whose Liberty model carries the tile's own insertion.
 
-``shift_clk0_out`` leaves before those references, so the tester must add the offsets below to its edge, together with 1.25 ns for each phase step. The phase 0 references are those of the top's sign-off in make signoff run 1. The arrivals at ``shift_clk0_out`` and at the tile clock pins were read from the extracted top of that run in OpenSTA sessions of one corner, without derates.
+``shift_clk0_out`` leaves before those references, so the tester must add the offsets below to its edge, together with 1.25 ns for each phase step. The figures are arrivals without derates from the shift sessions of ``make integration-figures`` on make signoff run 2, and the phase 0 reference is the register that the SDC picks in each session, the same register as in the top's sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -329,27 +329,27 @@ The SDC times each scan port 2.0 ns each way within the 5 ns phase period. A sca
      - TT
      - FF
    * - ``shift_clk0_out`` at its port, after the ``test_clk`` port
-     - 800.0
-     - 658.9
-     - 580.1
+     - 743.7
+     - 593.8
+     - 511.5
    * - phase 0 reference (top's registers), after the ``test_clk`` port
-     - 1,097.1 (``cfg_term_pattern[93]_reg``)
-     - 854.1 (``lane[6].u_capture.a_last[1]_reg``)
-     - 717.0 (``cfg_term_mask[571]_reg``)
+     - 1,091.1 (``cfg_term_mask[446]_reg``)
+     - 841.2 (``cfg_term_pattern[410]_reg``)
+     - 700.9 (``cfg_term_mask[923]_reg``)
    * - tile clock pins of phases 1 to 3, after the ``test_clk`` port less the phase step
-     - 904.8 to 931.7
-     - 717.3 to 741.2
-     - 609.5 to 631.8
+     - 864.7 to 947.1
+     - 672.7 to 743.6
+     - 562.6 to 626.4
    * - offset of the phase 0 reference from ``shift_clk0_out``
-     - +297.1
-     - +195.2
-     - +136.9
+     - +347.5
+     - +247.4
+     - +189.4
    * - offset of the tile clock pins from ``shift_clk0_out``
-     - +104.8 to +131.7
-     - +58.4 to +82.3
-     - +29.4 to +51.7
+     - +121.0 to +203.4
+     - +78.9 to +149.7
+     - +51.1 to +115.0
 
-Taken over all corners, the scan inputs of every chain can change between 0.30 ns and 2.0 ns after the chain's edge at ``shift_clk0_out``, and its scan outputs can be sampled between 3.3 ns and 5.0 ns after that edge.
+Taken over all corners, the scan inputs of every chain can change between 0.35 ns and 2.0 ns after the chain's edge at ``shift_clk0_out``, and its scan outputs can be sampled between 3.35 ns and 5.0 ns after that edge.
 
 Scan chains
 -----------
@@ -383,12 +383,12 @@ Scan chains
      - phase 0
      - no
 
-Every scan flip-flop is an SDFH cell, whose QN output feeds the next cell's scan input, so each cell inverts. The scan chain description lists each chain's ports, length and ``output_inverted``, then one line for every cell from the scan input side: position, instance, cell and parity. A parity of 1 means that the cell holds the bit at ``scan_in`` inverted, and ``scan_out`` gives the last cell's bit inverted once more. Pattern generation must take every loaded and unloaded bit through these parities. A full load takes 461 shifts (2.3 us at 200 MHz). The top's description names tile cells by their instance path (``u_tile3/...``).
+The lengths are those of the scan chain description of make signoff run 2. Every scan flip-flop is an SDFH cell, whose QN output feeds the next cell's scan input, so each cell inverts. The scan chain description lists each chain's ports, length and ``output_inverted``, then one line for every cell from the scan input side: position, instance, cell and parity. A parity of 1 means that the cell holds the bit at ``scan_in`` inverted, and ``scan_out`` gives the last cell's bit inverted once more. Pattern generation must take every loaded and unloaded bit through these parities. A full load takes 461 shifts (2.3 us at 200 MHz). The top's description names tile cells by their instance path (``u_tile3/...``).
 
 Power
 =====
 
-The top's supply pins are its M9 straps, 1.6 um wide and running the height of the die. VDD straps are centred at x = 31.681, 76.681 and 121.681 um and VSS straps at x = 9.181, 54.181 and 99.181 um, so VDD and VSS interleave 22.5 um apart under a bump array of 45 um pitch. M8 straps 2 um wide feed M7, which joins the tiles' M6 straps (at 11.25 um pitch in make signoff run 1, at 7.5 um from the commit after top flow run 12). The bumps and their pads are placed by chip integration over the M9 straps. Sign-off models each bump as source points on the M9 straps under a 16 um pad, so the drop in the bumps and the package lies outside the block's budget.
+The top's supply pins are its M9 straps, 1.6 um wide and running the height of the die. VDD straps are centred at x = 31.681, 76.681 and 121.681 um and VSS straps at x = 9.181, 54.181 and 99.181 um, so VDD and VSS interleave 22.5 um apart under a bump array of 45 um pitch. M8 straps 2 um wide at 7.5 um pitch, a sixth of the bump pitch, with VDD and VSS 3.75 um apart, feed M7, which joins the tiles' M6 straps. The bumps and their pads are placed by chip integration over the M9 straps. Sign-off models each bump as source points on the M9 straps under a 16 um pad, so the drop in the bumps and the package lies outside the block's budget.
 
 The limit is 3% static drop per rail at 1.25 times the higher of the functional and shift loads, which is 2.4% at the load. The two levels' drops add, so the budget is shared as below. The shift load is the lower one at both levels.
 
@@ -397,18 +397,18 @@ The limit is 3% static drop per rail at 1.25 times the higher of the functional 
 
    * - level
      - share at the load
-     - sign-off, make signoff run 1
-     - project's maps, tile flow run 11 and top flow run 12
+     - sign-off, make signoff run 2
+     - project's maps
    * - tile
      - 0.6% (3.8 mV at 0.63 V)
-     - 0.20% (VDD), at 19.41 mW
-     - func 0.31% (VDD) and 0.42% (VSS) at 36.48 mW, shift 0.06% and 0.08% at 7.53 mW
+     - 0.17% (VDD) and 0.22% (VSS), at 19.51 mW
+     - func 0.31% (VDD) and 0.42% (VSS) at 36.48 mW, shift 0.06% and 0.08% at 7.53 mW (tile flow run 11)
    * - top
      - 1.8% (11.3 mV at 0.63 V)
-     - 1.07% (VDD) and 0.58% (VSS), each tile at 19.41 mW
-     - func 0.74% (VDD) and 0.99% (VSS) at 301.1 mW, shift 0.35% and 0.36% at 72.2 mW
+     - 0.93% (VDD) and 0.64% (VSS), each tile at 19.51 mW
+     - not run on make signoff run 2
 
-The project's maps run at TT and 0.7 V with the armed activity of every lane, each tile's load spread along its straps as the tile's own maps give it, and are within each share. The grid of top flow run 12 has M8 at a quarter of the bump pitch; from the commit after that run M8 stands at a sixth (7.5 um), which has not yet run through the flow.
+The project's maps run at TT and 0.7 V with the armed activity of every lane, each tile's load spread along its straps as the tile's own maps give it, where sign-off puts each tile's load at the middle of its straps. Tile flow run 12 rebuilt the database of tile flow run 11 unchanged, so the tile's maps of that run hold for it. The top's maps have not been run on the grid of make signoff run 2.
 
 Resets
 ======
@@ -474,12 +474,12 @@ The tile's Liberty views are what the top times the tile by, and they set the fo
      - 2.6 ns each way
      - 0 ps
 
-The sample inputs' budgets carry the 5% derates that the top applies across its sample tree with no common-path credit at the reference pin, 45.7 ps of setup at SS and 43.4 ps of hold at FF on make signoff run 1's tree (Tartan-TRG specification, section Port paths). These budgets hold from tile flow run 11, and every input pin of the models carries the kit's 320 ps slew limit. The tile's port registers lie within 11.1 ps of their mean arrival at every corner (tile sign-off, make signoff run 1).
+The sample inputs' budgets carry the 5% derates that the top applies across its sample tree with no common-path credit at the reference pin, as derived in Tartan-TRG specification, section Port paths. These budgets hold from tile flow run 11, and every input pin of the models carries the kit's 320 ps slew limit. The tile's port registers lie within 9.1 ps of their mean arrival at every corner (tile sign-off, make signoff run 2).
 
 Special cases
 =============
 
-The following hold for the views of make signoff run 1 and are open at the top's sign-off.
+The following hold for the views of make signoff run 2 and are open at the top's sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -488,14 +488,16 @@ The following hold for the views of make signoff run 1 and are open at the top's
      - figure
      - effect on integration
    * - lane input setup at SS
-     - -31.4 ps on ``smp_data[5]`` of every tile
-     - the interpolator's 400 ps budget is not yet met on these eight inputs
-   * - shift hold on the top's own scan inputs
-     - -121.5 ps (SS), -95.0 ps (TT), -90.1 ps (FF) on 2 to 5 endpoints behind ``scan_in[64]`` and two more of the top's scan inputs
-     - hold these scan inputs at least 0.5 ns after their edge at ``shift_clk0_out``
-   * - slew and capacitance on long scan and configuration nets
-     - 6 pins over the slew limit at SS (365.9 ps), 3 scan input port buffers over the capacitance limit (208.7 fF)
-     - none at the ports beyond the timing above
-   * - shift divider of the run's netlists
-     - phases 2 and 3 are high while the divider is held clear
-     - tiles 4 to 7 see one extra rising edge when ``test_mode`` rises, which repeats the first bit of their chains. Pattern generation for these netlists must allow for it.
+     - -1.5 ps on ``lane3_data[614]``, and -1.4 to -0.1 ps on five more inputs of tiles 3 and 7
+     - the interpolator's 400 ps budget is not yet met on these six inputs
+   * - T7 to T8 setup at SS
+     - -1.6 ps from lane 0's T7 register (``lane[0].u_capture.a_last[1]_reg``) into two merge registers
+     - none at the ports
+   * - hold at FF into an event port register
+     - -1.9 ps from ``u_merge.t9_hit[12]_reg`` to ``evt_data[76]_reg``, in both modes
+     - ``evt_data[76]`` is not assured at FF until the path is repaired. The port timing above is not affected.
+   * - scan outputs of tile 0 without a port buffer
+     - ``scan_out[0]`` to ``scan_out[7]`` are driven by tile 0's own output pins
+     - none beyond the shift timing above, which includes the tile's drive of the port load
+
+The crossings and clocks checks of that sign-off fail only because their pending rows, written for top flow run 12, no longer cover a miss.

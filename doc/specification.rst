@@ -302,11 +302,27 @@ The sample clock runs from its port along the centre channel to the spine, then 
 
 The APB clock leaves its root mux beside the ``apb_pclk`` port buffer. The 568 byte gates are sinks of the APB tree and get no tree of their own, since each drives at most eight flip-flops beside it. The tree builder builds separate trees for the gates and for the 169 ungated APB flip-flops, so the ungated ones are delayed to the gated mean by buffer chains, one for each group of such flip-flops no taller than 20 um, at the group's centre. Any sink left more than 25 um from its leaf buffer is moved to the nearest leaf of its own tree, or, with no leaf within 25 um, or hung by the tree builder on an inner net far from its driver, gets a leaf buffer of its own beside it. Leaf buffers with six or more sinks take the trunk's BUFx12f. On placement parasitics at TT these steps took the clock pins over the 60 ps slew limit from 302 to 0 of 5,762 (clock stage before and after them). The gated flip-flops then arrive from 473 to 626 ps at SS and the ungated ones from 530 to 671 ps (top clock tree run 5). Hold between them is repaired. Every clock mux sits beside the buffer that feeds it, with NAND2x2 paths, and each tile's clock pin is driven by a BUFx12f after its mux.
 
-The status holding register is clocked about 125 ps after the sample mean. It takes the addressed lane's status from as far as the outer tiles, and its only reader is the APB domain, under a bound that ignores clock latency, so the later clock costs nothing downstream. With 150 ps, top flow run 12's sign-off read the tiles' status paths at +79.2 ps of setup at SS but +0.3 ps of hold at SS, flat timing read that hold at -27.7 ps, and the 90 late registers raised the mean clock arrival, the lane inputs' reference, by 29 ps. The post-route clock balance below makes the tiles' status launch up to about 35 ps later, and 125 ps keeps about 20 ps of that setup while moving the rest to hold. In shift mode the lane select and the holding register both shift on phase 0, and the later clock would break hold from the select by up to 250.5 ps at SS (top flow run 7). Each of the three lane select registers therefore drives its loads through five hold buffers. In func mode the select is static for two sample periods before a capture, under a bound of 1,806 ps, so the delay costs nothing there, where buffers at the holding register's inputs would also delay the tiles' status paths.
+Three groups of the top's sample registers are clocked after the sample mean, because they take what the tiles send, and the tiles' clock pins are placed after routing where the lane inputs get their margin (see below). Each group is delayed by a chain of BUFx4 on each of its leaf nets, about 22 ps a buffer at SS.
 
-The merge's 42 T8 registers are clocked about 70 ps after the sample mean. They take the T7 registers of all eight lanes, up to 480 um along the spine, and the own tree reaches the outer lanes' T7 registers after the merge: in top flow run 12 lane 0's ``a_first[4]_reg`` at 722.9 ps and the north merge's registers at 623 to 651 ps at SS, which gave the top's worst path (-51.8 ps). Every path from the T8 registers onward to T9 had at least 277.6 ps of setup at SS, and their hold from T7 at least 56.6 ps at SS, so the delay is taken from the T8 stage and hold repair after the tree pads what it costs at FF.
+.. list-table::
+   :header-rows: 1
 
-The trunk and the own tree are balanced on placement parasitics, and routing moves them. In top flow run 12 the router took each of the trunk's 137 um runs on M5 or on M7, and the routed tiles' clock pins spread from 435.5 ps (tile 0) to 477.0 ps (tile 2) at SS, where the lane inputs' setup followed each tile's pin (-38.4 ps at tile 0, -0.6 ps at tile 2). Its 108 event port registers lay up to 54 ps before the sample mean, against the 45.15 ps that sign-off allows. The post-route ECO therefore measures both on the routed extraction at SS and balances them before its repair: each tile whose clock pin is more than 13 ps (half a BUFx4) before a target gets a BUFx4 before its tile buffer, and each event port register more than 13 ps before the mean gets one in its own clock branch, one buffer a round and measured again after each. The lane inputs count from the mean, and in run 12 their setup at SS changed by 0.91 ps for each ps of the tile's pin and was -0.6 ps with the pin 25.3 ps before the mean less the tile model's insertion (153.7 ps at SS), so the target is the mean less the insertion less 5 ps, for about 18 ps of setup. A first form of the step took the latest tile plus 15 ps as its target. On run 12's routed database before its ECO that took the tiles' pins from 437.3 to 488.3 ps to 498.3 to 516.3 ps with 11 buffers and the event registers to 650.0 to 668.8 ps against a mean of 660.5 ps with 23 (a trial of the ECO's first steps on that database), but on a later routing of the new grid the tiles' pins lay at 374.7 to 443.5 ps, and the latest tile plus 15 ps left them about 45 ps short of the mean less the insertion.
+   * - registers
+     - delay at SS
+     - reason
+   * - T7, the 224 capture registers beside the tiles (``lane*.u_capture``)
+     - about 44 ps
+     - They take the tiles' event outputs, which had 15.9 ps of setup at SS in make signoff run 2, where the post-route balance moved the tiles' pins by 49 to 124 ps.
+   * - T8, the merge's 42 registers (``u_merge.a_first_*``, ``a_last_*``, ``b_last_*``)
+     - about 134 ps, 90 ps after T7
+     - They take T7 of all eight lanes, up to 480 um along the spine. The own tree reaches the outer lanes' T7 after the merge: in top flow run 12 lane 0's ``a_first[4]_reg`` at 722.9 ps and the north merge at 623 to 651 ps at SS, -51.8 ps of setup. With 70 ps of delay the path read -1.6 ps in make signoff run 2, and every path from T8 onward to T9 had at least 277.6 ps of setup in run 12.
+   * - the 90 status holding registers (``status_data``)
+     - about 170 ps
+     - They take the addressed lane's status from as far as the outer tiles, and their only reader is the APB domain, under a bound that ignores clock latency, so the later clock costs nothing downstream. With 150 ps, top flow run 12 read the status paths at +79.2 ps of setup and +0.3 ps of hold at SS, and flat timing read that hold at -27.7 ps; with 125 ps and the tiles balanced, make signoff run 2 read +29.7 ps of setup at SS and +9.9 ps of hold at FF. 170 ps moves them with the tiles.
+
+On the global route of make signoff run 2's placement (placement parasitics), these delays took T7 to T8 from -1.4 to +14.9 ps of setup at SS and T8 to T9 from 238.2 to 159.4 ps, before the post-route balance (top clock trial 4). The three groups raise the sample mean by about 24 ps at SS, which the post-route balance follows. In shift mode the lane select and the holding register both shift on phase 0, and the later clock would break hold from the select by up to 250.5 ps at SS (top flow run 7). Each of the three lane select registers therefore drives its loads through five hold buffers, and the ECO repairs what is left in shift mode. In func mode the select is static for two sample periods before a capture, under a bound of 1,806 ps, so the delay costs nothing there, where buffers at the holding register's inputs would also delay the tiles' status paths.
+
+The trunk and the own tree are balanced on placement parasitics, and routing moves them. In top flow run 12 the router took each of the trunk's 137 um runs on M5 or on M7, and the routed tiles' clock pins spread from 435.5 ps (tile 0) to 477.0 ps (tile 2) at SS, where the lane inputs' setup followed each tile's pin (-38.4 ps at tile 0, -0.6 ps at tile 2). Its 108 event port registers lay up to 54 ps before the sample mean, against the 45.15 ps that sign-off allows. The post-route ECO therefore measures both on the routed extraction at SS and balances them before its repair: each tile whose clock pin is more than 13 ps (half a BUFx4) before a target gets a BUFx4 before its tile buffer, and each event port register more than 13 ps before the mean gets one in its own clock branch, one buffer a round and measured again after each. The lane inputs count from the mean, and in run 12 their setup at SS changed by 0.91 ps for each ps of the tile's pin and was -0.6 ps with the pin 25.3 ps before the mean less the tile model's insertion (153.7 ps at SS), With the target at the mean less the insertion less 5 ps, make signoff run 2 read the lane inputs at -1.5 ps at SS, about 20 ps below that slope, so the target is now the mean less the insertion plus 15 ps. A first form of the step took the latest tile plus 15 ps as its target. On run 12's routed database before its ECO that took the tiles' pins from 437.3 to 488.3 ps to 498.3 to 516.3 ps with 11 buffers and the event registers to 650.0 to 668.8 ps against a mean of 660.5 ps with 23 (a trial of the ECO's first steps on that database), but on a later routing of the new grid the tiles' pins lay at 374.7 to 443.5 ps, and the latest tile plus 15 ps left them about 45 ps short of the mean less the insertion.
 
 The APB outputs' hold is counted from the register nearest the APB clock's mean arrival. Sign-off picks that register at FF alone, while the flow's sessions pick one register for both corners, and run 12's flow read ``apb_prdata[10]`` at +18.4 ps of hold at FF where sign-off read -2.5 ps: the ungated read data registers are clocked about 43 ps before the mean at FF. These outputs have over 2.5 ns of setup, so after its hold repair the ECO puts a hold buffer (HB1xp67) before each APB output whose hold at FF reads under 30 ps in its own session. On run 12's routed database this padded 15 of the 34 outputs and left every one at +30.2 ps or more there (the same trial, without the ECO's repairs).
 
@@ -408,7 +424,7 @@ With this grid the worst VDD point is at the west edge of tile 1 (10.24, 865.55 
 Scan
 ====
 
-Every flip-flop of the tile is a scan flip-flop, 3,688 at TERMS 3 (flow run 5), which gives eight chains of 461. The flow stitches the chains from the placement after detailed placement, one north-to-south band of the tile per chain walked in four stripes, so that each chain starts and ends beside its ports at the east centre. Tile flow run 7 gave eight chains of exactly 461. Each SDFH cell inverts, so a chain's output is its input inverted, and the chain description records the parity of every cell. The top has 16 chains (```TRG_TOP_CHAINS``), each kept to one clock root and no longer than a tile's chains. Chains stay inside a tile or the top, and each chain is shifted in a simulation of the final netlists. Before stitching, the clock of every scan flip-flop must trace to a shift phase.
+Every flip-flop of the tile is a scan flip-flop, 3,688 at TERMS 3 (flow run 5), which gives eight chains of 461. The flow stitches the chains from the placement after detailed placement, one north-to-south band of the tile per chain walked in four stripes, so that each chain starts and ends beside its ports at the east centre. Tile flow run 7 gave eight chains of exactly 461. Each SDFH cell inverts, so a chain's output is its input inverted, and the chain description records the parity of every cell. The top has 16 chains (```TRG_TOP_CHAINS``), each kept to one clock root and no longer than a tile's chains. Chains stay inside a tile or the top, and each chain is shifted in a simulation of the final netlists. Before stitching, the clock of every scan flip-flop must trace to a shift phase. Every scan port has a buffer: the top's own chains get one at each end when they are stitched, and each ``scan_out`` port that a tile pin drives gets one in the same stage, since tile 0's eight outputs lie beside their ports and no repair buffered them (make signoff run 2, sign-off's electrical check).
 
 The top's flip-flops below are kept out of scan. The other 5,145 of the top's 5,186 flip-flops at TERMS 3 (top synthesis) are scan flip-flops, which gives 16 chains of about 322.
 

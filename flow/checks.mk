@@ -135,6 +135,32 @@ ir-pictures:
 	$(PYTHON3) scripts/ir_pictures.py $(CHECKS)/ir/trg_top trg_top 14.1 1 doc/images >> $(CHECKS)/ir/pictures.log
 	@cat $(CHECKS)/ir/pictures.log
 
+# measured figures of the integration notes, one corner and mode a session
+# The tile's own sessions come first, because the top's func sessions add the
+# tile's insertion to T0 to the arrivals at the tiles' clock pins.
+# INTEGRATION_TILE_VIEWS names a folder of the tile's Liberty views in place
+# of the top's own copies.
+INTEGRATION_OPENROAD := KIT_LIB_DIR=$(KIT_LIB_DIR) $(OPENROAD) -no_init -exit -threads 2
+INTEGRATION_TILE_VIEWS ?=
+
+.PHONY: integration-figures
+integration-figures: $(KIT_LIB_DIR)/.prepared
+	@mkdir -p $(CHECKS)/integration
+	for corner in SS TT FF; do \
+		LEVEL=trg_tile MODE=func CORNER=$$corner DESIGN=$(CHECK_TILE_DB) SPEF=$(basename $(CHECK_TILE_DB)).spef \
+			$(INTEGRATION_OPENROAD) scripts/integration_figures.tcl > $(CHECKS)/integration/trg_tile_func_$$corner.log 2>&1 \
+			|| { tail -3 $(CHECKS)/integration/trg_tile_func_$$corner.log; exit 1; }; \
+	done
+	for mode in func shift; do for corner in SS TT FF; do \
+		LEVEL=trg_top MODE=$$mode CORNER=$$corner DESIGN=$(CHECK_TOP_DB) SPEF=$(basename $(CHECK_TOP_DB)).spef \
+			TILE_FIGURES=$(CHECKS)/integration/trg_tile_func_$$corner.log \
+			$(if $(INTEGRATION_TILE_VIEWS),TILE_LIB=$(INTEGRATION_TILE_VIEWS)/trg_tile_$$corner.lib) \
+			$(INTEGRATION_OPENROAD) scripts/integration_figures.tcl > $(CHECKS)/integration/trg_top_$${mode}_$$corner.log 2>&1 \
+			|| { tail -3 $(CHECKS)/integration/trg_top_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	@grep -h '^integration:' $(CHECKS)/integration/trg_tile_func_{SS,TT,FF}.log \
+		$(CHECKS)/integration/trg_top_{func,shift}_{SS,TT,FF}.log
+
 # Each check must fail on its bad input. A check that passes one stops here.
 define expect_failure
 	@if $2 > $(CHECKS)/faults/$1.log 2>&1; then \

@@ -461,63 +461,54 @@ dict for {group latency} [own_latencies] {
     puts [format "clock: %s flip-flops %.1f ps, tile leaves %.1f ps at the slow corner" $group $latency $leaves]
 }
 
-# The status holding register takes the addressed lane's status from as far as
-# the outer tiles, and its only reader is the APB domain, under a bound that
-# ignores clock latency. Its clock is therefore delayed beyond the sample mean.
-# With 150 ps (top flow run 12, tile status outputs budgeted 600 ps) sign-off
-# read the status paths at +79.2 ps of setup at SS, but their hold at +0.3 ps
-# (SS) and +0.9 ps (FF), flat timing at -27.7 ps (SS), and the 90 late
-# registers raised the mean clock arrival, the lane inputs' reference, by
-# 29 ps. The post-route ECO now delays the early tiles' clock pins to the
-# latest plus 15 ps, which takes up to 35 ps more of the tiles' status setup;
-# 125 ps keeps about 20 ps of it and moves the rest to hold.
-set status_delay 125.0
-set status_loads {}
-foreach inst [$block getInsts] {
-    if {[string match status_data* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
-        dict lappend status_loads [[[$inst findITerm CLK] getNet] getName] [$inst findITerm CLK]
-    }
-}
-if {![dict size $status_loads]} {
-    error "clock: no status holding register found"
-}
-set index 0
-dict for {name loads} $status_loads {
-    set net [$block findNet $name]
-    set driver [[$net getFirstOutput] getInst]
-    delay_chain $net $loads [expr {round($::status_delay / $step)}] clock_status_delay$index [$driver getBBox]
-    incr index
-}
-puts "clock: [tcl::mathop::+ {*}[lmap {name loads} $status_loads {llength $loads}]] status flip-flops delayed by [expr {round($::status_delay / $step)}] buffers"
-
-# The merge's T8 registers take the T7 registers of all eight lanes, up to
-# 480 um away along the spine, and the own tree reaches the outer lanes' T7
-# registers later than the merge: in top flow run 12 lane 0's
-# a_first[4]_reg at 722.9 ps and the north merge's registers at 623 to 651 ps at
-# SS, -51.8 ps of setup, the worst path of the top. From the T8 registers
-# onward to T9 every path had at least 277.6 ps of setup at SS, and their hold
-# from T7 at least 56.6 ps at SS. The T8 registers' clock is therefore
-# delayed by about 70 ps; hold repair after the tree pads what this takes
-# from their hold at FF.
-set merge_delay 70.0
-set merge_loads {}
-foreach inst [$block getInsts] {
-    if {[regexp {^u_merge\.[ab]_(first|last)_(north|south)\[\d+\]_reg$} [string map {\\ ""} [$inst getName]]]} {
+# Registers clocked after the sample mean, each group behind a chain of delay
+# buffers on each of its leaf nets.
+proc delay_registers {label pattern delay} {
+    set loads {}
+    foreach inst [$::block getInsts] {
+        if {![regexp $pattern [string map {\\ ""} [$inst getName]]]} continue
         set iterm [$inst findITerm CLK]
-        dict lappend merge_loads [[$iterm getNet] getName] $iterm
+        if {$iterm eq "NULL"} continue
+        dict lappend loads [[$iterm getNet] getName] $iterm
     }
+    if {![dict size $loads]} {
+        error "clock: no $label register found"
+    }
+    set count [expr {round($delay / $::step)}]
+    set index 0
+    dict for {name members} $loads {
+        set net [$::block findNet $name]
+        set driver [[$net getFirstOutput] getInst]
+        delay_chain $net $members $count clock_${label}_delay$index [$driver getBBox]
+        incr index
+    }
+    puts "clock: [tcl::mathop::+ {*}[lmap {name members} $loads {llength $members}]] $label flip-flops delayed by $count buffers"
 }
-if {![dict size $merge_loads]} {
-    error "clock: no merge T8 register found"
-}
-set index 0
-dict for {name loads} $merge_loads {
-    set net [$block findNet $name]
-    set driver [[$net getFirstOutput] getInst]
-    delay_chain $net $loads [expr {round($::merge_delay / $step)}] clock_merge_delay$index [$driver getBBox]
-    incr index
-}
-puts "clock: [tcl::mathop::+ {*}[lmap {name loads} $merge_loads {llength $loads}]] merge T8 flip-flops delayed by [expr {round($::merge_delay / $step)}] buffers"
+
+# The lane inputs count from the sample mean, and the post-route ECO puts the
+# tiles' clock pins where the lane inputs get their margin (make signoff run 2:
+# 49 to 124 ps after the routed trunk). What the tiles send to the top moves
+# with them, so the registers that take it are delayed alike.
+#
+# T7, beside each tile, takes the tile's event outputs and had 15.9 ps of
+# setup at SS (make signoff run 2): about 44 ps.
+#
+# T8, in the merge, takes T7 of all eight lanes, up to 480 um away along the
+# spine, and the own tree reaches the outer lanes' T7 registers later than
+# the merge (top flow run 12: lane 0's a_first[4]_reg at 722.9 ps, the north
+# merge at 623 to 651 ps at SS, -51.8 ps of setup). With 70 ps of delay T7 to
+# T8 read -1.6 ps in run 2, and T8 onward to T9 had at least 277.6 ps in run
+# 12: about 134 ps, 90 ps after T7.
+#
+# The status holding register takes the addressed lane's status from as far
+# as the outer tiles, and its only reader is the APB domain, under a bound
+# that ignores clock latency. With 150 ps sign-off read the status paths at
+# +79.2 ps of setup at SS and their hold at +0.3 ps (run 12), flat timing
+# their hold at -27.7 ps; with 125 ps and the tiles balanced +29.7 ps and
+# +9.9 ps at FF (run 2): about 170 ps, 44 ps more as the tiles move.
+delay_registers capture {^lane\[\d\]\.u_capture\.} 44.0
+delay_registers merge {^u_merge\.[ab]_(first|last)_(north|south)\[\d+\]_reg$} 134.0
+delay_registers status {^status_data} 170.0
 
 # The ungated APB flip-flops sit one clock gate ahead of the gated ones. Each
 # that is more than half a delay buffer early is moved with its leaf net's

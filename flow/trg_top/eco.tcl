@@ -109,14 +109,16 @@ global_route -start_incremental
 # mean, against the 45.15 ps that sign-off allows. The lane inputs count from
 # the mean, and in run 12 their setup at SS was 0.91 ps for each ps of the
 # tile's pin, and -0.6 ps with the pin 25.3 ps before the mean less the tile
-# model's insertion (153.7 ps). Each tile is delayed here to the mean less the
-# insertion plus tile_margin, about 18 ps of setup, and each event register that is early
+# model's insertion (153.7 ps). With the target at the mean less the
+# insertion less 5 ps, make signoff run 2 read them at -1.5 ps, about 20 ps
+# below that estimate. Each tile is delayed here to the mean less the
+# insertion plus tile_margin, and each event register that is early
 # by more than half a buffer to the mean, by buffers in its own clock net, one
 # buffer a round and measured again after each. The tiles' status and event
 # paths into the top had at least 44.6 ps of setup at SS in run 12, and the
 # lane inputs' hold at least 56.4 ps at FF.
 set balance_buffer BUFx4_ASAP7_75t_L
-set tile_margin -5.0
+set tile_margin 15.0
 proc slow_arrival {pin} {
     sta::worst_slack_scene [sta::find_scene slow] max
     set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
@@ -210,7 +212,10 @@ repair_design -slew_margin 10 -cap_margin 10
 source $platform/setRC.tcl
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+# The balance buffers' new nets have no parasitics in this session, and the
+# routed event registers' hold at FF read 12 ps less in sign-off than here
+# (make signoff run 2: -1.9 ps from u_merge.t9_hit[12]_reg).
+repair_timing -hold -hold_margin 15 -max_buffer_percent 20
 
 # The APB outputs' hold is counted from the register nearest the APB mean
 # arrival. Sign-off picks it at FF alone, this session at both corners at

@@ -95,6 +95,36 @@ foreach root {apb sample} {
         incr chain
     }
 }
+# tile scan outputs
+# The tiles' chains leave through the top's scan_out ports straight from the
+# tile pins. Tile 0's eight lie next to their ports, so no repair buffered
+# them, and sign-off's electrical check failed on eight unbuffered ports
+# (make signoff run 2). Every output port driven by a tile pin gets a port
+# buffer.
+set tile_outputs 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "" || ![[[$driver getInst] getMaster] isBlock]} continue
+    set name [string map {[ _ ] ""} [$bterm getName]]
+    set inner [odb::dbNet_create $block ${name}_tile]
+    $driver disconnect
+    $driver connect $inner
+    set buffer [port_buffer $bterm $port_buffer ${name}_buffer]
+    [$buffer findITerm A] connect $inner
+    incr tile_outputs
+}
+puts "scan: $tile_outputs output ports driven by tile pins get a port buffer"
+if {!$tile_outputs} {
+    error "scan: no output port is driven by a tile pin"
+}
+
 detailed_placement
 global_connect
 
