@@ -2,7 +2,7 @@
 Tartan-TRG design review
 =========================
 
-The plan of Tartan-TRG was reviewed against the requirements by working concrete cases through it. The cases covered area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each row is a fault shown with its failing case, together with its fix and the test or run that covers it. R1 to R13 come from the first review of the plan, R14 to R19 from a second review, and R20 to R29 from a review of the routed design of make signoff run 1. Every fix is carried by Tartan-TRG specification and Tartan-TRG interface. A status of passes names the runs that passed. Every bench run named here passes on the RTL of both levels under ``signoff run --only lock,design,bench``. A status of planned means that the covering run does not exist yet or has not passed.
+The plan of Tartan-TRG was reviewed against the requirements by working concrete cases through it. The cases covered area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each row is a fault shown with its failing case, together with its fix and the test or run that covers it. R1 to R13 come from the first review of the plan, R14 to R19 from a second review, and R20 to R29 from a review of the routed design of make signoff run 1, with their outcome in make signoff run 2. Every fix is carried by Tartan-TRG specification and Tartan-TRG interface. A status of passes names the runs that passed. Every bench run named here passes on the RTL of both levels under ``signoff run --only lock,design,bench``. A status of planned means that the covering run does not exist yet or has not passed.
 
 .. list-table::
    :header-rows: 1
@@ -133,31 +133,31 @@ The plan of Tartan-TRG was reviewed against the requirements by working concrete
      - The top misses func setup at SS by 56.3 ps (make signoff run 1): status from tile 7 into the holding register, whose tile registers sat up to 100 um from the tile's east edge before 480 um of spine; T7 to T8 from lanes 0 and 7 after the ECO's rerouting; tile 3's event paths.
      - The tile's ``sts_*`` outputs are budgeted at 600 ps, which holds their register-to-pin part to 276 ps. The setup repair after placement and after the tree keeps 25 ps of margin, the T7 to T8 drift from placement to sign-off. Regions for the T7 registers between tile and merge were tried and removed (global routing did not converge, top clock trial 3).
      - top sign-off, slack
-     - status and event paths pass (top flow run 12); T7 to T8 misses by 51.8 ps, where the top's own tree clocks lane 0's T7 about 75 ps after the merge, listed in signoff/pending
+     - status paths pass (+29.7 ps at SS, make signoff run 2); T7 to T8 from lane 0 misses by 1.6 ps with the T8 registers clocked 70 ps late (was -51.8 ps, where the own tree clocked lane 0's T7 about 75 ps after the merge), listed in signoff/pending; the T7, T8 and status registers move with the balanced tiles from commit e8560a1 (T7 to T8 +14.9 ps at global route, top clock trial 4)
    * - R21
      - serious
      - The lane inputs miss setup at SS by 31.4 ps at the top, and flat timing reads -57.7 ps: the tile's -60 ps hold budget made its hold repair pad each input with up to four HB cells, whose SS delay the top's setup did not have, since the top counts these inputs across its derated tree with no common-path credit at the reference.
      - The tile's budgets carry the top's derates measured on its tree, 475 ps and -45 ps (specification, section Port paths), so that the tile's own hold repair is bounded by the top's setup. Flat timing also sees the tile's internal derate, which the tile's own timing against its budgets holds.
      - top sign-off, slack; flat timing
-     - tile ``smp_data[5]`` +58.8 ps and +41.4 ps at FF (tile flow run 11, global route); the top still misses by 38.4 ps at SS (top flow run 12), as its reference register lies 74 ps after the tiles' leaves; listed in signoff/pending
+     - the top's lane inputs at -1.5 ps at SS (tile 3) after the post-route clock balance of each tile's pin against the mean (make signoff run 2; -38.4 ps in top flow run 12); the balance aims 20 ps later from commit e8560a1; listed in signoff/pending
    * - R22
      - moderate
      - The sample clock reaches the tiles' pins at about 590 ps at SS against the 350 ps planned, so each 5% derate costs about 37 ps at every tile port and at the event port.
      - The trunk keeps one repeater on each half and no channel, pair-repeater or tap buffers, since each BUFx12f stage cost about 40 ps at SS against about 30 ps of wire delay on a 136 um run.
      - check-clock, top clock trial 3
-     - passes: tile clock pins 435.5 to 477.0 ps at SS and 290.6 to 324.5 ps at FF, against 575.6 to 602.8 ps at SS (top flow run 12 against run 11)
+     - passes: the routed trunk reaches the tiles' pins at 374.7 to 443.5 ps at SS (make signoff run 2, against 575.6 to 602.8 ps in top flow run 11); the post-route balance then sets them at 492.0 to 516.1 ps at SS and 309.6 to 332.1 ps at FF for the lane inputs' reference
    * - R23
      - serious
      - The top misses shift hold by 121.5 ps at SS on its own scan inputs into their chains' first registers, which the post-route ECO does not repair.
      - The kit's ICG arcs carry a condition under which OpenSTA passes no rising edge while ``scan_en`` holds SE at 1, so the flow never timed the 4,328 gated flip-flops in shift mode. The run-time copies of the libraries drop it, as sign-off does. The ECO also repairs and reports shift hold at both corners (from commit 45f17b2).
      - top sign-off, slack; top ECO trial 1
-     - the scan inputs pass at every corner (top flow run 12); shift hold from the lane select into the holding register misses by 15.4 ps at FF in a run whose ECO repaired func mode only, listed in signoff/pending
+     - the scan inputs and the lane select pass at every corner (make signoff run 2, the ECO repairing both modes); one event register misses hold by 1.9 ps at FF in both modes, listed in signoff/pending
    * - R24
      - moderate
      - The top has 6 slew pins (365.9 ps) and 3 scan input port buffers over their capacitance limit (208.7 fF) on long scan and configuration nets, and nothing limits the slew at a tile pin.
      - The tile's models give every input pin the kit's 320 ps limit. Placement repair and the ECO size repeaters on 0.27 fF/um, as extracted on those nets, and placement keeps every wire within 120 um (from commit 45f17b2).
      - top sign-off, electrical
-     - see signoff/pending
+     - no pin over its slew or capacitance limit (make signoff run 2); 8 scan outputs of tile 0 without a port buffer, buffered by the scan stage from commit e8560a1, listed in signoff/pending
    * - R25
      - serious
      - Flat timing reads -721.7 ps on the scan inputs of tiles 4 to 7 through one HB4xp67 cell at 3.3 ns, which neither sign-off shows.
@@ -181,10 +181,10 @@ The plan of Tartan-TRG was reviewed against the requirements by working concrete
      - Five mutants survive: the status request's hold term, lane 1's shift phase input, phase 3 of the divider, two terms of the lowest-match tree and one term of the gain shift.
      - The bench checks each status read against the model at its capture cycle, counts every tile's clock edges in shift mode, puts two marker matches in one hunting word, and reaches gain 14 at mean 0.
      - mutants
-     - passes: 50 of 50 caught at each level
+     - passes: 50 of 50 caught at each level (both sign-offs of make signoff run 2)
    * - R29
      - moderate
      - The tile's hold at FF is +5.1 ps (shift) and +6.2 ps (func), and flat timing reads hold inside a tile 4 to 6 ps worse than the tile alone.
      - The tile's hold repair margin is 15 ps.
      - tile sign-off, slack
-     - passes: +6.5 ps (shift) and +13.0 ps (func) at FF (tile flow run 11)
+     - passes: +6.5 ps (shift) and +13.0 ps (func) at FF (tile flow runs 11 and 12)

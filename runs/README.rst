@@ -203,5 +203,41 @@ Runs
      - 0
      - 0 router markers
      - 117,074 um2 of cells with the tiles, 82% of the core
+   * - top ECO trial 2
+     - top
+     - the top's flow on tile flow run 11's views to its ECO, at 4 threads, with the first form of the post-route clock balance (the latest tile plus 15 ps)
+     - -83.1, flow's extraction before routing the ECO
+     - not recorded
+     - +10.0 FF, shift +10.0 FF (flow)
+     - 0
+     - 0 markers after the ECO's routing
+     - see runs/make_signoff_2.rst
+   * - tile flow run 12
+     - tile
+     - GDS and views, signed off (make signoff run 2)
+     - +4.0, extracted (sign-off)
+     - 0
+     - +33.7 SS, +13.0 FF; shift +6.5 FF (sign-off)
+     - 0
+     - 0 router markers
+     - 7,973 um2 of cells, 61% of the core, equal to tile flow run 11
+   * - top flow run 13
+     - top
+     - GDS after the post-route clock balance and a two-mode ECO, sign-off (make signoff run 2)
+     - -1.6, extracted (sign-off)
+     - -7.2
+     - -1.9 FF in both modes (sign-off)
+     - 0
+     - 0 router markers
+     - 117,703 um2 of cells with the tiles, 82% of the core; see runs/make_signoff_2.rst
+   * - top clock trial 4
+     - top
+     - scan stage to global route on top flow run 13's placement, T7, T8 and status registers delayed
+     - T7 to T8 +14.9 at global route (placement parasitics)
+     - not recorded
+     - T7 to T8 +20.9 FF (placement parasitics)
+     - 0
+     - not routed
+     - see runs/top_clock_4.rst
 
 WNS and TNS are setup at SS in func mode with 5% derates and the locked uncertainty. Each run that decided something has a record in this folder, titled by the run.

@@ -2,33 +2,33 @@ name,figure,value
 trg_tile,bench_lane_gbps,212.6
 trg_tile,bench_loop_latency_cycles,8
 trg_tile,bench_trigger_latency_cycles,11
-trg_tile,cell_area_um2,7935.62
+trg_tile,cell_area_um2,7972.84
 trg_tile,core_area_um2,13257.7
 trg_tile,die_area_um2,13785.4
 trg_tile,excepted_endpoints,664
 trg_tile,exceptions,6
-trg_tile,hold_slack_ns,0.00509
+trg_tile,hold_slack_ns,0.006548
 trg_tile,max_delays_ns,1.806
 trg_tile,period_ns,0.903
-trg_tile,power_mw,19.4116
-trg_tile,setup_slack_ns,0.011317
+trg_tile,power_mw,19.5079
+trg_tile,setup_slack_ns,0.00399
 trg_tile,synth_cells,55568
 trg_tile,timed_endpoints,14984
-trg_tile,wire_length_um,322507
+trg_tile,wire_length_um,324523
 trg_top,bench_lane_gbps,212.6
 trg_top,bench_loop_latency_cycles,8
 trg_top,bench_trigger_latency_cycles,11
-trg_top,cell_area_um2,5914.54
+trg_top,cell_area_um2,6942
 trg_top,core_area_um2,143506
 trg_top,die_area_um2,146170
 trg_top,excepted_endpoints,16288
 trg_top,exceptions,28
-trg_top,hold_slack_ns,-0.121462
+trg_top,hold_slack_ns,-0.001922
 trg_top,max_delays_ns,10.559
 trg_top,period_ns,0.903
-trg_top,power_mw,166.454
-trg_top,setup_slack_ns,-0.056265
-trg_top,synth_cells,24005
-trg_top,timed_endpoints,37136
+trg_top,power_mw,167.81
+trg_top,setup_slack_ns,-0.001635
+trg_top,synth_cells,24249
+trg_top,timed_endpoints,37140
 trg_top,trigger_latency_spread,0
-trg_top,wire_length_um,885349
+trg_top,wire_length_um,928065
