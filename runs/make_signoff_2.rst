@@ -107,3 +107,29 @@ Sign-off
    * - ir
      - pass: VDD 0.93% (6.49 mV, in tile 7), VSS 0.64% (4.49 mV, at a clock leaf in the spine), limit 1.8%, each tile at 19.51 mW
      - pass
+
+Project checks
+==============
+
+Not obtained. The machine that ran this run was shut down while ``make checks`` was in its flat timing sessions, and its build folder went with it. The run has no figure for flat timing, the scan shift simulation of the final netlists, the SLVT share of the final netlists beyond the flow's own count (tile 0.93%, top 3.47%), idle power, the IR maps of both levels, the four-state run or ``check-faults``, and no closing line. ``make check-clock`` had finished: the tiles' clock pins at 492.0 to 516.1 ps at SS and 309.6 to 332.1 ps at FF.
+
+Time
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - time
+   * - tile flow, synthesis to views
+     - about 40 minutes (stages as in Flow)
+   * - top flow, synthesis to detailed route
+     - about 65 minutes beside the tile's sign-off
+   * - top's post-route ECO and final stage
+     - 3,039 s for the ECO
+   * - top's sign-off
+     - 60 minutes
+   * - project checks
+     - not finished (see Project checks)
+
+The first start's ECO was stopped after four minutes (see the head of this record), so the wall-clock time from the empty build folder to the top's verdict is not a figure of one uninterrupted run.

@@ -4,71 +4,66 @@ Tartan-TRG is the PAM4 serial pattern trigger of an oscilloscope's acquisition A
 
 ![Routed tile](doc/images/trg_tile_routed.png)
 
-The routed tile of tile flow run 11, drawn from its GDS by `scripts/gds_image.py` (`make tile-image-routed`): M5 in violet and M6 in cyan (the supply straps), with M2 to M4 beneath. The placed tile in doc/images/trg_tile_placed.png (`make tile-image`) is from tile flow run 8.
+The routed tile of tile flow run 12, drawn from its GDS by `scripts/gds_image.py` (`make tile-image-routed`): M5 in violet and M6 in cyan (the supply straps), with M2 to M4 beneath. The placed tile in doc/images/trg_tile_placed.png (`make tile-image`) is from tile flow run 8.
 
 <img src="doc/images/trg_top_routed.png" alt="Routed top" height="600">
 
-The routed top of top flow run 12 (`make top-image`): the eight tiles stacked north to south, the 24 um spine on the east side with its M7 routing (magenta), and the M8 and M9 supply mesh.
+The routed top of top flow run 13 (`make top-image`): the eight tiles stacked north to south, the 24 um spine on the east side with its M7 routing (magenta), and the M8 and M9 supply mesh.
 
 ## Targets and results
 
-Each figure names the run that gave it, and runs/ has the records. Tile flow run 11 and top flow run 12 (runs/top_flow_12.rst) carry every fix of the review of make signoff run 1 except the top's new power grid and its two-mode ECO, which were committed after run 12 and have not yet run through the flow. Both levels' sign-offs and the project's checks ran on run 12's databases. Make signoff run 1 (runs/make_signoff_1.rst, commit 67f9de0) was the last run from a clean checkout.
+Every figure comes from make signoff run 2 (runs/make_signoff_2.rst): `make signoff SIGNOFF_FLAGS=--record` from an empty build folder, tile flow run 12 and top flow run 13, with the top's ECO and everything after it run again at commit 1e302de (the record says why). The commits after it change the top's flow for the misses below and have not yet run through it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | `signoff run signoff/trg_tile.toml` on tile flow run 11 |
-| lane throughput | 212.5 Gb/s | 212.6 Gb/s | bench run workload, in the tile's sign-off of tile flow run 11 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed | `signoff run signoff/trg_tile.toml --record`, make signoff run 2 |
+| lane throughput | 212.5 Gb/s | 212.6 Gb/s | bench run workload, in the sign-offs of make signoff run 2 |
 | trigger latency, every lane and mode | 11 cycles | 11 on every run that measures it, spread 0 | bench runs workload and flit |
 | threshold loop latency | 8 cycles | 8 | bench run workload |
-| bench runs on the RTL of both levels | all pass | 11 of 11 | `signoff run --only lock,design,bench,coverage,mutants` at commit 0514cc9 and later |
+| bench runs on the RTL of both levels | all pass | 11 of 11 | both sign-offs of make signoff run 2 |
 | line and branch coverage | 90% each | tile 100% and 100%, top 100% and 99.47% | the same runs |
 | mutants caught | 85% of 30, 70% of 20 in control | 50 of 50 at each level | the same runs |
-| tile cells at synthesis | plan 27,000 | 55,568 at TERMS 3 | tile flow run 10 (netlist of run 11) |
-| top cells at synthesis, tile a black box | plan 14,000 | 24,257 | top flow run 12 |
-| tile outline | 13,785 to 13,786 um2 (locked goal) | 103.23 x 133.55 um, 13,785 um2 | tile sign-off, tile flow run 11 |
-| top die | plan 90 x 815 um | 132.46 x 1,103.49 um (spine 24 um) | top flow run 6 |
-| tile, extracted, func | setup at SS, hold at SS and FF | setup +4.0 ps, hold +33.7 ps (SS) and +13.0 ps (FF) | tile sign-off, tile flow run 11 |
-| tile, extracted, shift | setup at SS, hold at SS and FF | setup +765.1 ps, hold +19.6 ps (SS) and +6.5 ps (FF) | tile sign-off, tile flow run 11 |
-| tile power, sign-off workload | | 19.51 mW | tile sign-off, tile flow run 11 |
-| tile DRC, LVS, routing, IR drop, clocks, electrical | clean, 0.6% | pass | tile sign-off, tile flow run 11 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass (drc, lvs, ir, grid, power, equiv, gatesim, sdc, constrained, exceptions, mutants among them), and routing passes in a run of its own after the first was killed for memory; crossings and clocks fail, see Status; slack and electrical open | `signoff run signoff/trg_top.toml`, and `--only routing`, on top flow run 12 |
-| top global route | no overflow | 0 overflows, 29.1% of the resource | top flow run 12 |
-| top detailed route | 0 markers | 0 markers (1,738 s at 8 threads), then 0 after the ECO's routing (1,756 s for the whole ECO) | top flow run 12 |
-| top, extracted, func | setup at SS, hold at SS, TT and FF | setup -51.8 ps (T7 to T8 from lane 0), lane inputs -38.4 ps; no status or event path misses; hold +0.3 ps (SS), +2.5 ps (TT), -2.5 ps (FF, APB read data outputs) | top sign-off timing, top flow run 12 |
-| top, extracted, shift | setup at SS, hold at SS, TT and FF | setup +99.7 ps; hold +18.4 ps (SS), +5.6 ps (TT), -15.4 ps (FF, lane select into the status holding register) | top sign-off timing, top flow run 12 |
-| top electrical | within limits | 5 pins over the 320 ps slew limit at SS (worst 404.7 ps), no capacitance pin and no tile pin over its limit | top sign-off timing, top flow run 12 |
-| sample clock at the tiles' clock pins | planned 350 ps to the port registers | 435.5 to 477.0 ps at SS, 290.6 to 324.5 ps at FF (575.6 to 602.8 ps at SS in top flow run 11); the tile adds 172.5 to 192.8 ps at SS | `make check-clock` on top flow run 12 and tile flow run 11 |
-| scan chains | tile 8 within 5%; top no longer than a tile's, one root each | tile 8 of 461; top 80 chains of 320 to 461 (16 of its own) | tile flow run 11, top flow run 12 |
-| scan shift simulation of the final netlists | every bit of every chain out, four phases, no tile clock edge before its first phase edge | tile: 8 chains, 930 shifts, 3,688 cells, 0 errors; top: 80 chains, 930 shifts, 34,649 cells, 0 errors, no early or off-phase edge at any tile | `make check-scan-tile`, `check-scan-top` on tile flow run 11 and top flow run 12 |
-| SLVT share | at most 32% | tile 0.93% (582 of 62,900 cells), top 3.87% of its own cells (1,827 of 47,234) | `make check-slvt`, the same runs |
-| idle power against full load | at most 15% | 6.7% (armed 301.3 mW, idle 20.3 mW, TT, simulation of both final netlists) | `make check-power`, the same runs |
-| static IR drop, project's maps, at 1.25 times the higher load | tile 0.6%, top 2.25%, sum 3% | tile 0.39% (VDD) and 0.52% (VSS) at 36.48 mW; top 0.93% (VDD) and 1.24% (VSS) at 301.1 mW with each tile's load spread along its straps; sum 1.32% and 1.76%; shift the lower load at both levels (estimate, TT, 0.7 V) | `make check-ir-tile`, `check-ir-top`, the same runs (the top's grid before commit 07355d9) |
-| flat timing, both levels | setup at SS, hold at SS and FF | func setup -51.8 ps at SS (the T7 to T8 path); func hold -27.7 ps (SS) and -14.1 ps (FF) from tile 4's status registers into the holding register; shift setup +99.7 ps and hold +18.4 ps at SS, -15.4 ps at FF (the lane select path); TT not run | `make check-flat` on the sign-off netlists and parasitics of the same runs |
-| `check-faults` | every own check fails on its bad input | each fails on its bad input | the same runs |
+| tile cells at synthesis | plan 27,000 | 55,568 at TERMS 3 | tile flow run 12 |
+| top cells at synthesis, tile a black box | plan 14,000 | 24,249 | top flow run 13 |
+| tile outline | 13,785 to 13,786 um2 (locked goal) | 103.23 x 133.55 um, 13,785 um2 | tile sign-off, make signoff run 2 |
+| top die | plan 90 x 815 um | 132.46 x 1,103.49 um (spine 24 um) | top flow run 13 |
+| tile, extracted, func | setup at SS, hold at SS and FF | setup +4.0 ps, hold +33.7 ps (SS) and +13.0 ps (FF) | tile sign-off, make signoff run 2 |
+| tile, extracted, shift | setup at SS, hold at SS and FF | setup +765.1 ps, hold +19.6 ps (SS) and +6.5 ps (FF) | tile sign-off, make signoff run 2 |
+| tile power, sign-off workload | | 19.51 mW | tile sign-off, make signoff run 2 |
+| tile DRC, LVS, routing, IR drop, clocks, electrical | clean, 0.6% | pass | tile sign-off, make signoff run 2 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (drc, lvs, routing, ir, grid, power, equiv, gatesim, sdc, constrained, exceptions, mutants, levels among them); crossings and clocks fail only on pending rows of run 12 that no longer fail (removed); slack and electrical open, see Status | `signoff run signoff/trg_top.toml --record`, make signoff run 2 |
+| top global route | no overflow | 0 overflows, 29.9% of the resource | top flow run 13 |
+| top detailed route | 0 markers | 0 markers (1,707 s at 8 threads), then 0 after the ECO's routing (3,039 s for the whole ECO) | top flow run 13 |
+| top, extracted, func | setup at SS, hold at SS, TT and FF | setup -1.6 ps on 8 endpoints (T7 to T8 from lane 0, lane inputs of tiles 3 and 7); hold +13.9 ps (SS), +6.4 ps (TT), -1.9 ps (FF, one event register) | top sign-off, make signoff run 2 |
+| top, extracted, shift | setup at SS, hold at SS, TT and FF | setup +17.0 ps; hold +13.9 ps (SS), +6.4 ps (TT), -1.9 ps (FF, the same event register) | top sign-off, make signoff run 2 |
+| top electrical | within limits | no pin over its slew or capacitance limit; 8 scan outputs of tile 0 without a port buffer | top sign-off, make signoff run 2 |
+| top clocks | port registers within 45.15 ps of the mean | event port registers within 16.4 ps at SS and 19.4 ps at FF | top sign-off, make signoff run 2 |
+| top static drop, sign-off | 1.8% | VDD 0.93%, VSS 0.64%, each tile at 19.51 mW | top sign-off, make signoff run 2 |
+| sample clock at the tiles' clock pins | | 492.0 to 516.1 ps at SS, 309.6 to 332.1 ps at FF, after the post-route balance (374.7 to 443.5 ps at SS before it); the tile adds 172.5 to 192.8 ps at SS | `make check-clock`, make signoff run 2 |
+| project checks: flat timing, scan shift simulation, SLVT share, idle power, IR maps, four-state run, `check-faults` | all pass | not obtained: the machine was shut down during them (runs/make_signoff_2.rst, Project checks) | make signoff run 2 |
 
 ## Status
 
-The design is not signed off. The tile is: `signoff run signoff/trg_tile.toml` gives SIGNOFF PASS on tile flow run 11, with its locked outline. The top of top flow run 12 gives SIGNOFF FAIL with 23 checks passing, and its misses stand in signoff/pending with their figures and causes. No make signoff run has been made since make signoff run 1, and the top's new power grid and two-mode ECO have not yet run through the flow.
+The design is not signed off. The tile is: `signoff run signoff/trg_tile.toml` gives SIGNOFF PASS in make signoff run 2, with its locked outline. The top gives SIGNOFF FAIL there with 24 checks passing. Of its own misses, slack and electrical remain, each within a few picoseconds or buffers, and they stand in signoff/pending with their figures and causes. Release 1.0 waits for a make signoff run in which both levels pass.
 
 The RTL was last changed in commit 0514cc9, after the freeze, for a review finding that the scan shift simulation showed: the shift phases now start low, so no tile sees an extra clock edge when `test_mode` rises. The tile's outline and the top's die are in the specification, sections Tile outline and Top outline. A further RTL change needs a reason from a report, a review or a failing test.
 
-Closed: the specification, the interface, the integration notes and the design review table; the reference model and the self-checking testbench, with no surviving mutant; the RTL of both levels; the constraints of both levels in both modes, with the tile's lane input and status budgets derived from the top's tree; the tile from RTL to GDS and views, signed off; the top's status, event and scan input paths; the top's static drop in sign-off and in the project's maps; the scan shift simulation with every tile clock on its phase; hand-off views from `make views`; CI.
+Closed: the specification, the interface, the integration notes (figures of make signoff run 2) and the design review table; the reference model and the self-checking testbench, with no surviving mutant; the RTL of both levels; the constraints of both levels in both modes; the tile from RTL to GDS and views, signed off; the top's DRC, LVS, routing, static drop, clocks (port register skew within its limit after the post-route clock balance), crossings (no chain ends on an arm register) and electrical limits on every pin; hand-off views from `make views`; CI.
 
-Open:
-- T7 to T8 misses by 51.8 ps at SS (trg_top:slack). The top's own clock tree reaches lane 0's T7 registers through a long north branch about 75 ps after the merge registers at the centre. The repair margin of 25 ps after placement and after the tree did not hold it, and regions for the T7 registers between tile and merge left global routing unconverged (runs/top_clock_3.rst).
-- The lane inputs miss setup by 38.4 ps at SS (trg_top:slack). The tile now carries the top's derates in its budgets and gave 44 ps more margin, and the sample trunk is 125 ps shorter, but the top's reference register, at the mean arrival of its sample registers, lies 74 ps after the tiles' leaves. The 90 status registers, clocked 150 ps late, raise that mean by 34 ps.
-- Hold at FF: -2.5 ps on five APB read data outputs (func), and -15.4 ps from the lane select into the status holding register (shift), in a run whose ECO repaired func mode only.
-- 5 pins over the slew limit at SS on spine nets whose repeaters were planned on the platform's wire capacitance (trg_top:electrical).
-- Flat timing reads hold from tile 4's status registers into the holding register at -27.7 ps (SS), which the top's sign-off reads as met, since the tile's timing model carries no derate on the tile's own paths (flat_timing).
-- Lane 2's arm register ended a scan chain, so its output reached a scan output as well as its synchroniser (crossings). The stitching no longer ends a chain on such a register, which has not yet run through the flow.
-- The top's event port registers lie up to 53.8 ps from their mean arrival at SS against 45.15 ps (clocks); not traced.
-- The interpolator and the controller must clock their port registers at the mean arrival, which Tartan-TRG integration gives per corner from make signoff run 1 until the top is signed off.
+Open (make signoff run 2):
+- Setup at SS misses by 1.6 ps on 8 endpoints (trg_top:slack): T7 to T8 from lane 0 and the lane inputs of tiles 3 and 7 (-1.5 ps). The post-route balance took the lane inputs from -38.4 ps (run 12) but left them about 20 ps short of its estimate, and took the tiles' event paths into T7 to +15.9 ps. From commit e8560a1 the T7, T8 and status registers move with the tiles and the balance aims 20 ps later (runs/top_clock_4.rst, global route only).
+- Hold at FF misses by 1.9 ps on one event register in both modes (trg_top:slack), whose clock the ECO delayed on new nets that its session had no parasitics for. The ECO's hold margin is 15 ps from commit e8560a1.
+- `scan_out[0]` to `scan_out[7]` are driven straight by tile 0's pins beside their ports, with no port buffer (trg_top:electrical). The scan stage buffers them from commit e8560a1.
+- The project's checks of make signoff run 2 (flat timing, scan shift simulation, idle power, IR maps, four-state run) were lost with its machine and have no figure.
 
 Weaknesses found and not yet addressed:
-- `scan_en` reaches the top's last scan enable through a chain of 79 BUFx24 at 7.6 ns at SS (6.1 ns at FF). Both modes hold it constant, so no mode times it, and Tartan-TRG integration asks for 10 ns before `test_clk` starts. The divider's recovery from `test_mode` is not timed either.
+- `scan_en` reaches the top's last scan enable through a chain of about 80 buffers at 7.4 ns at SS, and 8.5 ns at tile 7's last flip-flop. Both modes hold it constant, so no mode times it, and Tartan-TRG integration asks for 10 ns before `test_clk` starts. The divider's recovery from `test_mode` is not timed either.
 - Flat timing and the top's sign-off count the scan ports of phases 1 to 3 from different references (the tiles' register mean against the tiles' clock pins), about 164 ps apart.
 - The project's IR maps tie each tile's strap middles together through the tool's 1 mohm pin links, a small optimistic shunt.
-- The tile's timing models carry no derate on the tile's own paths, which the top's sign-off therefore leaves out (flat_timing in signoff/pending).
+- The tile's timing models carry no derate on the tile's own paths, which the top's sign-off therefore leaves out.
+- The post-route clock balance works in steps of one BUFx4 (about 28 ps at a tile's pin), so a tile can stay up to 13 ps before its target (tile 3 in run 2).
+- The ECO times the balance buffers' new nets without parasitics until they are routed.
+- The `signoff` check `lock` reads N/A in a clone outside the project's own folder, where the locked limits it compares against are not found; the limits themselves are in signoff/ and are read by every run.
 
 ## Verification
 
@@ -112,7 +107,15 @@ The test command that CI calls is:
 
     bash .ci/run
 
-It unpacks the kit's libraries, then runs four tracks side by side: `signoff run --only lock,design,bench,coverage,mutants` on the tile; the same with goals on the top; `make tile-place-global`, `make tile-check-floorplan` and `signoff run --early` on the placed tile; and `make top-synth` and `signoff run --early` on the synthesised top. Build results go to `build/`.
+It unpacks the kit's libraries, then runs four tracks side by side: `signoff run --only lock,design,bench,coverage,mutants` on the tile; the same with goals on the top; `make tile-place-global`, `make tile-check-floorplan` and `signoff run --early` on the placed tile; and `make top-synth` and `signoff run --early` on the synthesised top. Build results go to `build/`. On a clean clone with an empty HOME it took 749 s and passed 8 of 8 steps (2026-12-21, 15 cores, beside a tile flow at 8 threads); the four tracks end within a minute of each other: the tile's placement and early sign-off take 746 s, the top's function checks 730 s (361 s of them its mutants), the top's synthesis and early sign-off 686 s.
+
+| step | time |
+|---|---|
+| kit_prepare | 3 s |
+| tile_function | 344 s |
+| top_function | 730 s |
+| tile_place_global, tile_floorplan_targets, tile_early | 620 s, 3 s, 123 s |
+| top_synth, top_early | 32 s, 654 s |
 
 | make target | result |
 |---|---|
@@ -133,7 +136,19 @@ It unpacks the kit's libraries, then runs four tracks side by side: `signoff run
 
 A stage is rebuilt when the content of its inputs changes, not their dates. The kit's Liberty files are unpacked to `build/lib/asap7` at run time, where the ICG cells' clock arcs lose their test-enable condition, under which OpenSTA passes no rising edge while `scan_en` holds SE at 1 (sign-off reads the cells the same way).
 
-The views, with their paths, are listed in Tartan-TRG integration, section Views.
+`make views` (and `make signoff`) build the hand-off views under `build/`. None is committed.
+
+| view | tile | top |
+|---|---|---|
+| GDS | `build/trg_tile/6_final.gds` | `build/trg_top/6_final.gds`, with the tile's layout in each of its eight copies |
+| LEF abstract | `build/trg_tile/views/trg_tile.lef` | not built |
+| Liberty at SS, TT and FF | `build/trg_tile/views/trg_tile_{SS,TT,FF}.lib` | not built |
+| netlist | `build/trg_tile/views/trg_tile.v` | `build/trg_top/views/trg_top.v` |
+| SPEF at SS, TT and FF | `build/trg_tile/views/trg_tile_{SS,TT,FF}.spef` | `build/trg_top/views/trg_top_{SS,TT,FF}.spef` |
+| SDC of each mode | `build/trg_tile/views/trg_tile.{func,shift}.sdc` | `build/trg_top/views/trg_top.{func,shift}.sdc` |
+| scan chain description | `build/trg_tile/views/trg_tile.scan` | `build/trg_top/views/trg_top.scan` |
+
+Tartan-TRG integration, section Views, says how each is written and read.
 
 ## Tools
 
