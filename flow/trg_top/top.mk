@@ -13,7 +13,7 @@ TILE_SOURCE = $(if $(TILE_DATABASES),$(firstword $(shell ls -t $(TILE_DATABASES)
 TOP_FLOW := $(FLOW_LIB) flow/trg_top/stage.tcl flow/trg_top/setup.tcl constraints/trg_top.func.sdc \
 	$(TILE_VIEWS)/trg_tile.lef $(TILE_VIEWS)/trg_tile_SS.lib
 
-.PHONY: top-image top-views top-place-global top-place top-scan top-cts top-route-global top-route top-eco top-final top-gds
+.PHONY: top-image top-views top-place-global top-place top-scan top-cts top-route-global top-route top-eco top-eco-final top-final top-gds
 
 top-views: $(TILE_VIEWS)/trg_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/trg_tile_$(corner).lib)
 top-place-global: $(TOP)/3_1_place_global.odb
@@ -23,6 +23,7 @@ top-cts: $(TOP)/4_cts.odb
 top-route-global: $(TOP)/5_1_global_route.odb
 top-route: $(TOP)/5_2_route.odb
 top-eco: $(TOP)/5_3_eco.odb
+top-eco-final: $(TOP)/5_4_eco_final.odb
 top-final: $(TOP)/6_final.odb $(TOP)/views/trg_top.scan
 top-gds: $(TOP)/6_final.gds
 
@@ -146,20 +147,38 @@ $(TOP)/5_2_route.odb: $(TOP)/stamps/route_detail
 $(TOP)/stamps/extract: $(TOP)/5_2_route.odb FORCE
 	$(call stamp,$@,$< flow/trg_top/extract.tcl)
 
+# $1: routed stage, extracted into $(TOP)/$1.spef
+define top_extract
+	LEVEL=trg_top OUT=$(TOP) THREADS=$(TOP_THREADS) EXTRACT_INPUT=$(TOP)/$1.odb EXTRACT_OUTPUT=$(TOP)/$1.spef $(TIME) -o $(TOP)/logs/$1_extract.time \
+		$(OPENROAD) -no_init -exit -threads $(TOP_THREADS) flow/trg_top/extract.tcl > $(TOP)/logs/$1_extract.log 2>&1
+	@cat $(TOP)/logs/$1_extract.time
+endef
+
 $(TOP)/5_2_route.spef: $(TOP)/stamps/extract
-	LEVEL=trg_top OUT=$(TOP) THREADS=$(TOP_THREADS) EXTRACT_INPUT=$(TOP)/5_2_route.odb EXTRACT_OUTPUT=$@ $(TIME) -o $(TOP)/logs/5_2_extract.time \
-		$(OPENROAD) -no_init -exit -threads $(TOP_THREADS) flow/trg_top/extract.tcl > $(TOP)/logs/5_2_extract.log 2>&1
-	@cat $(TOP)/logs/5_2_extract.time
+	$(call top_extract,5_2_route)
 
 # post-route ECO on those parasitics
 $(TOP)/stamps/eco: $(TOP)/5_2_route.odb $(TOP)/5_2_route.spef FORCE
-	$(call stamp,$@,$< $(TOP)/stamps/extract $(TOP_CORNERS_FLOW) flow/trg_top/eco.tcl)
+	$(call stamp,$@,$< $(TOP)/stamps/extract $(TOP_CORNERS_FLOW) flow/trg_top/eco_session.tcl flow/trg_top/eco.tcl)
 
 $(TOP)/5_3_eco.odb: $(TOP)/stamps/eco
 	$(call top_stage,5_3_eco,eco)
 
+# second ECO round on the first round's routed database and its extraction
+$(TOP)/stamps/extract_eco: $(TOP)/5_3_eco.odb FORCE
+	$(call stamp,$@,$< flow/trg_top/extract.tcl)
+
+$(TOP)/5_3_eco.spef: $(TOP)/stamps/extract_eco
+	$(call top_extract,5_3_eco)
+
+$(TOP)/stamps/eco_final: $(TOP)/5_3_eco.odb $(TOP)/5_3_eco.spef FORCE
+	$(call stamp,$@,$< $(TOP)/stamps/extract_eco $(TOP_CORNERS_FLOW) flow/trg_top/eco_session.tcl flow/trg_top/eco_final.tcl)
+
+$(TOP)/5_4_eco_final.odb: $(TOP)/stamps/eco_final
+	$(call top_stage,5_4_eco_final,eco_final)
+
 # fill, final database, DEF, netlist and parasitics
-$(TOP)/stamps/final: $(TOP)/5_3_eco.odb FORCE
+$(TOP)/stamps/final: $(TOP)/5_4_eco_final.odb FORCE
 	$(call stamp,$@,$< $(TOP_CORNERS_FLOW) flow/trg_top/final.tcl)
 
 $(TOP)/6_final.odb: $(TOP)/stamps/final

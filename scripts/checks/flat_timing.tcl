@@ -169,7 +169,7 @@ puts [format "flat_timing: %s %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps
     [sta::time_sta_ui $setup] [sta::time_sta_ui $setup_tns] [sta::time_sta_ui $hold] \
     [expr {$dry_run ? ", dry run without parasitics" : ""}]]
 
-# setup is judged at SS, hold at SS and FF
+# setup is judged at SS, hold at every corner, as sign-off judges them
 set failed {}
 if {$sdc_warnings} {
     lappend failed "$sdc_warnings warnings on reading $sdc"
@@ -177,7 +177,7 @@ if {$sdc_warnings} {
 if {$corner eq "SS" && $setup < 0} {
     lappend failed "setup missed"
 }
-if {$corner in {SS FF} && $hold < 0} {
+if {$hold < 0} {
     lappend failed "hold missed"
 }
 if {[llength $failed]} {

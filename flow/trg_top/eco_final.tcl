@@ -1,0 +1,134 @@
+source flow/trg_top/stage.tcl
+source flow/trg_top/corners.tcl
+
+# Second post-route ECO round, on the first round's routed database and its
+# own extraction. The first round times the clock balance buffers' new nets
+# and its own repairs without parasitics, and routes every net afresh. In
+# make signoff run 3 sign-off then read three classes that its session had
+# not seen or not repaired:
+#   hold at SS, TT and FF, -9.7 ps at worst, from u_merge.t9_valid_reg into
+#   event port registers behind the balance buffers;
+#   setup at SS, -37.0 ps, from tiles 0 and 7 into the status holding
+#   register, through a BUFx2 left with 30 fF of routed load and the HB
+#   cells that the clock stage put at the register's D pins for the lane
+#   select's hold in shift mode;
+#   setup at SS in shift mode, -12.5 ps, on the bound from lane 7's arm
+#   synchroniser into its T7 registers.
+# Every net here has extracted parasitics but the few that this round adds.
+# Setup is repaired by sizing and new buffers, and hold after it in both
+# modes.
+set eco_input 5_3_eco
+source flow/trg_top/eco_session.tcl
+
+report_corners 5_4_eco_final.before
+
+lassign [eco_snapshot] insts_before nets_before
+
+# Both modes are in the session from here on, so that each repair sees both.
+read_shift_constraints 5_4_eco_final.shift.before
+
+# The lane select's hold in shift mode moves from the holding register's D
+# pins, which the tiles' status paths share, to the select registers'
+# outputs: the hold cells that drive a D pin alone are removed, and each
+# select output gets BUFx2 stages until its hold at FF has 10 ps of margin.
+# In func mode the select is static under its bound of 1,806 ps.
+proc status_pin_hold_cells {} {
+    set block [ord::get_db_block]
+    set cells {}
+    foreach inst [$block getInsts] {
+        # odb names keep the netlist's escaped brackets
+        if {![regexp {^status_data\[\d+\]_reg$} [string map {\\ ""} [$inst getName]]]} continue
+        set iterm [$inst findITerm D]
+        while 1 {
+            set net [$iterm getNet]
+            set terms [$net getITerms]
+            if {[llength $terms] != 2 || [llength [$net getBTerms]]} break
+            set driver [lsearch -inline -not [lmap term $terms {expr {[$term isOutputSignal] ? $term : ""}}] {}]
+            if {$driver eq ""} break
+            set cell [$driver getInst]
+            if {![string match hold* [$cell getName]]} break
+            lappend cells [$cell getName]
+            set iterm [$cell findITerm A]
+            if {$iterm eq "NULL"} {
+                error "eco_final: [$cell getName] has no input A"
+            }
+        }
+    }
+    return $cells
+}
+proc select_hold_slack {scene side} {
+    set paths [find_timing_paths -path_delay $side -scenes $scene \
+        -from [get_cells u_status.lane_select*_reg] -to [get_pins status_data*_reg/D]]
+    if {![llength $paths]} {
+        error "eco_final: no $side path from the lane select in $scene"
+    }
+    sta::time_sta_ui [[lindex $paths 0] slack]
+}
+set cells [status_pin_hold_cells]
+if {[llength $cells]} {
+    remove_buffers {*}[get_cells $cells]
+}
+puts [format "eco_final: %d hold cells removed from the holding register's D pins; select hold %.1f ps at FF (shift), bound %.1f ps at SS (func)" \
+    [llength $cells] [select_hold_slack fast_shift min] [select_hold_slack slow max]]
+set selects [get_cells u_status.lane_select*_reg]
+if {[llength $selects] != 3} {
+    error "eco_final: [llength $selects] lane select registers, expected 3"
+}
+set added 0
+for {set round 0} {$round < 8 && [select_hold_slack fast_shift min] < 10.0} {incr round} {
+    foreach select $selects {
+        set pin [get_pins -of_objects $select -filter "direction==output"]
+        set net [get_nets -of_objects $pin]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $net \
+            -location [inst_location $select] \
+            -buffer_name lane_select_hold${added} -net_name lane_select_hold${added}_net
+        incr added
+    }
+}
+puts [format "eco_final: %d select buffers; select hold %.1f ps at FF (shift), bound %.1f ps at SS (func)" \
+    $added [select_hold_slack fast_shift min] [select_hold_slack slow max]]
+
+# The first round's routing leaves guides that no longer reach every pin of
+# some nets that it changed (RSZ-0074 on a placement buffer's net in run 3's
+# database), so global routing runs afresh, as in the global route stage,
+# once the hold cells have moved (an incremental route of a net that lost a
+# buffer stopped with GRT-0703).
+set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
+global_route -congestion_report_file $out/reports/5_4_eco_final_congestion_initial.rpt
+global_route -start_incremental
+
+# Setup in both modes by sizing and new buffers, then hold in both modes. No
+# buffer is removed, so that no hold cell goes; with a dont_touch on the hold
+# cells in its place the resizer stopped with RSZ-0074 on run 3's database.
+# The lane inputs are left out of this setup repair: the flow's view of them
+# reads about 33 ps below sign-off's (-22.0 ps against +10.9 ps in run 3),
+# only their port buffers could change, and the repair spent its 1,200
+# iterations on their 2,000 endpoints, leaving the status paths at +3.7 ps
+# against a margin of 20 ps. The exception lives in this session only.
+sta::set_cmd_scene [sta::find_scene slow]
+set_false_path -setup -from [get_ports {lane*_data[*] lane*_valid}]
+repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+set func_setup [func_setup_slack]
+sta::set_cmd_scene [sta::find_scene slow_shift]
+unset_dont_use [get_lib_cells HB*]
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+sta::set_cmd_scene [sta::find_scene slow]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+
+set shift_setup [func_setup_slack]
+puts [format "eco_final: func setup at the slow corner %.1f ps before the shift repairs, %.1f ps after" $func_setup $shift_setup]
+report_corners 5_4_eco_final.repaired
+report_modes 5_4_eco_final.repaired {slow fast slow_shift fast_shift}
+foreach {scene side pins} {
+    slow max status_data*_reg/D
+    slow_shift max lane*.u_capture.*_reg/D
+    fast min evt_data*_reg/D
+    fast_shift min evt_data*_reg/D
+} {
+    report_checks -path_delay $side -scenes $scene -to [get_pins $pins] -format end -group_path_count 3
+}
+
+legalise_changed $insts_before
+reroute 5_4_eco_final $insts_before
