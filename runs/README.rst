@@ -239,5 +239,32 @@ Runs
      - 0
      - not routed
      - see runs/top_clock_4.rst
+   * - tile flow run 13
+     - tile
+     - GDS and views, signed off and ``--release`` passed (make signoff run 3)
+     - +4.0, extracted (sign-off)
+     - 0
+     - +33.7 SS, +13.0 FF; shift +6.5 FF (sign-off)
+     - 0
+     - 0 router markers
+     - 7,973 um2 of cells, 61% of the core, equal to tile flow run 12
+   * - top flow run 14
+     - top
+     - GDS after the post-route clock balance and a two-mode ECO, sign-off (make signoff run 3)
+     - -37.0, extracted (sign-off)
+     - -146.1
+     - -9.7 TT, -8.9 FF in both modes (sign-off)
+     - 0
+     - 0 router markers
+     - 117,689 um2 of cells with the tiles, 82% of the core; see runs/make_signoff_3.rst
+   * - top ECO trial 3
+     - top
+     - second post-route ECO round on top flow run 14's routed database, routed, final stage and sign-off's slack and electrical checks
+     - -11.1, extracted (sign-off's slack check)
+     - -22.4
+     - -2.3 FF (sign-off's slack check)
+     - 0
+     - 0 router markers
+     - see runs/top_eco_trial_3.rst
 
 WNS and TNS are setup at SS in func mode with 5% derates and the locked uncertainty. Each run that decided something has a record in this folder, titled by the run.

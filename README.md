@@ -4,66 +4,91 @@ Tartan-TRG is the PAM4 serial pattern trigger of an oscilloscope's acquisition A
 
 ![Routed tile](doc/images/trg_tile_routed.png)
 
-The routed tile of tile flow run 12, drawn from its GDS by `scripts/gds_image.py` (`make tile-image-routed`): M5 in violet and M6 in cyan (the supply straps), with M2 to M4 beneath. The placed tile in doc/images/trg_tile_placed.png (`make tile-image`) is from tile flow run 8.
+The routed tile of tile flow run 13 (make signoff run 3), drawn from its GDS by `scripts/gds_image.py` (`make tile-image-routed`): M5 in violet and M6 in cyan (the supply straps), with M2 to M4 beneath. The placed tile in doc/images/trg_tile_placed.png (`make tile-image`) is from tile flow run 8.
 
 <img src="doc/images/trg_top_routed.png" alt="Routed top" height="600">
 
-The routed top of top flow run 13 (`make top-image`): the eight tiles stacked north to south, the 24 um spine on the east side with its M7 routing (magenta), and the M8 and M9 supply mesh.
+The routed top of top flow run 14 (make signoff run 3, `make top-image`): the eight tiles stacked north to south, the 24 um spine on the east side with its M7 routing (magenta), and the M8 and M9 supply mesh.
 
 ## Targets and results
 
-Every figure comes from make signoff run 2 (runs/make_signoff_2.rst): `make signoff SIGNOFF_FLAGS=--record` from an empty build folder, tile flow run 12 and top flow run 13, with the top's ECO and everything after it run again at commit 1e302de (the record says why). The commits after it change the top's flow for the misses below and have not yet run through it.
+Every figure comes from make signoff run 3 (runs/make_signoff_3.rst): `make signoff SIGNOFF_FLAGS=--record` at commit b114dc3 from an empty build folder, tile flow run 13 and top flow run 14, unless a row names top ECO trial 3 (runs/top_eco_trial_3.rst), the second post-route ECO round on run 3's routed top, which was committed after run 3 and has not yet run through a make signoff run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed | `signoff run signoff/trg_tile.toml --record`, make signoff run 2 |
-| lane throughput | 212.5 Gb/s | 212.6 Gb/s | bench run workload, in the sign-offs of make signoff run 2 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed (lock among them); `--release` SIGNOFF PASS, 28 passed | `signoff run signoff/trg_tile.toml --record`, then `--release`, make signoff run 3 |
+| lane throughput | 212.5 Gb/s | 212.6 Gb/s | bench run workload, in the sign-offs of make signoff run 3 |
 | trigger latency, every lane and mode | 11 cycles | 11 on every run that measures it, spread 0 | bench runs workload and flit |
 | threshold loop latency | 8 cycles | 8 | bench run workload |
-| bench runs on the RTL of both levels | all pass | 11 of 11 | both sign-offs of make signoff run 2 |
+| bench runs on the RTL of both levels | all pass | 11 of 11 | both sign-offs of make signoff run 3 |
 | line and branch coverage | 90% each | tile 100% and 100%, top 100% and 99.47% | the same runs |
 | mutants caught | 85% of 30, 70% of 20 in control | 50 of 50 at each level | the same runs |
-| tile cells at synthesis | plan 27,000 | 55,568 at TERMS 3 | tile flow run 12 |
-| top cells at synthesis, tile a black box | plan 14,000 | 24,249 | top flow run 13 |
-| tile outline | 13,785 to 13,786 um2 (locked goal) | 103.23 x 133.55 um, 13,785 um2 | tile sign-off, make signoff run 2 |
-| top die | plan 90 x 815 um | 132.46 x 1,103.49 um (spine 24 um) | top flow run 13 |
-| tile, extracted, func | setup at SS, hold at SS and FF | setup +4.0 ps, hold +33.7 ps (SS) and +13.0 ps (FF) | tile sign-off, make signoff run 2 |
-| tile, extracted, shift | setup at SS, hold at SS and FF | setup +765.1 ps, hold +19.6 ps (SS) and +6.5 ps (FF) | tile sign-off, make signoff run 2 |
-| tile power, sign-off workload | | 19.51 mW | tile sign-off, make signoff run 2 |
-| tile DRC, LVS, routing, IR drop, clocks, electrical | clean, 0.6% | pass | tile sign-off, make signoff run 2 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (drc, lvs, routing, ir, grid, power, equiv, gatesim, sdc, constrained, exceptions, mutants, levels among them); crossings and clocks fail only on pending rows of run 12 that no longer fail (removed); slack and electrical open, see Status | `signoff run signoff/trg_top.toml --record`, make signoff run 2 |
-| top global route | no overflow | 0 overflows, 29.9% of the resource | top flow run 13 |
-| top detailed route | 0 markers | 0 markers (1,707 s at 8 threads), then 0 after the ECO's routing (3,039 s for the whole ECO) | top flow run 13 |
-| top, extracted, func | setup at SS, hold at SS, TT and FF | setup -1.6 ps on 8 endpoints (T7 to T8 from lane 0, lane inputs of tiles 3 and 7); hold +13.9 ps (SS), +6.4 ps (TT), -1.9 ps (FF, one event register) | top sign-off, make signoff run 2 |
-| top, extracted, shift | setup at SS, hold at SS, TT and FF | setup +17.0 ps; hold +13.9 ps (SS), +6.4 ps (TT), -1.9 ps (FF, the same event register) | top sign-off, make signoff run 2 |
-| top electrical | within limits | no pin over its slew or capacitance limit; 8 scan outputs of tile 0 without a port buffer | top sign-off, make signoff run 2 |
-| top clocks | port registers within 45.15 ps of the mean | event port registers within 16.4 ps at SS and 19.4 ps at FF | top sign-off, make signoff run 2 |
-| top static drop, sign-off | 1.8% | VDD 0.93%, VSS 0.64%, each tile at 19.51 mW | top sign-off, make signoff run 2 |
-| sample clock at the tiles' clock pins | | 492.0 to 516.1 ps at SS, 309.6 to 332.1 ps at FF, after the post-route balance (374.7 to 443.5 ps at SS before it); the tile adds 172.5 to 192.8 ps at SS | `make check-clock`, make signoff run 2 |
-| project checks: flat timing, scan shift simulation, SLVT share, idle power, IR maps, four-state run, `check-faults` | all pass | not obtained: the machine was shut down during them (runs/make_signoff_2.rst, Project checks) | make signoff run 2 |
+| tile cells at synthesis | plan 27,000 | 55,568 at TERMS 3 | tile flow run 13 |
+| top cells at synthesis, tile a black box | plan 14,000 | 24,249 | top flow run 14 |
+| tile outline | 13,785 to 13,786 um2 (locked goal) | 103.23 x 133.55 um, 13,785 um2 | tile sign-off, make signoff run 3 |
+| top die | plan 90 x 815 um | 132.46 x 1,103.49 um (spine 24 um) | top flow run 14 |
+| tile, extracted, func | setup at SS, hold at SS, TT and FF | setup +4.0 ps, hold +33.7 ps (SS), +20.5 ps (TT), +13.0 ps (FF) | tile sign-off, make signoff run 3 |
+| tile, extracted, shift | setup at SS, hold at SS, TT and FF | setup +765.1 ps, hold +19.6 ps (SS), +10.4 ps (TT), +6.5 ps (FF) | tile sign-off, make signoff run 3 |
+| tile power, sign-off workload | | 19.51 mW | tile sign-off, make signoff run 3 |
+| tile DRC, LVS, routing, IR drop, clocks, electrical | clean, 0.6% | pass; IR drop 0.17% (VDD), 0.22% (VSS) | tile sign-off, make signoff run 3 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass (lock, drc, lvs, routing, ir, grid, power, clocks, crossings, equiv, gatesim, sdc, constrained, exceptions, mutants and levels among them); electrical fails only on its pending row of run 2 (port_buffers passes); slack open | `signoff run signoff/trg_top.toml --record`, make signoff run 3 |
+| top global route | no overflow | 0 overflows, 30.0% of the resource | top flow run 14 |
+| top detailed route | 0 markers | 0 markers (1,568 s at 8 threads), then 0 after the ECO's routing (2,181 s for the whole ECO) | top flow run 14 |
+| top, extracted, func | setup at SS, hold at SS, TT and FF | setup -37.0 ps on 11 status endpoints, lane inputs +10.9 ps; hold -8.4 ps (SS), -9.7 ps (TT), -8.9 ps (FF) on three event registers | top sign-off, make signoff run 3 |
+| top, extracted, shift | setup at SS, hold at SS, TT and FF | setup -12.5 ps (lane 7's arm synchroniser into T7); hold as in func | top sign-off, make signoff run 3 |
+| top, second ECO round | the same | setup at SS -11.1 ps on 4 endpoints (tile 0 into the status holding register, `u_tile0/sts_mean[27]` to `status_data[29]_reg`, and tile 3 into lane 3's T7, -6.9 ps), lane inputs +11.6 ps; hold at FF -2.3 ps on one endpoint (lane 3's restart register to `u_tile3/rst_n`); every other hold and shift setup met (+23.2 ps) | `signoff run --only slack,electrical`, top ECO trial 3 |
+| top electrical | within limits | no pin over its slew or capacitance limit, every port buffered | top sign-off, make signoff run 3 |
+| top clocks | port registers within 45.15 ps of the mean (250 ps in shift) | event port registers within 19.2 ps at SS and 14.5 ps at FF; 179.4 ps in shift at SS | top sign-off, make signoff run 3 |
+| top static drop, sign-off | 1.8% | VDD 0.93%, VSS 0.70%, each tile at 19.51 mW | top sign-off, make signoff run 3 |
+| top power, sign-off workload | | 167.5 mW | top sign-off, make signoff run 3 |
+| sample clock at the tiles' clock pins | | 543.2 to 564.6 ps at SS, 342.7 to 352.3 ps at FF, after the post-route balance (384.6 to 417.2 ps at SS before it); the tile adds 172.5 to 192.8 ps at SS | `make check-clock`, make signoff run 3 |
+| scan shift simulation of the final netlists | every bit of every chain out, four phases, no tile clock edge before its first phase edge | tile: 8 chains, 930 shifts, 3,688 cells, 0 errors; top: 80 chains of 320 to 461, 930 shifts, every bit out, every cell matched, every tile clock pin on its phase | `make check-scan-tile`, `check-scan-top`, make signoff run 3 |
+| SLVT share | at most 32% | tile 0.93% (582 of 62,900 cells), top 1.51% of its own cells (753 of 49,967) | `make check-slvt`, make signoff run 3 |
+| idle power against full load | at most 15% | 6.7% (armed 301.2 mW, idle 20.2 mW, TT, simulation of both final netlists) | `make check-power`, make signoff run 3 |
+| static IR drop, project's maps, at 1.25 times the higher load | tile 0.6%, top 2.25%, sum 3% | both modes scaled to 1.25 times the functional load: tile 0.39% (VDD) and 0.52% (VSS) func, 0.36% and 0.47% shift, at 45.61 mW; top 0.64% and 0.96% func, 1.76% and 1.94% shift, at 376.3 mW with each tile's load spread along its straps; worst sum 2.46% (VSS); see IR drop below | `make check-ir-tile`, `check-ir-top`, make signoff run 3 |
+| flat timing, both levels | setup at SS, hold at every corner | func setup -30.3 ps at SS (the status paths); hold -8.4 ps (SS), -9.7 ps (TT), -8.9 ps (FF) in both modes (the event registers of top sign-off); the check judged hold at SS and FF only in this run | `make check-flat`, make signoff run 3 |
+| four-state run of the RTL | no unknown output after reset | no unknown output in 583 sample cycles after reset; its `--fault` form fails | `scripts/four_state.sh`, make signoff run 3 |
+| `check-faults` | every own check fails on its bad input | each fails on its bad input | make signoff run 3 |
+
+### IR drop
+
+`make ir-pictures` draws each level's static drop maps of make signoff run 3 (`scripts/ir_pictures.py`, TT, 0.7 V), VDD on the left and VSS on the right, each scaled to 1.25 times the functional peak (every lane at 106.25 GBd with random PAM4 and every term armed), the higher of the two loads. The shift load is every chain shifting random data.
+
+| level, mode | load of the map | scaled to | worst VDD | worst VSS | picture |
+|---|---|---|---|---|---|
+| tile, func | 36.48 mW | 45.61 mW | 2.71 mV, 0.39%, at (14.09, 52.65) um | 3.66 mV, 0.52%, at (8.91, 111.78) um | doc/images/ir_trg_tile_func.png |
+| tile, shift | 7.53 mW | 45.61 mW | 2.51 mV, 0.36%, at (4.46, 19.71) um | 3.27 mV, 0.47%, at (8.91, 111.78) um | doc/images/ir_trg_tile_shift.png |
+| top, func | 301.02 mW | 376.27 mW | 4.51 mV, 0.64%, at (12.26, 248.79) um | 6.71 mV, 0.96%, at (130.25, 579.96) um | doc/images/ir_trg_top_func.png |
+| top, shift | 72.41 mW | 376.27 mW | 12.34 mV, 1.76%, at (108.81, 274.59) um | 13.57 mV, 1.94%, at (130.87, 534.06) um | doc/images/ir_trg_top_shift.png |
+
+The shares are 0.6% for the tile and 2.25% for the top at 1.25 times, and 3% for their sum. Both shift worst points lie in the spine, where the top's own cells draw 12.20 mW in shift against 9.14 mW in func, so the shift map scaled to the functional load is the worst at the top.
+
+<img src="doc/images/ir_trg_top_func.png" alt="Top IR drop, func" height="400"> <img src="doc/images/ir_trg_top_shift.png" alt="Top IR drop, shift" height="400"> <img src="doc/images/ir_trg_tile_func.png" alt="Tile IR drop, func" height="130"> <img src="doc/images/ir_trg_tile_shift.png" alt="Tile IR drop, shift" height="130">
 
 ## Status
 
-The design is not signed off. The tile is: `signoff run signoff/trg_tile.toml` gives SIGNOFF PASS in make signoff run 2, with its locked outline. The top gives SIGNOFF FAIL there with 24 checks passing. Of its own misses, slack and electrical remain, each within a few picoseconds or buffers, and they stand in signoff/pending with their figures and causes. Release 1.0 waits for a make signoff run in which both levels pass.
+The design is not signed off. The tile is: `signoff run signoff/trg_tile.toml` gives SIGNOFF PASS in make signoff run 3, with its locked outline, and `signoff run --release` gives SIGNOFF PASS on it as well. The top gives SIGNOFF FAIL there with 27 checks passing: slack is open, and electrical fails only on a pending row of run 2 under which nothing failed any more (removed). Flat timing fails with it. Release 1.0 waits for a make signoff run in which both levels and the project's checks pass, so this README has no section Release 1.0 yet.
 
 The RTL was last changed in commit 0514cc9, after the freeze, for a review finding that the scan shift simulation showed: the shift phases now start low, so no tile sees an extra clock edge when `test_mode` rises. The tile's outline and the top's die are in the specification, sections Tile outline and Top outline. A further RTL change needs a reason from a report, a review or a failing test.
 
-Closed: the specification, the interface, the integration notes (figures of make signoff run 2) and the design review table; the reference model and the self-checking testbench, with no surviving mutant; the RTL of both levels; the constraints of both levels in both modes; the tile from RTL to GDS and views, signed off; the top's DRC, LVS, routing, static drop, clocks (port register skew within its limit after the post-route clock balance), crossings (no chain ends on an arm register) and electrical limits on every pin; hand-off views from `make views`; CI.
+Closed: the specification, the interface and the design review table; the reference model and the self-checking testbench, with no surviving mutant; the RTL of both levels; the constraints of both levels in both modes; the tile from RTL to GDS and views, signed off and passing `--release`; the top's DRC, LVS, routing, static drop, clocks, crossings and electrical limits, with every port buffered; the lane inputs and T7 to T8 in the top's sign-off; the scan shift simulation of both final netlists, idle power, SLVT share, the IR maps of both levels and modes, the four-state run and every own check's bad input (make signoff run 3); hand-off views from `make views`; CI (749 s).
 
-Open (make signoff run 2):
-- Setup at SS misses by 1.6 ps on 8 endpoints (trg_top:slack): T7 to T8 from lane 0 and the lane inputs of tiles 3 and 7 (-1.5 ps). The post-route balance took the lane inputs from -38.4 ps (run 12) but left them about 20 ps short of its estimate, and took the tiles' event paths into T7 to +15.9 ps. From commit e8560a1 the T7, T8 and status registers move with the tiles and the balance aims 20 ps later (runs/top_clock_4.rst, global route only).
-- Hold at FF misses by 1.9 ps on one event register in both modes (trg_top:slack), whose clock the ECO delayed on new nets that its session had no parasitics for. The ECO's hold margin is 15 ps from commit e8560a1.
-- `scan_out[0]` to `scan_out[7]` are driven straight by tile 0's pins beside their ports, with no port buffer (trg_top:electrical). The scan stage buffers them from commit e8560a1.
-- The project's checks of make signoff run 2 (flat timing, scan shift simulation, idle power, IR maps, four-state run) were lost with its machine and have no figure.
+Open:
+- Top slack (trg_top:slack), make signoff run 3: setup at SS -37.0 ps on 11 status endpoints from tiles 0 and 7, through hold cells that the clock stage put at the holding register's D pins for the lane select's hold in shift mode; hold -9.7 ps on three event registers behind the first ECO round's balance buffers; setup in shift mode -12.5 ps on the bound from lane 7's arm synchroniser into T7. The second ECO round (stage 5_4_eco_final, committed after run 3) gave on run 3's routed top setup -11.1 ps on 4 endpoints (status from tile 0, tile 3 into its T7) and hold -2.3 ps on one tile reset pin (top ECO trial 3). Its session read the status paths at +28.7 ps before routing: routing every net again, the clock nets among them, moved them by about 40 ps. The next steps are a routing of the changed nets only with the clock wires kept, the lane select's shift hold put on the select outputs by the clock stage, and the placement buffers that the round keeps on the status paths.
+- Flat timing (flat_timing): the same status, event and shift misses, and the lane inputs of tile 5 at -14.7 ps at SS, which the top's sign-off reads at +10.9 ps: flat timing sees the tile's own derates, which the tile's timing model leaves out. Not run on the trial's databases.
+- The integration notes give the figures of make signoff run 2; `make integration-figures` was not run on run 3.
+- The specification's figures of the top's timing quote runs up to make signoff run 3 and top ECO trial 3, each named; no release run exists.
 
 Weaknesses found and not yet addressed:
 - `scan_en` reaches the top's last scan enable through a chain of about 80 buffers at 7.4 ns at SS, and 8.5 ns at tile 7's last flip-flop. Both modes hold it constant, so no mode times it, and Tartan-TRG integration asks for 10 ns before `test_clk` starts. The divider's recovery from `test_mode` is not timed either.
 - Flat timing and the top's sign-off count the scan ports of phases 1 to 3 from different references (the tiles' register mean against the tiles' clock pins), about 164 ps apart.
 - The project's IR maps tie each tile's strap middles together through the tool's 1 mohm pin links, a small optimistic shunt.
-- The tile's timing models carry no derate on the tile's own paths, which the top's sign-off therefore leaves out.
-- The post-route clock balance works in steps of one BUFx4 (about 28 ps at a tile's pin), so a tile can stay up to 13 ps before its target (tile 3 in run 2).
-- The ECO times the balance buffers' new nets without parasitics until they are routed.
-- The `signoff` check `lock` reads N/A in a clone outside the project's own folder, where the locked limits it compares against are not found; the limits themselves are in signoff/ and are read by every run.
+- The tile's timing models carry no derate on the tile's own paths, which the top's sign-off therefore leaves out (the lane inputs read 25.6 ps apart, see Open).
+- The flow's sessions read the lane inputs about 33 ps below sign-off (-22.0 ps against +10.9 ps in run 3), so the second ECO round leaves them out of its setup repair.
+- The post-route clock balance works in steps of one BUFx4 (about 28 ps at a tile's pin), so a tile can stay up to 13 ps before its target (tile 1 at 12.6 ps in run 3).
+- Both ECO rounds route every net again, which moves the status paths by 16 to 40 ps (top ECO trial 3).
+- Until the commit after make signoff run 3, flat timing judged hold at SS and FF only, and printed PASS at TT with -9.7 ps of hold; it now judges every corner.
+- The first ECO round's session and routing moved into `flow/trg_top/eco_session.tcl` with their commands unchanged after make signoff run 3, and that round has not run since.
 
 ## Verification
 
@@ -127,7 +152,7 @@ It unpacks the kit's libraries, then runs four tracks side by side: `signoff run
 | `tile-image`, `tile-image-routed` | the pictures in doc/images |
 | `top-synth` | the top with the tile as a black box |
 | `top-views` | the top's own copies of the tile's LEF abstract and Liberty models, one session a corner |
-| `top-floorplan`, `top-place-global`, `top-place`, `top-scan`, `top-cts`, `top-route-global`, `top-route`, `top-eco`, `top-final`, `top-gds` | the top's stages under `build/trg_top/`; `top-cts` repairs hold in both modes, `top-eco` repairs the routed top on its extracted parasitics and routes it again, and `top-final` also writes the top's scan chain description |
+| `top-floorplan`, `top-place-global`, `top-place`, `top-scan`, `top-cts`, `top-route-global`, `top-route`, `top-eco`, `top-eco-final`, `top-final`, `top-gds` | the top's stages under `build/trg_top/`; `top-cts` repairs hold in both modes, `top-eco` balances the clocks of the routed top and repairs it on its extracted parasitics, `top-eco-final` repairs again on the extraction of that routing, each routing again, and `top-final` also writes the top's scan chain description |
 | `top-image` | the picture of the routed top |
 | `checks` | the project's own checks on the final databases: scan shift of both levels, SLVT share, clock reports, flat timing, idle power, IR maps |
 | `check-faults` | runs each own check on its bad input, and fails if one passes |
