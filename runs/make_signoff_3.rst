@@ -96,7 +96,7 @@ Sign-off
 Diagnosis
 =========
 
-Status setup. The worst path leaves tile 7's pin at 598.6 ps, takes 381.0 ps through the tile's model and 730 ps along the spine, and ends through a BUFx2 with 30.1 fF of routed load (133.9 ps of slew into the select gate) and an HB4xp67 hold cell at the holding register's D pin (82.6 ps at SS). That hold cell comes from the clock stage's shift hold repair: in shift mode the lane select and the holding register both shift on phase 0, and the 170 ps delay of the holding register's clock raised the hold that the select's five buffers do not cover, so the repair padded the D pins, which the tiles' status paths share. The first ECO round read the path at no worse than -14.9 ps before routing it again.
+Status setup. The worst path leaves tile 7's pin at 598.6 ps, takes 381.0 ps through the tile's model and 730 ps along the spine, and ends through a BUFx2 with 30.1 fF of routed load (133.9 ps of slew into the select gate) and an HB4xp67 hold cell at the holding register's D pin (82.6 ps at SS). That hold cell is in the clock stage's database (4_cts), from its hold repair. In shift mode the lane select and the holding register both shift on phase 0, and the 170 ps delay of the holding register's clock raised a hold that the select's five buffers do not cover; the repair padded the D pins, which the tiles' status paths share (top ECO trial 3: removing the 39 cells that drive a D pin alone took the select's hold at FF in shift mode from +21.5 to +3.9 ps). The first ECO round read the path at no worse than -14.9 ps before routing it again.
 
 Event register hold. The three registers sit behind the ECO's balance buffers, whose nets that session times without parasitics. The first round's hold margin of 15 ps did not cover the difference on these three.
 

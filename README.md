@@ -74,7 +74,7 @@ The RTL was last changed in commit 0514cc9, after the freeze, for a review findi
 Closed: the specification, the interface and the design review table; the reference model and the self-checking testbench, with no surviving mutant; the RTL of both levels; the constraints of both levels in both modes; the tile from RTL to GDS and views, signed off and passing `--release`; the top's DRC, LVS, routing, static drop, clocks, crossings and electrical limits, with every port buffered; the lane inputs and T7 to T8 in the top's sign-off; the scan shift simulation of both final netlists, idle power, SLVT share, the IR maps of both levels and modes, the four-state run and every own check's bad input (make signoff run 3); hand-off views from `make views`; CI (749 s).
 
 Open:
-- Top slack (trg_top:slack), make signoff run 3: setup at SS -37.0 ps on 11 status endpoints from tiles 0 and 7, through hold cells that the clock stage put at the holding register's D pins for the lane select's hold in shift mode; hold -9.7 ps on three event registers behind the first ECO round's balance buffers; setup in shift mode -12.5 ps on the bound from lane 7's arm synchroniser into T7. The second ECO round (stage 5_4_eco_final, committed after run 3) gave on run 3's routed top setup -11.1 ps on 4 endpoints (status from tile 0, tile 3 into its T7) and hold -2.3 ps on one tile reset pin (top ECO trial 3). Its session read the status paths at +28.7 ps before routing: routing every net again, the clock nets among them, moved them by about 40 ps. The next steps are a routing of the changed nets only with the clock wires kept, the lane select's shift hold put on the select outputs by the clock stage, and the placement buffers that the round keeps on the status paths.
+- Top slack (trg_top:slack), make signoff run 3: setup at SS -37.0 ps on 11 status endpoints from tiles 0 and 7, through hold cells that the clock stage put at the holding register's D pins, which the lane select's hold in shift mode needs; hold -9.7 ps on three event registers behind the first ECO round's balance buffers; setup in shift mode -12.5 ps on the bound from lane 7's arm synchroniser into T7. The second ECO round (stage 5_4_eco_final, committed after run 3) gave on run 3's routed top setup -11.1 ps on 4 endpoints (status from tile 0, tile 3 into its T7) and hold -2.3 ps on one tile reset pin (top ECO trial 3). Its session read the status paths at +28.7 ps before routing: routing every net again, the clock nets among them, moved them by about 40 ps. The next steps are a routing of the changed nets only with the clock wires kept, the lane select's shift hold put on the select outputs by the clock stage, and the placement buffers that the round keeps on the status paths.
 - Flat timing (flat_timing): the same status, event and shift misses, and the lane inputs of tile 5 at -14.7 ps at SS, which the top's sign-off reads at +10.9 ps: flat timing sees the tile's own derates, which the tile's timing model leaves out. Not run on the trial's databases.
 - The integration notes give the figures of make signoff run 2; `make integration-figures` was not run on run 3.
 - The specification's figures of the top's timing quote runs up to make signoff run 3 and top ECO trial 3, each named; no release run exists.
