@@ -138,4 +138,4 @@ Project checks
 Time
 ====
 
-Tile flow and views 13:55 to 14:39, tile sign-off 14:39 to 15:03 beside the top's flow 14:39 to 16:14 (the tile's ``--release`` run 15:23 to 16:03 beside it, started by hand), top sign-off 16:14 to 17:16, project checks 17:16 to 18:41, four-state runs to 18:48: 4 hours 53 minutes in all.
+Tile flow and views 13:55 to 14:39, tile sign-off 14:39 to 15:03 beside the top's flow 14:39 to 16:14 (the tile's ``--release`` run 15:23 to 16:03 beside it, outside the make target), top sign-off 16:14 to 17:16, project checks 17:16 to 18:41, four-state runs to 18:48: 4 hours 53 minutes in all.
