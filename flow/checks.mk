@@ -212,33 +212,42 @@ check-faults: $(CHECKS)/trg_tile.v $(CHECKS)/trg_top.v $(CELL_MODELS) $(CHECKS)/
 		--cells $(CELL_MODELS) --out $(CHECKS)/faults/power)
 
 # Whole sign-off from a clean checkout: both levels to GDS and hand-off views, the
-# command on each level, then the project's own checks. The tile's sign-off
+# command on each level, and the project's own checks. The tile's sign-off
 # runs on TILE_SIGNOFF_CORES beside the top's flow (TOP_THREADS), which reads
-# only the tile's views. Every part runs, and the target fails if any did.
-# SIGNOFF_FLAGS reaches both sign-off runs (--record for a recorded run).
+# only the tile's views, and the four-state runs (RTL only, one core) beside
+# both. The project's checks read the final databases and views, not the
+# command's results, and run beside the top's sign-off, whose last 40 minutes
+# are its drc and clocks checks (make signoff run 3). Every part runs, and
+# the target fails if any did. SIGNOFF_FLAGS reaches both sign-off runs
+# (--record for a recorded run).
 SIGNOFF_LOGS := build/signoff_logs
 TILE_SIGNOFF_CORES ?= 6
 # the checks run side by side, at up to 7 GB for each flat timing session
-SIGNOFF_CHECK_JOBS ?= 4
+SIGNOFF_CHECK_JOBS ?= 3
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/four_state.rc $(SIGNOFF_LOGS)/four_state_fault.rc
 	$(MAKE) tile-views
 	$(MAKE) tile-image-routed
 	@failed=""; \
+	{ bash scripts/four_state.sh > $(SIGNOFF_LOGS)/four_state.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/four_state.rc; \
+	  bash scripts/four_state.sh --fault > $(SIGNOFF_LOGS)/four_state_fault.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/four_state_fault.rc; } & four=$$!; \
 	signoff run -j $(TILE_SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/trg_tile.toml > $(SIGNOFF_LOGS)/trg_tile.log 2>&1 & tile=$$!; \
 	$(MAKE) top-gds top-final top-image top-handoff TILE_SOURCE=$(TILE)/6_final.odb > $(SIGNOFF_LOGS)/top_flow.log 2>&1 || failed="$$failed top_flow"; \
 	wait $$tile || failed="$$failed trg_tile"; \
 	tail -1 $(SIGNOFF_LOGS)/trg_tile.log; \
+	wait $$four; \
+	tail -1 $(SIGNOFF_LOGS)/four_state.log; \
+	[ "$$(cat $(SIGNOFF_LOGS)/four_state.rc 2>/dev/null)" = 0 ] || failed="$$failed four_state"; \
+	[ "$$(cat $(SIGNOFF_LOGS)/four_state_fault.rc 2>/dev/null)" = 1 ] || failed="$$failed four_state_fault"; \
 	if [ -n "$$failed" ] && [ "$$failed" != " trg_tile" ]; then tail -5 $(SIGNOFF_LOGS)/top_flow.log; echo "make signoff: failed:$$failed"; exit 1; fi; \
-	signoff run $(SIGNOFF_FLAGS) signoff/trg_top.toml > $(SIGNOFF_LOGS)/trg_top.log 2>&1 || failed="$$failed trg_top"; \
-	tail -1 $(SIGNOFF_LOGS)/trg_top.log; \
+	signoff run $(SIGNOFF_FLAGS) signoff/trg_top.toml > $(SIGNOFF_LOGS)/trg_top.log 2>&1 & top=$$!; \
 	$(MAKE) -k -j $(SIGNOFF_CHECK_JOBS) checks check-faults > $(SIGNOFF_LOGS)/checks.log 2>&1 || failed="$$failed checks"; \
 	grep -h '^[a-z_]*: \|^[a-z_]*_share\|^clock_report\|^flat_timing\|^ir_maps\|^scan_shift\|^idle_power' $(SIGNOFF_LOGS)/checks.log || true; \
-	bash scripts/four_state.sh > $(SIGNOFF_LOGS)/four_state.log 2>&1 || failed="$$failed four_state"; \
-	tail -1 $(SIGNOFF_LOGS)/four_state.log; \
-	bash scripts/four_state.sh --fault > $(SIGNOFF_LOGS)/four_state_fault.log 2>&1 && failed="$$failed four_state_fault"; \
+	wait $$top || failed="$$failed trg_top"; \
+	tail -1 $(SIGNOFF_LOGS)/trg_top.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every part passed"
