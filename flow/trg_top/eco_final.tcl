@@ -88,6 +88,55 @@ for {set round 0} {$round < 8 && [select_hold_slack fast_shift min] < 10.0} {inc
 puts [format "eco_final: %d select buffers; select hold %.1f ps at FF (shift), bound %.1f ps at SS (func)" \
     $added [select_hold_slack fast_shift min] [select_hold_slack slow max]]
 
+# Placement buffers that drive a single pin beside them add a stage delay
+# and isolate almost no load. Those on a setup path within 30 ps of its
+# requirement, in either mode, from a register or a tile pin to a register
+# of the top, are removed here, since the setup repair below removes no
+# buffer. In run 3's database the worst status path ran through two such
+# BUFx3 (45 ps) and the worst path into a T7 register through five BUFx6f
+# (about 100 ps). Hold cells are not placement buffers and stay.
+proc placement_buffer_singles {margin} {
+    set block [ord::get_db_block]
+    set units [expr {double([$block getDefUnits])}]
+    set found {}
+    foreach scene {slow slow_shift} {
+        foreach end [find_timing_paths -path_delay max -scenes $scene -slack_max $margin \
+                -group_path_count 20000 -endpoint_path_count 1] {
+            set pins [[$end path] pins]
+            set first [get_full_name [lindex $pins 0]]
+            set last [get_full_name [lindex $pins end]]
+            if {[string first / $first] < 0 || [string match u_tile* $last]} continue
+            foreach pin $pins {
+                if {[get_property $pin direction] ne "output"} continue
+                set name [get_full_name [get_cells -of_objects $pin]]
+                if {![string match place* $name] || [dict exists $found $name]} continue
+                set inst [$block findInst $name]
+                if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} continue
+                set net [[$inst findITerm Y] getNet]
+                if {[llength [$net getBTerms]]} continue
+                set sinks [lsearch -all -inline -not [$net getITerms] [$inst findITerm Y]]
+                if {[llength $sinks] != 1} continue
+                lassign [$inst getLocation] x0 y0
+                lassign [[[lindex $sinks 0] getInst] getLocation] x1 y1
+                if {(abs($x1 - $x0) + abs($y1 - $y0)) / $units > 5.0} continue
+                dict set found $name 1
+            }
+        }
+    }
+    return [dict keys $found]
+}
+set func_before [func_setup_slack]
+set singles [placement_buffer_singles 30]
+if {[llength $singles]} {
+    set cells [get_cells $singles]
+    if {[llength $cells] != [llength $singles]} {
+        error "eco_final: [llength $singles] placement buffers named, [llength $cells] found"
+    }
+    remove_buffers {*}$cells
+}
+puts [format "eco_final: %d placement buffers with a single pin beside them removed; worst func setup at the slow corner, lane inputs included, %.1f ps before and %.1f ps after" \
+    [llength $singles] $func_before [func_setup_slack]]
+
 # The first round's routing leaves guides that no longer reach every pin of
 # some nets that it changed (RSZ-0074 on a placement buffer's net in run 3's
 # database), so global routing runs afresh, as in the global route stage,
