@@ -266,5 +266,14 @@ Runs
      - 0
      - 0 router markers
      - see runs/top_eco_trial_3.rst
+   * - top ECO trial 4
+     - top
+     - second post-route ECO round with placement buffer removal on top flow run 14's routed database, routed, final stage and sign-off's slack and electrical checks
+     - +8.0, extracted (sign-off's slack check)
+     - 0
+     - +8.9 FF (sign-off's slack check)
+     - 0
+     - 0 router markers
+     - see runs/top_eco_trial_4.rst
 
 WNS and TNS are setup at SS in func mode with 5% derates and the locked uncertainty. Each run that decided something has a record in this folder, titled by the run.
