@@ -275,5 +275,14 @@ Runs
      - 0
      - 0 router markers
      - see runs/top_eco_trial_4.rst
+   * - top ECO trial 5
+     - top
+     - second post-route ECO round with the tiles' delay arcs derated at 0.87 early for its hold repairs, at 4 threads, on top flow run 14's routed database; final stage, sign-off's slack and electrical checks and flat timing
+     - +2.6, extracted (sign-off's slack check)
+     - 0
+     - +9.1 FF (sign-off's slack check); flat +9.1 FF
+     - 0
+     - 0 router markers
+     - see runs/top_eco_trial_5.rst
 
 WNS and TNS are setup at SS in func mode with 5% derates and the locked uncertainty. Each run that decided something has a record in this folder, titled by the run.
