@@ -90,10 +90,10 @@ The tile is a rectangle of 103.226 um by 133.546 um with its origin at the south
    * - ``VDD``, ``VSS``
      - over the tile
      - M6
-     - 26 straps each
+     - 25 straps each
      - horizontal straps 0.288 um wide from x = 1.08 to 102.114 um at 5.4 um pitch, VSS 0.384 um south of each VDD strap
 
-Each signal pin is a 0.2 um by 0.024 um shape on the edge. The abstract blocks M1 to M6 and the threshold-voltage layers over the whole width from y = 0.715 to 132.557 um, so nothing of the top may be placed or routed inside the outline below M7.
+Each signal pin is a 0.2 um by 0.024 um shape on the edge. The abstract blocks M1 to M6 and the threshold-voltage layers over the whole width from y = 0.715 to 132.737 um, so nothing of the top may be placed or routed inside the outline below M7.
 
 Tile placement in the top
 -------------------------
@@ -136,7 +136,7 @@ West of the tiles lies a strip of 3.024 um with the lane input buffers, and east
 Clock insertion
 ===============
 
-Every port budget counts from the mean clock arrival at the block's registers, not from the clock port. The interpolator's lane registers and the memory controller's event and APB registers must therefore be clocked with the insertion delay given as the reference below, so that their clock edge coincides with the one that the budgets count from. The lane port registers are the T0 registers inside each tile, and the event port registers are T10 in the spine. The figures are arrivals of the rising edge after the clock port, without derates, read by ``make integration-figures`` on the extracted databases of make signoff run 2. The reference at each corner is the register that the SDC's ``at_mean_arrival`` picks in that corner's session, which is also the one that the top's sign-off picked. The tile's insertion from its clock pin to T0 is read on the tile's own database, and the T0 row adds it to the arrivals at the tile clock pins.
+Every port budget counts from the mean clock arrival at the block's registers, not from the clock port. The interpolator's lane registers and the memory controller's event and APB registers must therefore be clocked with the insertion delay given as the reference below, so that their clock edge coincides with the one that the budgets count from. The lane port registers are the T0 registers inside each tile, and the event port registers are T10 in the spine. The figures are arrivals of the rising edge after the clock port, without derates, read by ``make integration-figures`` on the extracted databases of make signoff run 4. The reference at each corner is the register that the SDC's ``at_mean_arrival`` picks in that corner's session, which is also the one that the top's sign-off picked. The tile's insertion from its clock pin to T0 is read on the tile's own database, and the T0 row adds it to the arrivals at the tile clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -146,25 +146,25 @@ Every port budget counts from the mean clock arrival at the block's registers, n
      - TT
      - FF
    * - reference, lane inputs and event outputs
-     - 663.3 (``lane[7].u_restart.restart_reg``)
-     - 507.0 (``evt_data[35]_reg``)
-     - 418.4 (``evt_data[38]_reg``)
+     - 690.3 (``evt_data[90]_reg``)
+     - 529.0 (``evt_data[24]_reg``)
+     - 436.9 (``evt_data[59]_reg``)
    * - tile clock pins
-     - 492.0 to 516.1
-     - 376.4 to 398.2
-     - 309.6 to 332.1
+     - 536.9 to 559.1
+     - 411.8 to 425.8
+     - 340.1 to 351.0
    * - inside the tile, clock pin to T0
      - 173.4 to 188.7
      - 127.4 to 141.3
      - 101.4 to 115.0
    * - T0 registers, clock port to register
-     - 665.4 to 704.8
-     - 503.8 to 539.5
-     - 411.0 to 447.1
+     - 710.3 to 747.8
+     - 539.2 to 567.1
+     - 441.5 to 466.0
    * - T10 event registers
-     - 651.9 to 680.1
-     - 502.1 to 525.0
-     - 411.7 to 437.7
+     - 681.7 to 706.4
+     - 525.0 to 543.3
+     - 431.7 to 453.1
 
 .. list-table::
    :header-rows: 1
@@ -174,17 +174,17 @@ Every port budget counts from the mean clock arrival at the block's registers, n
      - TT
      - FF
    * - reference, APB inputs and outputs
-     - 555.3 (``cfg_term_pattern[1496]_reg``)
-     - 429.8 (``cfg_term_offset[287]_reg``)
-     - 359.6 (``cfg_term_mask[878]_reg``)
+     - 549.8 (``cfg_term_mask[410]_reg``)
+     - 424.5 (``cfg_frame_length[66]_reg``)
+     - 353.8 (``cfg_term_mask[1075]_reg``)
    * - APB output registers (``apb_prdata``, ``apb_pready``, ``apb_pslverr``)
-     - 503.4 to 534.4
-     - 385.2 to 409.2
-     - 317.6 to 337.6
+     - 501.4 to 525.6
+     - 384.2 to 402.6
+     - 316.6 to 331.8
    * - all APB registers
-     - 492.1 to 630.4
-     - 374.2 to 496.6
-     - 308.2 to 422.7
+     - 501.3 to 605.3
+     - 379.3 to 474.2
+     - 310.2 to 401.2
 
 Port timing
 ===========
@@ -310,7 +310,7 @@ To enter shift mode:
 3. Wait at least 10 ns.
 4. Start ``test_clk``. Phase 0 rises at its first rising edge, phase 1 at the second, phase 2 at the third and phase 3 at the fourth.
 
-The wait covers the slowest static net. ``scan_en`` reaches the last scan enable pin of the top 7.4 ns after the port at SS (5.9 ns at FF), through a chain of about 80 buffers that passes the tiles one after another from north to south. It reaches the ``scan_en`` pin of tile 7 at 7.2 ns and needs 1.25 ns more inside the tile at SS, 8.5 ns in all (6.6 ns at FF). ``test_mode`` reaches the last clock mux (lane 7) 0.89 ns after the port and the divider 0.46 ns after it at SS. These figures come from the func sessions of ``make integration-figures`` on make signoff run 2, which time each net from its port once its case analysis is lifted. Neither net is timed by sign-off, because both modes hold them constant.
+The wait covers the slowest static net. ``scan_en`` reaches the last scan enable pin of the top 7.4 ns after the port at SS (5.9 ns at FF), through a chain of about 80 buffers that passes the tiles one after another from north to south. It reaches the ``scan_en`` pin of tile 7 at 7.2 ns and needs 1.25 ns more inside the tile at SS, 8.5 ns in all (6.5 ns at FF). ``test_mode`` reaches the last clock mux (lane 7) 0.88 ns after the port and the divider 0.46 ns after it at SS. These figures come from the func sessions of ``make integration-figures`` on make signoff run 4, which time each net from its port once its case analysis is lifted. Neither net is timed by sign-off, because both modes hold them constant.
 
 To leave shift mode, stop ``test_clk`` low after the rising edge of phase 3 that ends the last shift, hold ``smp_clk`` and ``apb_pclk`` low, set ``test_mode`` and ``scan_en`` to 0 and wait at least 10 ns before starting the functional clocks. The registers then hold shifted data, so both resets must be applied before functional use (see Resets).
 
@@ -319,7 +319,7 @@ Scan timing
 
 The SDC times each scan port 2.0 ns each way within the 5 ns phase period. A scan input may change from 0 ns after its chain's reference edge and must be settled 2.0 ns after it. A scan output may change from 0 ns after the reference edge and is settled from 3.0 ns after it until the next edge. The reference is the mean arrival of phase 0 at the top's registers for the top's chains and tiles 0 and 1, and the tile's clock pin for tiles 2 to 7, whose Liberty model carries the tile's own insertion.
 
-``shift_clk0_out`` leaves before those references, so the tester must add the offsets below to its edge, together with 1.25 ns for each phase step. The figures are arrivals without derates from the shift sessions of ``make integration-figures`` on make signoff run 2, and the phase 0 reference is the register that the SDC picks in each session, the same register as in the top's sign-off.
+``shift_clk0_out`` leaves before those references, so the tester must add the offsets below to its edge, together with 1.25 ns for each phase step. The figures are arrivals without derates from the shift sessions of ``make integration-figures`` on make signoff run 4, and the phase 0 reference is the register that the SDC picks in each session, the same register as in the top's sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -329,27 +329,27 @@ The SDC times each scan port 2.0 ns each way within the 5 ns phase period. A sca
      - TT
      - FF
    * - ``shift_clk0_out`` at its port, after the ``test_clk`` port
-     - 743.7
-     - 593.8
-     - 511.5
+     - 676.6
+     - 536.5
+     - 458.3
    * - phase 0 reference (top's registers), after the ``test_clk`` port
-     - 1,091.1 (``cfg_term_mask[446]_reg``)
-     - 841.2 (``cfg_term_pattern[410]_reg``)
-     - 700.9 (``cfg_term_mask[923]_reg``)
+     - 1,045.7 (``cfg_term_mask[887]_reg``)
+     - 801.7 (``cfg_term_pattern[48]_reg``)
+     - 664.4 (``cfg_term_mask[1048]_reg``)
    * - tile clock pins of phases 1 to 3, after the ``test_clk`` port less the phase step
-     - 864.7 to 947.1
-     - 672.7 to 743.6
-     - 562.6 to 626.4
+     - 924.4 to 946.8
+     - 718.2 to 733.8
+     - 595.0 to 610.8
    * - offset of the phase 0 reference from ``shift_clk0_out``
-     - +347.5
-     - +247.4
-     - +189.4
+     - +369.1
+     - +265.2
+     - +206.1
    * - offset of the tile clock pins from ``shift_clk0_out``
-     - +121.0 to +203.4
-     - +78.9 to +149.7
-     - +51.1 to +115.0
+     - +247.7 to +270.2
+     - +181.7 to +197.3
+     - +136.7 to +152.5
 
-Taken over all corners, the scan inputs of every chain can change between 0.35 ns and 2.0 ns after the chain's edge at ``shift_clk0_out``, and its scan outputs can be sampled between 3.35 ns and 5.0 ns after that edge.
+Taken over all corners, the scan inputs of every chain can change between 0.37 ns and 2.0 ns after the chain's edge at ``shift_clk0_out``, and its scan outputs can be sampled between 3.37 ns and 5.0 ns after that edge.
 
 Scan chains
 -----------
@@ -383,7 +383,7 @@ Scan chains
      - phase 0
      - no
 
-The lengths are those of the scan chain description of make signoff run 2. Every scan flip-flop is an SDFH cell, whose QN output feeds the next cell's scan input, so each cell inverts. The scan chain description lists each chain's ports, length and ``output_inverted``, then one line for every cell from the scan input side: position, instance, cell and parity. A parity of 1 means that the cell holds the bit at ``scan_in`` inverted, and ``scan_out`` gives the last cell's bit inverted once more. Pattern generation must take every loaded and unloaded bit through these parities. A full load takes 461 shifts (2.3 us at 200 MHz). The top's description names tile cells by their instance path (``u_tile3/...``).
+The lengths are those of the scan chain descriptions of make signoff run 4. Every scan flip-flop is an SDFH cell, whose QN output feeds the next cell's scan input, so each cell inverts. The scan chain description lists each chain's ports, length and ``output_inverted``, then one line for every cell from the scan input side: position, instance, cell and parity. A parity of 1 means that the cell holds the bit at ``scan_in`` inverted, and ``scan_out`` gives the last cell's bit inverted once more. Pattern generation must take every loaded and unloaded bit through these parities. A full load takes 461 shifts (2.3 us at 200 MHz). The top's description names tile cells by their instance path (``u_tile3/...``).
 
 Power
 =====
@@ -397,18 +397,18 @@ The limit is 3% static drop per rail at 1.25 times the higher of the functional 
 
    * - level
      - share at the load
-     - sign-off, make signoff run 2
-     - project's maps
+     - sign-off, make signoff run 4
+     - project's maps, make signoff run 4
    * - tile
      - 0.6% (3.8 mV at 0.63 V)
      - 0.17% (VDD) and 0.22% (VSS), at 19.51 mW
-     - func 0.31% (VDD) and 0.42% (VSS) at 36.48 mW, shift 0.06% and 0.08% at 7.53 mW (tile flow run 11)
+     - func 0.31% (VDD) and 0.42% (VSS) at 36.48 mW, shift 0.06% and 0.08% at 7.53 mW
    * - top
      - 1.8% (11.3 mV at 0.63 V)
-     - 0.93% (VDD) and 0.64% (VSS), each tile at 19.51 mW
-     - not run on make signoff run 2
+     - TOP_SIGNOFF_IR
+     - func 0.52% (VDD) and 0.77% (VSS) at 301.03 mW, shift 0.34% and 0.37% at 72.42 mW
 
-The project's maps run at TT and 0.7 V with the armed activity of every lane, each tile's load spread along its straps as the tile's own maps give it, where sign-off puts each tile's load at the middle of its straps. Tile flow run 12 rebuilt the database of tile flow run 11 unchanged, so the tile's maps of that run hold for it. The top's maps have not been run on the grid of make signoff run 2.
+The project's maps run at TT and 0.7 V with the armed activity of every lane, each tile's load spread along its straps as the tile's own maps give it, where sign-off puts each tile's load at the middle of its straps.
 
 Resets
 ======
@@ -474,7 +474,7 @@ The tile's Liberty views are what the top times the tile by, and they set the fo
      - 2.6 ns each way
      - 0 ps
 
-The sample inputs' budgets carry the 5% derates that the top applies across its sample tree with no common-path credit at the reference pin, as derived in Tartan-TRG specification, section Port paths. These budgets hold from tile flow run 11, and every input pin of the models carries the kit's 320 ps slew limit. The tile's port registers lie within 9.1 ps of their mean arrival at every corner (tile sign-off, make signoff run 2).
+The sample inputs' budgets carry the 5% derates that the top applies across its sample tree with no common-path credit at the reference pin, as derived in Tartan-TRG specification, section Port paths. These budgets hold from tile flow run 11, and every input pin of the models carries the kit's 320 ps slew limit. The tile's port registers lie within 9.1 ps of their mean arrival at every corner (tile sign-off, make signoff run 4).
 
 Special cases
 =============

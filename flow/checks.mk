@@ -215,15 +215,14 @@ check-faults: $(CHECKS)/trg_tile.v $(CHECKS)/trg_top.v $(CELL_MODELS) $(CHECKS)/
 # command on each level, and the project's own checks. The tile's sign-off
 # runs on TILE_SIGNOFF_CORES beside the top's flow (TOP_THREADS), which reads
 # only the tile's views, and the four-state runs (RTL only, one core) beside
-# both. The project's checks read the final databases and views, not the
-# command's results, and run beside the top's sign-off, whose last 40 minutes
-# are its drc and clocks checks (make signoff run 3). Every part runs, and
-# the target fails if any did. SIGNOFF_FLAGS reaches both sign-off runs
-# (--record for a recorded run).
+# both. The project's checks follow the top's sign-off: beside it, three flat
+# timing sessions of 8 GB each left the kernel to kill the sign-off (make
+# signoff run 4). Every part runs, and the target fails if any did.
+# SIGNOFF_FLAGS reaches both sign-off runs (--record for a recorded run).
 SIGNOFF_LOGS := build/signoff_logs
 TILE_SIGNOFF_CORES ?= 6
-# the checks run side by side, at up to 7 GB for each flat timing session
-SIGNOFF_CHECK_JOBS ?= 3
+# the checks run side by side, at up to 8 GB for each flat timing session
+SIGNOFF_CHECK_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
@@ -244,10 +243,9 @@ signoff:
 	[ "$$(cat $(SIGNOFF_LOGS)/four_state.rc 2>/dev/null)" = 0 ] || failed="$$failed four_state"; \
 	[ "$$(cat $(SIGNOFF_LOGS)/four_state_fault.rc 2>/dev/null)" = 1 ] || failed="$$failed four_state_fault"; \
 	if [ -n "$$failed" ] && [ "$$failed" != " trg_tile" ]; then tail -5 $(SIGNOFF_LOGS)/top_flow.log; echo "make signoff: failed:$$failed"; exit 1; fi; \
-	signoff run $(SIGNOFF_FLAGS) signoff/trg_top.toml > $(SIGNOFF_LOGS)/trg_top.log 2>&1 & top=$$!; \
+	signoff run $(SIGNOFF_FLAGS) signoff/trg_top.toml > $(SIGNOFF_LOGS)/trg_top.log 2>&1 || failed="$$failed trg_top"; \
+	tail -1 $(SIGNOFF_LOGS)/trg_top.log; \
 	$(MAKE) -k -j $(SIGNOFF_CHECK_JOBS) checks check-faults > $(SIGNOFF_LOGS)/checks.log 2>&1 || failed="$$failed checks"; \
 	grep -h '^[a-z_]*: \|^[a-z_]*_share\|^clock_report\|^flat_timing\|^ir_maps\|^scan_shift\|^idle_power' $(SIGNOFF_LOGS)/checks.log || true; \
-	wait $$top || failed="$$failed trg_top"; \
-	tail -1 $(SIGNOFF_LOGS)/trg_top.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every part passed"

@@ -157,7 +157,7 @@ It unpacks the kit's libraries, then runs four tracks side by side: `signoff run
 | `checks` | the project's own checks on the final databases: scan shift of both levels, SLVT share, clock reports, flat timing, idle power, IR maps |
 | `check-faults` | runs each own check on its bad input, and fails if one passes |
 | `ir-pictures` | the IR pictures in doc/images from the maps of `check-ir-tile` and `check-ir-top`, with each rail's worst point (`scripts/ir_pictures.py`) |
-| `signoff` | everything from a clean checkout: both levels to GDS and hand-off views, `signoff run` on each level (the tile's beside the top's flow), the four-state run and its `--fault` form beside the tile's sign-off, and `checks` and `check-faults` three at a time (SIGNOFF_CHECK_JOBS) beside the top's sign-off |
+| `signoff` | everything from a clean checkout: both levels to GDS and hand-off views, `signoff run` on each level (the tile's beside the top's flow), the four-state run and its `--fault` form beside the tile's sign-off, then `checks` and `check-faults` four at a time (SIGNOFF_CHECK_JOBS) after the top's sign-off |
 
 A stage is rebuilt when the content of its inputs changes, not their dates. The kit's Liberty files are unpacked to `build/lib/asap7` at run time, where the ICG cells' clock arcs lose their test-enable condition, under which OpenSTA passes no rising edge while `scan_en` holds SE at 1 (sign-off reads the cells the same way).
 
