@@ -2,7 +2,7 @@
 Tartan-TRG design review
 =========================
 
-The plan of Tartan-TRG was reviewed against the requirements by working concrete cases through it. The cases covered area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each row is a fault shown with its failing case, together with its fix and the test or run that covers it. R1 to R13 come from the first review of the plan, R14 to R19 from a second review, and R20 to R29 from a review of the routed design of make signoff run 1, with their outcome in make signoff run 3 and, for the top's slack, in top ECO trial 3 on that run's routed top. Every fix is carried by Tartan-TRG specification and Tartan-TRG interface. A status of passes names the runs that passed. Every bench run named here passes on the RTL of both levels under ``signoff run --only lock,design,bench``. A status of planned means that the covering run does not exist yet or has not passed.
+The plan of Tartan-TRG was reviewed against the requirements by working concrete cases through it. The cases covered area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each row is a fault shown with its failing case, together with its fix and the test or run that covers it. R1 to R13 come from the first review of the plan, R14 to R19 from a second review, and R20 to R29 from a review of the routed design of make signoff run 1, with their outcome in make signoff run 4. Every fix is carried by Tartan-TRG specification and Tartan-TRG interface. A status of passes names the runs that passed. Every bench run named here passes on the RTL of both levels under ``signoff run --only lock,design,bench``. A status of planned means that the covering run does not exist yet or has not passed.
 
 .. list-table::
    :header-rows: 1
@@ -133,49 +133,49 @@ The plan of Tartan-TRG was reviewed against the requirements by working concrete
      - The top misses func setup at SS by 56.3 ps (make signoff run 1): status from tile 7 into the holding register, whose tile registers sat up to 100 um from the tile's east edge before 480 um of spine; T7 to T8 from lanes 0 and 7 after the ECO's rerouting; tile 3's event paths.
      - The tile's ``sts_*`` outputs are budgeted at 600 ps, which holds their register-to-pin part to 276 ps. The setup repair after placement and after the tree keeps 25 ps of margin, the T7 to T8 drift from placement to sign-off. Regions for the T7 registers between tile and merge were tried and removed (global routing did not converge, top clock trial 3).
      - top sign-off, slack
-     - T7 to T8 passes at SS in make signoff run 3, with T7 clocked 44 ps and T8 134 ps late (-1.6 ps in run 2). The status paths miss by 37.0 ps at SS on 11 endpoints there, through hold cells that the clock stage put at the holding register's D pins for the lane select's hold in shift mode; the second post-route ECO round moves that hold to the select's outputs and repairs on the routed extraction (top ECO trial 3: status setup -11.1 ps at SS on two endpoints from tile 0, read at +28.7 ps before its routing), not yet in a make signoff run; listed in signoff/pending
+     - passes: func setup at SS +8.0 ps (T7 to T8, with T7 clocked 44 ps and T8 134 ps late), the status paths +30.9 ps and the T7 registers +23.5 ps in the top's sign-off of make signoff run 4. The status paths missed by 37.0 ps in run 3 through hold cells that the clock stage put at the holding register's D pins for the lane select's hold in shift mode; the second post-route ECO round moves that hold to the select's outputs, removes the placement buffers that drive one pin beside them on paths within 30 ps, and repairs on the routed extraction (top ECO trials 3 and 4)
    * - R21
      - serious
      - The lane inputs miss setup at SS by 31.4 ps at the top, and flat timing reads -57.7 ps: the tile's -60 ps hold budget made its hold repair pad each input with up to four HB cells, whose SS delay the top's setup did not have, since the top counts these inputs across its derated tree with no common-path credit at the reference.
      - The tile's budgets carry the top's derates measured on its tree, 475 ps and -45 ps (specification, section Port paths), so that the tile's own hold repair is bounded by the top's setup. Flat timing also sees the tile's internal derate, which the tile's own timing against its budgets holds.
      - top sign-off, slack; flat timing
-     - the top's lane inputs pass at SS, +10.9 ps at tile 5 (make signoff run 3, the balance aiming at the mean less the insertion plus 15 ps); flat timing reads the same inputs at -14.7 ps at SS, since it sees the tile's own derates, which the tile's timing model leaves out; listed in signoff/pending (flat_timing)
+     - the top's lane inputs pass at SS, +10.0 ps (make signoff run 4, the balance aiming at the mean less the insertion plus 15 ps); flat timing reads the same inputs at -15.2 ps at SS, since it derates the tile's own paths apart and the tile's timing model carries each input's check as one arc of the tile's latest path, while their hold at FF has +38.7 ps in flat timing; listed in signoff/pending (flat_timing)
    * - R22
      - moderate
      - The sample clock reaches the tiles' pins at about 590 ps at SS against the 350 ps planned, so each 5% derate costs about 37 ps at every tile port and at the event port.
      - The trunk keeps one repeater on each half and no channel, pair-repeater or tap buffers, since each BUFx12f stage cost about 40 ps at SS against about 30 ps of wire delay on a 136 um run.
      - check-clock, top clock trial 3
-     - passes: the routed trunk reaches the tiles' pins at 384.6 to 417.2 ps at SS (make signoff run 3, against 575.6 to 602.8 ps in top flow run 11); the post-route balance then sets them at 543.2 to 564.6 ps at SS and 342.7 to 352.3 ps at FF for the lane inputs' reference
+     - passes: the routed trunk reaches the tiles' pins at 384.6 to 417.2 ps at SS (make signoff runs 3 and 4, against 575.6 to 602.8 ps in top flow run 11); the post-route balance and the second ECO round's routing then leave them at 536.9 to 559.1 ps at SS and 340.1 to 351.0 ps at FF for the lane inputs' reference (make signoff run 4)
    * - R23
      - serious
      - The top misses shift hold by 121.5 ps at SS on its own scan inputs into their chains' first registers, which the post-route ECO does not repair.
      - The kit's ICG arcs carry a condition under which OpenSTA passes no rising edge while ``scan_en`` holds SE at 1, so the flow never timed the 4,328 gated flip-flops in shift mode. The run-time copies of the libraries drop it, as sign-off does. The ECO also repairs and reports shift hold at both corners (from commit 45f17b2).
      - top sign-off, slack; top ECO trial 1
-     - the scan inputs and the lane select pass at every corner in make signoff run 3; three event registers miss hold by up to 9.7 ps in both modes behind the first ECO round's balance buffers, and the bound from lane 7's arm synchroniser into T7 misses setup in shift mode by 12.5 ps; the second ECO round repairs both modes on the routed extraction (top ECO trial 3: every event register and shift setup met, hold -2.3 ps at FF on lane 3's reset pin); listed in signoff/pending
+     - passes: hold at every corner in both modes, +8.9 ps at worst (FF), and shift setup +20.1 ps at SS in the top's sign-off of make signoff run 4, after the second ECO round repaired both modes on the routed extraction (in run 3 three event registers missed hold by up to 9.7 ps and the T7 bound in shift mode by 12.5 ps)
    * - R24
      - moderate
      - The top has 6 slew pins (365.9 ps) and 3 scan input port buffers over their capacitance limit (208.7 fF) on long scan and configuration nets, and nothing limits the slew at a tile pin.
      - The tile's models give every input pin the kit's 320 ps limit. Placement repair and the ECO size repeaters on 0.27 fF/um, as extracted on those nets, and placement keeps every wire within 120 um (from commit 45f17b2).
      - top sign-off, electrical
-     - passes: no pin over its slew or capacitance limit and every port buffered, the 8 scan outputs of tile 0 by the scan stage (make signoff run 3)
+     - passes: no pin over its slew or capacitance limit (302.1 ps of 320 ps, 19.1 fF of 23.0 fF) and every port buffered, the 8 scan outputs of tile 0 by the scan stage (make signoff run 4)
    * - R25
      - serious
      - Flat timing reads -721.7 ps on the scan inputs of tiles 4 to 7 through one HB4xp67 cell at 3.3 ns, which neither sign-off shows.
      - The cause was an unbuffered 789 um scan route with 6.2 ns of slew at the tile pin, which the tile's model passed without a limit. The models now carry the kit's slew limit and the top's own model the scan setup arcs. Flat timing fails on any clock gate that passes no rising edge.
      - flat timing, flat timing trace 1
-     - passes for the scan inputs: flat timing of make signoff run 3 reads shift setup at -12.5 ps at SS, the same T7 bound as the top's sign-off, and no scan input path among its misses; flat timing fails on the status paths, the lane inputs and the event registers, listed in signoff/pending (flat_timing)
+     - passes for the scan inputs: flat timing of make signoff run 4 passes in shift mode at every corner (setup +20.1 ps at SS) with no scan input path among its misses; it fails on the lane inputs (-15.2 ps at SS) and on hold from one tile status output (-4.1 ps at FF), listed in signoff/pending (flat_timing)
    * - R26
      - moderate
      - The project's top IR maps read 1.90% on VDD against the top's share of 1.8%.
      - The maps put each tile's load at the middle of its M6 straps, and the tile's own M6 gave 1.09% of the 1.90%. The tile's load is now spread by strap and span from its own maps. M8 straps stand at a sixth of the bump pitch from commit 07355d9.
      - ir_maps, top IR grid 1
-     - passes: at 1.25 times the functional load, top 0.64% (VDD) and 0.96% (VSS) from its func map and 1.76% and 1.94% from its shift map, tile 0.39% and 0.52%; the worst sum 2.46% against 3% (project's maps of make signoff run 3, ``make ir-pictures``); sign-off's own drop 0.93% and 0.70% at the top
+     - passes: at 1.25 times the functional load, top 0.64% (VDD) and 0.96% (VSS) from its func map and 1.76% and 1.94% from its shift map, tile 0.39% and 0.52%; the worst sum 2.46% against 3% (project's maps of make signoff run 4, ``make ir-pictures``)
    * - R27
      - serious
      - Tiles 4 to 7 see one extra rising edge when ``test_mode`` rises, because shift phases 2 and 3 are high while the divider is held clear, which misaligns every pattern of those tiles.
      - Phases 2 and 3 come from two flip-flops that trail the counter and are cleared with it, so every phase is low on entry.
      - ``bench run shift``, scan shift simulation
-     - passes (bench run shift counts every tile's edges, and fails on the old divider; scan shift simulation of the final netlists of make signoff run 3, every tile clock pin on its phase)
+     - passes (bench run shift counts every tile's edges, and fails on the old divider; scan shift simulation of the final netlists of make signoff run 4, every tile clock pin on its phase)
    * - R28
      - moderate
      - Five mutants survive: the status request's hold term, lane 1's shift phase input, phase 3 of the divider, two terms of the lowest-match tree and one term of the gain shift.
@@ -187,4 +187,4 @@ The plan of Tartan-TRG was reviewed against the requirements by working concrete
      - The tile's hold at FF is +5.1 ps (shift) and +6.2 ps (func), and flat timing reads hold inside a tile 4 to 6 ps worse than the tile alone.
      - The tile's hold repair margin is 15 ps.
      - tile sign-off, slack
-     - passes: +6.5 ps (shift) and +13.0 ps (func) at FF (tile flow runs 11 to 13, make signoff run 3); flat timing of run 3 reads no miss inside a tile
+     - passes: +6.5 ps (shift) and +13.0 ps (func) at FF (tile flow runs 11 to 14, make signoff run 4); flat timing of run 4 reads no miss inside a tile

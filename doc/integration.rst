@@ -4,7 +4,7 @@ Tartan-TRG integration
 
 Tartan-TRG is delivered to chip integration as two hard blocks. The lane tile ``trg_tile`` is hardened once and placed eight times inside the top ``trg_top``, and the top is placed in the ASIC as one macro of 132.462 um by 1,103.49 um that routes up to M7 and takes its supply on M9. ``make views`` writes every view below from the final databases of both levels, and ``make signoff`` builds them before either sign-off runs. The ports, registers and their behaviour are defined in Tartan-TRG interface, and the design and its margins in Tartan-TRG specification.
 
-Measured figures in this document come from make signoff run 2 (tile flow run 12, top flow run 13) and are kept in tables so that a later run can replace them. Each table says whether its figures come from the sign-off of that run or from ``make integration-figures``, which reads the run's final databases and parasitics in OpenROAD, one session for each corner and mode.
+Measured figures in this document come from make signoff run 4 (tile flow run 14, top flow run 15) and are kept in tables so that a later run can replace them. Each table says whether its figures come from the sign-off of that run, from the project's checks in it, or from ``make integration-figures``, which reads the run's final databases and parasitics in OpenROAD, one session for each corner and mode. ``make integration-figures`` ran with ``INTEGRATION_TILE_VIEWS=build/trg_tile/views``, because the top's own copies of the tile's Liberty views cover SS and FF only. The top's sign-off inside make signoff run 4 was killed by the kernel for lack of memory beside the project's checks, after its grid check had passed. It was run again alone on the same databases and views with the same command, and gave SIGNOFF PASS. The top's sign-off figures below come from that second run.
 
 Views
 =====
@@ -219,7 +219,7 @@ Every input is modelled as driven by ``BUFx2_ASAP7_75t_L`` and every output as l
      - 0 ps, setup not timed
      - output 2.0 ns max, 0 ns min, the chain's phase
 
-The top's sign-off in make signoff run 2 gives these slacks at the ports, as ``scripts/integration_slacks.py`` reads them from its timing results. Setup (recovery for the resets, the bound for ``scan_in`` in func mode) is read at SS, and hold at the worst of SS, TT and FF. Sign-off keeps the worst path of each endpoint, so the figure of an input group covers the endpoints whose worst path starts at one of its ports.
+The top's sign-off of make signoff run 4 gives these slacks at the ports, as ``scripts/integration_slacks.py`` reads them from its timing results. Setup (recovery for the resets, the bound for ``scan_in`` in func mode) is read at SS, and hold at the worst of SS, TT and FF. Sign-off keeps the worst path of each endpoint, so the figure of an input group covers the endpoints whose worst path starts at one of its ports.
 
 .. list-table::
    :header-rows: 1
@@ -230,42 +230,42 @@ The top's sign-off in make signoff run 2 gives these slacks at the ports, as ``s
      - shift setup (ps)
      - shift hold (ps)
    * - ``lane*_data``, ``lane*_valid``
-     - -1.5 (``lane3_data[614]``)
-     - +50.8 (FF)
+     - +10.0 (``lane4_data[614]``)
+     - +47.6 (FF)
      - not timed
      - not timed
    * - ``evt_data``, ``evt_valid``
-     - +123.3
-     - +49.6 (FF)
-     - +2,523.4
-     - +62.8 (FF)
+     - +26.9
+     - +51.5 (FF)
+     - +2,384.6
+     - +87.0 (FF)
    * - APB inputs
-     - +2,549.7
-     - +124.0 (SS)
-     - +1,191.3
-     - +124.0 (SS)
+     - +2,561.8
+     - +133.4 (TT)
+     - +1,196.9
+     - +157.2 (FF)
    * - APB outputs
-     - +4,055.9
-     - +29.8 (FF)
-     - +2,709.4
-     - +28.2 (FF)
+     - +4,038.5
+     - +31.5 (FF)
+     - +2,699.5
+     - +26.1 (FF)
    * - ``smp_rst_n``, ``apb_presetn``
-     - +846.6
+     - +846.4
      - not checked
-     - +324.4
+     - +355.6
      - not checked
    * - ``scan_in``
-     - +1,806.6
+     - +1,810.6
      - not checked
-     - +1,737.3
-     - +11.6 (FF)
+     - +1,736.8
+     - +11.8 (FF)
    * - ``scan_out``
      - not checked
-     - +57.5 (FF)
-     - +1,473.1
-     - +74.7 (FF)
+     - +70.7 (FF)
+     - +1,462.7
+     - +129.4 (FF)
 
-The lane input setup at SS is open on six inputs of tiles 3 and 7 (see Special cases). ``test_mode`` and ``scan_en`` are held constant in both modes and are not timed (see Shift mode).
+The lane inputs meet their setup at SS against the tile's timing model but not in flat timing across both levels (see Special cases). ``test_mode`` and ``scan_en`` are held constant in both modes and are not timed (see Shift mode).
 
 Shift mode
 ==========
@@ -405,7 +405,7 @@ The limit is 3% static drop per rail at 1.25 times the higher of the functional 
      - func 0.31% (VDD) and 0.42% (VSS) at 36.48 mW, shift 0.06% and 0.08% at 7.53 mW
    * - top
      - 1.8% (11.3 mV at 0.63 V)
-     - TOP_SIGNOFF_IR
+     - 0.93% (VDD) and 0.70% (VSS), each tile at 19.51 mW
      - func 0.52% (VDD) and 0.77% (VSS) at 301.03 mW, shift 0.34% and 0.37% at 72.42 mW
 
 The project's maps run at TT and 0.7 V with the armed activity of every lane, each tile's load spread along its straps as the tile's own maps give it, where sign-off puts each tile's load at the middle of its straps.
@@ -479,7 +479,7 @@ The sample inputs' budgets carry the 5% derates that the top applies across its 
 Special cases
 =============
 
-The following hold for the views of make signoff run 2 and are open at the top's sign-off.
+The following hold for the views of make signoff run 4. The top's sign-off passes every check, so both items below are open only in the project's flat timing across both levels, which times each tile from its own netlist and parasitics where sign-off reads the tile's timing model.
 
 .. list-table::
    :header-rows: 1
@@ -488,16 +488,8 @@ The following hold for the views of make signoff run 2 and are open at the top's
      - figure
      - effect on integration
    * - lane input setup at SS
-     - -1.5 ps on ``lane3_data[614]``, and -1.4 to -0.1 ps on five more inputs of tiles 3 and 7
-     - the interpolator's 400 ps budget is not yet met on these six inputs
-   * - T7 to T8 setup at SS
-     - -1.6 ps from lane 0's T7 register (``lane[0].u_capture.a_last[1]_reg``) into two merge registers
+     - -15.2 ps on ``lane1_data[614]`` in flat timing, with lane inputs of tiles 1, 4 and 5 on every failing path that it reports (total negative slack -770.8 ps). The top's sign-off reads +10.4 ps on the same input.
+     - the interpolator's 400 ps budget is met against the tile's timing model but not yet in flat timing
+   * - hold at FF from a tile's status output
+     - -4.1 ps from ``u_tile4/sts_mean[42]`` to ``status_data[44]_reg`` in flat timing, +9.9 ps in the top's sign-off
      - none at the ports
-   * - hold at FF into an event port register
-     - -1.9 ps from ``u_merge.t9_hit[12]_reg`` to ``evt_data[76]_reg``, in both modes
-     - ``evt_data[76]`` is not assured at FF until the path is repaired. The port timing above is not affected.
-   * - scan outputs of tile 0 without a port buffer
-     - ``scan_out[0]`` to ``scan_out[7]`` are driven by tile 0's own output pins
-     - none beyond the shift timing above, which includes the tile's drive of the port load
-
-The crossings and clocks checks of that sign-off fail only because their pending rows, written for top flow run 12, no longer cover a miss.

@@ -324,7 +324,7 @@ On the global route of make signoff run 2's placement (placement parasitics), th
 
 The trunk and the own tree are balanced on placement parasitics, and routing moves them. In top flow run 12 the router took each of the trunk's 137 um runs on M5 or on M7, and the routed tiles' clock pins spread from 435.5 ps (tile 0) to 477.0 ps (tile 2) at SS, where the lane inputs' setup followed each tile's pin (-38.4 ps at tile 0, -0.6 ps at tile 2). Its 108 event port registers lay up to 54 ps before the sample mean, against the 45.15 ps that sign-off allows. The post-route ECO therefore measures both on the routed extraction at SS and balances them before its repair: each tile whose clock pin is more than 13 ps (half a BUFx4) before a target gets a BUFx4 before its tile buffer, and each event port register more than 13 ps before the mean gets one in its own clock branch, one buffer a round and measured again after each. The lane inputs count from the mean, and in run 12 their setup at SS changed by 0.91 ps for each ps of the tile's pin and was -0.6 ps with the pin 25.3 ps before the mean less the tile model's insertion (153.7 ps at SS), With the target at the mean less the insertion less 5 ps, make signoff run 2 read the lane inputs at -1.5 ps at SS, about 20 ps below that slope, so the target is now the mean less the insertion plus 15 ps. A first form of the step took the latest tile plus 15 ps as its target. On run 12's routed database before its ECO that took the tiles' pins from 437.3 to 488.3 ps to 498.3 to 516.3 ps with 11 buffers and the event registers to 650.0 to 668.8 ps against a mean of 660.5 ps with 23 (a trial of the ECO's first steps on that database), but on a later routing of the new grid the tiles' pins lay at 374.7 to 443.5 ps, and the latest tile plus 15 ps left them about 45 ps short of the mean less the insertion.
 
-The first ECO round times its balance buffers' new nets and its own repairs without parasitics, repairs setup in func mode only, and routes every net again. In make signoff run 3 its routed top missed in three classes that its session had not seen or not repaired: setup at SS on the status paths from tiles 0 and 7 (-37.0 ps), hold at every corner on three event registers behind the balance buffers (-9.7 ps), and setup in shift mode on the bound from lane 7's arm synchroniser into its T7 registers (-12.5 ps). A second round (stage 5_4_eco_final) therefore repairs the routed top on the extraction of the first round's routing, with both modes in its session. It first moves the lane select's hold in shift mode off the holding register's D pins, where the clock stage's hold repair had put 39 hold cells that the tiles' status paths share (removing them took the select's hold at FF in shift mode from +21.5 to +3.9 ps), onto the three select registers' outputs: the cells that drive a D pin alone are removed, and each select output gets BUFx2 stages until its hold at FF has 10 ps of margin (one each on run 3's database: the select's hold at FF from +3.9 to +13.2 ps, its func bound of 1,806 ps from 219.6 to 197.2 ps of slack). Since its repair removes no buffer, so that the hold cells stay, it then removes the placement buffers that drive a single pin within 5 um, on setup paths within 30 ps of their requirement at SS in either mode from a register or tile pin to a register of the top (71 on run 3's database; the worst status path ran through two of them, 45.7 ps, and the worst path into a T7 register through four, 83.5 ps). It then repairs setup in func mode with 20 ps of margin and in shift mode with 10 ps, by sizing and new buffers with no buffer removed, and hold in both modes with 10 ps, and routes again. The lane inputs are left out of its setup repair, since the flow's sessions read them about 33 ps below sign-off (-22.0 ps against +10.9 ps in run 3) and only their port buffers could change. On run 3's routed top, without the buffer removal, it gave setup at SS of -11.1 ps on four endpoints from tiles 0 and 3, which its session had read at +28.7 ps before routing, and hold at FF of -2.3 ps on one tile's reset pin (top ECO trial 3); with it, every check of slack passed in sign-off: func setup +8.0 ps at SS (T7 to T8), the status paths +30.9 ps, the T7 registers +23.5 ps, hold +8.9 ps at FF and shift setup +20.1 ps (top ECO trial 4). The clock stage still pads the lane select's shift hold at the holding register's D pins, where the select's five hold buffers no longer cover the 170 ps delay of the holding register's clock.
+The first ECO round times its balance buffers' new nets and its own repairs without parasitics, repairs setup in func mode only, and routes every net again. In make signoff run 3 its routed top missed in three classes that its session had not seen or not repaired: setup at SS on the status paths from tiles 0 and 7 (-37.0 ps), hold at every corner on three event registers behind the balance buffers (-9.7 ps), and setup in shift mode on the bound from lane 7's arm synchroniser into its T7 registers (-12.5 ps). A second round (stage 5_4_eco_final) therefore repairs the routed top on the extraction of the first round's routing, with both modes in its session. It first moves the lane select's hold in shift mode off the holding register's D pins, where the clock stage's hold repair had put 39 hold cells that the tiles' status paths share (removing them took the select's hold at FF in shift mode from +21.5 to +3.9 ps), onto the three select registers' outputs: the cells that drive a D pin alone are removed, and each select output gets BUFx2 stages until its hold at FF has 10 ps of margin (one each on run 3's database: the select's hold at FF from +3.9 to +13.2 ps, its func bound of 1,806 ps from 219.6 to 197.2 ps of slack). Since its repair removes no buffer, so that the hold cells stay, it then removes the placement buffers that drive a single pin within 5 um, on setup paths within 30 ps of their requirement at SS in either mode from a register or tile pin to a register of the top (71 on run 3's database; the worst status path ran through two of them, 45.7 ps, and the worst path into a T7 register through four, 83.5 ps). It then repairs setup in func mode with 20 ps of margin and in shift mode with 10 ps, by sizing and new buffers with no buffer removed, and hold in both modes with 10 ps, and routes again. The lane inputs are left out of its setup repair, since the flow's sessions read them about 33 ps below sign-off (-22.0 ps against +10.9 ps in run 3) and only their port buffers could change. On run 3's routed top, without the buffer removal, it gave setup at SS of -11.1 ps on four endpoints from tiles 0 and 3, which its session had read at +28.7 ps before routing, and hold at FF of -2.3 ps on one tile's reset pin (top ECO trial 3); with it, every check of slack passed in sign-off: func setup +8.0 ps at SS (T7 to T8), the status paths +30.9 ps, the T7 registers +23.5 ps, hold +8.9 ps at FF and shift setup +20.1 ps (top ECO trial 4). Make signoff run 4 rebuilt that database byte for byte, and the top's sign-off passed on it. The clock stage still pads the lane select's shift hold at the holding register's D pins, where the select's five hold buffers no longer cover the 170 ps delay of the holding register's clock.
 
 The APB outputs' hold is counted from the register nearest the APB clock's mean arrival. Sign-off picks that register at FF alone, while the flow's sessions pick one register for both corners, and run 12's flow read ``apb_prdata[10]`` at +18.4 ps of hold at FF where sign-off read -2.5 ps: the ungated read data registers are clocked about 43 ps before the mean at FF. These outputs have over 2.5 ns of setup, so after its hold repair the ECO puts a hold buffer (HB1xp67) before each APB output whose hold at FF reads under 30 ps in its own session. On run 12's routed database this padded 15 of the 34 outputs and left every one at +30.2 ps or more there (the same trial, without the ECO's repairs).
 
@@ -662,6 +662,8 @@ The tile's ports are budgeted against the top as follows.
      - The top's 2.0 ns plus about 600 ps for the buffered route of about 800 um from the north ports to tile 7 leaves 5000 - 2600 - 150 = 2,250 ps in the tile.
 
 The top times the lane inputs from the mean clock arrival of its own sample flip-flops, which its tree delays to the tiles' leaves, to each tile's clock pin, where the tile's timing model carries the rest. The reference pin takes the late derate and the tile pin the early derate for setup, and the reverse for hold, and the top gets no common-path credit across the reference pin, while in the tile's own timing the reference and the port registers share the tile's short tree. The tile's budgets must therefore carry 5% of both of the top's insertions beyond what the tile sees. On top flow run 11's tree this cost 45.7 ps of setup at SS (``smp_data[5]``: +14.3 ps in the tile's sign-off, -31.4 ps in the top's) and 43.4 ps of hold at FF (the top's lane input hold was +16.6 ps with a budget of -60 ps). The budgets are 430 + 45 = 475 ps and -45 ps. With both budgets in the tile, its hold repair can pad an input for FF only as far as the top's setup at SS allows, and the window is met inside the tile. Flat timing sees in addition 5% of the tile's own paths, which the timing model leaves out (``write_timing_model`` writes no derate), and which the tile's own timing against these budgets already holds. In tile flow run 11, at global route, ``smp_data[5]`` had +58.8 ps of setup at SS and +41.4 ps of hold at FF against the new budgets. The top's sign-off of top flow run 12 still reads the lane inputs at -38.4 ps at SS: its reference, the sample register nearest the mean arrival of the top's 694 sample registers, lies 74 ps after the tiles' clock pins plus their models' insertion, where in top flow run 11 it lay at it, and the 90 status registers, clocked 150 ps late, raise that mean by 34 ps. The budgets hold for the derates, and the reference's place is a matter of the top's tree.
+
+The timing model has a second gap. ``write_timing_model`` gives each arc the tile's latest path at its corner. For the setup check at an input that is the latest capture clock inside the tile, and for a clock-to-output arc the latest launch, so the top reads setup at a tile input and hold from a tile output later than flat timing does. In make signoff run 4 flat timing read the lane inputs at -15.2 ps of setup at SS, where the top's sign-off read +10.0 ps, and hold from ``u_tile4/sts_mean[42]`` into the status holding register at -4.1 ps at FF, where sign-off read +9.9 ps. At FF the model's arc for that output is 202.6 ps against 185.5 ps on the tile's shortest path (top ECO trial 5). Flat timing read the lane inputs' hold at FF at +38.7 ps, so the window leaves room for a hold budget that gives up padding whose delay at SS is about three times its delay at FF. That has not been run.
 
 The budgets of -60 ps and 430 ps left the window to the tile's hold repair, which padded each sample input with three or four HB4xp67 cells (about 29 ps each at FF and 85 ps at SS). The tile's own setup slack on these inputs fell from 233.6 ps (tile flow run 9) to 10.6 ps at global route (tile flow run 10), and the top's sign-off of top flow run 11 read lane input setup at SS as -31.4 ps on 8 inputs. Runs of the tile's clock and global route stages from tile flow run 10's placement, with other budgets and cells (the first row from the same placement in a make signoff attempt that stopped at the tile's global route):
 

@@ -284,5 +284,23 @@ Runs
      - 0
      - 0 router markers
      - see runs/top_eco_trial_5.rst
+   * - tile flow run 14
+     - tile
+     - GDS and views, signed off and ``--release`` passed (make signoff run 4)
+     - +4.0, extracted (sign-off)
+     - 0
+     - +33.7 SS, +13.0 FF; shift +6.5 FF (sign-off)
+     - 0
+     - 0 router markers
+     - 7,973 um2 of cells, 61% of the core, equal to tile flow run 13
+   * - top flow run 15
+     - top
+     - GDS after two post-route ECO rounds, signed off (make signoff run 4)
+     - +8.0, extracted (sign-off)
+     - 0
+     - +8.9 FF in both modes (sign-off)
+     - 0
+     - 0 router markers
+     - 117,679 um2 of cells with the tiles, 82% of the core; see runs/make_signoff_4.rst
 
 WNS and TNS are setup at SS in func mode with 5% derates and the locked uncertainty. Each run that decided something has a record in this folder, titled by the run.

@@ -18,17 +18,17 @@ trg_tile,wire_length_um,324523
 trg_top,bench_lane_gbps,212.6
 trg_top,bench_loop_latency_cycles,8
 trg_top,bench_trigger_latency_cycles,11
-trg_top,cell_area_um2,6927.42
+trg_top,cell_area_um2,6917.19
 trg_top,core_area_um2,143506
 trg_top,die_area_um2,146170
 trg_top,excepted_endpoints,16288
 trg_top,exceptions,28
-trg_top,hold_slack_ns,-0.009715
+trg_top,hold_slack_ns,0.008943
 trg_top,max_delays_ns,10.559
 trg_top,period_ns,0.903
-trg_top,power_mw,167.536
-trg_top,setup_slack_ns,-0.03702
+trg_top,power_mw,167.532
+trg_top,setup_slack_ns,0.008006
 trg_top,synth_cells,24249
 trg_top,timed_endpoints,37140
 trg_top,trigger_latency_spread,0
-trg_top,wire_length_um,930500
+trg_top,wire_length_um,930512
