@@ -181,7 +181,7 @@ The plan of Tartan-TRG was reviewed against the requirements by working concrete
      - Five mutants survive: the status request's hold term, lane 1's shift phase input, phase 3 of the divider, two terms of the lowest-match tree and one term of the gain shift.
      - The bench checks each status read against the model at its capture cycle, counts every tile's clock edges in shift mode, puts two marker matches in one hunting word, and reaches gain 14 at mean 0.
      - mutants
-     - passes: 50 of 50 caught at each level (both sign-offs of make signoff run 3)
+     - passes: 50 of 50 caught at each level (both sign-offs of make signoff run 4)
    * - R29
      - moderate
      - The tile's hold at FF is +5.1 ps (shift) and +6.2 ps (func), and flat timing reads hold inside a tile 4 to 6 ps worse than the tile alone.

@@ -140,4 +140,4 @@ Both flat timing misses come from the tile's timing model (top ECO trial 5). Its
 Time
 ====
 
-Tile flow and views 20:10 to 20:50, tile sign-off 20:51 to 21:06 and four-state runs 20:51 to 20:56 beside the top's flow 20:51 to 22:19 (the tile's ``--release`` run 21:21 to 21:36 beside it, outside the make target), top sign-off 22:19 to its kill at 22:26 with the project's checks beside it to 23:16, the top's sign-off again 23:25 to 00:06, the top's ``--release`` run from 00:11.
+Tile flow and views 20:10 to 20:50, tile sign-off 20:51 to 21:06 and four-state runs 20:51 to 20:56 beside the top's flow 20:51 to 22:19 (the tile's ``--release`` run 21:21 to 21:36 beside it, outside the make target), top sign-off 22:19 to its kill at 22:26 with the project's checks beside it to 23:16, the top's sign-off again 23:25 to 00:06, the top's ``--release`` run 00:11 to 00:57 (2026-12-22): SIGNOFF PASS, 30 checks passed, the record among them.

@@ -80,4 +80,4 @@ The six buffers of the table are gone from the final netlist of the trial. The r
      - the same
      - the same
 
-The T7 to T8 paths lost 10 ps against trial 3 through the routing of every net again, which the round still does; they keep +8.0 ps. The removal changes no hold cell, and the hold repairs after it left every hold check at +8.9 ps or more. The round times the nets that it changes with the wire load model of the library (EST-0027), since its session holds the extraction of the first round and no estimate; the lengths of those nets are a few microns.
+The T7 to T8 paths lost 10 ps against trial 3 through the routing of every net again, which the round still does; they keep +8.0 ps. The removal changes no hold cell, and the hold repairs after it left every hold check at +8.9 ps or more. The round times the nets that it changes with the wire load model of the library (EST-0027), since its session holds the extraction of the first round and no estimate; the lengths of those nets were not measured.
