@@ -28,9 +28,13 @@ set outside [at_mean_arrival clk]
 # plus 30 ps for its strip buffer and 45 ps for the derates, and the hold
 # budget covers the derates at FF, so that the tile's hold repair can pad no
 # input past what the top's setup leaves.
+# With a hold budget of -45 ps, flat timing of make signoff run 4 read the
+# lane inputs at +38.7 ps of hold at FF and -15.2 ps of setup at SS, through
+# three HB4xp67 cells of about 36 ps each at FF and 90 ps at SS. The hold
+# budget of -25 ps gives up 20 ps of that hold, about 50 ps at SS.
 set lane_inputs [get_ports {smp_data[*] smp_valid}]
 set_input_delay {*}$outside -max 475 $lane_inputs
-set_input_delay {*}$outside -min -45 $lane_inputs
+set_input_delay {*}$outside -min -25 $lane_inputs
 
 # reset from the top's restart sequencer
 # Its register sits in the spine beside the tile. 60 ps clock to output, 100 ps

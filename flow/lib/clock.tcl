@@ -23,7 +23,7 @@ repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -repair_tns 100 -setup_margin 30
 # The kit's hold buffers (HB*, which the *xp* pattern of dont_use bars) give
 # several times a BUFx2's delay for their area. The tile's lane inputs need
-# about 45 ps at FF each (their hold budget): with BUFx2 alone and 60 ps, hold repair
+# tens of ps at FF each (their hold budget): with BUFx2 alone and 60 ps, hold repair
 # inserted 7,939 buffers at the west edge, and global routing overflowed on
 # 1,974 edges.
 unset_dont_use [get_lib_cells HB*]
