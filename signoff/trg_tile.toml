@@ -24,7 +24,7 @@ reason = "scan flip-flops are swapped in and stitched by placement after synthes
 [[timing.port]]
 name = ["smp_data*", "smp_valid"]
 modes = ["func"]
-input_ns = [-0.045, 0.475]
+input_ns = [-0.025, 0.475]
 
 [[timing.port]]
 name = ["rst_n"]
