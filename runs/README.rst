@@ -284,6 +284,15 @@ Runs
      - 0
      - 0 router markers
      - see runs/top_eco_trial_5.rst
+   * - top ECO trial 6
+     - top
+     - the second post-route ECO round as committed in 5d5f94a, at 8 threads, on top flow run 14's routed database; final stage, sign-off's slack and electrical checks
+     - +2.6, extracted (sign-off's slack check)
+     - 0
+     - +9.1 FF (sign-off's slack check)
+     - 0
+     - 0 router markers
+     - database equal to top ECO trial 5's; see runs/top_eco_trial_5.rst
    * - tile flow run 14
      - tile
      - GDS and views, signed off and ``--release`` passed (make signoff run 4)

@@ -60,3 +60,8 @@ The round inserted 57 hold buffers (33 in trial 4); 0 router markers.
      - -15.2 ps
 
 The derate closes the hold gap from the tiles' outputs. The status setup lost 5 ps to the new hold buffers and stays met. The lane inputs are still open in flat timing: their hold at FF has 37.3 ps in flat timing, so the tile's lane input hold budget could give up padding whose delay at SS is larger than at FF. That needs a tile rerun and was not tried.
+
+Top ECO trial 6
+===============
+
+The round as committed in 5d5f94a, with the derate in the flow, was run again on the same input at 8 threads, the flow's thread count, followed by the final stage and ``signoff run signoff/trg_top.toml --only slack,electrical``. Its database after the round equals trial 5's byte for byte, and so do its 57 hold buffers and sign-off figures (setup +2.6 ps at SS, hold +9.1 ps at FF, shift setup +11.4 ps).
