@@ -139,7 +139,7 @@ The plan of Tartan-TRG was reviewed against the requirements by working concrete
      - The lane inputs miss setup at SS by 31.4 ps at the top, and flat timing reads -57.7 ps: the tile's -60 ps hold budget made its hold repair pad each input with up to four HB cells, whose SS delay the top's setup did not have, since the top counts these inputs across its derated tree with no common-path credit at the reference.
      - The tile's budgets carry the top's derates measured on its tree, 475 ps and -45 ps (specification, section Port paths), so that the tile's own hold repair is bounded by the top's setup. Flat timing also sees the tile's internal derate, which the tile's own timing against its budgets holds.
      - top sign-off, slack; flat timing
-     - the top's lane inputs pass at SS, +10.0 ps (make signoff run 4, the balance aiming at the mean less the insertion plus 15 ps); flat timing reads the same inputs at -15.2 ps at SS, since it derates the tile's own paths apart and the tile's timing model carries each input's check as one arc of the tile's latest path, while their hold at FF has +38.7 ps in flat timing; listed in signoff/pending (flat_timing)
+     - the top's lane inputs pass at SS, +10.0 ps (make signoff run 4, the balance aiming at the mean less the insertion plus 15 ps); flat timing reads the same inputs at -15.2 ps at SS, since it derates the tile's own paths apart and the tile's timing model carries each input's check as one arc of the tile's latest path, while their hold at FF has +38.7 ps in flat timing; listed in signoff/pending (flat_timing). With the tile's hold budget at -25 ps (make signoff run 5) the top's sign-off reads them at +37.3 ps at SS and flat setup at SS passes (+1.1 ps at worst, on another path), but the lane inputs of tiles 3 and 0 miss hold at FF by up to 2.2 ps in the top's sign-off and 3.4 ps in flat timing, after the last ECO round's routing spread the tiles' clock pins over 30.5 ps at FF; open
    * - R22
      - moderate
      - The sample clock reaches the tiles' pins at about 590 ps at SS against the 350 ps planned, so each 5% derate costs about 37 ps at every tile port and at the event port.
@@ -163,7 +163,7 @@ The plan of Tartan-TRG was reviewed against the requirements by working concrete
      - Flat timing reads -721.7 ps on the scan inputs of tiles 4 to 7 through one HB4xp67 cell at 3.3 ns, which neither sign-off shows.
      - The cause was an unbuffered 789 um scan route with 6.2 ns of slew at the tile pin, which the tile's model passed without a limit. The models now carry the kit's slew limit and the top's own model the scan setup arcs. Flat timing fails on any clock gate that passes no rising edge.
      - flat timing, flat timing trace 1
-     - passes for the scan inputs: flat timing of make signoff run 4 passes in shift mode at every corner (setup +20.1 ps at SS) with no scan input path among its misses; it fails on the lane inputs (-15.2 ps at SS) and on hold from one tile status output (-4.1 ps at FF), listed in signoff/pending (flat_timing)
+     - passes for the scan inputs: flat timing of make signoff run 4 passes in shift mode at every corner (setup +20.1 ps at SS) with no scan input path among its misses; it fails on the lane inputs (-15.2 ps at SS) and on hold from one tile status output (-4.1 ps at FF), listed in signoff/pending (flat_timing). In make signoff run 5 flat timing passes setup at SS (+1.1 ps) and every shift session, and fails hold at FF (-7.2 ps into tile 1's reset, -3.4 ps on lane inputs, -2.5 ps from ``u_tile4/sts_mean[36]`` into ``status_data[38]_reg``, which the top's sign-off reads at +13.6 ps); the reset and lane input misses are the top's sign-off's own
    * - R26
      - moderate
      - The project's top IR maps read 1.90% on VDD against the top's share of 1.8%.

@@ -311,5 +311,23 @@ Runs
      - 0
      - 0 router markers
      - 117,679 um2 of cells with the tiles, 82% of the core; see runs/make_signoff_4.rst
+   * - tile flow run 15
+     - tile
+     - GDS and views with the lane input hold budget at -25 ps, signed off and ``--release`` passed (make signoff run 5)
+     - +8.3, extracted (sign-off); lane inputs +49.5
+     - 0
+     - +33.4 SS, +10.3 FF; shift +6.9 FF (sign-off)
+     - 0
+     - 0 router markers
+     - 7,952 um2 of cells, 60% of the core; 2,006 hold buffers at the tree (2,771 in run 14)
+   * - top flow run 16
+     - top
+     - GDS after two post-route ECO rounds, the second with the tiles' delay arcs derated for hold; sign-off failed on slack (make signoff run 5)
+     - -5.6, extracted (sign-off), 2 endpoints from ``u_tile3/evt_hit``; lane inputs +37.3
+     - -9.0
+     - -4.5 FF on 15 endpoints (``u_tile1/rst_n`` and lane inputs of tiles 0 and 3); shift +10.5 FF (sign-off)
+     - 0
+     - 0 router markers
+     - 117,646 um2 of cells with the tiles, 82% of the core; see runs/make_signoff_5.rst
 
 WNS and TNS are setup at SS in func mode with 5% derates and the locked uncertainty. Each run that decided something has a record in this folder, titled by the run.

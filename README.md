@@ -66,14 +66,17 @@ The shares are 0.6% for the tile and 2.25% for the top at 1.25 times, and 3% for
 
 ## Status
 
-Both levels are signed off. `signoff run` gives SIGNOFF PASS on `trg_tile` (27 checks, with its locked outline) and on `trg_top` (29 checks) in make signoff run 4, and `signoff run --release` gives SIGNOFF PASS on both levels (28 and 30 checks). The project's own flat timing check fails on two classes that the tile's timing model hides from the top's sign-off (see Open), so make signoff run 4 closed with a failure, together with the top's first sign-off, which the kernel killed for memory.
+Release 1.0 is signed off: `signoff run` gives SIGNOFF PASS on `trg_tile` (27 checks, with its locked outline) and on `trg_top` (29 checks) in make signoff run 4, and `signoff run --release` gives SIGNOFF PASS on both levels (28 and 30 checks). The project's own flat timing check fails on two classes that the tile's timing model hides from the top's sign-off (see Open), so make signoff run 4 closed with a failure, together with the top's first sign-off, which the kernel killed for memory.
+
+The head of main is not signed off at the top. Its two changes against the release close those flat timing classes at SS, and make signoff run 5 signs off the tile but fails the top's slack by up to 5.6 ps (see After release 1.0).
 
 The RTL was last changed in commit 0514cc9, after the freeze, for a review finding that the scan shift simulation showed: the shift phases now start low, so no tile sees an extra clock edge when `test_mode` rises. The tile's outline and the top's die are in the specification, sections Tile outline and Top outline. A further RTL change needs a reason from a report, a review or a failing test.
 
 Closed: the specification, the interface, the integration notes and the design review table; the reference model and the self-checking testbench, with no surviving mutant; the RTL of both levels; the constraints of both levels in both modes; both levels from RTL to GDS and views, signed off; the top's slack in both modes at every corner, DRC, LVS, routing, static drop, clocks, crossings and electrical limits, with every port buffered; the scan shift simulation of both final netlists, idle power, SLVT share, the IR maps of both levels and modes, the four-state run and every own check's bad input (make signoff run 4); hand-off views from `make views`; CI (694 s).
 
 Open:
-- Flat timing (flat_timing in signoff/pending), make signoff run 4. Setup at SS -15.2 ps on the lane inputs of tiles 1, 4 and 5, which the top's sign-off reads at +10.0 ps, and hold at FF -4.1 ps from `u_tile4/sts_mean[42]` into `status_data[44]_reg`, which sign-off reads at +9.9 ps. The tile's timing model gives each arc the tile's latest path (202.6 ps from `clk` to `sts_mean[42]` at FF against 185.5 ps on the shortest), and the top derates each of its arcs as one, where flat timing derates the tile's clock and data paths apart. Top ECO trial 5 closed the hold class with the tiles' delay arcs derated at 0.87 early in the ECO's hold repairs (flat hold +9.1 ps at FF, every sign-off slack item met); that is not yet in the flow. The lane inputs have +38.7 ps of hold at FF in flat timing, so a tile lane input hold budget that gives up padding would trade it for setup at SS; that has not been run.
+- Top slack at the head of main (make signoff run 5): func setup -5.6 ps at SS on 2 endpoints, from `u_tile3/evt_hit` into lane 3's T7 registers, and func hold at FF on 15 endpoints, -4.5 ps from `lane[1].u_restart.restart_reg` into `u_tile1/rst_n` and -2.2 ps to -0.1 ps on lane inputs of tiles 3 and 0. After the second ECO round's routing the tiles' clock pins spread over 50.4 ps at SS and 30.5 ps at FF, where the first round had balanced them to 22.8 ps at SS in its own session and run 4 ended at 22.2 ps and 10.9 ps. Both rounds route every net again, the clock nets included, and no session times the last routing. The fix is a last hold and setup repair on sign-off's extraction that keeps the clock nets' wires, as a scripted stage; it has not been written.
+- Flat timing (flat_timing in signoff/pending). In make signoff run 4, setup at SS -15.2 ps on the lane inputs and hold at FF -4.1 ps from `u_tile4/sts_mean[42]` into `status_data[44]_reg`, both from the tile's timing model, which gives each arc the tile's latest path (202.6 ps from `clk` to `sts_mean[42]` at FF against 185.5 ps on the shortest). In make signoff run 5, with the tiles' delay arcs derated at 0.87 early in the second ECO round's hold repair and the tile's lane input hold budget at -25 ps, flat setup at SS passes (+1.1 ps) and flat hold at FF fails at -7.2 ps (`lane[1].u_restart.restart_reg` into tile 1's reset), -3.4 ps on lane inputs of tiles 3 and 0, and -2.5 ps from `u_tile4/sts_mean[36]` into `status_data[38]_reg`, which the top's sign-off reads at +13.6 ps. The reset and lane input misses are those of the top's sign-off, and the status class is back at a small miss.
 
 Weaknesses found and not yet addressed:
 - `scan_en` reaches the top's last scan enable through a chain of about 80 buffers at 7.4 ns at SS, and 8.5 ns at tile 7's last flip-flop. Both modes hold it constant, so no mode times it, and Tartan-TRG integration asks for 10 ns before `test_clk` starts. The divider's recovery from `test_mode` is not timed either.
@@ -88,11 +91,33 @@ Weaknesses found and not yet addressed:
 
 ## Release 1.0
 
-Release 1.0 is the design and flow of commit 8614f71, with make signoff run 4 (runs/make_signoff_4.rst) from a clean clone with an empty build folder. The commits after it change the make target's order (the project's checks after the top's sign-off, commit 3d3ff4c) and the documents, and no database or figure. Every figure in Targets and results is that run's.
+Release 1.0 is the design and flow of commit 8614f71, with make signoff run 4 (runs/make_signoff_4.rst) from a clean clone with an empty build folder. The commits after it up to adf150b change the make target's order (the project's checks after the top's sign-off, commit 3d3ff4c) and the documents, and no database or figure; the later ones change the design (see After release 1.0). Every figure in Targets and results is that run's.
 
 Signed off: `trg_tile` and `trg_top`, each SIGNOFF PASS under `signoff run --record`. `signoff run --release` gives SIGNOFF PASS with 28 checks on the tile. On the top it gives SIGNOFF PASS with 30 checks, the record among them (00:11 to 00:57 on 2026-12-22, after the top's second sign-off and outside the make target).
 
 Listed in signoff/pending: flat_timing, the project's flat timing check, with func setup -15.2 ps at SS on the lane inputs and func hold -4.1 ps at FF on one status path, both from the tile's timing model, as in Open.
+
+## After release 1.0
+
+Two changes on main address the flat timing misses of make signoff run 4. The second post-route ECO round repairs hold with the tiles' delay arcs derated at 0.87 early, since the tile's timing model carries each clock-to-output arc's latest path (commit 5d5f94a; top ECO trials 5 and 6). The tile's lane input hold budget is -25 ps in place of -45 ps, which gives up 20 ps of the lane inputs' flat hold at FF for about 50 ps of setup at SS (commits 9e55ed3 and 8d7b05b; specification, section Port paths). make signoff run 5 (runs/make_signoff_5.rst) ran at commit 8d7b05b from a clean clone with an empty build folder.
+
+| item | make signoff run 5 | make signoff run 4 (release 1.0) |
+|---|---|---|
+| tile sign-off | SIGNOFF PASS, 27 checks; `--release` SIGNOFF PASS, 28 | the same |
+| tile slack | setup +8.3 ps at SS, lane inputs +49.5 ps; hold +10.3 ps at FF, lane inputs +21.8 ps against -25 ps; shift hold +6.9 ps at FF | setup +4.0 ps on the lane inputs; hold +13.0 ps at FF; shift +6.5 ps |
+| tile power, IR drop | 19.17 mW; 0.16% and 0.21% | 19.51 mW; 0.17% and 0.22% |
+| top sign-off | SIGNOFF FAIL on slack alone, 28 checks passed | SIGNOFF PASS, 29 checks |
+| top slack, func | setup -5.6 ps at SS (2 endpoints from `u_tile3/evt_hit`), status +11.4 ps, lane inputs +37.3 ps; hold +9.9 ps (SS), +8.9 ps (TT), -4.5 ps (FF, 15 endpoints) | setup +8.0 ps, lane inputs +10.0 ps; hold +8.9 ps at FF |
+| top slack, shift | setup +26.7 ps; hold +10.5 ps at FF | +20.1 ps; +8.9 ps |
+| top clocks | event port registers within 15.7 ps of the mean at SS; shift 234.5 ps of 250 ps | 15.2 ps; 180.3 ps |
+| top power, IR drop | 164.3 mW; 0.91% and 0.64% | 167.5 mW; 0.93% and 0.70% |
+| flat timing | FAIL: func SS passes (setup +1.1 ps, the lane inputs not among the 20 worst); func FF hold -7.2 ps into tile 1's reset, -3.4 ps on lane inputs of tiles 3 and 0, -2.5 ps on one status path; func TT and every shift session pass | FAIL: func setup -15.2 ps at SS on the lane inputs, func hold -4.1 ps at FF on one status path |
+| scan shift, both final netlists | PASS, every chain, every tile clock pin on its phase | PASS |
+| SLVT share, idle power | tile 0.94%, top 0.49%; idle 5.8% | 0.93%, 1.51%; 6.7% |
+| IR maps at 1.25 times each map's load | tile 0.38% and 0.51% func; top 0.71% and 0.90% func, shift 0.53% and 0.49% at its own load (not scaled to the functional load) | tile 0.39% and 0.52%; top 0.64% and 0.96% func, 1.76% and 1.94% shift scaled to the functional load |
+| four-state run, `check-faults` | PASS; each of 10 fails on its bad input | PASS; each of 10 fails on its bad input |
+
+The run shows that the hold budget closes the lane inputs' setup in flat timing, and that the top does not yet hold its tiles' clock pins together through its last routing (see Open).
 
 ## Verification
 
