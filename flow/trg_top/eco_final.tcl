@@ -191,4 +191,4 @@ foreach {scene side pins} {
 }
 
 legalise_changed $insts_before
-reroute 5_4_eco_final $insts_before
+reroute 5_4_eco_final $insts_before $nets_before

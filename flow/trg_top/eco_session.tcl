@@ -141,24 +141,44 @@ proc legalise_changed {insts_before} {
 # router without an access point on untouched neighbours' pins (DRT-1231), and
 # a second routing in the same session left 432 shorts and spacing markers
 # (top flow run 7's database).
-proc reroute {stage insts_before} {
+# With nets_before given, a clock net whose pins and whose cells are all as
+# they were keeps its wires, so that the clock balance that the extraction
+# read holds. Routed afresh in make signoff run 5, the second round moved the
+# clock pins of tiles 4 to 7 about 40 ps earlier at SS and spread the eight
+# over 50.4 ps, against 20.0 ps on the first round's extraction.
+proc reroute {stage insts_before {nets_before {}}} {
     set block [ord::get_db_block]
     lassign [eco_snapshot] insts_after nets_after
     set changed 0
+    set moved {}
     dict for {name state} $insts_after {
         if {![dict exists $insts_before $name] || [dict get $insts_before $name] ne $state} {
             incr changed
+            dict set moved $name 1
         }
     }
     set destroyed 0
+    set kept 0
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr destroyed
+        if {[$net getWire] eq "NULL"} continue
+        if {[$net getSigType] eq "CLOCK" && [dict size $nets_before]} {
+            set name [$net getName]
+            set same [expr {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [dict get $nets_after $name]}]
+            foreach iterm [$net getITerms] {
+                if {[dict exists $moved [[$iterm getInst] getName]]} {
+                    set same 0
+                }
+            }
+            if {$same} {
+                incr kept
+                continue
+            }
         }
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
     }
-    puts "eco: $changed instances new, resized or moved; wires of $destroyed nets removed"
+    puts "eco: $changed instances new, resized or moved; wires of $destroyed nets removed, of $kept clock nets kept"
 
     global_route -end_incremental -congestion_report_file $::out/reports/${stage}_congestion.rpt
     global_connect
