@@ -165,6 +165,39 @@ foreach scene {slow slow_shift} {
 # only their port buffers could change, and the repair spent its 1,200
 # iterations on their 2,000 endpoints, leaving the status paths at +3.7 ps
 # against a margin of 20 ps. The exception lives in this session only.
+# The cells of the sample and APB clock trees keep their masters through the
+# repairs. In make signoff run 5 this round's setup repair resized the shared
+# sample trunk (the sample clock's port buffer BUFx12f_L to BUFx12f_SL, the
+# root and one half driver to SLVT), which moved the clock pins of tiles 4
+# to 7 about 38 ps earlier at SS, spread the eight pins to 50.4 ps and left
+# top setup at -5.6 ps and FF hold at -4.5 ps. The first round resizes no
+# clock cell. Each instance outside the tiles that drives a clock net is
+# marked dont_touch here and released after the repairs, and a master that
+# changed all the same stops the run.
+proc clock_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                lappend cells $inst [[$inst getMaster] getName]
+                break
+            }
+        }
+    }
+    return $cells
+}
+set clock_cells [clock_cells]
+if {![llength $clock_cells]} {
+    error "eco_final: no cell drives a clock net"
+}
+foreach {inst master} $clock_cells {
+    $inst setDoNotTouch 1
+}
+puts "eco_final: [expr {[llength $clock_cells] / 2}] clock tree cells held at their masters through the repairs"
+
 sta::set_cmd_scene [sta::find_scene slow]
 set_false_path -setup -from [get_ports {lane*_data[*] lane*_valid}]
 repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal
@@ -178,6 +211,17 @@ sta::set_cmd_scene [sta::find_scene slow]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 
 set shift_setup [func_setup_slack]
+set resized 0
+foreach {inst master} $clock_cells {
+    $inst setDoNotTouch 0
+    if {[[$inst getMaster] getName] ne $master} {
+        puts "eco_final: clock tree cell [$inst getName] changed from $master to [[$inst getMaster] getName]"
+        incr resized
+    }
+}
+if {$resized} {
+    error "eco_final: $resized clock tree cells changed their masters in the repairs"
+}
 puts [format "eco_final: func setup at the slow corner %.1f ps before the shift repairs, %.1f ps after" $func_setup $shift_setup]
 report_corners 5_4_eco_final.repaired
 report_modes 5_4_eco_final.repaired {slow fast slow_shift fast_shift}
