@@ -329,5 +329,32 @@ Runs
      - 0
      - 0 router markers
      - 117,646 um2 of cells with the tiles, 82% of the core; see runs/make_signoff_5.rst
+   * - top ECO trial 7
+     - top
+     - the second post-route ECO round of commit 708b9c7 (wires of unchanged clock nets kept), at 4 threads, on top flow run 16's first-round database; final stage
+     - -5.0, flow's extraction, ``u_tile3/evt_hit[2]``
+     - 
+     - -1.4 FF (flow's extraction)
+     - 
+     - 
+     - tiles' clock pins spread 48.9 ps at SS; the round's setup repair resized the sample trunk to SLVT; see runs/top_eco_trial_7.rst
+   * - top ECO trial 8
+     - top
+     - the second post-route ECO round of commit e08479a (clock tree cells dont_touch through the repairs), at 4 threads, on the same input; stopped with its machine before the final stage
+     - +23.3 in the round's own view after its repairs
+     - 
+     - 
+     - 
+     - 0 after detailed routing
+     - 1,902 clock cells held, 38 cells changed; see runs/top_eco_trial_7.rst
+   * - make signoff run 6
+     - both
+     - ``make signoff`` at commit 708b9c7 from a fresh clone; stopped with its machine in the top's first ECO round, no result
+     - 
+     - 
+     - 
+     - 
+     - 
+     - no figure kept
 
 WNS and TNS are setup at SS in func mode with 5% derates and the locked uncertainty. Each run that decided something has a record in this folder, titled by the run.
