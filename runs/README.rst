@@ -356,5 +356,23 @@ Runs
      - 
      - 
      - no figure kept
+   * - tile flow run 16
+     - tile
+     - GDS and views, signed off (make signoff run 7); equal to tile flow run 15
+     - +8.3, extracted (sign-off)
+     - 0
+     - +6.9 FF in shift, the worst (sign-off)
+     - 0
+     - 0 router markers
+     - 7,896 um2 of cells; see runs/make_signoff_7.rst
+   * - make signoff run 7
+     - both
+     - ``make signoff`` at commit e08479a from a fresh clone; tile signed off, stopped in the top's detailed route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every stage 1.7 to 3.3 times run 5's time on its machine; see runs/make_signoff_7.rst
 
 WNS and TNS are setup at SS in func mode with 5% derates and the locked uncertainty. Each run that decided something has a record in this folder, titled by the run.

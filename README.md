@@ -68,14 +68,14 @@ The shares are 0.6% for the tile and 2.25% for the top at 1.25 times, and 3% for
 
 Release 1.0 is signed off: `signoff run` gives SIGNOFF PASS on `trg_tile` (27 checks, with its locked outline) and on `trg_top` (29 checks) in make signoff run 4, and `signoff run --release` gives SIGNOFF PASS on both levels (28 and 30 checks). The project's own flat timing check fails on two classes that the tile's timing model hides from the top's sign-off (see Open), so make signoff run 4 closed with a failure, together with the top's first sign-off, which the kernel killed for memory.
 
-The head of main is not signed off at the top. Its two changes against the release close those flat timing classes at SS, and make signoff run 5 signs off the tile but fails the top's slack by up to 5.6 ps (see After release 1.0).
+The head of main is not signed off at the top. Its two changes against the release close those flat timing classes at SS, and make signoff run 5 signs off the tile but fails the top's slack by up to 5.6 ps (see After release 1.0). The head's second ECO round holds the clock tree cells at their masters, which addresses that miss at its cause and has not yet been through the top's sign-off (see Open).
 
 The RTL was last changed in commit 0514cc9, after the freeze, for a review finding that the scan shift simulation showed: the shift phases now start low, so no tile sees an extra clock edge when `test_mode` rises. The tile's outline and the top's die are in the specification, sections Tile outline and Top outline. A further RTL change needs a reason from a report, a review or a failing test.
 
 Closed: the specification, the interface, the integration notes and the design review table; the reference model and the self-checking testbench, with no surviving mutant; the RTL of both levels; the constraints of both levels in both modes; both levels from RTL to GDS and views, signed off; the top's slack in both modes at every corner, DRC, LVS, routing, static drop, clocks, crossings and electrical limits, with every port buffered; the scan shift simulation of both final netlists, idle power, SLVT share, the IR maps of both levels and modes, the four-state run and every own check's bad input (make signoff run 4); hand-off views from `make views`; CI (694 s).
 
 Open:
-- Top slack at the head of main (make signoff run 5): func setup -5.6 ps at SS on 2 endpoints, from `u_tile3/evt_hit` into lane 3's T7 registers, and func hold at FF on 15 endpoints, -4.5 ps from `lane[1].u_restart.restart_reg` into `u_tile1/rst_n` and -2.2 ps to -0.1 ps on lane inputs of tiles 3 and 0. After the second ECO round's routing the tiles' clock pins spread over 50.4 ps at SS and 30.5 ps at FF, where the first round had balanced them to 22.8 ps at SS in its own session and run 4 ended at 22.2 ps and 10.9 ps. Both rounds route every net again, the clock nets included, and no session times the last routing. The fix is a last hold and setup repair on sign-off's extraction that keeps the clock nets' wires, as a scripted stage; it has not been written.
+- Top slack at the head of main (make signoff run 5): func setup -5.6 ps at SS on 2 endpoints, from `u_tile3/evt_hit` into lane 3's T7 registers, and func hold at FF on 15 endpoints, -4.5 ps from `lane[1].u_restart.restart_reg` into `u_tile1/rst_n` and -2.2 ps to -0.1 ps on lane inputs of tiles 3 and 0. After the second ECO round's routing the tiles' clock pins spread over 50.4 ps at SS and 30.5 ps at FF, where the first round had balanced them to 22.8 ps at SS in its own session and run 4 ended at 22.2 ps and 10.9 ps. The cause is the second round's setup repair, which resized the shared sample trunk (the port buffer, the root and one half driver) to SLVT and moved tiles 4 to 7 about 38 ps earlier at SS; keeping the clock nets' wires through its routing alone left setup at -5.0 ps (top ECO trials 7 and 8, runs/top_eco_trial_7.rst). From commit e08479a the round holds every clock tree cell at its master through its repairs, and read func setup +23.3 ps at SS in its own view on run 5's first-round database; no final database or sign-off of the top has this round yet. make signoff run 7 at e08479a signed off the tile with run 5's figures and was stopped in the top's detailed route, since every stage took 1.7 to 3.3 times as long as in run 5 on its machine (runs/make_signoff_7.rst).
 - Flat timing (flat_timing in signoff/pending). In make signoff run 4, setup at SS -15.2 ps on the lane inputs and hold at FF -4.1 ps from `u_tile4/sts_mean[42]` into `status_data[44]_reg`, both from the tile's timing model, which gives each arc the tile's latest path (202.6 ps from `clk` to `sts_mean[42]` at FF against 185.5 ps on the shortest). In make signoff run 5, with the tiles' delay arcs derated at 0.87 early in the second ECO round's hold repair and the tile's lane input hold budget at -25 ps, flat setup at SS passes (+1.1 ps) and flat hold at FF fails at -7.2 ps (`lane[1].u_restart.restart_reg` into tile 1's reset), -3.4 ps on lane inputs of tiles 3 and 0, and -2.5 ps from `u_tile4/sts_mean[36]` into `status_data[38]_reg`, which the top's sign-off reads at +13.6 ps. The reset and lane input misses are those of the top's sign-off, and the status class is back at a small miss.
 
 Weaknesses found and not yet addressed:
