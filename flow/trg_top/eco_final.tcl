@@ -18,6 +18,7 @@ source flow/trg_top/corners.tcl
 # Setup is repaired by sizing and new buffers, and hold after it in both
 # modes.
 set eco_input 5_3_eco
+set eco_parasitics_first 1
 source flow/trg_top/eco_session.tcl
 
 report_corners 5_4_eco_final.before
@@ -198,8 +199,19 @@ foreach {inst master} $clock_cells {
 }
 puts "eco_final: [expr {[llength $clock_cells] / 2}] clock tree cells held at their masters through the repairs"
 
+# The lane inputs' hold in func mode is repaired last, to 4 ps in place of
+# 10: with the extraction read before the SDC this session reads them 1.5 ps
+# below sign-off (-2.7 ps against -1.2 ps on run 8's final database), and
+# flat timing read them about 1.2 ps below sign-off in make signoff run 5
+# (-3.4 ps against -2.2 ps). Each hold buffer there costs their setup at
+# SS, which has the narrowest window in flat timing (-15.2 ps in make
+# signoff run 4 with three HB4xp67 pads in the tile); sign-off read at
+# least 149.6 ps of setup at SS on every lane input under 10 ps of hold at
+# FF in run 8. The shift mode's lane inputs had over 10 ps there.
+set lane_ports [get_ports {lane*_data[*] lane*_valid}]
 sta::set_cmd_scene [sta::find_scene slow]
-set_false_path -setup -from [get_ports {lane*_data[*] lane*_valid}]
+set_false_path -setup -from $lane_ports
+set_false_path -hold -from $lane_ports
 repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 set func_setup [func_setup_slack]
@@ -209,6 +221,21 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 sta::set_cmd_scene [sta::find_scene slow]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+unset_path_exceptions -hold -from $lane_ports
+proc lane_hold_slack {} {
+    sta::redirect_string_begin
+    report_checks -path_delay min -scenes fast -from $::lane_ports -format end
+    set text [sta::redirect_string_end]
+    if {![regexp -line {^u_tile\d/smp_(?:data\[\d+\]|valid) \(trg_tile\)\s+\S+\s+\S+\s+(-?\d+\.\d+)} $text -> slack]} {
+        error "eco_final: no hold slack on the lane inputs in '$text'"
+    }
+    return $slack
+}
+set lane_hold [lane_hold_slack]
+set buffers_before [llength [[ord::get_db_block] getInsts]]
+repair_timing -hold -hold_margin 4 -max_buffer_percent 5
+puts [format "eco_final: lane inputs' hold at FF %.1f ps before their repair, %.1f ps after, %d cells added" \
+    $lane_hold [lane_hold_slack] [expr {[llength [[ord::get_db_block] getInsts]] - $buffers_before}]]
 
 set shift_setup [func_setup_slack]
 set resized 0

@@ -28,11 +28,37 @@ foreach corner {slow fast} {
 }
 sta::set_cmd_scene [sta::find_scene slow]
 
+# The routed database's parasitics come from a session of their own
+# (extract.tcl), since extraction drops the router's patches.
+proc read_eco_parasitics {} {
+    foreach scene {slow fast slow_shift fast_shift} {
+        read_spef -corner $scene $::out/$::eco_input.spef
+    }
+}
+
+# The port delays count from the register nearest the mean clock arrival
+# (at_mean_arrival), which the SDC picks from the timing at the moment it is
+# read. Sign-off reads the extraction first and picks at each corner alone
+# (evt_data[81]_reg for the sample clock at FF in make signoff run 8). With
+# the SDC read before the extraction, this session read the lane inputs'
+# hold at FF 21 ps better than sign-off on run 8's final database (+19.8 ps
+# against -1.2 ps into u_tile5/smp_data[47]); with the extraction read
+# first, -2.7 ps. With eco_parasitics_first set, the session reads the
+# extraction before the SDC. The first round leaves it unset: its clock
+# balance moves the registers after the SDC is read, and its margins and
+# APB output padding were set on the older reading.
+if {![info exists eco_parasitics_first]} {
+    set eco_parasitics_first 0
+}
+
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
 read_db $out/$eco_input.odb
+if {$eco_parasitics_first} {
+    read_eco_parasitics
+}
 set clock_tree_built 1
 read_constraints $sdc_func
 release_scan_enable
@@ -40,11 +66,8 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 set_dont_use $place_dont_use
-
-# The routed database's parasitics come from a session of their own
-# (extract.tcl), since extraction drops the router's patches.
-foreach scene {slow fast slow_shift fast_shift} {
-    read_spef -corner $scene $out/$eco_input.spef
+if {!$eco_parasitics_first} {
+    read_eco_parasitics
 }
 
 # every instance's master and place, and every net's pins
