@@ -133,13 +133,13 @@ The plan of Tartan-TRG was reviewed against the requirements by working concrete
      - The top misses func setup at SS by 56.3 ps (make signoff run 1): status from tile 7 into the holding register, whose tile registers sat up to 100 um from the tile's east edge before 480 um of spine; T7 to T8 from lanes 0 and 7 after the ECO's rerouting; tile 3's event paths.
      - The tile's ``sts_*`` outputs are budgeted at 600 ps, which holds their register-to-pin part to 276 ps. The setup repair after placement and after the tree keeps 25 ps of margin, the T7 to T8 drift from placement to sign-off. Regions for the T7 registers between tile and merge were tried and removed (global routing did not converge, top clock trial 3).
      - top sign-off, slack
-     - passes: func setup at SS +8.0 ps (T7 to T8, with T7 clocked 44 ps and T8 134 ps late), the status paths +30.9 ps and the T7 registers +23.5 ps in the top's sign-off of make signoff run 4. The status paths missed by 37.0 ps in run 3 through hold cells that the clock stage put at the holding register's D pins for the lane select's hold in shift mode; the second post-route ECO round moves that hold to the select's outputs, removes the placement buffers that drive one pin beside them on paths within 30 ps, and repairs on the routed extraction (top ECO trials 3 and 4)
+     - passes: func setup at SS +8.0 ps (T7 to T8, with T7 clocked 44 ps and T8 134 ps late), the status paths +30.9 ps and the T7 registers +23.5 ps in the top's sign-off of make signoff run 4. The status paths missed by 37.0 ps in run 3 through hold cells that the clock stage put at the holding register's D pins for the lane select's hold in shift mode; the second post-route ECO round moves that hold to the select's outputs, removes the placement buffers that drive one pin beside them on paths within 30 ps, and repairs on the routed extraction (top ECO trials 3 and 4). In make signoff run 5 the second round's setup repair resized the shared sample trunk and func setup missed by 5.6 ps; with the clock tree cells held at their masters through that round (commit e08479a) make signoff run 8 reads +18.2 ps, and top ECO trial 9 +23.3 ps
    * - R21
      - serious
      - The lane inputs miss setup at SS by 31.4 ps at the top, and flat timing reads -57.7 ps: the tile's -60 ps hold budget made its hold repair pad each input with up to four HB cells, whose SS delay the top's setup did not have, since the top counts these inputs across its derated tree with no common-path credit at the reference.
      - The tile's budgets carry the top's derates measured on its tree, 475 ps and -45 ps (specification, section Port paths), so that the tile's own hold repair is bounded by the top's setup. Flat timing also sees the tile's internal derate, which the tile's own timing against its budgets holds.
      - top sign-off, slack; flat timing
-     - the top's lane inputs pass at SS, +10.0 ps (make signoff run 4, the balance aiming at the mean less the insertion plus 15 ps); flat timing reads the same inputs at -15.2 ps at SS, since it derates the tile's own paths apart and the tile's timing model carries each input's check as one arc of the tile's latest path, while their hold at FF has +38.7 ps in flat timing; listed in signoff/pending (flat_timing). With the tile's hold budget at -25 ps (make signoff run 5) the top's sign-off reads them at +37.3 ps at SS and flat setup at SS passes (+1.1 ps at worst, on another path), but the lane inputs of tiles 3 and 0 miss hold at FF by up to 2.2 ps in the top's sign-off and 3.4 ps in flat timing, after the last ECO round's routing spread the tiles' clock pins over 30.5 ps at FF; open
+     - the top's lane inputs pass at SS, +10.0 ps (make signoff run 4, the balance aiming at the mean less the insertion plus 15 ps); flat timing reads the same inputs at -15.2 ps at SS, since it derates the tile's own paths apart and the tile's timing model carries each input's check as one arc of the tile's latest path, while their hold at FF has +38.7 ps in flat timing; listed in signoff/pending (flat_timing). With the tile's hold budget at -25 ps (make signoff run 5) the top's sign-off reads them at +37.3 ps at SS and flat setup at SS passes (+1.1 ps at worst, on another path), but the lane inputs of tiles 3 and 0 miss hold at FF by up to 2.2 ps in the top's sign-off and 3.4 ps in flat timing, after the last ECO round's routing spread the tiles' clock pins over 30.5 ps at FF. In make signoff run 8 the pins spread over 22.0 ps at FF, the top's sign-off reads the lane inputs at +54.6 ps at SS and -1.2 ps at FF (11 inputs of tiles 4 and 5), and flat timing passes both (+8.4 ps setup at SS, +0.9 ps hold at FF); the second round had read that hold at +19.8 ps, since its session picked the inputs' reference register before reading the extraction. From commit c14de8c the round reads the extraction first and repairs the lane inputs' hold to 4 ps: top ECO trial 9 reads them at +3.7 ps at FF in the top's sign-off and +3.1 ps in flat timing, and +52.8 ps at SS; not yet in a make signoff run; open
    * - R22
      - moderate
      - The sample clock reaches the tiles' pins at about 590 ps at SS against the 350 ps planned, so each 5% derate costs about 37 ps at every tile port and at the event port.
@@ -163,7 +163,7 @@ The plan of Tartan-TRG was reviewed against the requirements by working concrete
      - Flat timing reads -721.7 ps on the scan inputs of tiles 4 to 7 through one HB4xp67 cell at 3.3 ns, which neither sign-off shows.
      - The cause was an unbuffered 789 um scan route with 6.2 ns of slew at the tile pin, which the tile's model passed without a limit. The models now carry the kit's slew limit and the top's own model the scan setup arcs. Flat timing fails on any clock gate that passes no rising edge.
      - flat timing, flat timing trace 1
-     - passes for the scan inputs: flat timing of make signoff run 4 passes in shift mode at every corner (setup +20.1 ps at SS) with no scan input path among its misses; it fails on the lane inputs (-15.2 ps at SS) and on hold from one tile status output (-4.1 ps at FF), listed in signoff/pending (flat_timing). In make signoff run 5 flat timing passes setup at SS (+1.1 ps) and every shift session, and fails hold at FF (-7.2 ps into tile 1's reset, -3.4 ps on lane inputs, -2.5 ps from ``u_tile4/sts_mean[36]`` into ``status_data[38]_reg``, which the top's sign-off reads at +13.6 ps); the reset and lane input misses are the top's sign-off's own
+     - passes for the scan inputs: flat timing of make signoff run 4 passes in shift mode at every corner (setup +20.1 ps at SS) with no scan input path among its misses; it fails on the lane inputs (-15.2 ps at SS) and on hold from one tile status output (-4.1 ps at FF), listed in signoff/pending (flat_timing). In make signoff run 5 flat timing passes setup at SS (+1.1 ps) and every shift session, and fails hold at FF (-7.2 ps into tile 1's reset, -3.4 ps on lane inputs, -2.5 ps from ``u_tile4/sts_mean[36]`` into ``status_data[38]_reg``, which the top's sign-off reads at +13.6 ps); the reset and lane input misses are the top's sign-off's own. In make signoff run 8 flat timing passes every func session (setup +8.4 ps at SS, hold +0.9 ps at FF) and shift SS and TT, and fails shift hold at FF by 1.6 ps on the APB read data outputs, counted from a tile register where the top's sign-off counts from its own and reads +15.4 ps; open
    * - R26
      - moderate
      - The project's top IR maps read 1.90% on VDD against the top's share of 1.8%.

@@ -374,5 +374,50 @@ Runs
      - 
      - 
      - every stage 1.7 to 3.3 times run 5's time on its machine; see runs/make_signoff_7.rst
+   * - tile flow run 17
+     - tile
+     - GDS and views, signed off (make signoff run 8); equal to tile flow run 15
+     - +8.3, extracted (sign-off)
+     - 0
+     - +6.9 FF in shift, the worst (sign-off)
+     - 0
+     - 0 router markers
+     - 7,896 um2 of cells; see runs/make_signoff_8.rst
+   * - top flow run 17
+     - top
+     - GDS after two post-route ECO rounds, the second holding the clock tree cells at their masters; sign-off failed on slack alone (make signoff run 8)
+     - +18.2, extracted (sign-off); lane inputs +54.6
+     - 0
+     - -1.2 FF on 11 lane inputs of tiles 4 and 5; shift +9.1 FF (sign-off)
+     - 0
+     - 0 router markers
+     - tiles' clock pins spread 21.1 ps at SS and 22.0 ps at FF; see runs/make_signoff_8.rst
+   * - make signoff run 8
+     - both
+     - ``make signoff`` at commit 77ccfca from a fresh clone, to its closing line in 3 h 51 min; tile SIGNOFF PASS, top SIGNOFF FAIL on slack, flat timing FAIL in shift FF
+     - +18.2 (top)
+     - 0
+     - -1.2 FF (top); flat -1.6 FF in shift
+     - 0
+     - 0 router markers
+     - every other project check passes; see runs/make_signoff_8.rst
+   * - top ECO trial 9
+     - top
+     - the second post-route ECO round of commit c14de8c (extraction read before the SDC, lane inputs' hold repaired to 4 ps), at 8 threads, on top flow run 17's first-round database; final stage and sign-off
+     - +23.3, extracted (sign-off)
+     - 0
+     - +3.7 FF (sign-off, slack 36 of 36); flat +3.1 FF func, -1.7 FF shift
+     - 
+     - 0 router markers
+     - sign-off electrical failed: ``_31794_/Y`` at 23.11 fF of 23.04 fF after the round's routing; levels and record failed for want of a tile sign-off in the trial's folder; see runs/top_eco_trial_9.rst
+   * - top ECO trial 10
+     - top
+     - trial 9 with a repair of the electrical limits at the start of the round; stopped in the round, since the net that failed had 13.3 fF on the round's input extraction, which that repair leaves alone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - no figure kept
 
 WNS and TNS are setup at SS in func mode with 5% derates and the locked uncertainty. Each run that decided something has a record in this folder, titled by the run.

@@ -4,11 +4,11 @@ Tartan-TRG is the PAM4 serial pattern trigger of an oscilloscope's acquisition A
 
 ![Routed tile](doc/images/trg_tile_routed.png)
 
-The routed tile of tile flow run 14 (make signoff run 4), drawn from its GDS by `scripts/gds_image.py` (`make tile-image-routed`): M5 in violet and M6 in cyan (the supply straps), with M2 to M4 beneath. The placed tile in doc/images/trg_tile_placed.png (`make tile-image`) is from tile flow run 8.
+The routed tile of tile flow run 17 (make signoff run 8), drawn from its GDS by `scripts/gds_image.py` (`make tile-image-routed`): M5 in violet and M6 in cyan (the supply straps), with M2 to M4 beneath. The placed tile in doc/images/trg_tile_placed.png (`make tile-image`) is from tile flow run 8.
 
 <img src="doc/images/trg_top_routed.png" alt="Routed top" height="600">
 
-The routed top of top flow run 15 (make signoff run 4, `make top-image`): the eight tiles stacked north to south, the 24 um spine on the east side with its M7 routing (magenta), and the M8 and M9 supply mesh.
+The routed top of top flow run 17 (make signoff run 8, `make top-image`): the eight tiles stacked north to south, the 24 um spine on the east side with its M7 routing (magenta), and the M8 and M9 supply mesh.
 
 ## Targets and results
 
@@ -68,22 +68,22 @@ The shares are 0.6% for the tile and 2.25% for the top at 1.25 times, and 3% for
 
 Release 1.0 is signed off: `signoff run` gives SIGNOFF PASS on `trg_tile` (27 checks, with its locked outline) and on `trg_top` (29 checks) in make signoff run 4, and `signoff run --release` gives SIGNOFF PASS on both levels (28 and 30 checks). The project's own flat timing check fails on two classes that the tile's timing model hides from the top's sign-off (see Open), so make signoff run 4 closed with a failure, together with the top's first sign-off, which the kernel killed for memory.
 
-The head of main is not signed off at the top. Its two changes against the release close those flat timing classes at SS, and make signoff run 5 signs off the tile but fails the top's slack by up to 5.6 ps (see After release 1.0). The head's second ECO round holds the clock tree cells at their masters, which addresses that miss at its cause and has not yet been through the top's sign-off (see Open).
+The head of main is not signed off at the top. make signoff run 8 (commit 77ccfca, runs/make_signoff_8.rst) ran from a clean clone to its closing line in 3 h 51 min: the tile signs off; the top's sign-off passes 28 checks and fails slack on hold at FF alone, -1.2 ps on 11 lane inputs of tiles 4 and 5; flat timing passes every func session and fails hold in shift mode at FF by 1.6 ps on two APB outputs; every other project check passes. Holding the clock tree cells at their masters through the second ECO round (commit e08479a) closed run 5's setup miss: the tiles' clock pins spread 21.1 ps at SS and func setup reads +18.2 ps. Commit c14de8c closes the lane input hold at its cause and passes the top's slack check in top ECO trial 9, which fails one capacitance limit after its routing (see Open).
 
 The RTL was last changed in commit 0514cc9, after the freeze, for a review finding that the scan shift simulation showed: the shift phases now start low, so no tile sees an extra clock edge when `test_mode` rises. The tile's outline and the top's die are in the specification, sections Tile outline and Top outline. A further RTL change needs a reason from a report, a review or a failing test.
 
 Closed: the specification, the interface, the integration notes and the design review table; the reference model and the self-checking testbench, with no surviving mutant; the RTL of both levels; the constraints of both levels in both modes; both levels from RTL to GDS and views, signed off; the top's slack in both modes at every corner, DRC, LVS, routing, static drop, clocks, crossings and electrical limits, with every port buffered; the scan shift simulation of both final netlists, idle power, SLVT share, the IR maps of both levels and modes, the four-state run and every own check's bad input (make signoff run 4); hand-off views from `make views`; CI (694 s).
 
 Open:
-- Top slack at the head of main (make signoff run 5): func setup -5.6 ps at SS on 2 endpoints, from `u_tile3/evt_hit` into lane 3's T7 registers, and func hold at FF on 15 endpoints, -4.5 ps from `lane[1].u_restart.restart_reg` into `u_tile1/rst_n` and -2.2 ps to -0.1 ps on lane inputs of tiles 3 and 0. After the second ECO round's routing the tiles' clock pins spread over 50.4 ps at SS and 30.5 ps at FF, where the first round had balanced them to 22.8 ps at SS in its own session and run 4 ended at 22.2 ps and 10.9 ps. The cause is the second round's setup repair, which resized the shared sample trunk (the port buffer, the root and one half driver) to SLVT and moved tiles 4 to 7 about 38 ps earlier at SS; keeping the clock nets' wires through its routing alone left setup at -5.0 ps (top ECO trials 7 and 8, runs/top_eco_trial_7.rst). From commit e08479a the round holds every clock tree cell at its master through its repairs, and read func setup +23.3 ps at SS in its own view on run 5's first-round database; no final database or sign-off of the top has this round yet. make signoff run 7 at e08479a signed off the tile with run 5's figures and was stopped in the top's detailed route, since every stage took 1.7 to 3.3 times as long as in run 5 on its machine (runs/make_signoff_7.rst).
-- Flat timing (flat_timing in signoff/pending). In make signoff run 4, setup at SS -15.2 ps on the lane inputs and hold at FF -4.1 ps from `u_tile4/sts_mean[42]` into `status_data[44]_reg`, both from the tile's timing model, which gives each arc the tile's latest path (202.6 ps from `clk` to `sts_mean[42]` at FF against 185.5 ps on the shortest). In make signoff run 5, with the tiles' delay arcs derated at 0.87 early in the second ECO round's hold repair and the tile's lane input hold budget at -25 ps, flat setup at SS passes (+1.1 ps) and flat hold at FF fails at -7.2 ps (`lane[1].u_restart.restart_reg` into tile 1's reset), -3.4 ps on lane inputs of tiles 3 and 0, and -2.5 ps from `u_tile4/sts_mean[36]` into `status_data[38]_reg`, which the top's sign-off reads at +13.6 ps. The reset and lane input misses are those of the top's sign-off, and the status class is back at a small miss.
+- Top slack and electrical limits at the head of main. In make signoff run 8 the top misses hold at FF by 1.2 ps on 11 lane inputs of tiles 4 and 5, which the second ECO round read at +19.8 ps: its session reads the SDC before the extraction, and the SDC picks the lane inputs' reference register (the one nearest the mean clock arrival) from the timing of that moment, where sign-off picks it on extracted timing at each corner alone (runs/make_signoff_8.rst, Cause of the lane input hold miss). From commit c14de8c the round reads the extraction first and repairs the lane inputs' func hold last, to 4 ps. On run 8's first-round database (top ECO trial 9, runs/top_eco_trial_9.rst) the top's sign-off then passes slack, 36 of 36 (func setup +23.3 ps at SS, hold +3.7 ps at FF, shift hold +7.8 ps at FF), and fails electrical on one pin, `_31794_/Y` at 23.11 fF against 23.04 fF (its levels and record checks fail too, since the trial's folder holds no sign-off of the tile): the round routes every net again and this net grew from 13.3 fF on its input extraction to 21.7 fF in the flow's own extraction, after its repairs. A check and repair of the limits after the round's routing is not yet written. No make signoff run has commit c14de8c yet.
+- Flat timing (flat_timing in signoff/pending). In make signoff run 8 every func session passes (setup +8.4 ps at SS, hold +0.9 ps at FF; top ECO trial 9 +3.1 ps at FF), and so do shift SS and TT. Shift hold at FF misses by 1.6 ps from `apb_prdata[21]_reg` into the output `apb_prdata[21]` (and 0.5 ps on `apb_prdata[20]`; -1.7 ps in top ECO trial 9): flat timing counts the output from `u_tile1/sample0[461]_reg`, the register nearest the mean of `shift_clk0` over both levels, with 39.5 ps of reconvergence credit, where the top's sign-off counts from its own register and reads +15.4 ps. The first ECO round pads the APB outputs for hold in func mode only. Earlier runs: setup at SS -15.2 ps on the lane inputs and hold at FF -4.1 ps on a status path in run 4 (the tile's timing model gives each arc the tile's latest path); hold at FF -7.2 ps into tile 1's reset, -3.4 ps on lane inputs and -2.5 ps on a status path in run 5, the first two from the tiles' clock pin spread.
 
 Weaknesses found and not yet addressed:
 - `scan_en` reaches the top's last scan enable through a chain of about 80 buffers at 7.4 ns at SS, and 8.5 ns at tile 7's last flip-flop. Both modes hold it constant, so no mode times it, and Tartan-TRG integration asks for 10 ns before `test_clk` starts. The divider's recovery from `test_mode` is not timed either.
 - Flat timing and the top's sign-off count the scan ports of phases 1 to 3 from different references (the tiles' register mean against the tiles' clock pins), about 164 ps apart.
 - The project's IR maps tie each tile's strap middles together through the tool's 1 mohm pin links, a small optimistic shunt.
 - The tile's timing models carry each arc at the tile's latest path and without the tile's own derates (see Open).
-- The flow's sessions read the lane inputs about 33 ps below sign-off (-22.0 ps against +10.9 ps in run 3), so the second ECO round leaves them out of its setup repair.
+- The flow's sessions read the lane inputs about 33 ps below sign-off (-22.0 ps against +10.9 ps in run 3), so the second ECO round leaves them out of its setup repair. A session of both corners picks one reference register for both, nearest both means, where sign-off picks one at each corner; with the extraction read first, the second round's session read the worst func setup at SS, lane inputs included, at -33.8 ps in top ECO trial 9, and those paths were not read. The first round still reads the SDC before its extraction, so its repairs and its APB output padding see the older reference.
 - The post-route clock balance works in steps of one BUFx4 (about 28 ps at a tile's pin), so a tile can stay up to 13 ps before its target (tile 1 at 12.6 ps in runs 3 and 4).
 - Both ECO rounds route every net again, which moved the T7 to T8 paths by 10 ps between top ECO trials 3 and 4; the worst func setup is +8.0 ps there.
 - The second ECO round times the nets that it changes with the library's wire load model, since its session holds the first round's extraction and no estimate (EST-0027); their lengths were not measured.
@@ -101,23 +101,23 @@ Listed in signoff/pending: flat_timing, the project's flat timing check, with fu
 
 Two changes on main address the flat timing misses of make signoff run 4. The second post-route ECO round repairs hold with the tiles' delay arcs derated at 0.87 early, since the tile's timing model carries each clock-to-output arc's latest path (commit 5d5f94a; top ECO trials 5 and 6). The tile's lane input hold budget is -25 ps in place of -45 ps, which gives up 20 ps of the lane inputs' flat hold at FF for about 50 ps of setup at SS (commits 9e55ed3 and 8d7b05b; specification, section Port paths). make signoff run 5 (runs/make_signoff_5.rst) ran at commit 8d7b05b from a clean clone with an empty build folder.
 
-| item | make signoff run 5 | make signoff run 4 (release 1.0) |
-|---|---|---|
-| tile sign-off | SIGNOFF PASS, 27 checks; `--release` SIGNOFF PASS, 28 | the same |
-| tile slack | setup +8.3 ps at SS, lane inputs +49.5 ps; hold +10.3 ps at FF, lane inputs +21.8 ps against -25 ps; shift hold +6.9 ps at FF | setup +4.0 ps on the lane inputs; hold +13.0 ps at FF; shift +6.5 ps |
-| tile power, IR drop | 19.17 mW; 0.16% and 0.21% | 19.51 mW; 0.17% and 0.22% |
-| top sign-off | SIGNOFF FAIL on slack alone, 28 checks passed | SIGNOFF PASS, 29 checks |
-| top slack, func | setup -5.6 ps at SS (2 endpoints from `u_tile3/evt_hit`), status +11.4 ps, lane inputs +37.3 ps; hold +9.9 ps (SS), +8.9 ps (TT), -4.5 ps (FF, 15 endpoints) | setup +8.0 ps, lane inputs +10.0 ps; hold +8.9 ps at FF |
-| top slack, shift | setup +26.7 ps; hold +10.5 ps at FF | +20.1 ps; +8.9 ps |
-| top clocks | event port registers within 15.7 ps of the mean at SS; shift 234.5 ps of 250 ps | 15.2 ps; 180.3 ps |
-| top power, IR drop | 164.3 mW; 0.91% and 0.64% | 167.5 mW; 0.93% and 0.70% |
-| flat timing | FAIL: func SS passes (setup +1.1 ps, the lane inputs not among the 20 worst); func FF hold -7.2 ps into tile 1's reset, -3.4 ps on lane inputs of tiles 3 and 0, -2.5 ps on one status path; func TT and every shift session pass | FAIL: func setup -15.2 ps at SS on the lane inputs, func hold -4.1 ps at FF on one status path |
-| scan shift, both final netlists | PASS, every chain, every tile clock pin on its phase | PASS |
-| SLVT share, idle power | tile 0.94%, top 0.49%; idle 5.8% | 0.93%, 1.51%; 6.7% |
-| IR maps at 1.25 times each map's load | tile 0.38% and 0.51% func; top 0.71% and 0.90% func, shift 0.53% and 0.49% at its own load (not scaled to the functional load) | tile 0.39% and 0.52%; top 0.64% and 0.96% func, 1.76% and 1.94% shift scaled to the functional load |
-| four-state run, `check-faults` | PASS; each of 10 fails on its bad input | PASS; each of 10 fails on its bad input |
+| item | make signoff run 8 | make signoff run 5 | make signoff run 4 (release 1.0) |
+|---|---|---|---|
+| tile sign-off | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 27 checks; `--release` SIGNOFF PASS, 28 | the same |
+| tile slack | equal to run 5 | setup +8.3 ps at SS, lane inputs +49.5 ps; hold +10.3 ps at FF, lane inputs +21.8 ps against -25 ps; shift hold +6.9 ps at FF | setup +4.0 ps on the lane inputs; hold +13.0 ps at FF; shift +6.5 ps |
+| tile power, IR drop | equal to run 5 | 19.17 mW; 0.16% and 0.21% | 19.51 mW; 0.17% and 0.22% |
+| top sign-off | SIGNOFF FAIL on slack alone, 28 checks passed | SIGNOFF FAIL on slack alone, 28 checks passed | SIGNOFF PASS, 29 checks |
+| top slack, func | setup +18.2 ps at SS, status +20.7 ps, lane inputs +54.6 ps; hold +23.3 ps (SS), +15.4 ps (TT), -1.2 ps (FF, 11 lane inputs of tiles 4 and 5) | setup -5.6 ps at SS (2 endpoints from `u_tile3/evt_hit`), status +11.4 ps, lane inputs +37.3 ps; hold +9.9 ps (SS), +8.9 ps (TT), -4.5 ps (FF, 15 endpoints) | setup +8.0 ps, lane inputs +10.0 ps; hold +8.9 ps at FF |
+| top slack, shift | setup +42.8 ps; hold +9.1 ps at FF | setup +26.7 ps; hold +10.5 ps at FF | +20.1 ps; +8.9 ps |
+| top clocks | event port registers within 17.4 ps of the mean at SS; shift 228.1 ps of 250 ps; tiles' clock pins spread 21.1 ps (SS) and 22.0 ps (FF) | event port registers within 15.7 ps of the mean at SS; shift 234.5 ps of 250 ps | 15.2 ps; 180.3 ps |
+| top power, IR drop | 164.25 mW; 0.91% and 0.64% | 164.3 mW; 0.91% and 0.64% | 167.5 mW; 0.93% and 0.70% |
+| flat timing | FAIL: every func session passes (setup +8.4 ps at SS, hold +0.9 ps at FF), shift SS and TT pass; shift FF hold -1.6 ps on `apb_prdata[21]` | FAIL: func SS passes (setup +1.1 ps, the lane inputs not among the 20 worst); func FF hold -7.2 ps into tile 1's reset, -3.4 ps on lane inputs of tiles 3 and 0, -2.5 ps on one status path; func TT and every shift session pass | FAIL: func setup -15.2 ps at SS on the lane inputs, func hold -4.1 ps at FF on one status path |
+| scan shift, both final netlists | PASS | PASS, every chain, every tile clock pin on its phase | PASS |
+| SLVT share, idle power | tile 0.94%, top 0.48%; idle 5.8% | tile 0.94%, top 0.49%; idle 5.8% | 0.93%, 1.51%; 6.7% |
+| IR maps at 1.25 times each map's load | tile 0.38% and 0.51% func; top 0.71% and 0.90% func, shift 0.43% and 0.40% at its own load | tile 0.38% and 0.51% func; top 0.71% and 0.90% func, shift 0.53% and 0.49% at its own load (not scaled to the functional load) | tile 0.39% and 0.52%; top 0.64% and 0.96% func, 1.76% and 1.94% shift scaled to the functional load |
+| four-state run, `check-faults` | PASS; each of 10 fails on its bad input | PASS; each of 10 fails on its bad input | PASS; each of 10 fails on its bad input |
 
-The run shows that the hold budget closes the lane inputs' setup in flat timing, and that the top does not yet hold its tiles' clock pins together through its last routing (see Open).
+Run 5 shows that the hold budget closes the lane inputs' setup in flat timing, and that the top did not hold its tiles' clock pins together through its last routing. make signoff run 8 (runs/make_signoff_8.rst) ran at commit 77ccfca, whose second ECO round holds the clock tree cells at their masters (commit e08479a): the pins stay within 22.0 ps and every func session of flat timing passes (see Open for its misses).
 
 ## Verification
 
