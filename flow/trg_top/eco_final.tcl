@@ -28,6 +28,49 @@ lassign [eco_snapshot] insts_before nets_before
 # Both modes are in the session from here on, so that each repair sees both.
 read_shift_constraints 5_4_eco_final.shift.before
 
+# The APB outputs' hold at FF, in either mode, is padded to 30 ps here too.
+# The first round pads them in func mode alone, on a reading that picks the
+# outputs' reference register before the extraction is read. In make signoff
+# run 8 sign-off read seven of them under 30 ps at FF in shift mode
+# (apb_prdata[21] +15.4 ps) and six in func mode (+20.0 ps), and flat
+# timing, which counts them from a register inside a tile, read
+# apb_prdata[21] at -1.6 ps in shift mode. These outputs have over 2.3 ns of
+# setup at SS in both modes (run 8). Each whose hold at FF reads under 30 ps
+# in either mode gets a hold cell before its port.
+proc output_hold_slack {port scene} {
+    sta::redirect_string_begin
+    report_checks -path_delay min -scenes $scene -to $port -format end
+    set text [sta::redirect_string_end]
+    if {![regexp -line "^[string map {[ \\[ ] \\]} [get_full_name $port]] \\(output\\)\\s+\\S+\\s+\\S+\\s+(-?\\d+\\.\\d+)" $text -> slack]} {
+        error "eco_final: no hold slack for [get_full_name $port] in $scene in '$text'"
+    }
+    return $slack
+}
+unset_dont_use [get_lib_cells HB1xp67_ASAP7_75t_L]
+set padded 0
+set worst_before 1e9
+foreach port [get_ports {apb_prdata[*] apb_pready apb_pslverr}] {
+    set slack [expr {min([output_hold_slack $port fast], [output_hold_slack $port fast_shift])}]
+    set worst_before [expr {min($worst_before, $slack)}]
+    if {$slack >= 30.0} continue
+    # the port's net takes the port's name
+    set net [get_nets [get_full_name $port]]
+    set drivers [get_pins -of_objects $net -filter "direction==output"]
+    if {[llength $drivers] != 1} {
+        error "eco_final: no single driver on [get_full_name $port]"
+    }
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -net $net \
+        -location [inst_location [get_cells -of_objects [lindex $drivers 0]]] \
+        -buffer_name apb_output_hold_final$padded -net_name apb_output_hold_final${padded}_net
+    incr padded
+}
+set worst_after 1e9
+foreach port [get_ports {apb_prdata[*] apb_pready apb_pslverr}] {
+    set worst_after [expr {min($worst_after, [output_hold_slack $port fast], [output_hold_slack $port fast_shift])}]
+}
+puts [format "eco_final: %d APB outputs padded for hold; their worst hold at FF in either mode %.1f ps before, %.1f ps after" \
+    $padded $worst_before $worst_after]
+
 # The lane select's hold in shift mode moves from the holding register's D
 # pins, which the tiles' status paths share, to the select registers'
 # outputs: the hold cells that drive a D pin alone are removed, and each

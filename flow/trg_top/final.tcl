@@ -1,6 +1,6 @@
 source flow/trg_top/stage.tcl
 source flow/trg_top/corners.tcl
-open_stage_corners $out/5_4_eco_final.odb
+open_stage_corners $out/5_5_eco_electrical.odb
 
 # SLVT cells need the SLVT fillers beside them
 set fill_cells {}

@@ -13,7 +13,7 @@ TILE_SOURCE = $(if $(TILE_DATABASES),$(firstword $(shell ls -t $(TILE_DATABASES)
 TOP_FLOW := $(FLOW_LIB) flow/trg_top/stage.tcl flow/trg_top/setup.tcl constraints/trg_top.func.sdc \
 	$(TILE_VIEWS)/trg_tile.lef $(TILE_VIEWS)/trg_tile_SS.lib
 
-.PHONY: top-image top-views top-place-global top-place top-scan top-cts top-route-global top-route top-eco top-eco-final top-final top-gds
+.PHONY: top-image top-views top-place-global top-place top-scan top-cts top-route-global top-route top-eco top-eco-final top-eco-electrical top-final top-gds
 
 top-views: $(TILE_VIEWS)/trg_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/trg_tile_$(corner).lib)
 top-place-global: $(TOP)/3_1_place_global.odb
@@ -24,6 +24,7 @@ top-route-global: $(TOP)/5_1_global_route.odb
 top-route: $(TOP)/5_2_route.odb
 top-eco: $(TOP)/5_3_eco.odb
 top-eco-final: $(TOP)/5_4_eco_final.odb
+top-eco-electrical: $(TOP)/5_5_eco_electrical.odb
 top-final: $(TOP)/6_final.odb $(TOP)/views/trg_top.scan
 top-gds: $(TOP)/6_final.gds
 
@@ -177,8 +178,21 @@ $(TOP)/stamps/eco_final: $(TOP)/5_3_eco.odb $(TOP)/5_3_eco.spef FORCE
 $(TOP)/5_4_eco_final.odb: $(TOP)/stamps/eco_final
 	$(call top_stage,5_4_eco_final,eco_final)
 
+# electrical limits on the second round's own routing and its extraction
+$(TOP)/stamps/extract_eco_final: $(TOP)/5_4_eco_final.odb FORCE
+	$(call stamp,$@,$< flow/trg_top/extract.tcl)
+
+$(TOP)/5_4_eco_final.spef: $(TOP)/stamps/extract_eco_final
+	$(call top_extract,5_4_eco_final)
+
+$(TOP)/stamps/eco_electrical: $(TOP)/5_4_eco_final.odb $(TOP)/5_4_eco_final.spef FORCE
+	$(call stamp,$@,$< $(TOP)/stamps/extract_eco_final $(TOP_CORNERS_FLOW) flow/trg_top/eco_session.tcl flow/trg_top/eco_electrical.tcl)
+
+$(TOP)/5_5_eco_electrical.odb: $(TOP)/stamps/eco_electrical
+	$(call top_stage,5_5_eco_electrical,eco_electrical)
+
 # fill, final database, DEF, netlist and parasitics
-$(TOP)/stamps/final: $(TOP)/5_4_eco_final.odb FORCE
+$(TOP)/stamps/final: $(TOP)/5_5_eco_electrical.odb FORCE
 	$(call stamp,$@,$< $(TOP_CORNERS_FLOW) flow/trg_top/final.tcl)
 
 $(TOP)/6_final.odb: $(TOP)/stamps/final

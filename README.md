@@ -181,7 +181,7 @@ It unpacks the kit's libraries, then runs four tracks side by side: `signoff run
 | `tile-image`, `tile-image-routed` | the pictures in doc/images |
 | `top-synth` | the top with the tile as a black box |
 | `top-views` | the top's own copies of the tile's LEF abstract and Liberty models, one session a corner |
-| `top-floorplan`, `top-place-global`, `top-place`, `top-scan`, `top-cts`, `top-route-global`, `top-route`, `top-eco`, `top-eco-final`, `top-final`, `top-gds` | the top's stages under `build/trg_top/`; `top-cts` repairs hold in both modes, `top-eco` balances the clocks of the routed top and repairs it on its extracted parasitics, `top-eco-final` repairs again on the extraction of that routing, each routing again, and `top-final` also writes the top's scan chain description |
+| `top-floorplan`, `top-place-global`, `top-place`, `top-scan`, `top-cts`, `top-route-global`, `top-route`, `top-eco`, `top-eco-final`, `top-eco-electrical`, `top-final`, `top-gds` | the top's stages under `build/trg_top/`; `top-cts` repairs hold in both modes, `top-eco` balances the clocks of the routed top and repairs it on its extracted parasitics, `top-eco-final` repairs again on the extraction of that routing, each routing again, and `top-final` also writes the top's scan chain description |
 | `top-image` | the picture of the routed top |
 | `checks` | the project's own checks on the final databases: scan shift of both levels, SLVT share, clock reports, flat timing, idle power, IR maps |
 | `check-faults` | runs each own check on its bad input, and fails if one passes |
