@@ -326,7 +326,11 @@ The trunk and the own tree are balanced on placement parasitics, and routing mov
 
 The first ECO round times its balance buffers' new nets and its own repairs without parasitics, repairs setup in func mode only, and routes every net again. In make signoff run 3 its routed top missed in three classes that its session had not seen or not repaired: setup at SS on the status paths from tiles 0 and 7 (-37.0 ps), hold at every corner on three event registers behind the balance buffers (-9.7 ps), and setup in shift mode on the bound from lane 7's arm synchroniser into its T7 registers (-12.5 ps). A second round (stage 5_4_eco_final) therefore repairs the routed top on the extraction of the first round's routing, with both modes in its session. It first moves the lane select's hold in shift mode off the holding register's D pins, where the clock stage's hold repair had put 39 hold cells that the tiles' status paths share (removing them took the select's hold at FF in shift mode from +21.5 to +3.9 ps), onto the three select registers' outputs: the cells that drive a D pin alone are removed, and each select output gets BUFx2 stages until its hold at FF has 10 ps of margin (one each on run 3's database: the select's hold at FF from +3.9 to +13.2 ps, its func bound of 1,806 ps from 219.6 to 197.2 ps of slack). Since its repair removes no buffer, so that the hold cells stay, it then removes the placement buffers that drive a single pin within 5 um, on setup paths within 30 ps of their requirement at SS in either mode from a register or tile pin to a register of the top (71 on run 3's database; the worst status path ran through two of them, 45.7 ps, and the worst path into a T7 register through four, 83.5 ps). It then repairs setup in func mode with 20 ps of margin and in shift mode with 10 ps, by sizing and new buffers with no buffer removed, and hold in both modes with 10 ps, and routes again. The lane inputs are left out of its setup repair, since the flow's sessions read them about 33 ps below sign-off (-22.0 ps against +10.9 ps in run 3) and only their port buffers could change. On run 3's routed top, without the buffer removal, it gave setup at SS of -11.1 ps on four endpoints from tiles 0 and 3, which its session had read at +28.7 ps before routing, and hold at FF of -2.3 ps on one tile's reset pin (top ECO trial 3); with it, every check of slack passed in sign-off: func setup +8.0 ps at SS (T7 to T8), the status paths +30.9 ps, the T7 registers +23.5 ps, hold +8.9 ps at FF and shift setup +20.1 ps (top ECO trial 4). Make signoff run 4 rebuilt that database byte for byte, and the top's sign-off passed on it. The clock stage still pads the lane select's shift hold at the holding register's D pins, where the select's five hold buffers no longer cover the 170 ps delay of the holding register's clock.
 
+The second round routes every net again after its repairs, so none of its repairs sees the lengths that its routing gives. In top ECO trial 9 one net, from an AOI21x1 to a NOR3x1 input 76 um south, read 13.3 fF in the flow's extraction at the round's start and 21.7 fF after its routing, and sign-off read 23.11 fF against the pin's limit of 23.04 fF at FF. A last ECO stage (5_5_eco_electrical) therefore reads the flow's extraction of the second round's routing, with both modes in its session, and repairs every driver whose slew or load lies within 10% of its limit (``repair_design``, buffers planned on 0.30 fF/um, ``test_mode``'s case analysis lifted). Only the changed cells are legalised, and only the nets whose pins or cells changed are routed again; every other net keeps its wires, and so the extraction that the check read. With nothing to repair, the database passes unchanged. On trial 9's routed database the stage added 8 buffers on 4 nets (4 slew and 1 load within the margin), routed 12 nets again with 0 DRC markers, and left the worst load at 19.12 fF of 23.04 fF and the worst slew at 286.4 ps of 320 ps in the flow's extraction (top ECO trial 11).
+
 The APB outputs' hold is counted from the register nearest the APB clock's mean arrival. Sign-off picks that register at FF alone, while the flow's sessions pick one register for both corners, and run 12's flow read ``apb_prdata[10]`` at +18.4 ps of hold at FF where sign-off read -2.5 ps: the ungated read data registers are clocked about 43 ps before the mean at FF. These outputs have over 2.5 ns of setup, so after its hold repair the ECO puts a hold buffer (HB1xp67) before each APB output whose hold at FF reads under 30 ps in its own session. On run 12's routed database this padded 15 of the 34 outputs and left every one at +30.2 ps or more there (the same trial, without the ECO's repairs).
+
+That first round pads in func mode alone, on a reading that picks the reference register before the extraction is read. In make signoff run 8 sign-off read seven APB outputs under 30 ps of hold at FF in shift mode (``apb_prdata[21]`` at +15.4 ps) and six in func mode (+20.0 ps), and flat timing, which counts these outputs from the register nearest the mean clock arrival over both levels (a tile register), read ``apb_prdata[21]`` at -1.6 ps in shift mode. The second round, whose session reads the extraction first, also puts a hold cell (HB1xp67) before each APB output whose hold at FF reads under 30 ps in either mode. On run 8's first-round database it padded 7 outputs, and their worst hold at FF in its session went from +5.2 to +22.9 ps (top ECO trial 12). Their setup at SS is over 2.3 ns in both modes (run 8).
 
 The test clock runs from its north port down the spine to the divider at the spine's centre, beside the sample clock root. The divider is a two-bit Johnson counter followed by two more flip-flops, all four clocked by ``test_clk``. The counter's bits are phases 0 and 1, and the two further flip-flops take the counter's second bit one and two edges later as phases 2 and 3. This gives four 200 MHz phases a quarter period apart, each high for two ``test_clk`` periods. All four flip-flops are cleared asynchronously while ``test_mode`` is low, because the clock muxes switch to the phases as ``test_mode`` rises and a phase that is already high would give its tiles an extra edge. Every phase is therefore low on entering shift mode and never unknown in simulation. Phase 0 first rises on the first rising ``test_clk`` edge after ``test_mode`` rises, phase 1 on the second, phase 2 on the third and phase 3 on the fourth. Tiles 0 and 1 and the top shift on phase 0, tiles 2 and 3 on phase 1, tiles 4 and 5 on phase 2, and tiles 6 and 7 on phase 3, so the package never sees all eight tiles shift on one edge. Each phase leaves the divider along a route matched to the sample trunk, and the top's sample and APB roots take phase 0 at the centre. In shift mode the top and tiles 0 and 1 therefore see the same insertion delay as in func mode, and hold closes where they meet. Paths between the top and the other tiles cross phases that are 1.25 ns apart or more, which covers their hold. Phase 0 also leaves on the north output ``shift_clk0_out``, to which the scan port timing refers.
 
