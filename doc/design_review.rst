@@ -61,7 +61,7 @@ The plan of Tartan-TRG was reviewed against the requirements by working concrete
      - With the divider at the north end, tiles 0 and 1 receive phase 0 about 680 um of clock route ahead of the top's phase-0 flip-flops, which are balanced through the centre trunk. About 100 hold paths from those tiles into the spine fail by about 200 ps at FF in shift mode.
      - The divider sits at the spine's centre beside the sample clock root, and each phase follows a route matched to the sample trunk.
      - signoff timing (shift, FF), flat timing script
-     - fails on top flow run 10 by less: shift hold at SS -154.5 ps and at FF -105.6 ps on the top's own scan inputs (``scan_in[64]`` to its chain's first register, 3 endpoints at SS and 13 at FF), and the shift phases into tiles 0 to 7 meet hold. Top flow run 7 had failed by -514.8 ps at SS, when the shift SDC timed tiles 2 to 7's ports from the divider's output and the arm synchronisers' paths as synchronous; listed in signoff/pending
+     - fails on top flow run 10 by less: shift hold at SS -154.5 ps and at FF -105.6 ps on the top's own scan inputs (``scan_in[64]`` to its chain's first register, 3 endpoints at SS and 13 at FF), and the shift phases into tiles 0 to 7 meet hold. Top flow run 7 had failed by -514.8 ps at SS, when the shift SDC timed tiles 2 to 7's ports from the divider's output and the arm synchronisers' paths as synchronous. The post-route ECO rounds repair shift hold at both corners (R23): the top's sign-off reads shift hold at +9.1 ps at FF and shift setup at +40.1 ps at SS in make signoff run 9; passes
    * - R9
      - minor
      - The plan gave eleven register stages as ten cycles of trigger latency. Counted from the start of the cycle in which a word is presented, the event word takes 11 cycles and the thresholds 8, each equal to its limit.
@@ -97,13 +97,13 @@ The plan of Tartan-TRG was reviewed against the requirements by working concrete
      - No port carries a shift clock or its phase, so a tester cannot tell which ``test_clk`` edge started the divider. The phases can then sit 1.25 ns later than assumed, inside the scan input window.
      - Phase 0 leaves on the north output ``shift_clk0_out``, and all scan port timing is stated from its rising edge.
      - ``bench run shift``, signoff timing (shift), scan shift simulation
-     - passes (bench run shift); sign-off timing in shift mode fails on top flow run 7 (setup -1,268.8 ps, hold -514.8 ps), listed in signoff/pending
+     - passes (bench run shift); sign-off timing in shift mode failed on top flow run 7 (setup -1,268.8 ps, hold -514.8 ps) and passes in the top's sign-off of make signoff run 9 (setup +40.1 ps at SS, hold +9.1 ps at FF)
    * - R15
      - serious
      - The port budgets leave out the sample clock's insertion delay of about 350 ps at SS. Measured from the clock port, the event outputs keep 76 ps, and each of the 6,152 lane inputs would need about 350 ps of hold delay.
      - The budgets count from the mean clock arrival at the port registers. The interpolator's and controller's port registers must be clocked at that latency, which the hand-off gives for each corner.
      - signoff timing (port budgets with ``at_mean_arrival``), Tartan-TRG specification, section Integration
-     - notes written; the top's func timing with ``at_mean_arrival`` misses setup by 116.1 ps and hold by 34.1 ps at FF (top flow run 7), listed in signoff/pending
+     - notes written; the top's func timing with ``at_mean_arrival`` missed setup by 116.1 ps and hold by 34.1 ps at FF on top flow run 7, and passes in the top's sign-off of make signoff run 9 (setup +18.5 ps at SS, hold +2.7 ps at FF)
    * - R16
      - serious
      - The order of Gray decode and precoder inversion is open, and decoding first is wrong. Received levels 1 then 1 must give bits 11, but decoding first gives 10.
@@ -133,13 +133,13 @@ The plan of Tartan-TRG was reviewed against the requirements by working concrete
      - The top misses func setup at SS by 56.3 ps (make signoff run 1): status from tile 7 into the holding register, whose tile registers sat up to 100 um from the tile's east edge before 480 um of spine; T7 to T8 from lanes 0 and 7 after the ECO's rerouting; tile 3's event paths.
      - The tile's ``sts_*`` outputs are budgeted at 600 ps, which holds their register-to-pin part to 276 ps. The setup repair after placement and after the tree keeps 25 ps of margin, the T7 to T8 drift from placement to sign-off. Regions for the T7 registers between tile and merge were tried and removed (global routing did not converge, top clock trial 3).
      - top sign-off, slack
-     - passes: func setup at SS +8.0 ps (T7 to T8, with T7 clocked 44 ps and T8 134 ps late), the status paths +30.9 ps and the T7 registers +23.5 ps in the top's sign-off of make signoff run 4. The status paths missed by 37.0 ps in run 3 through hold cells that the clock stage put at the holding register's D pins for the lane select's hold in shift mode; the second post-route ECO round moves that hold to the select's outputs, removes the placement buffers that drive one pin beside them on paths within 30 ps, and repairs on the routed extraction (top ECO trials 3 and 4). In make signoff run 5 the second round's setup repair resized the shared sample trunk and func setup missed by 5.6 ps; with the clock tree cells held at their masters through that round (commit e08479a) make signoff run 8 reads +18.2 ps, and top ECO trial 9 +23.3 ps
+     - passes: func setup at SS +8.0 ps (T7 to T8, with T7 clocked 44 ps and T8 134 ps late), the status paths +30.9 ps and the T7 registers +23.5 ps in the top's sign-off of make signoff run 4. The status paths missed by 37.0 ps in run 3 through hold cells that the clock stage put at the holding register's D pins for the lane select's hold in shift mode; the second post-route ECO round moves that hold to the select's outputs, removes the placement buffers that drive one pin beside them on paths within 30 ps, and repairs on the routed extraction (top ECO trials 3 and 4). In make signoff run 5 the second round's setup repair resized the shared sample trunk and func setup missed by 5.6 ps; with the clock tree cells held at their masters through that round (commit e08479a) make signoff run 8 reads +18.2 ps, and make signoff run 9 +18.5 ps (a status path from tile 7), with the status paths and the T7 registers passing
    * - R21
      - serious
      - The lane inputs miss setup at SS by 31.4 ps at the top, and flat timing reads -57.7 ps: the tile's -60 ps hold budget made its hold repair pad each input with up to four HB cells, whose SS delay the top's setup did not have, since the top counts these inputs across its derated tree with no common-path credit at the reference.
      - The tile's budgets carry the top's derates measured on its tree, 475 ps and -45 ps (specification, section Port paths), so that the tile's own hold repair is bounded by the top's setup. Flat timing also sees the tile's internal derate, which the tile's own timing against its budgets holds.
      - top sign-off, slack; flat timing
-     - the top's lane inputs pass at SS, +10.0 ps (make signoff run 4, the balance aiming at the mean less the insertion plus 15 ps); flat timing reads the same inputs at -15.2 ps at SS, since it derates the tile's own paths apart and the tile's timing model carries each input's check as one arc of the tile's latest path, while their hold at FF has +38.7 ps in flat timing; listed in signoff/pending (flat_timing). With the tile's hold budget at -25 ps (make signoff run 5) the top's sign-off reads them at +37.3 ps at SS and flat setup at SS passes (+1.1 ps at worst, on another path), but the lane inputs of tiles 3 and 0 miss hold at FF by up to 2.2 ps in the top's sign-off and 3.4 ps in flat timing, after the last ECO round's routing spread the tiles' clock pins over 30.5 ps at FF. In make signoff run 8 the pins spread over 22.0 ps at FF, the top's sign-off reads the lane inputs at +54.6 ps at SS and -1.2 ps at FF (11 inputs of tiles 4 and 5), and flat timing passes both (+8.4 ps setup at SS, +0.9 ps hold at FF); the second round had read that hold at +19.8 ps, since its session picked the inputs' reference register before reading the extraction. From commit c14de8c the round reads the extraction first and repairs the lane inputs' hold to 4 ps: top ECO trial 9 reads them at +3.7 ps at FF in the top's sign-off and +3.1 ps in flat timing, and +52.8 ps at SS; not yet in a make signoff run; open
+     - the top's lane inputs pass at SS, +10.0 ps (make signoff run 4, the balance aiming at the mean less the insertion plus 15 ps); flat timing reads the same inputs at -15.2 ps at SS, since it derates the tile's own paths apart and the tile's timing model carries each input's check as one arc of the tile's latest path, while their hold at FF has +38.7 ps in flat timing; listed in signoff/pending (flat_timing). With the tile's hold budget at -25 ps (make signoff run 5) the top's sign-off reads them at +37.3 ps at SS and flat setup at SS passes (+1.1 ps at worst, on another path), but the lane inputs of tiles 3 and 0 miss hold at FF by up to 2.2 ps in the top's sign-off and 3.4 ps in flat timing, after the last ECO round's routing spread the tiles' clock pins over 30.5 ps at FF. In make signoff run 8 the pins spread over 22.0 ps at FF, the top's sign-off reads the lane inputs at +54.6 ps at SS and -1.2 ps at FF (11 inputs of tiles 4 and 5), and flat timing passes both (+8.4 ps setup at SS, +0.9 ps hold at FF); the second round had read that hold at +19.8 ps, since its session picked the inputs' reference register before reading the extraction. From commit c14de8c the round reads the extraction first and repairs the lane inputs' hold to 4 ps: top ECO trial 9 reads them at +3.7 ps at FF in the top's sign-off and +3.1 ps in flat timing, and +52.8 ps at SS. make signoff run 9 (commit 4914a1f) reads them at +2.7 ps at FF and +52.9 ps at SS in the top's sign-off, and flat timing +3.3 ps at FF and +8.4 ps of setup at SS, every session passing; passes
    * - R22
      - moderate
      - The sample clock reaches the tiles' pins at about 590 ps at SS against the 350 ps planned, so each 5% derate costs about 37 ps at every tile port and at the event port.
@@ -157,13 +157,13 @@ The plan of Tartan-TRG was reviewed against the requirements by working concrete
      - The top has 6 slew pins (365.9 ps) and 3 scan input port buffers over their capacitance limit (208.7 fF) on long scan and configuration nets, and nothing limits the slew at a tile pin.
      - The tile's models give every input pin the kit's 320 ps limit. Placement repair and the ECO size repeaters on 0.27 fF/um, as extracted on those nets, and placement keeps every wire within 120 um (from commit 45f17b2).
      - top sign-off, electrical
-     - passes: no pin over its slew or capacitance limit (302.1 ps of 320 ps, 19.1 fF of 23.0 fF) and every port buffered, the 8 scan outputs of tile 0 by the scan stage (make signoff run 4)
+     - passes: no pin over its slew or capacitance limit (302.1 ps of 320 ps, 19.1 fF of 23.0 fF) and every port buffered, the 8 scan outputs of tile 0 by the scan stage (make signoff run 4). The second ECO round routes every net again after its repairs, and in top ECO trial 9 one net grew from 13.3 fF to 21.7 fF in the flow's extraction and failed sign-off at 23.11 fF of 23.04 fF; a last ECO stage (from commit 4914a1f) buffers every driver within 10% of a limit on the flow's extraction of that routing and routes only the nets that it changes (top ECO trial 11). make signoff run 9 passes: 287.7 ps of 320 ps, 19.15 fF of 23.04 fF
    * - R25
      - serious
      - Flat timing reads -721.7 ps on the scan inputs of tiles 4 to 7 through one HB4xp67 cell at 3.3 ns, which neither sign-off shows.
      - The cause was an unbuffered 789 um scan route with 6.2 ns of slew at the tile pin, which the tile's model passed without a limit. The models now carry the kit's slew limit and the top's own model the scan setup arcs. Flat timing fails on any clock gate that passes no rising edge.
      - flat timing, flat timing trace 1
-     - passes for the scan inputs: flat timing of make signoff run 4 passes in shift mode at every corner (setup +20.1 ps at SS) with no scan input path among its misses; it fails on the lane inputs (-15.2 ps at SS) and on hold from one tile status output (-4.1 ps at FF), listed in signoff/pending (flat_timing). In make signoff run 5 flat timing passes setup at SS (+1.1 ps) and every shift session, and fails hold at FF (-7.2 ps into tile 1's reset, -3.4 ps on lane inputs, -2.5 ps from ``u_tile4/sts_mean[36]`` into ``status_data[38]_reg``, which the top's sign-off reads at +13.6 ps); the reset and lane input misses are the top's sign-off's own. In make signoff run 8 flat timing passes every func session (setup +8.4 ps at SS, hold +0.9 ps at FF) and shift SS and TT, and fails shift hold at FF by 1.6 ps on the APB read data outputs, counted from a tile register where the top's sign-off counts from its own and reads +15.4 ps; open
+     - passes for the scan inputs: flat timing of make signoff run 4 passes in shift mode at every corner (setup +20.1 ps at SS) with no scan input path among its misses; it fails on the lane inputs (-15.2 ps at SS) and on hold from one tile status output (-4.1 ps at FF), listed in signoff/pending (flat_timing). In make signoff run 5 flat timing passes setup at SS (+1.1 ps) and every shift session, and fails hold at FF (-7.2 ps into tile 1's reset, -3.4 ps on lane inputs, -2.5 ps from ``u_tile4/sts_mean[36]`` into ``status_data[38]_reg``, which the top's sign-off reads at +13.6 ps); the reset and lane input misses are the top's sign-off's own. In make signoff run 8 flat timing passes every func session (setup +8.4 ps at SS, hold +0.9 ps at FF) and shift SS and TT, and fails shift hold at FF by 1.6 ps on the APB read data outputs, counted from a tile register where the top's sign-off counts from its own and reads +15.4 ps. From commit 4914a1f the second ECO round also pads the APB outputs whose hold at FF reads under 30 ps in either mode (7 outputs). In make signoff run 9 flat timing passes all six sessions: func setup +8.4 ps at SS and hold +3.3 ps at FF, shift hold +7.6 ps at FF; passes
    * - R26
      - moderate
      - The project's top IR maps read 1.90% on VDD against the top's share of 1.8%.
@@ -187,4 +187,4 @@ The plan of Tartan-TRG was reviewed against the requirements by working concrete
      - The tile's hold at FF is +5.1 ps (shift) and +6.2 ps (func), and flat timing reads hold inside a tile 4 to 6 ps worse than the tile alone.
      - The tile's hold repair margin is 15 ps.
      - tile sign-off, slack
-     - passes: +6.5 ps (shift) and +13.0 ps (func) at FF (tile flow runs 11 to 14, make signoff run 4); flat timing of run 4 reads no miss inside a tile
+     - passes: +6.5 ps (shift) and +13.0 ps (func) at FF (tile flow runs 11 to 14, make signoff run 4); flat timing of run 4 reads no miss inside a tile. Make signoff run 9: +6.9 ps (shift) and +10.3 ps (func) at FF, and flat timing reads no miss inside a tile, every session passing

@@ -419,5 +419,50 @@ Runs
      - 
      - 
      - no figure kept
+   * - top ECO trial 11
+     - top
+     - stage 5_5_eco_electrical of commit 4914a1f on trial 9's routed database: drivers within 10% of a slew or capacitance limit buffered, only the changed nets routed again; no sign-off
+     - +23.7, the flow's extraction (session)
+     - 0
+     - +3.7 FF, the flow's extraction (session)
+     - 
+     - 0 router markers
+     - 8 buffers on 4 nets, 12 nets routed again; worst load 19.12 of 23.04 fF, slew 286.4 of 320 ps; see runs/top_eco_trial_11.rst
+   * - top ECO trial 12
+     - top
+     - the second ECO round and the electrical stage of commit 4914a1f on top flow run 17's first-round database; final stage, sign-off and three flat timing sessions
+     - +18.5, extracted (sign-off)
+     - 0
+     - +2.7 FF (sign-off); shift +9.1 FF; flat shift FF +7.6
+     - 
+     - 0 router markers
+     - top SIGNOFF PASS, 30 checks; capacitance 19.15 of 23.04 fF; see runs/top_eco_trial_12.rst
+   * - tile flow run 18
+     - tile
+     - GDS and views, signed off (make signoff run 9); its final database equals tile flow run 17's
+     - +8.3, extracted (sign-off)
+     - 0
+     - +6.9 FF in shift, the worst (sign-off)
+     - 0
+     - 0 router markers
+     - 7,896 um2 of cells; see runs/make_signoff_9.rst
+   * - top flow run 18
+     - top
+     - GDS after two post-route ECO rounds and the electrical stage, signed off (make signoff run 9); equal to top ECO trial 12 from the electrical stage on
+     - +18.5, extracted (sign-off); lane inputs +52.9
+     - 0
+     - +2.7 FF (lane inputs of tile 4); shift +9.1 FF (sign-off)
+     - 0
+     - 0 router markers
+     - tiles' clock pins spread 20.3 ps at SS and 21.7 ps at FF; capacitance 19.15 of 23.04 fF; see runs/make_signoff_9.rst
+   * - make signoff run 9
+     - both
+     - ``make signoff`` at commit 4914a1f from a fresh clone, to its closing line in 4 h 14 min; tile and top SIGNOFF PASS, every project check passes
+     - +18.5 (top)
+     - 0
+     - +2.7 FF (top); flat +3.3 FF func, +7.6 FF shift
+     - 0
+     - 0 router markers
+     - see runs/make_signoff_9.rst
 
 WNS and TNS are setup at SS in func mode with 5% derates and the locked uncertainty. Each run that decided something has a record in this folder, titled by the run.

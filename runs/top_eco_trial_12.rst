@@ -55,5 +55,11 @@ Sign-off, 21:12 to 22:08: SIGNOFF PASS, 30 checks passed (not applicable: frozen
    * - flat timing, shift FF
      - PASS: hold +7.6 ps, setup +437.7 ps
      - FAIL: hold -1.7 ps on ``apb_prdata[21]``
+   * - flat timing, func FF
+     - PASS: hold +3.3 ps
+     - PASS: hold +3.1 ps
+   * - flat timing, func SS
+     - PASS: setup +8.4 ps, hold +26.9 ps
+     - PASS: setup +8.4 ps, hold +28.6 ps
 
-Flat timing's func FF and func SS sessions ran after this record was written; their figures are in the runs table. The func TT, shift SS and shift TT sessions, the scan shift simulation and the other project checks were not run on this trial. Make signoff run 9 runs commit 4914a1f from a clean clone.
+The func TT, shift SS and shift TT sessions, the scan shift simulation and the other project checks were not run on this trial. Make signoff run 9 runs commit 4914a1f from a clean clone.

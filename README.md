@@ -4,88 +4,89 @@ Tartan-TRG is the PAM4 serial pattern trigger of an oscilloscope's acquisition A
 
 ![Routed tile](doc/images/trg_tile_routed.png)
 
-The routed tile of tile flow run 17 (make signoff run 8), drawn from its GDS by `scripts/gds_image.py` (`make tile-image-routed`): M5 in violet and M6 in cyan (the supply straps), with M2 to M4 beneath. The placed tile in doc/images/trg_tile_placed.png (`make tile-image`) is from tile flow run 8.
+The routed tile of tile flow run 18 (make signoff run 9), drawn from its GDS by `scripts/gds_image.py` (`make tile-image-routed`): M5 in violet and M6 in cyan (the supply straps), with M2 to M4 beneath. The placed tile in doc/images/trg_tile_placed.png (`make tile-image`) is from tile flow run 8.
 
 <img src="doc/images/trg_top_routed.png" alt="Routed top" height="600">
 
-The routed top of top flow run 17 (make signoff run 8, `make top-image`): the eight tiles stacked north to south, the 24 um spine on the east side with its M7 routing (magenta), and the M8 and M9 supply mesh.
+The routed top of top flow run 18 (make signoff run 9, `make top-image`): the eight tiles stacked north to south, the 24 um spine on the east side with its M7 routing (magenta), and the M8 and M9 supply mesh.
 
 ## Targets and results
 
-Every figure comes from make signoff run 4 (runs/make_signoff_4.rst): `make signoff SIGNOFF_FLAGS=--record` at commit 8614f71 from an empty build folder, tile flow run 14 and top flow run 15. In that run the kernel killed the top's sign-off for memory, because the project's checks ran beside it, and the same command then ran again alone on the same databases; the top's sign-off figures are from that second run.
+Every figure comes from make signoff run 9 (runs/make_signoff_9.rst): `make signoff SIGNOFF_FLAGS=--record` at commit 4914a1f from an empty build folder, tile flow run 18 and top flow run 18, except where a row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed (lock among them); `--release` SIGNOFF PASS, 28 passed | `signoff run signoff/trg_tile.toml --record`, then `--release`, make signoff run 4 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (lock, slack, electrical, drc, lvs, routing, ir, grid, power, clocks, crossings, equiv, gatesim, sdc, constrained, mutants and levels among them); `--release` SIGNOFF PASS, 30 passed | `signoff run signoff/trg_top.toml --record`, make signoff run 4 |
-| lane throughput | 212.5 Gb/s | 212.6 Gb/s | bench run workload, in the sign-offs of make signoff run 4 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed (lock among them); the record wrote its figures to runs/signoff.csv | `signoff run signoff/trg_tile.toml --record`, make signoff run 9 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (lock, slack, electrical, drc, lvs, routing, ir, grid, power, clocks, crossings, equiv, gatesim, sdc, constrained, mutants and levels among them); the record wrote its figures to runs/signoff.csv | `signoff run signoff/trg_top.toml --record`, make signoff run 9 |
+| lane throughput | 212.5 Gb/s | 212.6 Gb/s | bench run workload, in the sign-offs of make signoff run 9 |
 | trigger latency, every lane and mode | 11 cycles | 11 on every run that measures it, spread 0 | bench runs workload and flit |
 | threshold loop latency | 8 cycles | 8 | bench run workload |
-| bench runs on the RTL of both levels | all pass | 11 of 11 | both sign-offs of make signoff run 4 |
+| bench runs on the RTL of both levels | all pass | 11 of 11 | both sign-offs of make signoff run 9 |
 | line and branch coverage | 90% each | tile 100% and 100%, top 100% and 99.47% | the same runs |
 | mutants caught | 85% of 30, 70% of 20 in control | 50 of 50 at each level | the same runs |
-| tile cells at synthesis | plan 27,000 | 55,568 at TERMS 3 | tile flow run 14 |
-| top cells at synthesis, tile a black box | plan 14,000 | 24,249 | top flow run 15 |
-| tile outline | 13,785 to 13,786 um2 (locked goal) | 103.23 x 133.55 um, 13,785 um2 | tile sign-off, make signoff run 4 |
-| top die | plan 90 x 815 um | 132.46 x 1,103.49 um (spine 24 um) | top flow run 15 |
-| tile, extracted, func | setup at SS, hold at SS, TT and FF | setup +4.0 ps, hold +33.7 ps (SS), +20.5 ps (TT), +13.0 ps (FF) | tile sign-off, make signoff run 4 |
-| tile, extracted, shift | setup at SS, hold at SS, TT and FF | setup +765.1 ps, hold +19.6 ps (SS), +10.4 ps (TT), +6.5 ps (FF) | tile sign-off, make signoff run 4 |
-| tile power, sign-off workload | | 19.51 mW | tile sign-off, make signoff run 4 |
-| tile DRC, LVS, routing, IR drop, clocks, electrical | clean, 0.6% | pass; IR drop 0.17% (VDD), 0.22% (VSS) | tile sign-off, make signoff run 4 |
-| top global route | no overflow | 0 overflows, 30.0% of the resource | top flow run 15 |
-| top detailed route | 0 markers | 0 markers (1,104 s at 8 threads), then 0 after each ECO round's routing (1,412 s and 1,308 s for the two rounds) | top flow run 15 |
-| top, extracted, func | setup at SS, hold at SS, TT and FF | setup +8.0 ps (T7 to T8, `lane[0].u_capture.a_last[6]_reg` to `u_merge.a_last_north[2]_reg`), status paths +30.9 ps, lane inputs +10.0 ps; hold +29.7 ps (SS), +20.5 ps (TT), +8.9 ps (FF) | top sign-off, make signoff run 4 |
-| top, extracted, shift | setup at SS, hold at SS, TT and FF | setup +20.1 ps (lane 0's arm synchroniser into T7); hold +31.7 ps (SS), +20.5 ps (TT), +8.9 ps (FF) | top sign-off, make signoff run 4 |
-| top electrical | within limits | no pin over its slew (302.1 ps of 320 ps) or capacitance limit (19.1 fF of 23.0 fF), every port buffered | top sign-off, make signoff run 4 |
-| top clocks | port registers within 45.15 ps of the mean (250 ps in shift), clock slew 60 ps | event port registers within 15.2 ps at SS and 16.3 ps at FF; 180.3 ps in shift at SS; slew 50.6 ps | top sign-off, make signoff run 4 |
-| top static drop, sign-off | 1.8% | VDD 0.93%, VSS 0.70%, each tile at 19.51 mW | top sign-off, make signoff run 4 |
-| top power, sign-off workload | | 167.5 mW | top sign-off, make signoff run 4 |
-| sample clock at the tiles' clock pins | | 536.9 to 559.1 ps at SS, 340.1 to 351.0 ps at FF, after the post-route balance (384.6 to 417.2 ps at SS before it); the tile adds 172.5 to 192.8 ps at SS | `make check-clock`, make signoff run 4 |
-| scan shift simulation of the final netlists | every bit of every chain out, four phases, no tile clock edge before its first phase edge | tile: 8 chains, 930 shifts, 3,688 cells, 0 errors; top: 80 chains of 320 to 461, 930 shifts, every bit out, every cell matched, every tile clock pin on its phase | `make check-scan-tile`, `check-scan-top`, make signoff run 4 |
-| SLVT share | at most 32% | tile 0.93% (582 of 62,900 cells), top 1.51% of its own cells (753 of 49,893) | `make check-slvt`, make signoff run 4 |
-| idle power against full load | at most 15% | 6.7% (armed 301.3 mW, idle 20.2 mW, TT, simulation of both final netlists) | `make check-power`, make signoff run 4 |
-| static IR drop, project's maps, at 1.25 times the higher load | tile 0.6%, top 2.25%, sum 3% | both modes scaled to 1.25 times the functional load: tile 0.39% (VDD) and 0.52% (VSS) func, 0.36% and 0.47% shift, at 45.61 mW; top 0.64% and 0.96% func, 1.76% and 1.94% shift, at 376.3 mW with each tile's load spread along its straps; worst sum 2.46% (VSS); see IR drop below | `make check-ir-tile`, `check-ir-top`, `make ir-pictures`, make signoff run 4 |
-| flat timing, both levels | setup at SS, hold at every corner | FAIL: func setup -15.2 ps at SS on the lane inputs of tiles 1, 4 and 5, which the top's sign-off reads at +10.0 ps; func hold -4.1 ps at FF from `u_tile4/sts_mean[42]` into `status_data[44]_reg` (+9.9 ps in sign-off); func TT and every shift session pass | `make check-flat`, make signoff run 4 |
-| four-state run of the RTL | no unknown output after reset | no unknown output in 583 sample cycles after reset; its `--fault` form fails | `scripts/four_state.sh`, make signoff run 4 |
-| `check-faults` | every own check fails on its bad input | each of the 10 fails on its bad input | make signoff run 4 |
+| tile cells at synthesis | plan 27,000 | 55,568 at TERMS 3 | tile flow run 18 |
+| top cells at synthesis, tile a black box | plan 14,000 | 24,249 | top flow run 18 |
+| tile outline | 13,785 to 13,786 um2 (locked goal) | 103.23 x 133.55 um, 13,785 um2 | tile sign-off, make signoff run 9 |
+| top die | plan 90 x 815 um | 132.46 x 1,103.49 um (spine 24 um) | top flow run 18 |
+| tile, extracted, func | setup at SS, hold at SS, TT and FF | setup +8.3 ps (`symbol2[59]_reg` to `first3[5]_reg`); hold +33.4 ps (SS), +20.9 ps (TT), +10.3 ps (FF) | tile sign-off, make signoff run 9 |
+| tile, extracted, shift | setup at SS, hold at SS, TT and FF | setup +780.1 ps, hold +20.1 ps (SS), +11.1 ps (TT), +6.9 ps (FF) | tile sign-off, make signoff run 9 |
+| tile power, sign-off workload | | 19.17 mW | tile sign-off, make signoff run 9 |
+| tile DRC, LVS, routing, IR drop, clocks, electrical | clean, 0.6% | pass; IR drop 0.16% (VDD), 0.21% (VSS) | tile sign-off, make signoff run 9 |
+| top global route | no overflow | 0 overflows, 29.5% of the resource | top flow run 18 |
+| top detailed route | 0 markers | 0 markers (1,303 s at 8 threads), then 0 after each ECO round's routing and after the electrical stage's routing of 9 nets | top flow run 18 |
+| top, extracted, func | setup at SS, hold at SS, TT and FF | setup +18.5 ps (a status path, `u_tile7/sts_threshold[22]` to `status_data[88]_reg`), lane inputs +52.9 ps; hold +26.9 ps (SS), +18.6 ps (TT), +2.7 ps (FF, `lane4_data[51]` to `u_tile4/smp_data[51]`) | top sign-off, make signoff run 9 |
+| top, extracted, shift | setup at SS, hold at SS, TT and FF | setup +40.1 ps (lane 0's arm synchroniser into T7); hold +26.9 ps (SS), +18.6 ps (TT), +9.1 ps (FF) | top sign-off, make signoff run 9 |
+| top electrical | within limits | no pin over its slew (287.7 ps of 320 ps) or capacitance limit (19.15 fF of 23.04 fF), every port buffered | top sign-off, make signoff run 9 |
+| top clocks | port registers within 45.15 ps of the mean (250 ps in shift), clock slew 60 ps | event port registers within 17.8 ps at SS and 16.4 ps at FF; 233.6 ps in shift at SS; slew 53.3 ps | top sign-off, make signoff run 9 |
+| top static drop, sign-off | 1.8% | VDD 0.91%, VSS 0.64%, each tile at 19.17 mW | top sign-off, make signoff run 9 |
+| top power, sign-off workload | | 164.3 mW | top sign-off, make signoff run 9 |
+| sample clock at the tiles' clock pins | | 533.9 to 554.2 ps at SS (spread 20.3 ps), 339.7 to 361.4 ps at FF (21.7 ps), after the post-route balance and both ECO rounds; the tile adds 173.2 to 193.6 ps at SS | `make check-clock`, make signoff run 9 |
+| scan shift simulation of the final netlists | every bit of every chain out, four phases, no tile clock edge before its first phase edge | tile: 8 chains of 461, 930 shifts, 3,688 cells, 0 errors; top: 80 chains of 320 to 461 on 4 phases, 930 shifts, 34,649 cells checked, 0 errors, every bit out, every tile clock pin on its phase, 0 tile clock edges before the first phase edge | `make check-scan-tile`, `check-scan-top`, make signoff run 9 |
+| SLVT share | at most 32% | tile 0.94% (582 of 62,137 cells), top 0.49% of its own cells (247 of 49,954) | `make check-slvt`, make signoff run 9 |
+| idle power against full load | at most 15% | 5.8% (armed 298.2 mW, idle 17.18 mW, TT, simulation of both final netlists) | `make check-power`, make signoff run 9 |
+| static IR drop, project's maps, at 1.25 times the higher load | tile 0.6%, top 2.25%, sum 3% | both modes scaled to 1.25 times the functional load: tile 0.38% (VDD) and 0.51% (VSS) func, 0.35% and 0.46% shift, at 45.22 mW; top 0.71% and 0.90% func, 1.79% and 1.69% shift, at 372.47 mW with each tile's load spread along its straps; worst sum 2.20% (VSS); see IR drop below | `make check-ir-tile`, `check-ir-top`, `make ir-pictures`, make signoff run 9 |
+| flat timing, both levels | setup at SS, hold at every corner | PASS in all six sessions: func setup +8.4 ps at SS, hold +26.9 ps (SS), +13.7 ps (TT), +3.3 ps (FF, lane inputs); shift setup +40.1 ps at SS, hold +26.9 ps (SS), +18.6 ps (TT), +7.6 ps (FF) | `make check-flat`, make signoff run 9 |
+| four-state run of the RTL | no unknown output after reset | no unknown output in 583 sample cycles after reset; its `--fault` form fails (370 cycles with an unknown output) | `scripts/four_state.sh`, make signoff run 9 |
+| `check-faults` | every own check fails on its bad input | each of the 10 fails on its bad input | make signoff run 9 |
 
 ### IR drop
 
-`make ir-pictures` draws each level's static drop maps of make signoff run 4 (`scripts/ir_pictures.py`, TT, 0.7 V), VDD on the left and VSS on the right, each scaled to 1.25 times the functional peak (every lane at 106.25 GBd with random PAM4 and every term armed), the higher of the two loads. The shift load is every chain shifting random data.
+`make ir-pictures` draws each level's static drop maps of make signoff run 9 (`scripts/ir_pictures.py`, TT, 0.7 V), VDD on the left and VSS on the right, each scaled to 1.25 times the functional peak (every lane at 106.25 GBd with random PAM4 and every term armed), the higher of the two loads. The shift load is every chain shifting random data.
 
 | level, mode | load of the map | scaled to | worst VDD | worst VSS | picture |
 |---|---|---|---|---|---|
-| tile, func | 36.48 mW | 45.61 mW | 2.71 mV, 0.39%, at (14.09, 52.65) um | 3.66 mV, 0.52%, at (8.91, 111.78) um | doc/images/ir_trg_tile_func.png |
-| tile, shift | 7.53 mW | 45.61 mW | 2.51 mV, 0.36%, at (4.46, 19.71) um | 3.27 mV, 0.47%, at (8.91, 111.78) um | doc/images/ir_trg_tile_shift.png |
-| top, func | 301.03 mW | 376.28 mW | 4.51 mV, 0.64%, at (12.26, 248.79) um | 6.71 mV, 0.96%, at (130.25, 579.96) um | doc/images/ir_trg_top_func.png |
-| top, shift | 72.42 mW | 376.28 mW | 12.34 mV, 1.76%, at (108.81, 274.59) um | 13.57 mV, 1.94%, at (130.87, 534.06) um | doc/images/ir_trg_top_shift.png |
+| tile, func | 36.17 mW | 45.22 mW | 2.69 mV, 0.38%, at (14.09, 52.65) um | 3.59 mV, 0.51%, at (8.91, 111.78) um | doc/images/ir_trg_tile_func.png |
+| tile, shift | 7.47 mW | 45.22 mW | 2.43 mV, 0.35%, at (57.38, 48.87) um | 3.21 mV, 0.46%, at (8.91, 111.78) um | doc/images/ir_trg_tile_shift.png |
+| top, func | 297.98 mW | 372.47 mW | 5.00 mV, 0.71%, at (129.95, 581.85) um | 6.27 mV, 0.90%, at (130.09, 574.02) um | doc/images/ir_trg_top_func.png |
+| top, shift | 71.55 mW | 372.47 mW | 12.56 mV, 1.79%, at (108.81, 551.61) um | 11.80 mV, 1.69%, at (108.81, 551.88) um | doc/images/ir_trg_top_shift.png |
 
-The shares are 0.6% for the tile and 2.25% for the top at 1.25 times, and 3% for their sum. Both shift worst points lie in the spine, where the top's own cells draw 12.20 mW in shift against 9.14 mW in func, so the shift map scaled to the functional load is the worst at the top.
+The shares are 0.6% for the tile and 2.25% for the top at 1.25 times, and 3% for their sum; the worst sum is 2.20% (VSS, the tile's func map and the top's shift map). Both shift worst points of the top lie in the spine, where the top's own cells draw 11.79 mW in shift against 8.60 mW in func, so the shift map scaled to the functional load is the worst at the top.
 
 <img src="doc/images/ir_trg_top_func.png" alt="Top IR drop, func" height="400"> <img src="doc/images/ir_trg_top_shift.png" alt="Top IR drop, shift" height="400"> <img src="doc/images/ir_trg_tile_func.png" alt="Tile IR drop, func" height="130"> <img src="doc/images/ir_trg_tile_shift.png" alt="Tile IR drop, shift" height="130">
 
 ## Status
 
-Release 1.0 is signed off: `signoff run` gives SIGNOFF PASS on `trg_tile` (27 checks, with its locked outline) and on `trg_top` (29 checks) in make signoff run 4, and `signoff run --release` gives SIGNOFF PASS on both levels (28 and 30 checks). The project's own flat timing check fails on two classes that the tile's timing model hides from the top's sign-off (see Open), so make signoff run 4 closed with a failure, together with the top's first sign-off, which the kernel killed for memory.
+The head of main is signed off at both levels. make signoff run 9 (commit 4914a1f, runs/make_signoff_9.rst) ran from a clean clone with an empty build folder to its closing line in 4 h 14 min: `signoff run` gives SIGNOFF PASS on `trg_tile` (27 checks, with its locked outline) and on `trg_top` (29 checks; the record check writes its figures in a recorded run), and every project check passes, flat timing in all six sessions among them. `signoff run --release` was not run on it. Against make signoff run 8, the second ECO round reads the extraction before the SDC and repairs the lane inputs' hold last (commit c14de8c), pads the APB outputs whose hold at FF reads under 30 ps in either mode, and a last ECO stage repairs the electrical limits on that round's own routing (commit 4914a1f): the top's func hold at FF reads +2.7 ps (was -1.2 ps), the worst load 19.15 fF of 23.04 fF, and flat timing's shift hold at FF +7.6 ps (was -1.6 ps).
 
-The head of main is not signed off at the top. make signoff run 8 (commit 77ccfca, runs/make_signoff_8.rst) ran from a clean clone to its closing line in 3 h 51 min: the tile signs off; the top's sign-off passes 28 checks and fails slack on hold at FF alone, -1.2 ps on 11 lane inputs of tiles 4 and 5; flat timing passes every func session and fails hold in shift mode at FF by 1.6 ps on two APB outputs; every other project check passes. Holding the clock tree cells at their masters through the second ECO round (commit e08479a) closed run 5's setup miss: the tiles' clock pins spread 21.1 ps at SS and func setup reads +18.2 ps. Commit c14de8c closes the lane input hold at its cause and passes the top's slack check in top ECO trial 9, which fails one capacitance limit after its routing (see Open).
+Release 1.0 is signed off: `signoff run` gives SIGNOFF PASS on `trg_tile` (27 checks, with its locked outline) and on `trg_top` (29 checks) in make signoff run 4, and `signoff run --release` gives SIGNOFF PASS on both levels (28 and 30 checks). The project's own flat timing check failed on two classes in that run (see After release 1.0), and the top's first sign-off was killed by the kernel for memory.
 
 The RTL was last changed in commit 0514cc9, after the freeze, for a review finding that the scan shift simulation showed: the shift phases now start low, so no tile sees an extra clock edge when `test_mode` rises. The tile's outline and the top's die are in the specification, sections Tile outline and Top outline. A further RTL change needs a reason from a report, a review or a failing test.
 
-Closed: the specification, the interface, the integration notes and the design review table; the reference model and the self-checking testbench, with no surviving mutant; the RTL of both levels; the constraints of both levels in both modes; both levels from RTL to GDS and views, signed off; the top's slack in both modes at every corner, DRC, LVS, routing, static drop, clocks, crossings and electrical limits, with every port buffered; the scan shift simulation of both final netlists, idle power, SLVT share, the IR maps of both levels and modes, the four-state run and every own check's bad input (make signoff run 4); hand-off views from `make views`; CI (694 s).
+Closed: the specification, the interface, the integration notes and the design review table; the reference model and the self-checking testbench, with no surviving mutant; the RTL of both levels; the constraints of both levels in both modes; both levels from RTL to GDS and views, signed off; the top's slack in both modes at every corner, DRC, LVS, routing, static drop, clocks, crossings and electrical limits, with every port buffered; flat timing of both levels in all six sessions; the scan shift simulation of both final netlists, idle power, SLVT share, the IR maps of both levels and modes, the four-state run and every own check's bad input (make signoff run 9); hand-off views from `make views`; CI.
 
-Open:
-- Top slack and electrical limits at the head of main. In make signoff run 8 the top misses hold at FF by 1.2 ps on 11 lane inputs of tiles 4 and 5, which the second ECO round read at +19.8 ps: its session reads the SDC before the extraction, and the SDC picks the lane inputs' reference register (the one nearest the mean clock arrival) from the timing of that moment, where sign-off picks it on extracted timing at each corner alone (runs/make_signoff_8.rst, Cause of the lane input hold miss). From commit c14de8c the round reads the extraction first and repairs the lane inputs' func hold last, to 4 ps. On run 8's first-round database (top ECO trial 9, runs/top_eco_trial_9.rst) the top's sign-off then passes slack, 36 of 36 (func setup +23.3 ps at SS, hold +3.7 ps at FF, shift hold +7.8 ps at FF), and fails electrical on one pin, `_31794_/Y` at 23.11 fF against 23.04 fF (its levels and record checks fail too, since the trial's folder holds no sign-off of the tile): the round routes every net again and this net grew from 13.3 fF on its input extraction to 21.7 fF in the flow's own extraction, after its repairs. A check and repair of the limits after the round's routing is not yet written. No make signoff run has commit c14de8c yet.
-- Flat timing (flat_timing in signoff/pending). In make signoff run 8 every func session passes (setup +8.4 ps at SS, hold +0.9 ps at FF; top ECO trial 9 +3.1 ps at FF), and so do shift SS and TT. Shift hold at FF misses by 1.6 ps from `apb_prdata[21]_reg` into the output `apb_prdata[21]` (and 0.5 ps on `apb_prdata[20]`; -1.7 ps in top ECO trial 9): flat timing counts the output from `u_tile1/sample0[461]_reg`, the register nearest the mean of `shift_clk0` over both levels, with 39.5 ps of reconvergence credit, where the top's sign-off counts from its own register and reads +15.4 ps. The first ECO round pads the APB outputs for hold in func mode only. Earlier runs: setup at SS -15.2 ps on the lane inputs and hold at FF -4.1 ps on a status path in run 4 (the tile's timing model gives each arc the tile's latest path); hold at FF -7.2 ps into tile 1's reset, -3.4 ps on lane inputs and -2.5 ps on a status path in run 5, the first two from the tiles' clock pin spread.
+Open: nothing that a check reads as failing. signoff/pending is empty. `signoff run --release` has not run on make signoff run 9's databases, and the integration notes' figures are still those of make signoff run 4.
 
 Weaknesses found and not yet addressed:
 - `scan_en` reaches the top's last scan enable through a chain of about 80 buffers at 7.4 ns at SS, and 8.5 ns at tile 7's last flip-flop. Both modes hold it constant, so no mode times it, and Tartan-TRG integration asks for 10 ns before `test_clk` starts. The divider's recovery from `test_mode` is not timed either.
 - Flat timing and the top's sign-off count the scan ports of phases 1 to 3 from different references (the tiles' register mean against the tiles' clock pins), about 164 ps apart.
 - The project's IR maps tie each tile's strap middles together through the tool's 1 mohm pin links, a small optimistic shunt.
-- The tile's timing models carry each arc at the tile's latest path and without the tile's own derates (see Open).
+- The tile's timing models carry each arc at the tile's latest path and without the tile's own derates; the second ECO round counts the tiles' delay arcs at 0.87 early for its hold repairs to cover it.
 - The flow's sessions read the lane inputs about 33 ps below sign-off (-22.0 ps against +10.9 ps in run 3), so the second ECO round leaves them out of its setup repair. A session of both corners picks one reference register for both, nearest both means, where sign-off picks one at each corner; with the extraction read first, the second round's session read the worst func setup at SS, lane inputs included, at -33.8 ps in top ECO trial 9, and those paths were not read. The first round still reads the SDC before its extraction, so its repairs and its APB output padding see the older reference.
 - The post-route clock balance works in steps of one BUFx4 (about 28 ps at a tile's pin), so a tile can stay up to 13 ps before its target (tile 1 at 12.6 ps in runs 3 and 4).
-- Both ECO rounds route every net again, which moved the T7 to T8 paths by 10 ps between top ECO trials 3 and 4; the worst func setup is +8.0 ps there.
+- Both ECO rounds route every net again, which moved the T7 to T8 paths by 10 ps between top ECO trials 3 and 4, and one net from 13.3 fF to 21.7 fF in top ECO trial 9.
+- The electrical stage judges the limits on the flow's extraction, which read 6% under sign-off on that net, with a margin of 10%. No timing repair follows its buffers; its session read the worst slack of every scene unchanged by them in make signoff run 9.
+- The top's func hold at FF has 2.7 ps of margin in sign-off (lane inputs of tile 4) in make signoff run 9. The second ECO round repairs the lane inputs to 4 ps in its own session, which reads them 1 to 1.5 ps below sign-off, since each hold cell there costs their setup at SS.
+- Flat timing counts the APB outputs from a register inside a tile and the top's sign-off from its own, about 17 ps apart at FF in shift mode; the second ECO round's pads cover the difference, and the references still differ.
 - The second ECO round times the nets that it changes with the library's wire load model, since its session holds the first round's extraction and no estimate (EST-0027); their lengths were not measured.
 - `make signoff` ran the project's checks beside the top's sign-off from commit d86145e, and in run 4 the kernel killed the sign-off for memory; from commit 3d3ff4c the checks follow the sign-off again.
 
@@ -95,29 +96,29 @@ Release 1.0 is the design and flow of commit 8614f71, with make signoff run 4 (r
 
 Signed off: `trg_tile` and `trg_top`, each SIGNOFF PASS under `signoff run --record`. `signoff run --release` gives SIGNOFF PASS with 28 checks on the tile. On the top it gives SIGNOFF PASS with 30 checks, the record among them (00:11 to 00:57 on 2026-12-22, after the top's second sign-off and outside the make target).
 
-Listed in signoff/pending: flat_timing, the project's flat timing check, with func setup -15.2 ps at SS on the lane inputs and func hold -4.1 ps at FF on one status path, both from the tile's timing model, as in Open.
+Listed in signoff/pending at release 1.0: flat_timing, the project's flat timing check, with func setup -15.2 ps at SS on the lane inputs and func hold -4.1 ps at FF on one status path, both from the tile's timing model. Make signoff run 9 passes it (see Status).
 
 ## After release 1.0
 
 Two changes on main address the flat timing misses of make signoff run 4. The second post-route ECO round repairs hold with the tiles' delay arcs derated at 0.87 early, since the tile's timing model carries each clock-to-output arc's latest path (commit 5d5f94a; top ECO trials 5 and 6). The tile's lane input hold budget is -25 ps in place of -45 ps, which gives up 20 ps of the lane inputs' flat hold at FF for about 50 ps of setup at SS (commits 9e55ed3 and 8d7b05b; specification, section Port paths). make signoff run 5 (runs/make_signoff_5.rst) ran at commit 8d7b05b from a clean clone with an empty build folder.
 
-| item | make signoff run 8 | make signoff run 5 | make signoff run 4 (release 1.0) |
-|---|---|---|---|
-| tile sign-off | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 27 checks; `--release` SIGNOFF PASS, 28 | the same |
-| tile slack | equal to run 5 | setup +8.3 ps at SS, lane inputs +49.5 ps; hold +10.3 ps at FF, lane inputs +21.8 ps against -25 ps; shift hold +6.9 ps at FF | setup +4.0 ps on the lane inputs; hold +13.0 ps at FF; shift +6.5 ps |
-| tile power, IR drop | equal to run 5 | 19.17 mW; 0.16% and 0.21% | 19.51 mW; 0.17% and 0.22% |
-| top sign-off | SIGNOFF FAIL on slack alone, 28 checks passed | SIGNOFF FAIL on slack alone, 28 checks passed | SIGNOFF PASS, 29 checks |
-| top slack, func | setup +18.2 ps at SS, status +20.7 ps, lane inputs +54.6 ps; hold +23.3 ps (SS), +15.4 ps (TT), -1.2 ps (FF, 11 lane inputs of tiles 4 and 5) | setup -5.6 ps at SS (2 endpoints from `u_tile3/evt_hit`), status +11.4 ps, lane inputs +37.3 ps; hold +9.9 ps (SS), +8.9 ps (TT), -4.5 ps (FF, 15 endpoints) | setup +8.0 ps, lane inputs +10.0 ps; hold +8.9 ps at FF |
-| top slack, shift | setup +42.8 ps; hold +9.1 ps at FF | setup +26.7 ps; hold +10.5 ps at FF | +20.1 ps; +8.9 ps |
-| top clocks | event port registers within 17.4 ps of the mean at SS; shift 228.1 ps of 250 ps; tiles' clock pins spread 21.1 ps (SS) and 22.0 ps (FF) | event port registers within 15.7 ps of the mean at SS; shift 234.5 ps of 250 ps | 15.2 ps; 180.3 ps |
-| top power, IR drop | 164.25 mW; 0.91% and 0.64% | 164.3 mW; 0.91% and 0.64% | 167.5 mW; 0.93% and 0.70% |
-| flat timing | FAIL: every func session passes (setup +8.4 ps at SS, hold +0.9 ps at FF), shift SS and TT pass; shift FF hold -1.6 ps on `apb_prdata[21]` | FAIL: func SS passes (setup +1.1 ps, the lane inputs not among the 20 worst); func FF hold -7.2 ps into tile 1's reset, -3.4 ps on lane inputs of tiles 3 and 0, -2.5 ps on one status path; func TT and every shift session pass | FAIL: func setup -15.2 ps at SS on the lane inputs, func hold -4.1 ps at FF on one status path |
-| scan shift, both final netlists | PASS | PASS, every chain, every tile clock pin on its phase | PASS |
-| SLVT share, idle power | tile 0.94%, top 0.48%; idle 5.8% | tile 0.94%, top 0.49%; idle 5.8% | 0.93%, 1.51%; 6.7% |
-| IR maps at 1.25 times each map's load | tile 0.38% and 0.51% func; top 0.71% and 0.90% func, shift 0.43% and 0.40% at its own load | tile 0.38% and 0.51% func; top 0.71% and 0.90% func, shift 0.53% and 0.49% at its own load (not scaled to the functional load) | tile 0.39% and 0.52%; top 0.64% and 0.96% func, 1.76% and 1.94% shift scaled to the functional load |
-| four-state run, `check-faults` | PASS; each of 10 fails on its bad input | PASS; each of 10 fails on its bad input | PASS; each of 10 fails on its bad input |
+| item | make signoff run 9 | make signoff run 8 | make signoff run 5 | make signoff run 4 (release 1.0) |
+|---|---|---|---|---|
+| tile sign-off | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 27 checks; `--release` SIGNOFF PASS, 28 | the same |
+| tile slack | equal to run 5 | equal to run 5 | setup +8.3 ps at SS, lane inputs +49.5 ps; hold +10.3 ps at FF, lane inputs +21.8 ps against -25 ps; shift hold +6.9 ps at FF | setup +4.0 ps on the lane inputs; hold +13.0 ps at FF; shift +6.5 ps |
+| tile power, IR drop | equal to run 5 | equal to run 5 | 19.17 mW; 0.16% and 0.21% | 19.51 mW; 0.17% and 0.22% |
+| top sign-off | SIGNOFF PASS, 29 checks | SIGNOFF FAIL on slack alone, 28 checks passed | SIGNOFF FAIL on slack alone, 28 checks passed | SIGNOFF PASS, 29 checks |
+| top slack, func | setup +18.5 ps at SS (a status path), lane inputs +52.9 ps; hold +26.9 ps (SS), +18.6 ps (TT), +2.7 ps (FF, lane inputs of tile 4) | setup +18.2 ps at SS, status +20.7 ps, lane inputs +54.6 ps; hold +23.3 ps (SS), +15.4 ps (TT), -1.2 ps (FF, 11 lane inputs of tiles 4 and 5) | setup -5.6 ps at SS (2 endpoints from `u_tile3/evt_hit`), status +11.4 ps, lane inputs +37.3 ps; hold +9.9 ps (SS), +8.9 ps (TT), -4.5 ps (FF, 15 endpoints) | setup +8.0 ps, lane inputs +10.0 ps; hold +8.9 ps at FF |
+| top slack, shift | setup +40.1 ps; hold +9.1 ps at FF | setup +42.8 ps; hold +9.1 ps at FF | setup +26.7 ps; hold +10.5 ps at FF | +20.1 ps; +8.9 ps |
+| top clocks | event port registers within 17.8 ps of the mean at SS; shift 233.6 ps of 250 ps; tiles' clock pins spread 20.3 ps (SS) and 21.7 ps (FF) | event port registers within 17.4 ps of the mean at SS; shift 228.1 ps of 250 ps; tiles' clock pins spread 21.1 ps (SS) and 22.0 ps (FF) | event port registers within 15.7 ps of the mean at SS; shift 234.5 ps of 250 ps | 15.2 ps; 180.3 ps |
+| top power, IR drop | 164.3 mW; 0.91% and 0.64% | 164.25 mW; 0.91% and 0.64% | 164.3 mW; 0.91% and 0.64% | 167.5 mW; 0.93% and 0.70% |
+| flat timing | PASS in all six sessions (func setup +8.4 ps at SS, hold +3.3 ps at FF; shift hold +7.6 ps at FF) | FAIL: every func session passes (setup +8.4 ps at SS, hold +0.9 ps at FF), shift SS and TT pass; shift FF hold -1.6 ps on `apb_prdata[21]` | FAIL: func SS passes (setup +1.1 ps, the lane inputs not among the 20 worst); func FF hold -7.2 ps into tile 1's reset, -3.4 ps on lane inputs of tiles 3 and 0, -2.5 ps on one status path; func TT and every shift session pass | FAIL: func setup -15.2 ps at SS on the lane inputs, func hold -4.1 ps at FF on one status path |
+| scan shift, both final netlists | PASS, every chain, every tile clock pin on its phase | PASS | PASS, every chain, every tile clock pin on its phase | PASS |
+| SLVT share, idle power | tile 0.94%, top 0.49%; idle 5.8% | tile 0.94%, top 0.48%; idle 5.8% | tile 0.94%, top 0.49%; idle 5.8% | 0.93%, 1.51%; 6.7% |
+| IR maps at 1.25 times each map's load | tile 0.38% and 0.51% func; top 0.71% and 0.90% func, shift 1.79% and 1.69% scaled to the functional load (0.43% and 0.40% at 1.25 times its own) | tile 0.38% and 0.51% func; top 0.71% and 0.90% func, shift 0.43% and 0.40% at its own load | tile 0.38% and 0.51% func; top 0.71% and 0.90% func, shift 0.53% and 0.49% at its own load (not scaled to the functional load) | tile 0.39% and 0.52%; top 0.64% and 0.96% func, 1.76% and 1.94% shift scaled to the functional load |
+| four-state run, `check-faults` | PASS; each of 10 fails on its bad input | PASS; each of 10 fails on its bad input | PASS; each of 10 fails on its bad input | PASS; each of 10 fails on its bad input |
 
-Run 5 shows that the hold budget closes the lane inputs' setup in flat timing, and that the top did not hold its tiles' clock pins together through its last routing. make signoff run 8 (runs/make_signoff_8.rst) ran at commit 77ccfca, whose second ECO round holds the clock tree cells at their masters (commit e08479a): the pins stay within 22.0 ps and every func session of flat timing passes (see Open for its misses).
+Run 5 shows that the hold budget closes the lane inputs' setup in flat timing, and that the top did not hold its tiles' clock pins together through its last routing. make signoff run 8 (runs/make_signoff_8.rst) ran at commit 77ccfca, whose second ECO round holds the clock tree cells at their masters (commit e08479a): the pins stay within 22.0 ps and every func session of flat timing passes. Its two misses, the top's lane input hold at FF and flat timing's APB output hold in shift mode, and the capacitance miss of top ECO trial 9 are closed at commit 4914a1f, and make signoff run 9 (runs/make_signoff_9.rst) passes both sign-offs and every project check.
 
 ## Verification
 
@@ -181,7 +182,7 @@ It unpacks the kit's libraries, then runs four tracks side by side: `signoff run
 | `tile-image`, `tile-image-routed` | the pictures in doc/images |
 | `top-synth` | the top with the tile as a black box |
 | `top-views` | the top's own copies of the tile's LEF abstract and Liberty models, one session a corner |
-| `top-floorplan`, `top-place-global`, `top-place`, `top-scan`, `top-cts`, `top-route-global`, `top-route`, `top-eco`, `top-eco-final`, `top-eco-electrical`, `top-final`, `top-gds` | the top's stages under `build/trg_top/`; `top-cts` repairs hold in both modes, `top-eco` balances the clocks of the routed top and repairs it on its extracted parasitics, `top-eco-final` repairs again on the extraction of that routing, each routing again, and `top-final` also writes the top's scan chain description |
+| `top-floorplan`, `top-place-global`, `top-place`, `top-scan`, `top-cts`, `top-route-global`, `top-route`, `top-eco`, `top-eco-final`, `top-eco-electrical`, `top-final`, `top-gds` | the top's stages under `build/trg_top/`; `top-cts` repairs hold in both modes, `top-eco` balances the clocks of the routed top and repairs it on its extracted parasitics, `top-eco-final` repairs again on the extraction of that routing, each routing again, `top-eco-electrical` buffers the drivers within 10% of a slew or capacitance limit on the extraction of the second routing and routes only the nets that it changes, and `top-final` also writes the top's scan chain description |
 | `top-image` | the picture of the routed top |
 | `checks` | the project's own checks on the final databases: scan shift of both levels, SLVT share, clock reports, flat timing, idle power, IR maps |
 | `check-faults` | runs each own check on its bad input, and fails if one passes |
