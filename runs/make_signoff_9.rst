@@ -111,4 +111,12 @@ Project checks
    * - ``check-faults``
      - each of the 10 own checks fails on its bad input
 
-signoff/pending is empty after this run. ``signoff run --release`` was not run on its databases.
+signoff/pending is empty after this run.
+
+Release bars
+============
+
+After the run, at commit 8f621a3 (this record's figures, no design change), ``signoff run --release`` ran on the run's databases with a folder of its own for each level, beside a CI run:
+
+- ``signoff run -j 4 --release --out build/signoff/release_tile signoff/trg_tile.toml``, 00:54 to 01:25: SIGNOFF PASS, 28 checks passed, the record among them (compared with this run's figures).
+- ``signoff run -j 8 --release --out build/signoff/release_top signoff/trg_top.toml``, from 00:54: it had passed 21 checks, none failed, and was still running when this record was committed; it has no verdict.

@@ -66,7 +66,7 @@ The shares are 0.6% for the tile and 2.25% for the top at 1.25 times, and 3% for
 
 ## Status
 
-The head of main is signed off at both levels. make signoff run 9 (commit 4914a1f, runs/make_signoff_9.rst) ran from a clean clone with an empty build folder to its closing line in 4 h 14 min: `signoff run` gives SIGNOFF PASS on `trg_tile` (27 checks, with its locked outline) and on `trg_top` (29 checks; the record check writes its figures in a recorded run), and every project check passes, flat timing in all six sessions among them. `signoff run --release` was not run on it. Against make signoff run 8, the second ECO round reads the extraction before the SDC and repairs the lane inputs' hold last (commit c14de8c), pads the APB outputs whose hold at FF reads under 30 ps in either mode, and a last ECO stage repairs the electrical limits on that round's own routing (commit 4914a1f): the top's func hold at FF reads +2.7 ps (was -1.2 ps), the worst load 19.15 fF of 23.04 fF, and flat timing's shift hold at FF +7.6 ps (was -1.6 ps).
+The head of main is signed off at both levels. make signoff run 9 (commit 4914a1f, runs/make_signoff_9.rst) ran from a clean clone with an empty build folder to its closing line in 4 h 14 min: `signoff run` gives SIGNOFF PASS on `trg_tile` (27 checks, with its locked outline) and on `trg_top` (29 checks; the record check writes its figures in a recorded run), and every project check passes, flat timing in all six sessions among them. After it, `signoff run --release` on its databases gave SIGNOFF PASS on the tile (28 checks, the record compared with run 9's figures); the top's `--release` run was started beside it and had not finished when this was committed. Against make signoff run 8, the second ECO round reads the extraction before the SDC and repairs the lane inputs' hold last (commit c14de8c), pads the APB outputs whose hold at FF reads under 30 ps in either mode, and a last ECO stage repairs the electrical limits on that round's own routing (commit 4914a1f): the top's func hold at FF reads +2.7 ps (was -1.2 ps), the worst load 19.15 fF of 23.04 fF, and flat timing's shift hold at FF +7.6 ps (was -1.6 ps).
 
 Release 1.0 is signed off: `signoff run` gives SIGNOFF PASS on `trg_tile` (27 checks, with its locked outline) and on `trg_top` (29 checks) in make signoff run 4, and `signoff run --release` gives SIGNOFF PASS on both levels (28 and 30 checks). The project's own flat timing check failed on two classes in that run (see After release 1.0), and the top's first sign-off was killed by the kernel for memory.
 
@@ -74,7 +74,7 @@ The RTL was last changed in commit 0514cc9, after the freeze, for a review findi
 
 Closed: the specification, the interface, the integration notes and the design review table; the reference model and the self-checking testbench, with no surviving mutant; the RTL of both levels; the constraints of both levels in both modes; both levels from RTL to GDS and views, signed off; the top's slack in both modes at every corner, DRC, LVS, routing, static drop, clocks, crossings and electrical limits, with every port buffered; flat timing of both levels in all six sessions; the scan shift simulation of both final netlists, idle power, SLVT share, the IR maps of both levels and modes, the four-state run and every own check's bad input (make signoff run 9); hand-off views from `make views`; CI.
 
-Open: nothing that a check reads as failing. signoff/pending is empty. `signoff run --release` has not run on make signoff run 9's databases, and the integration notes' figures are still those of make signoff run 4.
+Open: nothing that a check reads as failing. signoff/pending is empty. `signoff run --release` has not completed on the top's databases of make signoff run 9, and the integration notes' figures are still those of make signoff run 4.
 
 Weaknesses found and not yet addressed:
 - `scan_en` reaches the top's last scan enable through a chain of about 80 buffers at 7.4 ns at SS, and 8.5 ns at tile 7's last flip-flop. Both modes hold it constant, so no mode times it, and Tartan-TRG integration asks for 10 ns before `test_clk` starts. The divider's recovery from `test_mode` is not timed either.
