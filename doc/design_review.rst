@@ -2,7 +2,7 @@
 Tartan-TRG design review
 =========================
 
-The plan of Tartan-TRG was reviewed against the requirements by working concrete cases through it. The cases covered area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each row is a fault shown with its failing case, together with its fix and the test or run that covers it. R1 to R13 come from the first review of the plan, R14 to R19 from a second review, and R20 to R29 from a review of the routed design of make signoff run 1, with their outcome in make signoff run 4. Every fix is carried by Tartan-TRG specification and Tartan-TRG interface. A status of passes names the runs that passed. Every bench run named here passes on the RTL of both levels under ``signoff run --only lock,design,bench``. A status of planned means that the covering run does not exist yet or has not passed.
+The plan of Tartan-TRG was reviewed against the requirements by working concrete cases through it. The cases covered area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each row is a fault shown with its failing case, together with its fix and the test or run that covers it. R1 to R13 come from the first review of the plan, R14 to R19 from a second review, and R20 to R29 from a review of the routed design of make signoff run 1, with their outcome in make signoff run 4 and in make signoff run 9, the release run. Every fix is carried by Tartan-TRG specification and Tartan-TRG interface. A status of passes names the runs that passed. Every bench run named here passes on the RTL of both levels under ``signoff run --only lock,design,bench``. A status of planned means that the covering run does not exist yet or has not passed.
 
 .. list-table::
    :header-rows: 1
@@ -145,13 +145,13 @@ The plan of Tartan-TRG was reviewed against the requirements by working concrete
      - The sample clock reaches the tiles' pins at about 590 ps at SS against the 350 ps planned, so each 5% derate costs about 37 ps at every tile port and at the event port.
      - The trunk keeps one repeater on each half and no channel, pair-repeater or tap buffers, since each BUFx12f stage cost about 40 ps at SS against about 30 ps of wire delay on a 136 um run.
      - check-clock, top clock trial 3
-     - passes: the routed trunk reaches the tiles' pins at 384.6 to 417.2 ps at SS (make signoff runs 3 and 4, against 575.6 to 602.8 ps in top flow run 11); the post-route balance and the second ECO round's routing then leave them at 536.9 to 559.1 ps at SS and 340.1 to 351.0 ps at FF for the lane inputs' reference (make signoff run 4)
+     - passes: the routed trunk reaches the tiles' pins at 384.6 to 417.2 ps at SS (make signoff runs 3 and 4, against 575.6 to 602.8 ps in top flow run 11); the post-route balance and the second ECO round's routing then leave them at 536.9 to 559.1 ps at SS and 340.1 to 351.0 ps at FF for the lane inputs' reference (make signoff run 4). Make signoff run 9: 533.9 to 554.2 ps at SS (spread 20.3 ps) and 339.7 to 361.4 ps at FF (21.7 ps) after the balance and both ECO rounds (``make check-clock``)
    * - R23
      - serious
      - The top misses shift hold by 121.5 ps at SS on its own scan inputs into their chains' first registers, which the post-route ECO does not repair.
      - The kit's ICG arcs carry a condition under which OpenSTA passes no rising edge while ``scan_en`` holds SE at 1, so the flow never timed the 4,328 gated flip-flops in shift mode. The run-time copies of the libraries drop it, as sign-off does. The ECO also repairs and reports shift hold at both corners (from commit 45f17b2).
      - top sign-off, slack; top ECO trial 1
-     - passes: hold at every corner in both modes, +8.9 ps at worst (FF), and shift setup +20.1 ps at SS in the top's sign-off of make signoff run 4, after the second ECO round repaired both modes on the routed extraction (in run 3 three event registers missed hold by up to 9.7 ps and the T7 bound in shift mode by 12.5 ps)
+     - passes: hold at every corner in both modes, +8.9 ps at worst (FF), and shift setup +20.1 ps at SS in the top's sign-off of make signoff run 4, after the second ECO round repaired both modes on the routed extraction (in run 3 three event registers missed hold by up to 9.7 ps and the T7 bound in shift mode by 12.5 ps). Make signoff run 9: func hold +26.9 ps (SS), +18.6 ps (TT), +2.7 ps (FF), shift hold +9.1 ps at FF and shift setup +40.1 ps at SS
    * - R24
      - moderate
      - The top has 6 slew pins (365.9 ps) and 3 scan input port buffers over their capacitance limit (208.7 fF) on long scan and configuration nets, and nothing limits the slew at a tile pin.
@@ -169,19 +169,19 @@ The plan of Tartan-TRG was reviewed against the requirements by working concrete
      - The project's top IR maps read 1.90% on VDD against the top's share of 1.8%.
      - The maps put each tile's load at the middle of its M6 straps, and the tile's own M6 gave 1.09% of the 1.90%. The tile's load is now spread by strap and span from its own maps. M8 straps stand at a sixth of the bump pitch from commit 07355d9.
      - ir_maps, top IR grid 1
-     - passes: at 1.25 times the functional load, top 0.64% (VDD) and 0.96% (VSS) from its func map and 1.76% and 1.94% from its shift map, tile 0.39% and 0.52%; the worst sum 2.46% against 3% (project's maps of make signoff run 4, ``make ir-pictures``)
+     - passes: at 1.25 times the functional load, top 0.64% (VDD) and 0.96% (VSS) from its func map and 1.76% and 1.94% from its shift map, tile 0.39% and 0.52%; the worst sum 2.46% against 3% (project's maps of make signoff run 4, ``make ir-pictures``). Make signoff run 9: top 0.71% and 0.90% from its func map and 1.79% and 1.69% from its shift map scaled to the functional load, tile 0.38% and 0.51%; the worst sum 2.20% (VSS)
    * - R27
      - serious
      - Tiles 4 to 7 see one extra rising edge when ``test_mode`` rises, because shift phases 2 and 3 are high while the divider is held clear, which misaligns every pattern of those tiles.
      - Phases 2 and 3 come from two flip-flops that trail the counter and are cleared with it, so every phase is low on entry.
      - ``bench run shift``, scan shift simulation
-     - passes (bench run shift counts every tile's edges, and fails on the old divider; scan shift simulation of the final netlists of make signoff run 4, every tile clock pin on its phase)
+     - passes (bench run shift counts every tile's edges, and fails on the old divider; scan shift simulation of the final netlists of make signoff runs 4 and 9, every tile clock pin on its phase, 0 tile clock edges before the first phase edge in run 9)
    * - R28
      - moderate
      - Five mutants survive: the status request's hold term, lane 1's shift phase input, phase 3 of the divider, two terms of the lowest-match tree and one term of the gain shift.
      - The bench checks each status read against the model at its capture cycle, counts every tile's clock edges in shift mode, puts two marker matches in one hunting word, and reaches gain 14 at mean 0.
      - mutants
-     - passes: 50 of 50 caught at each level (both sign-offs of make signoff run 4)
+     - passes: 50 of 50 caught at each level (both sign-offs of make signoff runs 4 and 9)
    * - R29
      - moderate
      - The tile's hold at FF is +5.1 ps (shift) and +6.2 ps (func), and flat timing reads hold inside a tile 4 to 6 ps worse than the tile alone.

@@ -4,7 +4,7 @@ Tartan-TRG integration
 
 Tartan-TRG is delivered to chip integration as two hard blocks. The lane tile ``trg_tile`` is hardened once and placed eight times inside the top ``trg_top``, and the top is placed in the ASIC as one macro of 132.462 um by 1,103.49 um that routes up to M7 and takes its supply on M9. ``make views`` writes every view below from the final databases of both levels, and ``make signoff`` builds them before either sign-off runs. The ports, registers and their behaviour are defined in Tartan-TRG interface, and the design and its margins in Tartan-TRG specification.
 
-Measured figures in this document come from make signoff run 4 (tile flow run 14, top flow run 15) and are kept in tables so that a later run can replace them. Each table says whether its figures come from the sign-off of that run, from the project's checks in it, or from ``make integration-figures``, which reads the run's final databases and parasitics in OpenROAD, one session for each corner and mode. ``make integration-figures`` ran with ``INTEGRATION_TILE_VIEWS=build/trg_tile/views``, because the top's own copies of the tile's Liberty views cover SS and FF only. The top's sign-off inside make signoff run 4 was killed by the kernel for lack of memory beside the project's checks, after its grid check had passed. It was run again alone on the same databases and views with the same command, and gave SIGNOFF PASS. The top's sign-off figures below come from that second run.
+Measured figures in this document come from make signoff run 9 (commit 4914a1f, tile flow run 18, top flow run 18) and are kept in tables so that a later run can replace them. Each table says whether its figures come from the sign-off of that run, from the project's checks in it, or from ``make integration-figures``, which reads the run's final databases and parasitics in OpenROAD, one session for each corner and mode. ``make integration-figures`` ran after the run on its build folder, with ``INTEGRATION_TILE_VIEWS=build/trg_tile/views``, because the top's own copies of the tile's Liberty views cover SS and FF only.
 
 Views
 =====
@@ -136,7 +136,7 @@ West of the tiles lies a strip of 3.024 um with the lane input buffers, and east
 Clock insertion
 ===============
 
-Every port budget counts from the mean clock arrival at the block's registers, not from the clock port. The interpolator's lane registers and the memory controller's event and APB registers must therefore be clocked with the insertion delay given as the reference below, so that their clock edge coincides with the one that the budgets count from. The lane port registers are the T0 registers inside each tile, and the event port registers are T10 in the spine. The figures are arrivals of the rising edge after the clock port, without derates, read by ``make integration-figures`` on the extracted databases of make signoff run 4. The reference at each corner is the register that the SDC's ``at_mean_arrival`` picks in that corner's session, which is also the one that the top's sign-off picked. The tile's insertion from its clock pin to T0 is read on the tile's own database, and the T0 row adds it to the arrivals at the tile clock pins.
+Every port budget counts from the mean clock arrival at the block's registers, not from the clock port. The interpolator's lane registers and the memory controller's event and APB registers must therefore be clocked with the insertion delay given as the reference below, so that their clock edge coincides with the one that the budgets count from. The lane port registers are the T0 registers inside each tile, and the event port registers are T10 in the spine. The figures are arrivals of the rising edge after the clock port, without derates, read by ``make integration-figures`` on the extracted databases of make signoff run 9. The reference at each corner is the register that the SDC's ``at_mean_arrival`` picks in that corner's session. Its arrival lies within 1 ps of the mean arrival at the port registers that the top's sign-off reports in its clocks check (``smp_clk`` 689.9, 527.2 and 434.6 ps, ``apb_pclk`` 559.6, 433.2 and 362.3 ps at SS, TT and FF). The tile's insertion from its clock pin to T0 is read on the tile's own database, and the T0 row adds it to the arrivals at the tile clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -146,25 +146,25 @@ Every port budget counts from the mean clock arrival at the block's registers, n
      - TT
      - FF
    * - reference, lane inputs and event outputs
-     - 690.3 (``evt_data[90]_reg``)
-     - 529.0 (``evt_data[24]_reg``)
-     - 436.9 (``evt_data[59]_reg``)
+     - 688.9 (``evt_data[119]_reg``)
+     - 526.8 (``lane[7].u_capture.valid_reg``)
+     - 434.1 (``evt_data[43]_reg``)
    * - tile clock pins
-     - 536.9 to 559.1
-     - 411.8 to 425.8
-     - 340.1 to 351.0
+     - 533.9 to 554.2
+     - 410.2 to 431.5
+     - 339.7 to 361.4
    * - inside the tile, clock pin to T0
-     - 173.4 to 188.7
-     - 127.4 to 141.3
-     - 101.4 to 115.0
+     - 174.0 to 186.8
+     - 128.0 to 139.6
+     - 102.0 to 113.4
    * - T0 registers, clock port to register
-     - 710.3 to 747.8
-     - 539.2 to 567.1
-     - 441.5 to 466.0
+     - 707.9 to 741.0
+     - 538.2 to 571.1
+     - 441.7 to 474.8
    * - T10 event registers
-     - 681.7 to 706.4
-     - 525.0 to 543.3
-     - 431.7 to 453.1
+     - 680.4 to 707.0
+     - 522.4 to 541.6
+     - 429.6 to 450.6
 
 .. list-table::
    :header-rows: 1
@@ -174,17 +174,17 @@ Every port budget counts from the mean clock arrival at the block's registers, n
      - TT
      - FF
    * - reference, APB inputs and outputs
-     - 549.8 (``cfg_term_mask[410]_reg``)
-     - 424.5 (``cfg_frame_length[66]_reg``)
-     - 353.8 (``cfg_term_mask[1075]_reg``)
+     - 558.7 (``cfg_term_mask[971]_reg``)
+     - 432.6 (``cfg_term_mask[989]_reg``)
+     - 361.8 (``cfg_term_offset[261]_reg``)
    * - APB output registers (``apb_prdata``, ``apb_pready``, ``apb_pslverr``)
-     - 501.4 to 525.6
-     - 384.2 to 402.6
-     - 316.6 to 331.8
+     - 503.8 to 526.6
+     - 383.9 to 404.3
+     - 314.8 to 334.5
    * - all APB registers
-     - 501.3 to 605.3
-     - 379.3 to 474.2
-     - 310.2 to 401.2
+     - 490.8 to 639.8
+     - 371.5 to 510.3
+     - 305.5 to 438.6
 
 Port timing
 ===========
@@ -219,7 +219,7 @@ Every input is modelled as driven by ``BUFx2_ASAP7_75t_L`` and every output as l
      - 0 ps, setup not timed
      - output 2.0 ns max, 0 ns min, the chain's phase
 
-The top's sign-off of make signoff run 4 gives these slacks at the ports, as ``scripts/integration_slacks.py`` reads them from its timing results. Setup (recovery for the resets, the bound for ``scan_in`` in func mode) is read at SS, and hold at the worst of SS, TT and FF. Sign-off keeps the worst path of each endpoint, so the figure of an input group covers the endpoints whose worst path starts at one of its ports.
+The top's sign-off of make signoff run 9 gives these slacks at the ports, as ``scripts/integration_slacks.py`` reads them from its timing results. Setup (recovery for the resets, the bound for ``scan_in`` in func mode) is read at SS, and hold at the worst of SS, TT and FF. Sign-off keeps the worst path of each endpoint, so the figure of an input group covers the endpoints whose worst path starts at one of its ports.
 
 .. list-table::
    :header-rows: 1
@@ -230,42 +230,42 @@ The top's sign-off of make signoff run 4 gives these slacks at the ports, as ``s
      - shift setup (ps)
      - shift hold (ps)
    * - ``lane*_data``, ``lane*_valid``
-     - +10.0 (``lane4_data[614]``)
-     - +47.6 (FF)
+     - +52.9 (``lane2_data[19]``)
+     - +2.7 (FF, ``lane4_data[51]``)
      - not timed
      - not timed
    * - ``evt_data``, ``evt_valid``
-     - +26.9
-     - +51.5 (FF)
-     - +2,384.6
-     - +87.0 (FF)
+     - +33.5
+     - +64.9 (FF)
+     - +2,400.6
+     - +93.9 (FF)
    * - APB inputs
-     - +2,561.8
-     - +133.4 (TT)
-     - +1,196.9
-     - +157.2 (FF)
+     - +2,709.0
+     - +54.5 (FF)
+     - +1,346.8
+     - +52.4 (FF)
    * - APB outputs
-     - +4,038.5
-     - +31.5 (FF)
-     - +2,699.5
-     - +26.1 (FF)
+     - +4,013.5
+     - +28.8 (FF)
+     - +2,668.1
+     - +24.0 (FF)
    * - ``smp_rst_n``, ``apb_presetn``
-     - +846.4
+     - +833.8
      - not checked
-     - +355.6
+     - +302.1
      - not checked
    * - ``scan_in``
-     - +1,810.6
+     - +1,843.5
      - not checked
-     - +1,736.8
-     - +11.8 (FF)
+     - +1,772.5
+     - +10.3 (FF)
    * - ``scan_out``
      - not checked
-     - +70.7 (FF)
-     - +1,462.7
-     - +129.4 (FF)
+     - +83.0 (FF)
+     - +1,451.9
+     - +125.5 (FF)
 
-The lane inputs meet their setup at SS against the tile's timing model but not in flat timing across both levels (see Special cases). ``test_mode`` and ``scan_en`` are held constant in both modes and are not timed (see Shift mode).
+The lane inputs' hold at FF has the least margin of any port, 2.7 ps against the tile's timing model; flat timing across both levels reads +3.3 ps on the same inputs of tile 4 (see Special cases). ``test_mode`` and ``scan_en`` are held constant in both modes and are not timed (see Shift mode).
 
 Shift mode
 ==========
@@ -310,7 +310,7 @@ To enter shift mode:
 3. Wait at least 10 ns.
 4. Start ``test_clk``. Phase 0 rises at its first rising edge, phase 1 at the second, phase 2 at the third and phase 3 at the fourth.
 
-The wait covers the slowest static net. ``scan_en`` reaches the last scan enable pin of the top 7.4 ns after the port at SS (5.9 ns at FF), through a chain of about 80 buffers that passes the tiles one after another from north to south. It reaches the ``scan_en`` pin of tile 7 at 7.2 ns and needs 1.25 ns more inside the tile at SS, 8.5 ns in all (6.5 ns at FF). ``test_mode`` reaches the last clock mux (lane 7) 0.88 ns after the port and the divider 0.46 ns after it at SS. These figures come from the func sessions of ``make integration-figures`` on make signoff run 4, which time each net from its port once its case analysis is lifted. Neither net is timed by sign-off, because both modes hold them constant.
+The wait covers the slowest static net. ``scan_en`` reaches the last scan enable pin of the top 7.3 ns after the port at SS (5.8 ns at FF), through a chain of about 80 buffers that passes the tiles one after another from north to south. It reaches the ``scan_en`` pin of tile 7 at 7.2 ns and needs 1.25 ns more inside the tile at SS, 8.4 ns in all (6.5 ns at FF). ``test_mode`` reaches the last clock mux (lane 7) 0.80 ns after the port and the divider 0.42 ns after it at SS. These figures come from the func sessions of ``make integration-figures`` on make signoff run 9, which time each net from its port once its case analysis is lifted. Neither net is timed by sign-off, because both modes hold them constant.
 
 To leave shift mode, stop ``test_clk`` low after the rising edge of phase 3 that ends the last shift, hold ``smp_clk`` and ``apb_pclk`` low, set ``test_mode`` and ``scan_en`` to 0 and wait at least 10 ns before starting the functional clocks. The registers then hold shifted data, so both resets must be applied before functional use (see Resets).
 
@@ -319,7 +319,7 @@ Scan timing
 
 The SDC times each scan port 2.0 ns each way within the 5 ns phase period. A scan input may change from 0 ns after its chain's reference edge and must be settled 2.0 ns after it. A scan output may change from 0 ns after the reference edge and is settled from 3.0 ns after it until the next edge. The reference is the mean arrival of phase 0 at the top's registers for the top's chains and tiles 0 and 1, and the tile's clock pin for tiles 2 to 7, whose Liberty model carries the tile's own insertion.
 
-``shift_clk0_out`` leaves before those references, so the tester must add the offsets below to its edge, together with 1.25 ns for each phase step. The figures are arrivals without derates from the shift sessions of ``make integration-figures`` on make signoff run 4, and the phase 0 reference is the register that the SDC picks in each session, the same register as in the top's sign-off.
+``shift_clk0_out`` leaves before those references, so the tester must add the offsets below to its edge, together with 1.25 ns for each phase step. The figures are arrivals without derates from the shift sessions of ``make integration-figures`` on make signoff run 9, and the phase 0 reference is the register that the SDC picks in each session. Its arrival lies within 1.2 ps of the mean that the top's sign-off reports for phase 0 (1,108.2, 864.9 and 728.2 ps).
 
 .. list-table::
    :header-rows: 1
@@ -329,25 +329,25 @@ The SDC times each scan port 2.0 ns each way within the 5 ns phase period. A sca
      - TT
      - FF
    * - ``shift_clk0_out`` at its port, after the ``test_clk`` port
-     - 676.6
-     - 536.5
-     - 458.3
+     - 742.1
+     - 602.4
+     - 525.4
    * - phase 0 reference (top's registers), after the ``test_clk`` port
-     - 1,045.7 (``cfg_term_mask[887]_reg``)
-     - 801.7 (``cfg_term_pattern[48]_reg``)
-     - 664.4 (``cfg_term_mask[1048]_reg``)
+     - 1,107.1 (``u_merge.t9_lock[7]_reg``)
+     - 864.0 (``cfg_term_mask[831]_reg``)
+     - 727.5 (``cfg_term_offset[5]_reg``)
    * - tile clock pins of phases 1 to 3, after the ``test_clk`` port less the phase step
-     - 924.4 to 946.8
-     - 718.2 to 733.8
-     - 595.0 to 610.8
+     - 947.2 to 973.0
+     - 748.2 to 775.7
+     - 634.0 to 662.1
    * - offset of the phase 0 reference from ``shift_clk0_out``
-     - +369.1
-     - +265.2
-     - +206.1
+     - +365.1
+     - +261.6
+     - +202.1
    * - offset of the tile clock pins from ``shift_clk0_out``
-     - +247.7 to +270.2
-     - +181.7 to +197.3
-     - +136.7 to +152.5
+     - +205.1 to +230.9
+     - +145.8 to +173.3
+     - +108.6 to +136.7
 
 Taken over all corners, the scan inputs of every chain can change between 0.37 ns and 2.0 ns after the chain's edge at ``shift_clk0_out``, and its scan outputs can be sampled between 3.37 ns and 5.0 ns after that edge.
 
@@ -383,7 +383,7 @@ Scan chains
      - phase 0
      - no
 
-The lengths are those of the scan chain descriptions of make signoff run 4. Every scan flip-flop is an SDFH cell, whose QN output feeds the next cell's scan input, so each cell inverts. The scan chain description lists each chain's ports, length and ``output_inverted``, then one line for every cell from the scan input side: position, instance, cell and parity. A parity of 1 means that the cell holds the bit at ``scan_in`` inverted, and ``scan_out`` gives the last cell's bit inverted once more. Pattern generation must take every loaded and unloaded bit through these parities. A full load takes 461 shifts (2.3 us at 200 MHz). The top's description names tile cells by their instance path (``u_tile3/...``).
+The lengths are those of the scan chain descriptions of make signoff run 9. Every scan flip-flop is an SDFH cell, whose QN output feeds the next cell's scan input, so each cell inverts. The scan chain description lists each chain's ports, length and ``output_inverted``, then one line for every cell from the scan input side: position, instance, cell and parity. A parity of 1 means that the cell holds the bit at ``scan_in`` inverted, and ``scan_out`` gives the last cell's bit inverted once more. Pattern generation must take every loaded and unloaded bit through these parities. A full load takes 461 shifts (2.3 us at 200 MHz). The top's description names tile cells by their instance path (``u_tile3/...``).
 
 Power
 =====
@@ -397,18 +397,18 @@ The limit is 3% static drop per rail at 1.25 times the higher of the functional 
 
    * - level
      - share at the load
-     - sign-off, make signoff run 4
-     - project's maps, make signoff run 4
+     - sign-off, make signoff run 9
+     - project's maps, make signoff run 9
    * - tile
      - 0.6% (3.8 mV at 0.63 V)
-     - 0.17% (VDD) and 0.22% (VSS), at 19.51 mW
-     - func 0.31% (VDD) and 0.42% (VSS) at 36.48 mW, shift 0.06% and 0.08% at 7.53 mW
+     - 0.16% (VDD) and 0.21% (VSS), at 19.17 mW
+     - func 0.31% (VDD) and 0.41% (VSS) at 36.17 mW, shift 0.06% and 0.08% at 7.47 mW
    * - top
      - 1.8% (11.3 mV at 0.63 V)
-     - 0.93% (VDD) and 0.70% (VSS), each tile at 19.51 mW
-     - func 0.52% (VDD) and 0.77% (VSS) at 301.03 mW, shift 0.34% and 0.37% at 72.42 mW
+     - 0.91% (VDD) and 0.64% (VSS), each tile at 19.17 mW
+     - func 0.57% (VDD) and 0.72% (VSS) at 297.98 mW, shift 0.34% and 0.32% at 71.55 mW
 
-The project's maps run at TT and 0.7 V with the armed activity of every lane, each tile's load spread along its straps as the tile's own maps give it, where sign-off puts each tile's load at the middle of its straps.
+The project's maps run at TT and 0.7 V with the armed activity of every lane, each tile's load spread along its straps as the tile's own maps give it, where sign-off puts each tile's load at the middle of its straps. The top's own cells draw more in shift mode (11.79 mW) than in func mode (8.60 mW), and all its shift load lies in the spine, so its shift map scaled to the functional load is the top's worst case: 1.43% (VDD) and 1.35% (VSS) at the load, 1.79% and 1.69% at 1.25 times, against the top's share of 1.8% and 2.25%. The worst sum of both levels at 1.25 times is 2.20% (VSS) against 3%. The maps and their pictures are in the README, section IR drop.
 
 Resets
 ======
@@ -457,7 +457,7 @@ The tile's Liberty views are what the top times the tile by, and they set the fo
      - min (hold)
    * - ``smp_data``, ``smp_valid``
      - input 475 ps
-     - input -45 ps
+     - input -25 ps
    * - ``rst_n``
      - input 250 ps
      - input 0 ps
@@ -474,12 +474,12 @@ The tile's Liberty views are what the top times the tile by, and they set the fo
      - 2.6 ns each way
      - 0 ps
 
-The sample inputs' budgets carry the 5% derates that the top applies across its sample tree with no common-path credit at the reference pin, as derived in Tartan-TRG specification, section Port paths. These budgets hold from tile flow run 11, and every input pin of the models carries the kit's 320 ps slew limit. The tile's port registers lie within 9.1 ps of their mean arrival at every corner (tile sign-off, make signoff run 4).
+The sample inputs' budgets carry the 5% derates that the top applies across its sample tree with no common-path credit at the reference pin, as derived in Tartan-TRG specification, section Port paths. These budgets hold from tile flow run 11, except the sample inputs' hold budget of -25 ps, which holds from tile flow run 15 (make signoff run 5; it was -45 ps before). Every input pin of the models carries the kit's 320 ps slew limit. The tile's port registers lie within 11.5 ps of their mean arrival at every corner (tile sign-off, make signoff run 9).
 
 Special cases
 =============
 
-The following hold for the views of make signoff run 4. The top's sign-off passes every check, so both items below are open only in the project's flat timing across both levels, which times each tile from its own netlist and parasitics where sign-off reads the tile's timing model.
+The following hold for the views of make signoff run 9. The top's sign-off passes every check, and the project's flat timing across both levels, which times each tile from its own netlist and parasitics where sign-off reads the tile's timing model, passes all six sessions. The items below have the least margin or are not timed by either.
 
 .. list-table::
    :header-rows: 1
@@ -487,9 +487,12 @@ The following hold for the views of make signoff run 4. The top's sign-off passe
    * - item
      - figure
      - effect on integration
-   * - lane input setup at SS
-     - -15.2 ps on ``lane1_data[614]`` in flat timing, with lane inputs of tiles 1, 4 and 5 on every failing path that it reports (total negative slack -770.8 ps). The top's sign-off reads +10.4 ps on the same input.
-     - the interpolator's 400 ps budget is met against the tile's timing model but not yet in flat timing
-   * - hold at FF from a tile's status output
-     - -4.1 ps from ``u_tile4/sts_mean[42]`` to ``status_data[44]_reg`` in flat timing, +9.9 ps in the top's sign-off
-     - none at the ports
+   * - lane input hold at FF
+     - +2.7 ps on ``lane4_data[51]`` in the top's sign-off, +3.3 ps on ``lane4_data[44]`` and ``lane4_data[51]`` in flat timing
+     - the interpolator's lane registers must hold their data for at least the 0 ps of the top's SDC after the reference edge; the budget has no margin beyond that
+   * - APB outputs against the reference register
+     - flat timing counts the APB outputs from a register inside a tile, the top's sign-off from its own reference, about 17 ps apart at FF in shift mode; the top pads each APB output whose hold at FF read under 30 ps (+24.0 ps in shift mode in the top's sign-off, flat timing's shift hold at FF +7.6 ps over all paths)
+     - none at the ports; the controller's APB registers see at least the 0 ps of the SDC
+   * - ``scan_en`` and ``test_mode``
+     - not timed by either mode; ``scan_en`` settles 8.4 ns after its port at SS (see Shift mode)
+     - the wait of 10 ns before ``test_clk`` starts

@@ -669,7 +669,7 @@ The top times the lane inputs from the mean clock arrival of its own sample flip
 
 The timing model has a second gap. ``write_timing_model`` gives each arc the tile's latest path at its corner. For the setup check at an input that is the latest capture clock inside the tile, and for a clock-to-output arc the latest launch, so the top reads setup at a tile input and hold from a tile output later than flat timing does. In make signoff run 4 flat timing read the lane inputs at -15.2 ps of setup at SS, where the top's sign-off read +10.0 ps, and hold from ``u_tile4/sts_mean[42]`` into the status holding register at -4.1 ps at FF, where sign-off read +9.9 ps. At FF the model's arc for that output is 202.6 ps against 185.5 ps on the tile's shortest path (top ECO trial 5). The second post-route ECO round therefore repairs hold with the tiles' delay arcs derated at 0.87 early (0.95 x 185.5 / 202.6) in place of 0.95.
 
-On the lane inputs flat timing of run 4 read +38.7 ps of hold at FF, through three HB4xp67 pads of about 36 ps each at FF and 90 ps at SS, so each picosecond of hold padding at FF costs about 2.5 ps of setup at SS. The hold budget is -25 ps, which gives up 20 ps of that hold. In make signoff run 5 the tile's hold repair inserted 2,006 cells in place of 2,771, and the tile's sign-off read the lane inputs at +49.5 ps of setup at SS (+4.0 ps in run 4) and +21.8 ps of hold at FF against the new budget (+33.5 ps against -45 ps in run 4). Flat timing then met setup at SS, +1.1 ps at worst on tile 3's event output into one of lane 3's T7 registers, with no lane input among the 20 worst paths of the sample clock, and the top's sign-off read the lane inputs at +37.3 ps. Their hold at FF fell by more than the 20 ps given up, to -2.2 ps in the top's sign-off and -3.4 ps in flat timing on tiles 3 and 0. After the last ECO round's routing the tiles' clock pins spread over 30.5 ps at FF, against 10.9 ps in run 4, and tile 3's lay among the latest, which costs its inputs hold. This was read from the sign-off reports and the integration figures and not traced pin by pin. From run 4's figures, the same tile on run 4's tree would have kept about +16 ps of lane input hold at FF in the top's sign-off. The budget therefore needs a top whose last routing keeps the tiles' clock pins balanced as the first ECO round leaves them, and that is not yet the case.
+On the lane inputs flat timing of run 4 read +38.7 ps of hold at FF, through three HB4xp67 pads of about 36 ps each at FF and 90 ps at SS, so each picosecond of hold padding at FF costs about 2.5 ps of setup at SS. The hold budget is -25 ps, which gives up 20 ps of that hold. In make signoff run 5 the tile's hold repair inserted 2,006 cells in place of 2,771, and the tile's sign-off read the lane inputs at +49.5 ps of setup at SS (+4.0 ps in run 4) and +21.8 ps of hold at FF against the new budget (+33.5 ps against -45 ps in run 4). Flat timing then met setup at SS, +1.1 ps at worst on tile 3's event output into one of lane 3's T7 registers, with no lane input among the 20 worst paths of the sample clock, and the top's sign-off read the lane inputs at +37.3 ps. Their hold at FF fell by more than the 20 ps given up, to -2.2 ps in the top's sign-off and -3.4 ps in flat timing on tiles 3 and 0. After the last ECO round's routing the tiles' clock pins spread over 30.5 ps at FF, against 10.9 ps in run 4, and tile 3's lay among the latest, which costs its inputs hold. This was read from the sign-off reports and the integration figures and not traced pin by pin. From run 4's figures, the same tile on run 4's tree would have kept about +16 ps of lane input hold at FF in the top's sign-off. The budget therefore needs a top whose last routing keeps the tiles' clock pins balanced as the first ECO round leaves them. From commit e08479a the second ECO round holds the clock tree cells at their masters, and from commit c14de8c it repairs the lane inputs' hold to 4 ps on the routed extraction. In make signoff run 9 the tiles' clock pins spread over 21.7 ps at FF, the top's sign-off reads the lane inputs at +2.7 ps of hold at FF and +52.9 ps of setup at SS, and flat timing reads them at +3.3 ps of hold at FF, with +8.4 ps of setup at SS at worst over all paths.
 
 The budgets of -60 ps and 430 ps left the window to the tile's hold repair, which padded each sample input with three or four HB4xp67 cells (about 29 ps each at FF and 85 ps at SS). The tile's own setup slack on these inputs fell from 233.6 ps (tile flow run 9) to 10.6 ps at global route (tile flow run 10), and the top's sign-off of top flow run 11 read lane input setup at SS as -31.4 ps on 8 inputs. Runs of the tile's clock and global route stages from tile flow run 10's placement, with other budgets and cells (the first row from the same placement in a make signoff attempt that stopped at the tile's global route):
 
@@ -707,7 +707,7 @@ The budgets of -60 ps and 430 ps left the window to the tile's hold repair, whic
      - not timed
      - not timed
 
-A budget of -45 ps would give the tile's inputs about 35 ps more setup at SS for about 20 ps less hold margin at FF, which on run 11's figures would leave about +4 ps of setup and -3 ps of hold at the top; it has not been run through the top. Each picosecond of hold delay at FF costs about three at SS, so the window is narrow while the 5% derates apply across a sample tree of about 740 ps at SS with no common-path credit; less derated latency between the reference and the tiles' pins would widen it.
+A budget of -45 ps would give the tile's inputs about 35 ps more setup at SS for about 20 ps less hold margin at FF, which on run 11's figures would leave about +4 ps of setup and -3 ps of hold at the top; it had not been run through the top when this table was made. Make signoff runs 1 to 4 used -45 ps, and the budget is -25 ps from make signoff run 5 (see above). Each picosecond of hold delay at FF costs about three at SS, so the window is narrow while the 5% derates apply across a sample tree of about 740 ps at SS with no common-path credit; less derated latency between the reference and the tiles' pins would widen it.
 
 In func mode the scan ports are clocked with zero delay and their setup is not timed, because ``scan_en`` is 0 and nothing reads them. The shift budget was derived for the planned die of 815 um. On the built die the route from the north ports to tile 7 is about 1,040 um, or about 620 ps at the same rate, which exceeds the 600 ps allowance by about 20 ps and must be settled in the top's shift timing.
 
@@ -795,12 +795,12 @@ The specification and a behavioural reference model came before the RTL. The sel
      - 8
      - at most 8
 
-The testbench's coverage of the top passes the bars of 90% for lines and for branches (lines 397 of 397, branches 190 of 191, in the coverage check of ``signoff run``). The scan shift simulation, the four-state Icarus run and the flat timing script have not yet been written.
+The testbench's coverage of the top passes the bars of 90% for lines and for branches (lines 404 of 404, branches 186 of 187, in the coverage check of the top's sign-off of make signoff run 9). The scan shift simulation of both final netlists, the four-state run of the RTL and flat timing across both levels are the project's own checks (``make checks``); all pass in make signoff run 9 (README, section Targets and results).
 
 Integration
 ===========
 
-The port budgets of both levels count from the mean arrival of the clock at the block's port registers, not from the clock port. The interpolator's and the memory controller's port registers must therefore be clocked at that insertion delay. It is given for each corner in the hand-off once the top is routed. It was planned at about 350 ps at SS. On the routed top of top flow run 7 with extracted parasitics, the sample clock reaches the tiles' clock pins at 578 to 633 ps at SS and 379 to 424 ps at FF, and the tile's model adds about 155 ps at SS inside the tile. These figures are not yet those of a signed-off top, and the hand-off will restate them. Measured from the ``smp_clk`` port instead, the event outputs would have 903 - 450 - 27 - 350 = 76 ps left, and each of the 6,152 lane inputs would need about 350 ps of hold delay. The same rule holds for the APB ports and the insertion delay of ``apb_pclk``.
+The port budgets of both levels count from the mean arrival of the clock at the block's port registers, not from the clock port. The interpolator's and the memory controller's port registers must therefore be clocked at that insertion delay. It is given for each corner in Tartan-TRG integration, section Clock insertion. It was planned at about 350 ps at SS. On the routed top of top flow run 7 with extracted parasitics, the sample clock reaches the tiles' clock pins at 578 to 633 ps at SS and 379 to 424 ps at FF, and the tile's model adds about 155 ps at SS inside the tile. On the signed-off top of make signoff run 9 the tiles' clock pins lie at 533.9 to 554.2 ps at SS and 339.7 to 361.4 ps at FF, and the tile adds 174.0 to 186.8 ps at SS to its T0 registers (``make integration-figures``). Measured from the ``smp_clk`` port instead, the event outputs would have 903 - 450 - 27 - 350 = 76 ps left, and each of the 6,152 lane inputs would need about 350 ps of hold delay. The same rule holds for the APB ports and the insertion delay of ``apb_pclk``.
 
 In shift mode the tester sees the shift clocks only through ``shift_clk0_out``, which carries phase 0. All scan port timing is relative to its rising edge, with 1.25 ns added for each phase step, as given in Tartan-TRG interface, section Shift mode. The divider is cleared while ``test_mode`` is low, so the first phase edge follows a known ``test_clk`` edge after ``test_mode`` rises.
 
@@ -810,7 +810,8 @@ The block's outline is 132.46 um by 1,103.49 um, derived in section Top outline 
 
 The hand-off holds the following, built by make from the repository:
 
-* for each level, GDS, LEF, Liberty at SS, TT and FF, the gate-level netlist, SPEF, and the SDC of each mode
+* for the tile, GDS, LEF, Liberty at SS, TT and FF, the gate-level netlist, SPEF, and the SDC of each mode
+* for the top, GDS, the gate-level netlist, SPEF and the SDC of each mode
 * the scan chain description of both levels
 * static IR drop maps of both levels in both modes
 * the insertion delay of ``smp_clk`` and ``apb_pclk`` to the port registers at each corner

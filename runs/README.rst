@@ -457,7 +457,7 @@ Runs
      - tiles' clock pins spread 20.3 ps at SS and 21.7 ps at FF; capacitance 19.15 of 23.04 fF; see runs/make_signoff_9.rst
    * - make signoff run 9
      - both
-     - ``make signoff`` at commit 4914a1f from a fresh clone, to its closing line in 4 h 14 min; tile and top SIGNOFF PASS, every project check passes
+     - ``make signoff`` at commit 4914a1f from a fresh clone, to its closing line in 4 h 14 min; tile and top SIGNOFF PASS, every project check passes; ``--release`` on its databases SIGNOFF PASS on the tile (28 checks) and the top (30 checks); release 1.1
      - +18.5 (top)
      - 0
      - +2.7 FF (top); flat +3.3 FF func, +7.6 FF shift

@@ -119,4 +119,21 @@ Release bars
 After the run, at commit 8f621a3 (this record's figures, no design change), ``signoff run --release`` ran on the run's databases with a folder of its own for each level, beside a CI run:
 
 - ``signoff run -j 4 --release --out build/signoff/release_tile signoff/trg_tile.toml``, 00:54 to 01:25: SIGNOFF PASS, 28 checks passed, the record among them (compared with this run's figures).
-- ``signoff run -j 8 --release --out build/signoff/release_top signoff/trg_top.toml``, from 00:54: it had passed 21 checks, none failed, and was still running when this record was committed; it has no verdict.
+- ``signoff run -j 8 --release --out build/signoff/release_top signoff/trg_top.toml``, from 00:54: it had passed 21 checks, none failed, and was still running when commit 051923c was made; it was stopped before it ended and has no verdict.
+- ``signoff run -j 8 --release --out build/signoff/release_top2 signoff/trg_top.toml``, at commit 051923c (no design or flow change since 4914a1f) on the same databases, alone on the machine, 02:09 to 02:55 on 2026-12-23: SIGNOFF PASS, 30 checks passed, the record among them (19 of 19 items); not applicable: frozen, antenna, rebuilt, faults. Its DRC deck ran on 311 of the die's 1,554 windows.
+
+Integration figures
+===================
+
+On the same build folder, ``make integration-figures INTEGRATION_TILE_VIEWS=build/trg_tile/views`` (nine OpenROAD sessions, one a level, mode and corner) and ``scripts/integration_slacks.py build/signoff/trg_top`` gave the measured figures of Tartan-TRG integration. Excerpt:
+
+.. code-block:: text
+
+   integration: func/SS/smp_clk/reference 688.9 evt_data[119]_reg/CLK
+   integration: func/SS/smp_clk/tile_pins 533.9 554.2 8
+   integration: func/FF/smp_clk/tile_pins 339.7 361.4 8
+   integration: func/SS/apb_pclk/reference 558.7 cfg_term_mask[971]_reg/CLK
+   integration: func/SS/scan_en/last_pin 7313.0 lane[7].u_registers.marker[3].u_high.u_gate.u_cell/SE
+   integration: shift/SS/shift_clk0/reference_offset 365.1
+   integration: func/hold/lane_inputs 2.7 FF u_tile4/smp_data[51] lane4_data[51]
+   integration: shift/hold/scan_inputs 10.3 FF u_tile0/scan_in[6] scan_in[6]

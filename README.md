@@ -44,7 +44,7 @@ Every figure comes from make signoff run 9 (runs/make_signoff_9.rst): `make sign
 | scan shift simulation of the final netlists | every bit of every chain out, four phases, no tile clock edge before its first phase edge | tile: 8 chains of 461, 930 shifts, 3,688 cells, 0 errors; top: 80 chains of 320 to 461 on 4 phases, 930 shifts, 34,649 cells checked, 0 errors, every bit out, every tile clock pin on its phase, 0 tile clock edges before the first phase edge | `make check-scan-tile`, `check-scan-top`, make signoff run 9 |
 | SLVT share | at most 32% | tile 0.94% (582 of 62,137 cells), top 0.49% of its own cells (247 of 49,954) | `make check-slvt`, make signoff run 9 |
 | idle power against full load | at most 15% | 5.8% (armed 298.2 mW, idle 17.18 mW, TT, simulation of both final netlists) | `make check-power`, make signoff run 9 |
-| static IR drop, project's maps, at 1.25 times the higher load | tile 0.6%, top 2.25%, sum 3% | both modes scaled to 1.25 times the functional load: tile 0.38% (VDD) and 0.51% (VSS) func, 0.35% and 0.46% shift, at 45.22 mW; top 0.71% and 0.90% func, 1.79% and 1.69% shift, at 372.47 mW with each tile's load spread along its straps; worst sum 2.20% (VSS); see IR drop below | `make check-ir-tile`, `check-ir-top`, `make ir-pictures`, make signoff run 9 |
+| static IR drop, project's maps, at 1.25 times the higher load | tile 0.75%, top 2.25%, sum 3% | both modes scaled to 1.25 times the functional load: tile 0.38% (VDD) and 0.51% (VSS) func, 0.35% and 0.46% shift, at 45.22 mW; top 0.71% and 0.90% func, 1.79% and 1.69% shift, at 372.47 mW with each tile's load spread along its straps; worst sum 2.20% (VSS); see IR drop below | `make check-ir-tile`, `check-ir-top`, `make ir-pictures`, make signoff run 9 |
 | flat timing, both levels | setup at SS, hold at every corner | PASS in all six sessions: func setup +8.4 ps at SS, hold +26.9 ps (SS), +13.7 ps (TT), +3.3 ps (FF, lane inputs); shift setup +40.1 ps at SS, hold +26.9 ps (SS), +18.6 ps (TT), +7.6 ps (FF) | `make check-flat`, make signoff run 9 |
 | four-state run of the RTL | no unknown output after reset | no unknown output in 583 sample cycles after reset; its `--fault` form fails (370 cycles with an unknown output) | `scripts/four_state.sh`, make signoff run 9 |
 | `check-faults` | every own check fails on its bad input | each of the 10 fails on its bad input | make signoff run 9 |
@@ -60,24 +60,24 @@ Every figure comes from make signoff run 9 (runs/make_signoff_9.rst): `make sign
 | top, func | 297.98 mW | 372.47 mW | 5.00 mV, 0.71%, at (129.95, 581.85) um | 6.27 mV, 0.90%, at (130.09, 574.02) um | doc/images/ir_trg_top_func.png |
 | top, shift | 71.55 mW | 372.47 mW | 12.56 mV, 1.79%, at (108.81, 551.61) um | 11.80 mV, 1.69%, at (108.81, 551.88) um | doc/images/ir_trg_top_shift.png |
 
-The shares are 0.6% for the tile and 2.25% for the top at 1.25 times, and 3% for their sum; the worst sum is 2.20% (VSS, the tile's func map and the top's shift map). Both shift worst points of the top lie in the spine, where the top's own cells draw 11.79 mW in shift against 8.60 mW in func, so the shift map scaled to the functional load is the worst at the top.
+The shares are 0.75% for the tile and 2.25% for the top at 1.25 times (0.6% and 1.8% at the load, specification, section Power grid), and 3% for their sum; the worst sum is 2.20% (VSS, the tile's func map and the top's shift map). Both shift worst points of the top lie in the spine, where the top's own cells draw 11.79 mW in shift against 8.60 mW in func, so the shift map scaled to the functional load is the worst at the top.
 
 <img src="doc/images/ir_trg_top_func.png" alt="Top IR drop, func" height="400"> <img src="doc/images/ir_trg_top_shift.png" alt="Top IR drop, shift" height="400"> <img src="doc/images/ir_trg_tile_func.png" alt="Tile IR drop, func" height="130"> <img src="doc/images/ir_trg_tile_shift.png" alt="Tile IR drop, shift" height="130">
 
 ## Status
 
-The head of main is signed off at both levels. make signoff run 9 (commit 4914a1f, runs/make_signoff_9.rst) ran from a clean clone with an empty build folder to its closing line in 4 h 14 min: `signoff run` gives SIGNOFF PASS on `trg_tile` (27 checks, with its locked outline) and on `trg_top` (29 checks; the record check writes its figures in a recorded run), and every project check passes, flat timing in all six sessions among them. After it, `signoff run --release` on its databases gave SIGNOFF PASS on the tile (28 checks, the record compared with run 9's figures); the top's `--release` run was started beside it and had not finished when this was committed. Against make signoff run 8, the second ECO round reads the extraction before the SDC and repairs the lane inputs' hold last (commit c14de8c), pads the APB outputs whose hold at FF reads under 30 ps in either mode, and a last ECO stage repairs the electrical limits on that round's own routing (commit 4914a1f): the top's func hold at FF reads +2.7 ps (was -1.2 ps), the worst load 19.15 fF of 23.04 fF, and flat timing's shift hold at FF +7.6 ps (was -1.6 ps).
+The head of main is signed off at both levels. make signoff run 9 (commit 4914a1f, runs/make_signoff_9.rst) ran from a clean clone with an empty build folder to its closing line in 4 h 14 min: `signoff run` gives SIGNOFF PASS on `trg_tile` (27 checks, with its locked outline) and on `trg_top` (29 checks; the record check writes its figures in a recorded run), and every project check passes, flat timing in all six sessions among them. After it, `signoff run --release` on its databases gave SIGNOFF PASS on the tile (28 checks) and on the top (30 checks), each with the record compared with run 9's figures. Against make signoff run 8, the second ECO round reads the extraction before the SDC and repairs the lane inputs' hold last (commit c14de8c), pads the APB outputs whose hold at FF reads under 30 ps in either mode, and a last ECO stage repairs the electrical limits on that round's own routing (commit 4914a1f): the top's func hold at FF reads +2.7 ps (was -1.2 ps), the worst load 19.15 fF of 23.04 fF, and flat timing's shift hold at FF +7.6 ps (was -1.6 ps).
 
-Release 1.0 is signed off: `signoff run` gives SIGNOFF PASS on `trg_tile` (27 checks, with its locked outline) and on `trg_top` (29 checks) in make signoff run 4, and `signoff run --release` gives SIGNOFF PASS on both levels (28 and 30 checks). The project's own flat timing check failed on two classes in that run (see After release 1.0), and the top's first sign-off was killed by the kernel for memory.
+Release 1.1 is that state (see Release 1.1). Release 1.0 was signed off: `signoff run` gives SIGNOFF PASS on `trg_tile` (27 checks, with its locked outline) and on `trg_top` (29 checks) in make signoff run 4, and `signoff run --release` gives SIGNOFF PASS on both levels (28 and 30 checks). The project's own flat timing check failed on two classes in that run (see After release 1.0), and the top's first sign-off was killed by the kernel for memory.
 
 The RTL was last changed in commit 0514cc9, after the freeze, for a review finding that the scan shift simulation showed: the shift phases now start low, so no tile sees an extra clock edge when `test_mode` rises. The tile's outline and the top's die are in the specification, sections Tile outline and Top outline. A further RTL change needs a reason from a report, a review or a failing test.
 
-Closed: the specification, the interface, the integration notes and the design review table; the reference model and the self-checking testbench, with no surviving mutant; the RTL of both levels; the constraints of both levels in both modes; both levels from RTL to GDS and views, signed off; the top's slack in both modes at every corner, DRC, LVS, routing, static drop, clocks, crossings and electrical limits, with every port buffered; flat timing of both levels in all six sessions; the scan shift simulation of both final netlists, idle power, SLVT share, the IR maps of both levels and modes, the four-state run and every own check's bad input (make signoff run 9); hand-off views from `make views`; CI.
+Closed: the specification, the interface, the integration notes and the design review table; the reference model and the self-checking testbench, with no surviving mutant; the RTL of both levels; the constraints of both levels in both modes; both levels from RTL to GDS and views, signed off; the top's slack in both modes at every corner, DRC, LVS, routing, static drop, clocks, crossings and electrical limits, with every port buffered; flat timing of both levels in all six sessions; the scan shift simulation of both final netlists, idle power, SLVT share, the IR maps of both levels and modes, the four-state run and every own check's bad input (make signoff run 9); hand-off views from `make views`; the integration notes' figures (make signoff run 9); CI.
 
-Open: nothing that a check reads as failing. signoff/pending is empty. `signoff run --release` has not completed on the top's databases of make signoff run 9, and the integration notes' figures are still those of make signoff run 4.
+Open: nothing that a check reads as failing. signoff/pending is empty. The weaknesses below stay listed.
 
 Weaknesses found and not yet addressed:
-- `scan_en` reaches the top's last scan enable through a chain of about 80 buffers at 7.4 ns at SS, and 8.5 ns at tile 7's last flip-flop. Both modes hold it constant, so no mode times it, and Tartan-TRG integration asks for 10 ns before `test_clk` starts. The divider's recovery from `test_mode` is not timed either.
+- `scan_en` reaches the top's last scan enable through a chain of about 80 buffers at 7.3 ns at SS, and 8.4 ns at tile 7's last flip-flop (`make integration-figures` on make signoff run 9). Both modes hold it constant, so no mode times it, and Tartan-TRG integration asks for 10 ns before `test_clk` starts. The divider's recovery from `test_mode` is not timed either.
 - Flat timing and the top's sign-off count the scan ports of phases 1 to 3 from different references (the tiles' register mean against the tiles' clock pins), about 164 ps apart.
 - The project's IR maps tie each tile's strap middles together through the tool's 1 mohm pin links, a small optimistic shunt.
 - The tile's timing models carry each arc at the tile's latest path and without the tile's own derates; the second ECO round counts the tiles' delay arcs at 0.87 early for its hold repairs to cover it.
@@ -90,9 +90,22 @@ Weaknesses found and not yet addressed:
 - The second ECO round times the nets that it changes with the library's wire load model, since its session holds the first round's extraction and no estimate (EST-0027); their lengths were not measured.
 - `make signoff` ran the project's checks beside the top's sign-off from commit d86145e, and in run 4 the kernel killed the sign-off for memory; from commit 3d3ff4c the checks follow the sign-off again.
 
+## Release 1.1
+
+Release 1.1 is the design and flow of commit 4914a1f, with make signoff run 9 (runs/make_signoff_9.rst): `make signoff SIGNOFF_FLAGS=--record` from a clean clone with an empty build folder, to its closing line ("make signoff: every part passed") in 4 h 14 min. The commits after 4914a1f record that run and bring the documents to it; none changes the RTL, the constraints, the flow or a database. Every figure in Targets and results, in the IR drop section and in Tartan-TRG integration is that run's, or comes from `make integration-figures` on its build folder.
+
+The design is signed off at both levels:
+
+| level | `signoff run --record` (make signoff run 9) | `signoff run --release` on the same databases |
+|---|---|---|
+| `trg_tile` | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks (2026-12-23, 00:54 to 01:25) |
+| `trg_top` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (2026-12-23, 02:09 to 02:55) |
+
+Every project check passes in that run: flat timing in all six sessions, the scan shift simulation of both final netlists with the four phases, the SLVT share, idle power, the IR maps of both levels and modes, the four-state run, and each own check on its bad input. signoff/pending is empty, so no row is listed. The weaknesses under Status stay listed; the smallest margin is the top's func hold at FF, +2.7 ps on the lane inputs of tile 4.
+
 ## Release 1.0
 
-Release 1.0 is the design and flow of commit 8614f71, with make signoff run 4 (runs/make_signoff_4.rst) from a clean clone with an empty build folder. The commits after it up to adf150b change the make target's order (the project's checks after the top's sign-off, commit 3d3ff4c) and the documents, and no database or figure; the later ones change the design (see After release 1.0). Every figure in Targets and results is that run's.
+Release 1.0 is the design and flow of commit 8614f71, with make signoff run 4 (runs/make_signoff_4.rst) from a clean clone with an empty build folder. The commits after it up to adf150b change the make target's order (the project's checks after the top's sign-off, commit 3d3ff4c) and the documents, and no database or figure; the later ones change the design (see After release 1.0). Its figures are those of the run 4 column of After release 1.0 and of runs/make_signoff_4.rst.
 
 Signed off: `trg_tile` and `trg_top`, each SIGNOFF PASS under `signoff run --record`. `signoff run --release` gives SIGNOFF PASS with 28 checks on the tile. On the top it gives SIGNOFF PASS with 30 checks, the record among them (00:11 to 00:57 on 2026-12-22, after the top's second sign-off and outside the make target).
 
@@ -186,6 +199,7 @@ It unpacks the kit's libraries, then runs four tracks side by side: `signoff run
 | `top-image` | the picture of the routed top |
 | `checks` | the project's own checks on the final databases: scan shift of both levels, SLVT share, clock reports, flat timing, idle power, IR maps |
 | `check-faults` | runs each own check on its bad input, and fails if one passes |
+| `integration-figures` | the measured figures of Tartan-TRG integration (clock insertion, scan timing, the static nets' settling) from both levels' final databases, one OpenROAD session a corner and mode (`scripts/integration_figures.tcl`); the port slacks come from `scripts/integration_slacks.py` on the top's sign-off folder |
 | `ir-pictures` | the IR pictures in doc/images from the maps of `check-ir-tile` and `check-ir-top`, with each rail's worst point (`scripts/ir_pictures.py`) |
 | `signoff` | everything from a clean checkout: both levels to GDS and hand-off views, `signoff run` on each level (the tile's beside the top's flow), the four-state run and its `--fault` form beside the tile's sign-off, then `checks` and `check-faults` four at a time (SIGNOFF_CHECK_JOBS) after the top's sign-off |
 
