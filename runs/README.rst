@@ -464,5 +464,14 @@ Runs
      - 0
      - 0 router markers
      - see runs/make_signoff_9.rst
+   * - make signoff run 10
+     - both
+     - ``make signoff`` at commit 4cd60ef (release 1.1's record, no design or flow change since 4914a1f) from a fresh clone, 4 h 20 min; every database equals run 9's byte for byte; tile and top SIGNOFF PASS, every project check passes
+     - +18.5 (top)
+     - 0
+     - +2.7 FF (top); flat +3.3 FF func, +7.6 FF shift
+     - 0
+     - 0 router markers
+     - see runs/make_signoff_10.rst
 
 WNS and TNS are setup at SS in func mode with 5% derates and the locked uncertainty. Each run that decided something has a record in this folder, titled by the run.

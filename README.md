@@ -92,7 +92,7 @@ Weaknesses found and not yet addressed:
 
 ## Release 1.1
 
-Release 1.1 is the design and flow of commit 4914a1f, with make signoff run 9 (runs/make_signoff_9.rst): `make signoff SIGNOFF_FLAGS=--record` from a clean clone with an empty build folder, to its closing line ("make signoff: every part passed") in 4 h 14 min. The commits after 4914a1f record that run and bring the documents to it; none changes the RTL, the constraints, the flow or a database. Every figure in Targets and results, in the IR drop section and in Tartan-TRG integration is that run's, or comes from `make integration-figures` on its build folder.
+Release 1.1 is the design and flow of commit 4914a1f, with make signoff run 9 (runs/make_signoff_9.rst): `make signoff SIGNOFF_FLAGS=--record` from a clean clone with an empty build folder, to its closing line ("make signoff: every part passed") in 4 h 14 min. The commits after 4914a1f record that run and bring the documents to it; none changes the RTL, the constraints, the flow or a database. Every figure in Targets and results, in the IR drop section and in Tartan-TRG integration is that run's, or comes from `make integration-figures` on its build folder. make signoff run 10 (runs/make_signoff_10.rst) ran `make signoff` again at commit 4cd60ef, which records this release, from a clean clone with an empty build folder: every database equals run 9's byte for byte, both levels give SIGNOFF PASS and every project check passes with the same figures.
 
 The design is signed off at both levels:
 
