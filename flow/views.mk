@@ -31,6 +31,18 @@ $(TOP)/views/trg_top.v: $(TOP)/6_final.v
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(TOP)/views/trg_top.%.sdc: constraints/trg_top.%.sdc
-	@mkdir -p $(dir $@)
-	cp $< $@
+# The top's sessions read the tile's Liberty views, which are hashed into the
+# stamp but left out of the prerequisites, so that no top target rebuilds the
+# tile.
+TOP_HANDOFF_SDC := $(TOP)/views/trg_top.func.sdc $(TOP)/views/trg_top.shift.sdc
+TOP_ARRIVALS := $(foreach mode,func shift,$(foreach corner,TT FF,$(TOP)/handoff/trg_top.$(mode).$(corner).arrivals))
+
+$(TOP)/stamps/handoff_sdc: $(TOP)/6_final.odb FORCE
+	$(call stamp,$@,$< $(TOP)/6_final.spef constraints/trg_top.func.sdc constraints/trg_top.shift.sdc \
+		$(foreach corner,$(VIEW_CORNERS),$(TILE)/views/trg_tile_$(corner).lib) flow/lib/handoff_sdc.tcl flow/lib/kit.tcl flow/trg_top/setup.tcl)
+
+$(TOP_ARRIVALS): $(TOP)/handoff/trg_top.%.arrivals: $(TOP)/stamps/handoff_sdc $(KIT_LIB_DIR)/.prepared
+	$(call handoff_sdc,trg_top,$(TOP),$(word 1,$(subst ., ,$*)),$(word 2,$(subst ., ,$*)))
+
+$(TOP_HANDOFF_SDC): $(TOP)/views/trg_top.%.sdc: $(TOP)/handoff/trg_top.%.TT.arrivals $(TOP)/handoff/trg_top.%.FF.arrivals
+	$(call handoff_sdc,trg_top,$(TOP),$*,SS,$@)
