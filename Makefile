@@ -171,8 +171,8 @@ $(TILE)/views/trg_tile.scan: $(TILE)/6_final.odb scripts/scan_chains.tcl
 TILE_LIBS := $(foreach corner,SS TT FF,$(TILE)/views/trg_tile_$(corner).lib)
 
 tile-views: $(TILE)/views/trg_tile.lef $(TILE_LIBS) \
-	$(TILE)/views/trg_tile.v $(TILE)/views/trg_tile.spef $(TILE)/views/trg_tile.func.sdc \
-	$(TILE)/views/trg_tile.shift.sdc $(TILE)/views/trg_tile.scan $(TILE)/6_final.gds
+	$(TILE)/views/trg_tile.v $(TILE)/views/trg_tile.spef $(TILE_HANDOFF_SDC) \
+	$(TILE)/views/trg_tile.scan $(TILE)/6_final.gds
 
 $(TILE)/stamps/views: $(TILE)/6_final.odb FORCE
 	$(call stamp,$@,$< $(TILE)/6_final.spef flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/abstract.tcl flow/lib/views.tcl flow/lib/model_config.tcl constraints/trg_tile.func.sdc)
@@ -198,30 +198,26 @@ $(TILE)/views/trg_tile.spef: $(TILE)/6_final.spef
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-# hand-off constraints, one file a mode with every reference register
-# resolved, written from the final database and parasitics. The typical and
-# fast sessions record each clock's register arrivals, and the slow session
-# picks the register nearest the mean at all three and writes the file.
-# $1: level, $2: its build folder, $3: mode, $4: corner, $5: the file, at SS
+# hand-off constraints, one file a corner and mode with every reference
+# register resolved, written from that corner's session on the final database
+# and parasitics. Each corner picks its own reference registers, as sign-off
+# does.
+# $1: level, $2: its build folder, $3: corner, $4: mode
 define handoff_sdc
 	@mkdir -p $2/handoff $2/logs $2/views
-	LEVEL=$1 OUT=$2 MODE=$3 CORNER=$4 TABLES=$2/handoff TILE_LIB_DIR=$(TILE)/views $(if $5,HANDOFF=$5) \
+	LEVEL=$1 OUT=$2 CORNER=$3 MODE=$4 WORK=$2/handoff HANDOFF=$@ TILE_LIB_DIR=$(TILE)/views \
 		KIT_LIB_DIR=$(KIT_LIB_DIR) $(OPENROAD) -no_init -exit -threads 2 \
 		-log $2/logs/handoff_sdc_$3_$4.log flow/lib/handoff_sdc.tcl > /dev/null
 	@grep -h '^handoff_sdc' $2/logs/handoff_sdc_$3_$4.log
 endef
 
-TILE_HANDOFF_SDC := $(TILE)/views/trg_tile.func.sdc $(TILE)/views/trg_tile.shift.sdc
-TILE_ARRIVALS := $(foreach mode,func shift,$(foreach corner,TT FF,$(TILE)/handoff/trg_tile.$(mode).$(corner).arrivals))
+TILE_HANDOFF_SDC := $(foreach corner,SS TT FF,$(foreach mode,func shift,$(TILE)/views/trg_tile_$(corner).$(mode).sdc))
 
 $(TILE)/stamps/handoff_sdc: $(TILE)/6_final.odb FORCE
 	$(call stamp,$@,$< $(TILE)/6_final.spef constraints/trg_tile.func.sdc constraints/trg_tile.shift.sdc flow/lib/handoff_sdc.tcl flow/lib/kit.tcl flow/trg_tile/setup.tcl)
 
-$(TILE_ARRIVALS): $(TILE)/handoff/trg_tile.%.arrivals: $(TILE)/stamps/handoff_sdc $(KIT_LIB_DIR)/.prepared
+$(TILE_HANDOFF_SDC): $(TILE)/views/trg_tile_%.sdc: $(TILE)/stamps/handoff_sdc $(KIT_LIB_DIR)/.prepared
 	$(call handoff_sdc,trg_tile,$(TILE),$(word 1,$(subst ., ,$*)),$(word 2,$(subst ., ,$*)))
-
-$(TILE_HANDOFF_SDC): $(TILE)/views/trg_tile.%.sdc: $(TILE)/handoff/trg_tile.%.TT.arrivals $(TILE)/handoff/trg_tile.%.FF.arrivals
-	$(call handoff_sdc,trg_tile,$(TILE),$*,SS,$@)
 
 # tile repair round on the clock tree database
 $(TILE)/stamps/eco: $(TILE)/4_cts.odb FORCE

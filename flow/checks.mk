@@ -80,6 +80,58 @@ $(CHECK_FLAT_RUNS): check-flat-%: $(KIT_LIB_DIR)/.prepared
 		|| { tail -3 $(CHECKS)/flat/$*.log; exit 1; }
 	@grep '^flat_timing' $(CHECKS)/flat/$*.log
 
+# hand-off SDC against sign-off, one level, mode and corner a run: the working
+# SDC on the final database as sign-off reads it, then the hand-off file alone
+# on the views, compared with both that session and sign-off's report
+CHECK_HANDOFF_RUNS := $(foreach level,$(CHECK_LEVELS),$(foreach mode,func shift,$(foreach corner,SS TT FF,check-handoff-sdc-$(level)-$(mode)-$(corner))))
+HANDOFF_CHECKS := $(CHECKS)/handoff_sdc
+
+.PHONY: check-handoff-sdc check-faults-handoff-sdc $(CHECK_HANDOFF_RUNS)
+checks: check-handoff-sdc
+check-faults: check-faults-handoff-sdc
+
+check-handoff-sdc: $(CHECK_HANDOFF_RUNS)
+
+# $1: level, $2: mode, $3: corner, $4: the SDC to read, $5: folder of the run
+define handoff_sdc_session
+	LEVEL=$1 MODE=$2 CORNER=$3 VIEWS=build/$1/views TILE_VIEWS=$(TILE)/views OUT=$5 KIT_LIB_DIR=$(KIT_LIB_DIR) \
+		$(if $(filter working,$6),ROLE=working SDC=constraints/$1.$2.sdc \
+			DESIGN=$(if $(filter trg_tile,$1),$(CHECK_TILE_DB),$(CHECK_TOP_DB)) $(CHECK_OPENROAD), \
+		ROLE=handoff SDC=$4 REPORT=build/signoff/$1/report.json SPECIFICATION=doc/specification.rst \
+			sta -no_init -no_splash -threads 1 -exit) scripts/checks/handoff_sdc.tcl
+endef
+
+$(CHECK_HANDOFF_RUNS): check-handoff-sdc-%: $(KIT_LIB_DIR)/.prepared
+	$(eval run := $(subst -, ,$*))
+	$(eval folder := $(HANDOFF_CHECKS)/$*)
+	@mkdir -p $(folder)
+	$(call handoff_sdc_session,$(word 1,$(run)),$(word 2,$(run)),$(word 3,$(run)),,$(folder),working) \
+		> $(folder)/working.log 2>&1 || { tail -3 $(folder)/working.log; exit 1; }
+	$(call handoff_sdc_session,$(word 1,$(run)),$(word 2,$(run)),$(word 3,$(run)),build/$(word 1,$(run))/views/$(word 1,$(run))_$(word 3,$(run)).$(word 2,$(run)).sdc,$(folder)) \
+		> $(folder)/handoff.log 2>&1 || { grep 'FAIL' $(folder)/handoff.log; tail -1 $(folder)/handoff.log; exit 1; }
+	@grep '^handoff_sdc:' $(folder)/handoff.log
+
+# Bad inputs: the tile's func file at SS with the reference register of clk
+# moved to the earliest of its registers, and the same file sourcing the
+# sign-off command's helper. Each must fail for its own reason.
+HANDOFF_FAULTS := $(CHECKS)/faults/handoff_sdc
+HANDOFF_FAULT_SDC := $(TILE)/views/trg_tile_SS.func.sdc
+
+check-faults-handoff-sdc: $(KIT_LIB_DIR)/.prepared
+	@mkdir -p $(HANDOFF_FAULTS)
+	test -f $(HANDOFF_FAULT_SDC)
+	earliest=$$(awk '$$1 == "clk" && $$3 !~ /[][{}]/ { print $$3; exit }' $(TILE)/handoff/trg_tile_SS.func.registers); \
+		test -n "$$earliest"; \
+		sed 's#-reference_pin \[get_pins {[^}]*}\]#-reference_pin [get_pins {'"$$earliest"'}]#' $(HANDOFF_FAULT_SDC) > $(HANDOFF_FAULTS)/reference.sdc
+	! cmp -s $(HANDOFF_FAULT_SDC) $(HANDOFF_FAULTS)/reference.sdc
+	{ echo 'source /opt/signoff/sdc.tcl'; cat $(HANDOFF_FAULT_SDC); } > $(HANDOFF_FAULTS)/source.sdc
+	$(call handoff_sdc_session,trg_tile,func,SS,,$(HANDOFF_FAULTS),working) > $(HANDOFF_FAULTS)/working.log 2>&1 \
+		|| { tail -3 $(HANDOFF_FAULTS)/working.log; exit 1; }
+	$(call expect_failure,handoff_sdc_reference,$(call handoff_sdc_session,trg_tile,func,SS,$(HANDOFF_FAULTS)/reference.sdc,$(HANDOFF_FAULTS)))
+	grep -q '^handoff_sdc: .* FAIL, ' $(CHECKS)/faults/handoff_sdc_reference.log
+	$(call expect_failure,handoff_sdc_source,$(call handoff_sdc_session,trg_tile,func,SS,$(HANDOFF_FAULTS)/source.sdc,$(HANDOFF_FAULTS)))
+	grep -q 'reaches outside the file' $(CHECKS)/faults/handoff_sdc_source.log
+
 # idle against full load, from simulation of both netlists
 check-power: $(CHECKS)/trg_top.v $(CHECKS)/trg_tile.v $(CELL_MODELS) $(TILE_VIEWS)/trg_tile_TT.lib
 	KIT_LIB_DIR=$(KIT_LIB_DIR) $(PYTHON3) scripts/checks/idle_power.py --jobs $(CHECK_JOBS) \

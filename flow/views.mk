@@ -1,8 +1,9 @@
 VIEW_CORNERS := SS TT FF
 TILE_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(TILE)/views/trg_tile_$(corner).spef)
 TOP_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(TOP)/views/trg_top_$(corner).spef)
+TOP_HANDOFF_SDC := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,func shift,$(TOP)/views/trg_top_$(corner).$(mode).sdc))
 TOP_HANDOFF := $(TOP)/6_final.gds $(TOP)/views/trg_top.v $(TOP_SPEFS) \
-	$(TOP)/views/trg_top.func.sdc $(TOP)/views/trg_top.shift.sdc $(TOP)/views/trg_top.scan
+	$(TOP_HANDOFF_SDC) $(TOP)/views/trg_top.scan
 
 .PHONY: views top-handoff
 
@@ -34,15 +35,9 @@ $(TOP)/views/trg_top.v: $(TOP)/6_final.v
 # The top's sessions read the tile's Liberty views, which are hashed into the
 # stamp but left out of the prerequisites, so that no top target rebuilds the
 # tile.
-TOP_HANDOFF_SDC := $(TOP)/views/trg_top.func.sdc $(TOP)/views/trg_top.shift.sdc
-TOP_ARRIVALS := $(foreach mode,func shift,$(foreach corner,TT FF,$(TOP)/handoff/trg_top.$(mode).$(corner).arrivals))
-
 $(TOP)/stamps/handoff_sdc: $(TOP)/6_final.odb FORCE
 	$(call stamp,$@,$< $(TOP)/6_final.spef constraints/trg_top.func.sdc constraints/trg_top.shift.sdc \
 		$(foreach corner,$(VIEW_CORNERS),$(TILE)/views/trg_tile_$(corner).lib) flow/lib/handoff_sdc.tcl flow/lib/kit.tcl flow/trg_top/setup.tcl)
 
-$(TOP_ARRIVALS): $(TOP)/handoff/trg_top.%.arrivals: $(TOP)/stamps/handoff_sdc $(KIT_LIB_DIR)/.prepared
+$(TOP_HANDOFF_SDC): $(TOP)/views/trg_top_%.sdc: $(TOP)/stamps/handoff_sdc $(KIT_LIB_DIR)/.prepared
 	$(call handoff_sdc,trg_top,$(TOP),$(word 1,$(subst ., ,$*)),$(word 2,$(subst ., ,$*)))
-
-$(TOP_HANDOFF_SDC): $(TOP)/views/trg_top.%.sdc: $(TOP)/handoff/trg_top.%.TT.arrivals $(TOP)/handoff/trg_top.%.FF.arrivals
-	$(call handoff_sdc,trg_top,$(TOP),$*,SS,$@)

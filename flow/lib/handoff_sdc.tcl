@@ -4,10 +4,10 @@ source flow/$level/setup.tcl
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set out $::env(OUT)
-set tables $::env(TABLES)
+set work $::env(WORK)
+set output $::env(HANDOFF)
 set sdc [file normalize [set sdc_$mode]]
-set corners {SS TT FF}
-if {$corner ni $corners} {
+if {$corner ni {SS TT FF}} {
     error "handoff_sdc: unknown corner $corner"
 }
 set tile_lib ""
@@ -19,7 +19,7 @@ foreach file [concat [list $out/6_final.odb $out/6_final.spef $sdc] $tile_lib] {
         error "handoff_sdc: $file is missing"
     }
 }
-file mkdir $tables
+file mkdir $work
 
 # libraries, layout, parasitics
 foreach vt {LVT SLVT} {
@@ -34,141 +34,8 @@ read_db $out/6_final.odb
 read_spef $out/6_final.spef
 
 namespace eval handoff {
-    variable references {}
     variable exceptions {}
-    variable objects {}
 }
-
-# One register stands for each clock's reference at every corner, so that the
-# file holds at every corner. Each corner's session writes the early and late
-# arrivals of the clock's registers and marks the one that the helper picks
-# there. The slow corner's session, which runs last, takes the register whose
-# early and late arrivals lie nearest those of each corner's own pick, since
-# setup counts the late arrival of a reference and hold the early one. Ties go
-# to the first name.
-proc handoff::table {corner} {
-    return $::tables/$::level.$::mode.$corner.arrivals
-}
-set arrivals_file [open [handoff::table $corner].tmp w]
-
-# {pin early late mean own} for each register that the clock reaches upright
-proc handoff::arrivals {clock own} {
-    lassign [::clock_arrival::measure $clock] name pins means
-    set mean [lindex [dict values $means] 0]
-    set rows {}
-    dict for {pin corners} $pins {
-        set vertex [lindex [$pin vertices] 0]
-        set times {}
-        foreach side {min max} {
-            dict for {key time} [::clock_arrival::edges $vertex rise $side] {
-                if {[lindex $key 0] eq $name && [lindex $key 2] eq "rise"} {
-                    dict lappend times $side $time
-                }
-            }
-        }
-        if {![dict exists $times min] || ![dict exists $times max]} continue
-        set label [get_full_name $pin]
-        dict set ::handoff::objects $label $pin
-        lappend rows [list $label [tcl::mathfunc::min {*}[dict get $times min]] \
-            [tcl::mathfunc::max {*}[dict get $times max]] $mean [expr {$label eq $own}]]
-    }
-    return $rows
-}
-
-proc handoff::read_table {file clock} {
-    if {![file exists $file]} {
-        error "handoff_sdc: $file is missing; run the TT and FF sessions first"
-    }
-    set source [open $file]
-    set found {}
-    foreach line [split [string trim [read $source]] "\n"] {
-        if {[llength $line] != 6 || ![string is double [lindex $line 2]] || ![string is double [lindex $line 3]]} {
-            error "handoff_sdc: unreadable line in $file: $line"
-        }
-        if {[lindex $line 0] eq $clock} {
-            lappend found [lrange $line 1 end]
-        }
-    }
-    close $source
-    if {![llength $found]} {
-        error "handoff_sdc: $file holds no register of $clock"
-    }
-    return $found
-}
-
-proc handoff::at_mean_arrival {clock} {
-    variable references
-    set words [session_at_mean_arrival $clock]
-    if {[llength $words] == 2} {
-        return $words
-    }
-    set name [lindex $words 1]
-    if {[dict exists $references $name]} {
-        return [list -clock $name -reference_pin [dict get $references $name pin]]
-    }
-    set pin [lindex $words 3]
-    set rows [arrivals $name [get_full_name $pin]]
-    foreach row $rows {
-        puts $::arrivals_file [concat $name $row]
-    }
-    if {$::corner ne "SS"} {
-        dict set references $name [dict create pin $pin]
-        return $words
-    }
-
-    # each corner's registers and its own pick
-    set by_corner [dict create SS $rows]
-    foreach corner {TT FF} {
-        dict set by_corner $corner [read_table [table $corner] $name]
-    }
-    set own {}
-    set times {}
-    dict for {corner corner_rows} $by_corner {
-        foreach row $corner_rows {
-            lassign $row label early late mean chosen
-            dict set times $label $corner [list $early $late $mean]
-            if {$chosen} {
-                dict set own $corner [list $label $early $late]
-            }
-        }
-        if {![dict exists $own $corner]} {
-            error "handoff_sdc: the $corner arrivals of $name mark no register"
-        }
-    }
-
-    set ranked {}
-    dict for {label corner_times} $times {
-        if {[dict size $corner_times] != 3} continue
-        set off 0.0
-        dict for {corner values} $corner_times {
-            lassign $values early late
-            lassign [dict get $own $corner] - own_early own_late
-            set off [expr {max($off, abs($early - $own_early), abs($late - $own_late))}]
-        }
-        lappend ranked [list $off $label]
-    }
-    if {![llength $ranked]} {
-        error "handoff_sdc: no register of $name is timed at every corner"
-    }
-    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label
-    set pin [dict get $::handoff::objects $label]
-    dict set references $name [dict create pin $pin name $label own $own times [dict get $times $label]]
-    return [list -clock $name -reference_pin $pin]
-}
-
-# The helper is sourced from the SDC, so its at_mean_arrival is replaced each
-# time a file has been sourced.
-proc handoff::after_source {args} {
-    if {[info procs ::at_mean_arrival] eq "" || [string match *handoff::* [info body ::at_mean_arrival]]} {
-        return
-    }
-    catch {rename ::handoff::session_at_mean_arrival {}}
-    rename ::at_mean_arrival ::handoff::session_at_mean_arrival
-    proc ::at_mean_arrival {clock} {
-        return [handoff::at_mean_arrival $clock]
-    }
-}
-trace add execution source leave handoff::after_source
 
 # exceptions with the line of the working SDC that made each
 proc handoff::names {value} {
@@ -229,12 +96,6 @@ if {[regexp -all -line {^\[WARNING STA-\d+\]} $text]} {
 set_propagated_clock [all_clocks]
 read_spef $out/6_final.spef
 
-close $arrivals_file
-file rename -force [handoff::table $corner].tmp [handoff::table $corner]
-if {$corner ne "SS"} {
-    puts "handoff_sdc: $level $mode $corner, arrivals of [dict keys $handoff::references]"
-    exit
-}
 
 # one command of written SDC into words of object names
 proc handoff::parse {words} {
@@ -318,8 +179,9 @@ proc handoff::comment {line} {
     return $block
 }
 
-write_sdc -no_timestamp $tables/$level.$mode.written.sdc
-set source [open $tables/$level.$mode.written.sdc]
+set written $work/${level}_$corner.$mode.written.sdc
+write_sdc -no_timestamp $written
+set source [open $written]
 set written_text [read $source]
 close $source
 
@@ -352,7 +214,7 @@ set matched {}
 set parsed_commands {}
 foreach text $commands {
     set words [string trim $text]
-    set command [lindex [regexp -inline {^\S+} $words] 0]
+    set command [lindex [regexp -inline {^[^\s\\]+} $words] 0]
     if {$command ni $exception_commands} {
         lappend parsed_commands {}
         continue
@@ -409,32 +271,42 @@ foreach item $working_parsed {
     }
 }
 
-# reference registers, and what fixing them moves at each corner
+# the registers that the helper picked
 set lines {}
-set summary {}
-dict for {clock reference} $handoff::references {
-    lappend lines "# $clock: [dict get $reference name] at every corner"
-    set words {}
-    foreach corner $corners {
-        lassign [dict get $reference times $corner] early late mean
-        lappend words [format "%s %.1f ps (mean %.1f ps)" $corner [expr {0.5e12 * ($early + $late)}] [expr {1e12 * $mean}]]
-        lassign [dict get $reference own $corner] own own_early own_late
-        lappend summary [format "handoff_sdc: %s %s %s %s sign-off picks %s, fixed register early %+.2f ps, late %+.2f ps" \
-            $level $mode $clock $corner $own [expr {1e12 * ($early - $own_early)}] [expr {1e12 * ($late - $own_late)}]]
-    }
-    lappend lines "#   arrival after the clock port [join $words {, }]"
-    lappend summary "handoff_sdc: $level $mode $clock [dict get $reference name]"
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $key ,] clock label
+    lassign [::clock_arrival::measure $clock] - - means
+    set times [::clock_arrival::at_vertex [lindex [$::clock_arrival::chosen($key) vertices] 0] rise 1]
+    set time [lindex [dict values [dict get $times $clock]] 0]
+    lappend lines [format "# %s: %s, %.1f ps after the clock port (mean of the clock's registers %.1f ps)" \
+        $clock $label [expr {1e12 * $time}] [expr {1e12 * [lindex [dict values $means] 0]}]]
+}
+if {![llength $lines]} {
+    error "handoff_sdc: $sdc picked no reference register"
 }
 
+# every register of those clocks by its arrival, for the check's bad input
+set rows {}
+foreach clock [lsort -unique [lmap key [array names ::clock_arrival::chosen] {lindex [split $key ,] 0}]] {
+    lassign [::clock_arrival::measure $clock] - pins
+    dict for {pin corners} $pins {
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {[dict exists $times $clock]} {
+            lappend rows [list $clock [format %.2f [expr {1e12 * [lindex [dict values [dict get $times $clock]] 0]}]] [get_full_name $pin]]
+        }
+    }
+}
+set target [open $work/${level}_$corner.$mode.registers w]
+puts $target [join [lsort -real -index 1 $rows] "\n"]
+close $target
+
 # hand-off file
-set output $::env(HANDOFF)
 set target [open $output.tmp w]
-puts $target "# $level $mode mode constraints, written by flow/lib/handoff_sdc.tcl with write_sdc"
-puts $target "# from the working constraints read on the final database and parasitics at SS."
-puts $target "# Times are in ps and capacitances in fF. Port delays count from the clock"
-puts $target "# arrival at one register of each clock, chosen near the mean arrival of the"
-puts $target "# clock's registers at SS, TT and FF alike. The arrivals below are midway"
-puts $target "# between early and late."
+puts $target "# $level $mode mode constraints at $corner, written by flow/lib/handoff_sdc.tcl with"
+puts $target "# write_sdc from the working constraints read on the final database and parasitics"
+puts $target "# at $corner. Times are in ps and capacitances in fF. Port delays count from the"
+puts $target "# clock arrival at the register nearest the mean arrival of the clock's registers"
+puts $target "# at $corner. Arrivals below are midway between early and late, with the derates:"
 foreach line $lines {
     puts $target $line
 }
@@ -446,10 +318,6 @@ for {set index 0} {$index < [llength $commands]} {incr index} {
     puts -nonewline $target [lindex $commands $index]
 }
 close $target
-
-set target [open $tables/$level.$mode.references w]
-puts $target [join $summary "\n"]
-close $target
 file rename -force $output.tmp $output
-puts [join $summary "\n"]
-puts "handoff_sdc: $output"
+puts "handoff_sdc: $output, [llength $commands] commands, [llength $working_parsed] exceptions with [dict size $comments] comments"
+puts [join [lmap line $lines {string replace $line 0 1 "handoff_sdc: "}] "\n"]

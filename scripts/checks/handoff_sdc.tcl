@@ -216,6 +216,13 @@ foreach kind {setup hold output_setup output_hold recovery removal gating_setup 
     if {![regexp {^(-?[0-9.eE+-]+) ns} [dict get $items $name] -> value]} {
         error "handoff_sdc: unreadable sign-off item $name: [dict get $items $name]"
     }
+    # The report gives five significant digits, so half its last digit is
+    # allowed on top.
+    if {![regexp {^-?[0-9]*(?:\.([0-9]*))?(?:[eE]([+-]?[0-9]+))?$} $value -> digits exponent]} {
+        error "handoff_sdc: unreadable sign-off figure $name: $value"
+    }
+    set exponent [expr {$exponent eq "" ? 0 : int($exponent)}]
+    set rounding [expr {0.5e3 * 10.0 ** ($exponent - [string length $digits])}]
     set value [expr {1e3 * $value}]
     if {!$have} {
         fail "$kind: sign-off reports [ps $value] ps, the hand-off SDC times no such path"
@@ -224,7 +231,7 @@ foreach kind {setup hold output_setup output_hold recovery removal gating_setup 
     lassign [dict get $ours $kind] slack pin
     set difference [expr {$slack - $value}]
     set signoff_largest [expr {max($signoff_largest, abs($difference))}]
-    set verdict [expr {abs($difference) <= $tolerance ? "" : " FAIL"}]
+    set verdict [expr {abs($difference) <= $tolerance + $rounding ? "" : " FAIL"}]
     puts "compare: $label $kind [ps $slack] ps at $pin, sign-off [ps $value] ps, difference [format %+.2f $difference] ps$verdict"
     if {$verdict ne ""} {
         incr failures
