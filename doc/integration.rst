@@ -30,14 +30,82 @@ Views
    * - SPEF at SS, TT and FF
      - ``build/trg_tile/views/trg_tile_{SS,TT,FF}.spef``
      - ``build/trg_top/views/trg_top_{SS,TT,FF}.spef``, the top's own nets
-   * - SDC of each mode
-     - ``build/trg_tile/views/trg_tile.{func,shift}.sdc``
-     - ``build/trg_top/views/trg_top.{func,shift}.sdc``
+   * - SDC of each mode at SS, TT and FF
+     - ``build/trg_tile/views/trg_tile_{SS,TT,FF}.{func,shift}.sdc``
+     - ``build/trg_top/views/trg_top_{SS,TT,FF}.{func,shift}.sdc``
    * - scan chain description
      - ``build/trg_tile/views/trg_tile.scan``
      - ``build/trg_top/views/trg_top.scan``, with the tiles' chains
 
-ASAP7 has one set of extraction rules, so the three SPEF files of a level hold the same extraction. They are the parasitics that sign-off reads at every corner. Each Liberty view is written in its own session with one corner loaded, because a session with several corners gives every view the slow corner's clock-to-output. The SDC files source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, which picks the register whose clock arrival is nearest the mean of the clock's registers. A flow without that file must replace each call with the reference pins given under Clock insertion and Scan timing.
+ASAP7 has one set of extraction rules, so the three SPEF files of a level hold the same extraction. They are the parasitics that sign-off reads at every corner. Each Liberty view is written in its own session with one corner loaded, because a session with several corners gives every view the slow corner's clock-to-output. The SDC files stand alone and are described below.
+
+Hand-off constraints
+--------------------
+
+The working constraints of each level and mode pick the reference register of every port delay while they are read, through ``at_mean_arrival`` of the sign-off command, which takes the register whose clock arrival is nearest the mean arrival of the clock's registers in the session. Sign-off reads them once for each corner, and each corner picks its own register. The hand-off SDC files are written from them by ``flow/lib/handoff_sdc.tcl`` with OpenSTA's ``write_sdc``, in one session for each level, mode and corner on the final database and parasitics, the top with the tile's Liberty view of that corner. Each file names the register of its corner by its clock pin (``-reference_pin``) and sources no other file, so the file of the corner being timed must be read. Times are in ps and capacitances in fF, clocks are propagated, and the derates, clock uncertainty, generated clocks, case analysis, drivers and loads are as the working constraints set them. ``write_sdc`` writes the derates without ``-cell_delay`` and ``-net_delay``, which OpenSTA takes as both, as the working constraints give them. The written reason of every exception, case analysis and clock created on an inner pin stands as a comment above it, and the opening comments name the reference registers with their arrivals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reference register (clock pin)
+     - SS
+     - TT
+     - FF
+   * - tile, ``clk``, both modes
+     - ``sample1[443]_reg``
+     - ``level1[187]_reg``
+     - ``sample1[610]_reg``
+   * - top, ``smp_clk``, func
+     - ``evt_data[119]_reg``
+     - ``lane[7].u_capture.valid_reg``
+     - ``evt_data[43]_reg``
+   * - top, ``apb_pclk``, func
+     - ``cfg_term_mask[971]_reg``
+     - ``cfg_term_mask[989]_reg``
+     - ``cfg_term_offset[261]_reg``
+   * - top, ``shift_clk0``, shift
+     - ``u_merge.t9_lock[7]_reg``
+     - ``cfg_term_mask[831]_reg``
+     - ``cfg_term_offset[5]_reg``
+   * - top, ``shift_clk1`` to ``shift_clk3``, shift
+     - the tile's clock pin (``u_tile2/clk`` to ``u_tile7/clk``)
+     - the same
+     - the same
+
+These are the registers of the sessions on the final databases of make signoff run 10, which equal those of run 9. One register for all three corners would move the top's ``smp_clk`` reference by up to 3.5 ps from the register that sign-off picks at a corner (Tartan-TRG specification, section Hand-off constraints), so each corner has its own file.
+
+``make check-handoff-sdc`` reads each hand-off file in a fresh OpenSTA session with only the kit's Liberty and the views, and compares its worst slacks with the top's and tile's sign-off reports and with the working constraints read on the final database as sign-off reads them: by path class, by class and capture clock, and endpoint by endpoint. The bound is given in Tartan-TRG specification, section Hand-off constraints. On the databases of make signoff run 10 every file passes with these largest differences.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hand-off SDC, worst setup and hold (ps)
+     - SS
+     - TT
+     - FF
+     - endpoints
+   * - tile, func
+     - +8.3, +33.4
+     - +100.6, +20.9
+     - +135.3, +10.3
+     - 14,984
+   * - tile, shift
+     - +780.1, +20.1
+     - +1,148.2, +11.1
+     - +1,346.5, +6.9
+     - 15,000
+   * - top, func
+     - +18.5, +26.9
+     - +153.8, +18.6
+     - +219.7, +2.7
+     - 38,867
+   * - top, shift
+     - +40.1, +26.9
+     - +269.3, +18.6
+     - +363.0, +9.1
+     - 26,715
+
+Every class (setup, hold, output setup and hold, recovery) lies within 0.05 ps of the sign-off report's figure, which is the rounding of its five significant digits, and the slack of every endpoint equals that of the working constraints to 0.01 ps. With the reference register of ``clk`` moved to the earliest of the tile's registers (``u_decoder.valid1_reg``, 5 ps before the mean at SS) the check fails by 5.7 ps, and with a line that sources the sign-off command's ``sdc.tcl`` it fails before timing (``make check-faults-handoff-sdc``).
 
 Tile abstract
 =============
@@ -136,7 +204,7 @@ West of the tiles lies a strip of 3.024 um with the lane input buffers, and east
 Clock insertion
 ===============
 
-Every port budget counts from the mean clock arrival at the block's registers, not from the clock port. The interpolator's lane registers and the memory controller's event and APB registers must therefore be clocked with the insertion delay given as the reference below, so that their clock edge coincides with the one that the budgets count from. The lane port registers are the T0 registers inside each tile, and the event port registers are T10 in the spine. The figures are arrivals of the rising edge after the clock port, without derates, read by ``make integration-figures`` on the extracted databases of make signoff run 9. The reference at each corner is the register that the SDC's ``at_mean_arrival`` picks in that corner's session. Its arrival lies within 1 ps of the mean arrival at the port registers that the top's sign-off reports in its clocks check (``smp_clk`` 689.9, 527.2 and 434.6 ps, ``apb_pclk`` 559.6, 433.2 and 362.3 ps at SS, TT and FF). The tile's insertion from its clock pin to T0 is read on the tile's own database, and the T0 row adds it to the arrivals at the tile clock pins.
+Every port budget counts from the mean clock arrival at the block's registers, not from the clock port. The interpolator's lane registers and the memory controller's event and APB registers must therefore be clocked with the insertion delay given as the reference below, so that their clock edge coincides with the one that the budgets count from. The lane port registers are the T0 registers inside each tile, and the event port registers are T10 in the spine. The figures are arrivals of the rising edge after the clock port, without derates, read by ``make integration-figures`` on the extracted databases of make signoff run 9. The reference at each corner is the register that the SDC's ``at_mean_arrival`` picks in that corner's session, the one that the hand-off SDC of that corner names. Its arrival lies within 1 ps of the mean arrival at the port registers that the top's sign-off reports in its clocks check (``smp_clk`` 689.9, 527.2 and 434.6 ps, ``apb_pclk`` 559.6, 433.2 and 362.3 ps at SS, TT and FF). The tile's insertion from its clock pin to T0 is read on the tile's own database, and the T0 row adds it to the arrivals at the tile clock pins.
 
 .. list-table::
    :header-rows: 1

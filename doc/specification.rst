@@ -810,10 +810,19 @@ The block's outline is 132.46 um by 1,103.49 um, derived in section Top outline 
 
 The hand-off holds the following, built by make from the repository:
 
-* for the tile, GDS, LEF, Liberty at SS, TT and FF, the gate-level netlist, SPEF, and the SDC of each mode
-* for the top, GDS, the gate-level netlist, SPEF and the SDC of each mode
+* for the tile, GDS, LEF, Liberty at SS, TT and FF, the gate-level netlist, SPEF, and the SDC of each mode at SS, TT and FF
+* for the top, GDS, the gate-level netlist, SPEF and the SDC of each mode at SS, TT and FF
 * the scan chain description of both levels
 * static IR drop maps of both levels in both modes
 * the insertion delay of ``smp_clk`` and ``apb_pclk`` to the port registers at each corner
 
 The tile's LEF and Liberty are also the abstract and timing model from which the top is built.
+
+Hand-off constraints
+--------------------
+
+The working SDC files pick each port delay's reference register while they are read, through ``at_mean_arrival`` of the sign-off command's ``sdc.tcl``, so they depend on that file and on the session. The hand-off SDC files are therefore written by OpenSTA's ``write_sdc`` from the working SDC, one for each level, mode and corner, in a session of that corner on the level's final database and extracted parasitics. Each names the register that sign-off picks at the same corner, sources no other file and keeps the written reason of every exception as a comment.
+
+One register for all three corners was tried first (commit 4bcf437, on the databases of make signoff run 10). The tile's best ``clk`` register lay within 0.1 ps of each corner's own pick, early and late, but the top's best ``smp_clk`` register lay 3.5 ps from the pick at SS (early arrival) and 2.0 ps from the pick at FF (late), and it raised the lane inputs' hold at FF from +2.7 ps to +3.6 ps. A file for each corner keeps sign-off's figures.
+
+Read with only the kit's Liberty and the views, each hand-off SDC must give the worst slack of every path class (setup, hold, output setup and hold, recovery) within 0.1 ps of sign-off's at its corner, beyond the rounding of the five significant digits in sign-off's report, and the same for each class and capture clock and for every endpoint against the working SDC read as sign-off reads it. The bound covers the four decimals of a picosecond that ``write_sdc`` keeps, while a reference register taken from another corner, whose arrival differs by up to 3.5 ps, lies far outside it.

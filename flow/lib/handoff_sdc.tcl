@@ -81,7 +81,9 @@ foreach command $exception_commands {
     trace add execution $command enter handoff::record
 }
 
-# the working SDC, as sign-off reads it, warnings fatal
+# the working SDC, warnings fatal
+# It is sourced, as sign-off reads it, rather than read_sdc, whose line-by-line
+# reader hides each command's line from the trace.
 set ::clock_tree_built 1
 sta::redirect_string_begin
 set failed [catch {source $sdc} message]
@@ -95,7 +97,6 @@ if {[regexp -all -line {^\[WARNING STA-\d+\]} $text]} {
 }
 set_propagated_clock [all_clocks]
 read_spef $out/6_final.spef
-
 
 # one command of written SDC into words of object names
 proc handoff::parse {words} {
@@ -222,8 +223,9 @@ foreach text $commands {
     lappend parsed_commands [handoff::parse [concat $command [$reader eval $words]]]
 }
 
-# Every exception of the working SDC must be in a written one, and each written
-# one must be made of working ones, object for object.
+# write_sdc drops comments, so the written reason of each exception is copied
+# from the working SDC. Every exception of the working SDC must be in a written
+# one, and each written one must be made of working ones, object for object.
 set working_parsed {}
 foreach exception $handoff::exceptions {
     lassign $exception line words
