@@ -105,7 +105,7 @@ These are the registers of the sessions on the final databases of make signoff r
      - +363.0, +9.1
      - 26,715
 
-Every class (setup, hold, output setup and hold, recovery) lies within 0.05 ps of the sign-off report's figure, which is the rounding of its five significant digits, and the slack of every endpoint equals that of the working constraints to 0.01 ps. With the reference register of ``clk`` moved to the earliest of the tile's registers (``u_decoder.valid1_reg``, 5 ps before the mean at SS) the check fails by 5.7 ps, and with a line that sources the sign-off command's ``sdc.tcl`` it fails before timing (``make check-faults-handoff-sdc``).
+Every class (setup, hold, output setup and hold, recovery) lies within 0.05 ps of the sign-off report's figure, which is the rounding of its five significant digits, and the slack of every endpoint equals that of the working constraints to 0.01 ps. With the reference register of ``clk`` moved to the earliest of the tile's registers (``u_decoder.valid1_reg``, 5 ps before the mean at SS) the check fails by 5.7 ps, and with that register on the two delays of ``smp_data[0]`` alone it fails by 5.7 ps at ``sample0[0]_reg/D``, where only the endpoint comparison sees it. With a line that sources the sign-off command's ``sdc.tcl`` it fails before timing (``make check-faults-handoff-sdc``).
 
 Tile abstract
 =============

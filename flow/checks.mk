@@ -112,8 +112,9 @@ $(CHECK_HANDOFF_RUNS): check-handoff-sdc-%: $(KIT_LIB_DIR)/.prepared
 	@grep '^handoff_sdc:' $(folder)/handoff.log
 
 # Bad inputs: the tile's func file at SS with the reference register of clk
-# moved to the earliest of its registers, and the same file sourcing the
-# sign-off command's helper. Each must fail for its own reason.
+# moved to the earliest of its registers, once for every port and once for
+# smp_data[0] alone, and the same file sourcing the sign-off command's helper.
+# Each must fail for its own reason.
 HANDOFF_FAULTS := $(CHECKS)/faults/handoff_sdc
 HANDOFF_FAULT_SDC := $(TILE)/views/trg_tile_SS.func.sdc
 
@@ -122,13 +123,17 @@ check-faults-handoff-sdc: $(KIT_LIB_DIR)/.prepared
 	test -f $(HANDOFF_FAULT_SDC)
 	earliest=$$(awk '$$1 == "clk" && $$3 !~ /[][{}]/ { print $$3; exit }' $(TILE)/handoff/trg_tile_SS.func.registers); \
 		test -n "$$earliest"; \
-		sed 's#-reference_pin \[get_pins {[^}]*}\]#-reference_pin [get_pins {'"$$earliest"'}]#' $(HANDOFF_FAULT_SDC) > $(HANDOFF_FAULTS)/reference.sdc
+		sed 's#-reference_pin \[get_pins {[^}]*}\]#-reference_pin [get_pins {'"$$earliest"'}]#' $(HANDOFF_FAULT_SDC) > $(HANDOFF_FAULTS)/reference.sdc; \
+		sed '/get_ports {smp_data\[0\]}/ s#-reference_pin \[get_pins {[^}]*}\]#-reference_pin [get_pins {'"$$earliest"'}]#' $(HANDOFF_FAULT_SDC) > $(HANDOFF_FAULTS)/port.sdc
 	! cmp -s $(HANDOFF_FAULT_SDC) $(HANDOFF_FAULTS)/reference.sdc
+	! cmp -s $(HANDOFF_FAULT_SDC) $(HANDOFF_FAULTS)/port.sdc
 	{ echo 'source /opt/signoff/sdc.tcl'; cat $(HANDOFF_FAULT_SDC); } > $(HANDOFF_FAULTS)/source.sdc
 	$(call handoff_sdc_session,trg_tile,func,SS,,$(HANDOFF_FAULTS),working) > $(HANDOFF_FAULTS)/working.log 2>&1 \
 		|| { tail -3 $(HANDOFF_FAULTS)/working.log; exit 1; }
 	$(call expect_failure,handoff_sdc_reference,$(call handoff_sdc_session,trg_tile,func,SS,$(HANDOFF_FAULTS)/reference.sdc,$(HANDOFF_FAULTS)))
 	grep -q '^handoff_sdc: .* FAIL, ' $(CHECKS)/faults/handoff_sdc_reference.log
+	$(call expect_failure,handoff_sdc_port,$(call handoff_sdc_session,trg_tile,func,SS,$(HANDOFF_FAULTS)/port.sdc,$(HANDOFF_FAULTS)))
+	grep -q '^handoff_sdc: .* FAIL, ' $(CHECKS)/faults/handoff_sdc_port.log
 	$(call expect_failure,handoff_sdc_source,$(call handoff_sdc_session,trg_tile,func,SS,$(HANDOFF_FAULTS)/source.sdc,$(HANDOFF_FAULTS)))
 	grep -q 'reaches outside the file' $(CHECKS)/faults/handoff_sdc_source.log
 
