@@ -1,4 +1,4 @@
-# usage: LEVEL=trg_tile|trg_top MODE=func|shift CORNER=SS|FF SDC=file VIEWS=folder [TILE_VIEWS=folder]
+# usage: LEVEL=trg_tile|trg_top MODE=func|shift CORNER=SS|TT|FF SDC=file VIEWS=folder [TILE_VIEWS=folder]
 #        OUT=folder KIT_LIB_DIR=build/lib/asap7 and either
 #        ROLE=working DESIGN=database openroad -no_init -exit scripts/checks/handoff_sdc.tcl
 #        ROLE=handoff REPORT=report.json SPECIFICATION=doc/specification.rst sta -no_init -no_splash -exit scripts/checks/handoff_sdc.tcl
