@@ -214,7 +214,7 @@ endef
 TILE_HANDOFF_SDC := $(foreach corner,SS TT FF,$(foreach mode,func shift,$(TILE)/views/trg_tile_$(corner).$(mode).sdc))
 
 $(TILE)/stamps/handoff_sdc: $(TILE)/6_final.odb FORCE
-	$(call stamp,$@,$< $(TILE)/6_final.spef constraints/trg_tile.func.sdc constraints/trg_tile.shift.sdc flow/lib/handoff_sdc.tcl flow/lib/kit.tcl flow/trg_tile/setup.tcl)
+	$(call stamp,$@,$< $(TILE)/6_final.spef constraints/trg_tile.func.sdc constraints/trg_tile.shift.sdc /opt/signoff/sdc.tcl flow/lib/handoff_sdc.tcl flow/lib/kit.tcl flow/trg_tile/setup.tcl)
 
 $(TILE_HANDOFF_SDC): $(TILE)/views/trg_tile_%.sdc: $(TILE)/stamps/handoff_sdc $(KIT_LIB_DIR)/.prepared
 	$(call handoff_sdc,trg_tile,$(TILE),$(word 1,$(subst ., ,$*)),$(word 2,$(subst ., ,$*)))

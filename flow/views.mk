@@ -36,7 +36,7 @@ $(TOP)/views/trg_top.v: $(TOP)/6_final.v
 # stamp but left out of the prerequisites, so that no top target rebuilds the
 # tile.
 $(TOP)/stamps/handoff_sdc: $(TOP)/6_final.odb FORCE
-	$(call stamp,$@,$< $(TOP)/6_final.spef constraints/trg_top.func.sdc constraints/trg_top.shift.sdc \
+	$(call stamp,$@,$< $(TOP)/6_final.spef constraints/trg_top.func.sdc constraints/trg_top.shift.sdc /opt/signoff/sdc.tcl \
 		$(foreach corner,$(VIEW_CORNERS),$(TILE)/views/trg_tile_$(corner).lib) flow/lib/handoff_sdc.tcl flow/lib/kit.tcl flow/trg_top/setup.tcl)
 
 $(TOP_HANDOFF_SDC): $(TOP)/views/trg_top_%.sdc: $(TOP)/stamps/handoff_sdc $(KIT_LIB_DIR)/.prepared
