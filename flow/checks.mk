@@ -249,3 +249,37 @@ signoff:
 	grep -h '^[a-z_]*: \|^[a-z_]*_share\|^clock_report\|^flat_timing\|^ir_maps\|^scan_shift\|^idle_power' $(SIGNOFF_LOGS)/checks.log || true; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every part passed"
+
+# capture cycle timing across both levels, one corner a session
+# Each session reads both levels flat, about 8 GB.
+CHECK_CAPTURE_RUNS := check-capture-SS check-capture-FF
+CAPTURE_CLASSES := 17
+
+.PHONY: check-capture check-faults-capture $(CHECK_CAPTURE_RUNS)
+
+checks: check-capture
+
+check-capture: $(CHECK_CAPTURE_RUNS)
+
+$(CHECK_CAPTURE_RUNS): check-capture-%: $(KIT_LIB_DIR)/.prepared
+	@mkdir -p $(CHECKS)/capture
+	CORNER=$* OUT=$(CHECKS)/capture/$* KIT_LIB_DIR=$(KIT_LIB_DIR) \
+		sta -no_init -no_splash -threads 1 -exit scripts/checks/capture_timing.tcl > $(CHECKS)/capture/$*.log 2>&1 \
+		|| { grep '^capture_timing' $(CHECKS)/capture/$*.log; tail -3 $(CHECKS)/capture/$*.log; exit 1; }
+	@grep '^capture_timing' $(CHECKS)/capture/$*.log
+	@test $$(grep -c '^capture_timing: $* [a-z0-9_]* (.*: \(met\|listed for masking\)$$' $(CHECKS)/capture/$*.log) -eq $(CAPTURE_CLASSES) \
+		|| { echo "capture_timing: $* printed no judged line for some of the $(CAPTURE_CLASSES) classes"; exit 1; }
+	@grep -q '^capture_timing: PASS at $*$$' $(CHECKS)/capture/$*.log
+
+# the bad input is the capture SDC with phases 1 and 2 swapped
+check-faults: check-faults-capture
+
+check-faults-capture: $(KIT_LIB_DIR)/.prepared
+	@mkdir -p $(CHECKS)/faults
+	sed 's/{{1 5 9} {3 7 11} {5 9 13} {7 11 15}}/{{1 5 9} {5 9 13} {3 7 11} {7 11 15}}/' \
+		constraints/trg_top.capture.sdc > $(CHECKS)/faults/capture_swapped.sdc
+	! cmp -s constraints/trg_top.capture.sdc $(CHECKS)/faults/capture_swapped.sdc
+	$(call expect_failure,capture_timing,CORNER=SS SDC=$(CHECKS)/faults/capture_swapped.sdc OUT=$(CHECKS)/faults/capture \
+		KIT_LIB_DIR=$(KIT_LIB_DIR) sta -no_init -no_splash -threads 1 -exit scripts/checks/capture_timing.tcl)
+	@grep -q 'the capture order gives' $(CHECKS)/faults/capture_timing.log \
+		|| { echo "capture_timing: failed on its bad input for another reason"; exit 1; }
