@@ -314,6 +314,148 @@ The wait covers the slowest static net. ``scan_en`` reaches the last scan enable
 
 To leave shift mode, stop ``test_clk`` low after the rising edge of phase 3 that ends the last shift, hold ``smp_clk`` and ``apb_pclk`` low, set ``test_mode`` and ``scan_en`` to 0 and wait at least 10 ns before starting the functional clocks. The registers then hold shifted data, so both resets must be applied before functional use (see Resets).
 
+Capture cycle
+-------------
+
+The divider runs whenever ``test_mode`` is 1 and ``test_clk`` runs, and ``scan_en`` does not reach it. Every rising edge of ``test_clk`` therefore raises exactly one phase, and the phases always rise in the order 0, 1, 2, 3, one ``test_clk`` period apart. A capture between a load and an unload is taken as follows:
+
+1. End the load on the rising ``test_clk`` edge that raises phase 3, the last edge of each group of four, and stop ``test_clk`` low. Phases 2 and 3 stay high and phases 0 and 1 low.
+2. Set ``scan_en`` to 0 and wait at least 10 ns.
+3. Give four rising ``test_clk`` edges at 800 MHz or slower. Phase 0 rises at the first, phase 1 at the second, phase 2 at the third and phase 3 at the fourth, so every register captures once: the top and tiles 0 and 1 first, tiles 6 and 7 last.
+4. Stop ``test_clk`` low, set ``scan_en`` to 1 and wait at least 10 ns before the unload, whose first edge raises phase 0.
+
+A tester cannot pulse one phase alone or change the order, because the divider is cleared only by a low ``test_mode``, which also switches every clock mux to the functional clocks. Stopping ``test_clk`` after fewer than four edges leaves the later phases without a capture, and the unload then starts on the next phase in the order. A slower ``test_clk`` in step 3 only widens the windows below, since every relation between phases is a whole number of ``test_clk`` periods.
+
+While ``scan_en`` is 0 the functional paths between registers are live, including those that cross from one phase to another. A path from the top (phase 0) into a tile of phase p is launched by phase 0 and captured p ``test_clk`` periods later by phase p in the same capture, so the tile takes the value that the top has just captured. Its hold is counted against phase p's last edge of the load, 4 - p periods before the launch. A path from a tile of phase p into the top is launched p periods after phase 0 has captured, so the top takes the loaded value, with p periods of hold margin. Its setup is counted to the next phase 0 edge, 4 - p periods after the launch. That edge is the unload's first shift edge after a single capture, and a capture edge when two captures follow each other. No path crosses between phases 1, 2 and 3, and the paths between the top and tiles 0 and 1 stay within phase 0.
+
+Pattern generation must therefore model the four phases as four capture clocks that pulse once each in one capture, in the order 0, 1, 2, 3, and never as simultaneous clocks. With that order every class below is met at 800 MHz except three, which must be masked:
+
+* Configuration into tiles 2 and 3. The configuration reaches a tile through a route bounded to 2,709 ps in func mode, where it is static, and in a capture phase 1 follows phase 0 by only 1.25 ns. At SS 181 endpoints miss setup (94 in tile 2 and 87 in tile 3: 128 ``sts_mean`` registers from ``cfg_gain``, and 53 ``match3``, ``first3`` and ``found3`` registers from ``cfg_marker``), by up to 584.3 ps (``cfg_gain[15]_reg`` to ``u_tile3/sts_mean[15]_reg``). None misses at FF. Both edges come from ``test_clk``, so each ps added to the ``test_clk`` period in step 3 adds one to these slacks, and a period of 1.9 ns or more would meet them (derived from the session, not timed).
+* Configuration into tiles 0 and 1. Within phase 0, 12 endpoints miss hold at FF by up to 21.8 ps (ten ``sts_mean`` registers of tile 0 from ``cfg_nominal``, ``terms[2].u_term.armed4_reg`` of tile 0 and ``terms[2].u_term.hit5_reg`` of tile 1), because the route is bounded without a hold check in func mode. None misses at SS.
+* Synchroniser first stages. The first stages of the merge enable and status request synchronisers miss hold by 63.3 ps at SS and 72.8 ps at FF, since in test mode the APB register that feeds each runs on phase 0 like the stage but is clocked up to about 190 ps earlier (193 ps for the status request at SS). The first stages are not scan flip-flops, so pattern generation must take their state as unknown after every capture, and the second stages then capture an unknown value.
+
+A configuration register changes in a capture only when its byte gate opens, on a write or the configuration reset, so the two configuration classes can be left unmasked in a pattern whose capture writes no configuration byte of lanes 0 to 3 and asserts no configuration reset. ``make check-capture`` writes the endpoints of each class that miss at each corner to ``build/checks/capture/CORNER/CLASS_{setup,hold}_under.txt``, and the mask is the union of both corners.
+
+The figures below are from ``make check-capture`` on make signoff run 10's databases (``build/signoff/{trg_tile,trg_top}/layout/final.v`` and ``parasitics/{SS,FF}.spef``), one sta session a corner (``scripts/checks/capture_timing.tcl``) that reads both levels flat, each tile from its own netlist and parasitics, with ``constraints/trg_top.capture.sdc``. That SDC is the shift SDC with ``scan_en`` at 0. It times the lane inputs against their tile's phase, and the configuration and the first stages of the merge enable and status synchronisers against the phases, where the shift SDC bounds them as in func mode. Each endpoint is counted once, with its worst path, and goes with the configuration when that path starts at a configuration register, so the counts of a pair of classes differ slightly between corners. The check fails when a class marked met has an endpoint under 0 at either corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class (launch, capture)
+     - endpoints (setup at SS)
+     - setup at SS (ps)
+     - hold at SS (ps)
+     - setup at FF (ps)
+     - hold at FF (ps)
+     - treatment
+   * - phase 0: top, tiles 0 and 1
+     - 25,300
+     - +302.1
+     - +26.9
+     - +516.8
+     - +3.0
+     - met
+   * - phases 1, 2 and 3 each: tiles 2 and 3, 4 and 5, 6 and 7
+     - 14,768 each
+     - +2,105.8, +1,855.7, +1,596.9
+     - +33.4 each
+     - +2,389.4, +2,179.9, +1,989.6
+     - +10.3, +9.8, +10.3
+     - met
+   * - top to tiles 2 and 3 (0, 1)
+     - 504
+     - +333.0
+     - +3,857.6
+     - +660.0
+     - +3,785.5
+     - met
+   * - top to tiles 4 and 5 (0, 2)
+     - 578
+     - +1,504.7
+     - +2,653.6
+     - +1,877.0
+     - +2,548.4
+     - met
+   * - top to tiles 6 and 7 (0, 3)
+     - 542
+     - +2,718.7
+     - +1,417.4
+     - +3,135.2
+     - +1,301.5
+     - met
+   * - configuration into tiles 0 and 1 (0, 0)
+     - 491
+     - +3,245.3
+     - +1.8
+     - +3,870.9
+     - -21.8 (12 endpoints)
+     - masked
+   * - configuration into tiles 2 and 3 (0, 1)
+     - 556
+     - -584.3 (181 endpoints)
+     - +3,735.0
+     - +56.2
+     - +3,718.8
+     - masked
+   * - configuration into tiles 4 and 5 (0, 2)
+     - 482
+     - +691.0
+     - +2,484.5
+     - +1,355.9
+     - +2,454.7
+     - met
+   * - configuration into tiles 6 and 7 (0, 3)
+     - 518
+     - +1,929.0
+     - +1,251.6
+     - +2,589.3
+     - +1,194.3
+     - met
+   * - tiles 2 and 3 to the top (1, 0)
+     - 146
+     - +2,773.2
+     - +1,237.2
+     - +3,153.0
+     - +1,216.9
+     - met
+   * - tiles 4 and 5 to the top (2, 0)
+     - 146
+     - +1,534.4
+     - +2,458.2
+     - +1,889.9
+     - +2,465.2
+     - met
+   * - tiles 6 and 7 to the top (3, 0)
+     - 146
+     - +266.7
+     - +3,823.9
+     - +542.6
+     - +3,804.2
+     - met
+   * - synchroniser first stages (0, 0)
+     - 3
+     - +4,637.5
+     - -63.3 (2 endpoints)
+     - +4,707.2
+     - -72.8 (2 endpoints)
+     - masked, state unknown
+   * - registers held on ``smp_clk``, bounded to 903 ps
+     - 312
+     - +40.1
+     - +80.0
+     - +437.7
+     - +36.1
+     - met
+   * - ``test_clk`` divider
+     - 4
+     - +1,041.0
+     - +48.2
+     - +1,121.6
+     - +24.2
+     - met
+
+The least margin among the met classes is the hold of the phase 0 lane inputs at FF, +3.0 ps (``lane0_data[47]`` to ``u_tile0/sample0[47]_reg``), against the 0 ns that the SDC allows the tester after the phase 0 reference, and the setup from tiles 6 and 7 into the top at SS, +266.7 ps (``u_tile7/sts_threshold[22]_reg`` to ``status_data[88]_reg``), which has one ``test_clk`` period from phase 3 to the next phase 0 edge.
+
 Scan timing
 -----------
 

@@ -432,6 +432,8 @@ Scan
 
 Every flip-flop of the tile is a scan flip-flop, 3,688 at TERMS 3 (flow run 5), which gives eight chains of 461. The flow stitches the chains from the placement after detailed placement, one north-to-south band of the tile per chain walked in four stripes, so that each chain starts and ends beside its ports at the east centre. Tile flow run 7 gave eight chains of exactly 461. Each SDFH cell inverts, so a chain's output is its input inverted, and the chain description records the parity of every cell. The top has 16 chains (```TRG_TOP_CHAINS``), each kept to one clock root and no longer than a tile's chains. Chains stay inside a tile or the top, and each chain is shifted in a simulation of the final netlists. Before stitching, the clock of every scan flip-flop must trace to a shift phase. Every scan port has a buffer: the top's own chains get one at each end when they are stitched, and each ``scan_out`` port that a tile pin drives gets one in the same stage, since tile 0's eight outputs lie beside their ports and no repair buffered them (make signoff run 2, sign-off's electrical check).
 
+A capture follows a load that ends on a rising edge of phase 3 and takes exactly four rising ``test_clk`` edges with ``scan_en`` at 0, which raise phases 0, 1, 2 and 3 once each, in that order. Pattern generation models the phases as capture clocks in that order (Tartan-TRG integration, section Capture cycle).
+
 The top's flip-flops below are kept out of scan. The other 5,145 of the top's 5,186 flip-flops at TERMS 3 (top synthesis) are scan flip-flops, which gives 16 chains of about 322.
 
 .. list-table::
