@@ -336,7 +336,7 @@ Pattern generation must therefore model the four phases as four capture clocks t
 
 A configuration register changes in a capture only when its byte gate opens, on a write or the configuration reset, so the two configuration classes can be left unmasked in a pattern whose capture writes no configuration byte of lanes 0 to 3 and asserts no configuration reset. ``make check-capture`` writes the endpoints of each class that miss at each corner to ``build/checks/capture/CORNER/CLASS_{setup,hold}_under.txt``, and the mask is the union of both corners.
 
-The figures below are from ``make check-capture`` on make signoff run 10's databases (``build/signoff/{trg_tile,trg_top}/layout/final.v`` and ``parasitics/{SS,FF}.spef``), one sta session a corner (``scripts/checks/capture_timing.tcl``) that reads both levels flat, each tile from its own netlist and parasitics, with ``constraints/trg_top.capture.sdc``. That SDC is the shift SDC with ``scan_en`` at 0. It times the lane inputs against their tile's phase, and the configuration and the first stages of the merge enable and status synchronisers against the phases, where the shift SDC bounds them as in func mode. Each endpoint is counted once, with its worst path, and goes with the configuration when that path starts at a configuration register, so the counts of a pair of classes differ slightly between corners. The check fails when a class marked met has an endpoint under 0 at either corner.
+The figures below are from ``make check-capture`` on make signoff run 10's databases (``build/signoff/{trg_tile,trg_top}/layout/final.v`` and ``parasitics/{SS,FF}.spef``), one sta session a corner (``scripts/checks/capture_timing.tcl``) that reads both levels flat, each tile from its own netlist and parasitics, with ``constraints/trg_top.capture.sdc``. That SDC is the shift SDC with ``scan_en`` at 0. It times the lane inputs against their tile's phase, and the configuration and the first stages of the merge enable and status synchronisers against the phases, where the shift SDC bounds them as in func mode. Each endpoint is counted once, with its worst path, and goes with the configuration when that path starts at a configuration register, so the counts of a pair of classes differ slightly between corners. The check fails when a class marked met has an endpoint under 0 at either corner, or when a masked class has more endpoints under 0 at a corner than are listed above.
 
 .. list-table::
    :header-rows: 1

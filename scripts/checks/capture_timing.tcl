@@ -153,7 +153,8 @@ if {[llength $blocked]} {
 # taken apart from the rest of phase 0. The verdict is that of Tartan-TRG
 # integration, section Capture cycle: a met class must meet setup and hold
 # at this corner, and a masked one is reported with the endpoints that
-# pattern generation must mask.
+# pattern generation must mask. A masked class fails when more of its
+# endpoints miss than the notes list for masking at that corner.
 set first_stages {u_status.u_request_sync.u_meta/D u_status.u_acknowledge_sync.u_meta/D u_merge_sync.u_meta/D}
 foreach pin $first_stages {
     if {![llength [get_pins -quiet $pin]]} {
@@ -181,6 +182,11 @@ set classes {
     phase3_to_top    {{shift_clk3 shift_clk0}} all    met  "tiles 6 and 7 to the top"
     smp_held         {{smp_clk smp_clk} {smp_clk shift_clk0} {shift_clk0 smp_clk}} all met "registers held on smp_clk, bounded"
     divider          {{test_clk test_clk}}     all    met  "test_clk divider"
+}
+set mask_limits {
+    first_stages     {SS 2 FF 2}
+    config_to_phase0 {SS 0 FF 12}
+    config_to_phase1 {SS 181 FF 0}
 }
 
 # one path an endpoint, each with its part
@@ -275,10 +281,20 @@ foreach {name pairs part verdict title} $classes {
         lappend figures [format "%s %d endpoints, worst %+.1f ps, %d under 0" $kind $count $worst [llength $under]]
         set misses($name,$kind) [llength $under]
     }
-    set judged [expr {$verdict eq "met" ? "met" : "listed for masking"}]
-    if {$verdict eq "met" && ($misses($name,setup) || $misses($name,hold))} {
-        set judged "NOT MET"
-        lappend failed $name
+    set missed [expr {$misses($name,setup) + $misses($name,hold)}]
+    if {$verdict eq "met"} {
+        set judged "met"
+        if {$missed} {
+            set judged "NOT MET"
+            lappend failed $name
+        }
+    } else {
+        set limit [dict get $mask_limits $name $corner]
+        set judged "listed for masking"
+        if {$missed > $limit} {
+            set judged "$missed endpoints to mask, $limit listed"
+            lappend failed $name
+        }
     }
     puts "capture_timing: $corner $name ($title): [join $figures {; }]: $judged"
 }
