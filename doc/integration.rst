@@ -334,7 +334,7 @@ Pattern generation must therefore model the four phases as four capture clocks t
 * Configuration into tiles 0 and 1. Within phase 0, 12 endpoints miss hold at FF by up to 21.8 ps (ten ``sts_mean`` registers of tile 0 from ``cfg_nominal``, ``terms[2].u_term.armed4_reg`` of tile 0 and ``terms[2].u_term.hit5_reg`` of tile 1), because the route is bounded without a hold check in func mode. None misses at SS.
 * Synchroniser first stages. The first stages of the merge enable and status request synchronisers miss hold by 63.3 ps at SS and 72.8 ps at FF, since in test mode the APB register that feeds each runs on phase 0 like the stage but is clocked up to about 190 ps earlier (193 ps for the status request at SS). The first stages are not scan flip-flops, so pattern generation must take their state as unknown after every capture, and the second stages then capture an unknown value.
 
-A configuration register changes in a capture only when its byte gate opens, on a write or the configuration reset, so the two configuration classes can be left unmasked in a pattern whose capture writes no configuration byte of lanes 0 to 3 and asserts no configuration reset. ``make check-capture`` writes the endpoints of each class that miss at each corner to ``build/checks/capture/CORNER/CLASS_{setup,hold}_under.txt``, and the mask is the union of both corners.
+A configuration register changes in a capture only when its byte gate opens, on a write or the configuration reset, so the two configuration classes can be left unmasked in a pattern whose capture writes no configuration byte of lanes 0 to 3 and asserts no configuration reset. Their other paths meet: from the top's other phase 0 registers (the restart registers) 128 of the 181 endpoints of tiles 2 and 3 have at least +402.3 ps of setup at SS, and every one of the 12 endpoints of tiles 0 and 1 has at least +53.8 ps of hold at FF from any other register. These two figures were read in separate sta sessions on the same databases and SDC, outside the check. ``make check-capture`` writes the endpoints of each class that miss at each corner to ``build/checks/capture/CORNER/CLASS_{setup,hold}_under.txt``, and the mask is the union of both corners.
 
 The figures below are from ``make check-capture`` on make signoff run 10's databases (``build/signoff/{trg_tile,trg_top}/layout/final.v`` and ``parasitics/{SS,FF}.spef``), one sta session a corner (``scripts/checks/capture_timing.tcl``) that reads both levels flat, each tile from its own netlist and parasitics, with ``constraints/trg_top.capture.sdc``. That SDC is the shift SDC with ``scan_en`` at 0. It times the lane inputs against their tile's phase, and the configuration and the first stages of the merge enable and status synchronisers against the phases, where the shift SDC bounds them as in func mode. Each endpoint is counted once, with its worst path, and goes with the configuration when that path starts at a configuration register, so the counts of a pair of classes differ slightly between corners. The check fails when a class marked met has an endpoint under 0 at either corner, or when a masked class has more endpoints under 0 at a corner than are listed above.
 
