@@ -249,3 +249,38 @@ signoff:
 	grep -h '^[a-z_]*: \|^[a-z_]*_share\|^clock_report\|^flat_timing\|^ir_maps\|^scan_shift\|^idle_power' $(SIGNOFF_LOGS)/checks.log || true; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every part passed"
+
+# top timing model against flat timing, one mode and corner a run, the flat
+# session first
+CHECK_TOP_MODEL_RUNS := $(foreach mode,func shift,$(foreach corner,SS FF,check-top-model-$(mode)-$(corner)))
+CHECK_TOP_MODEL_DIR ?= $(TOP)/views
+
+.PHONY: check-top-model check-faults-top-model $(CHECK_TOP_MODEL_RUNS)
+checks: check-top-model
+check-faults: check-faults-top-model
+
+check-top-model: $(CHECK_TOP_MODEL_RUNS)
+
+$(CHECK_TOP_MODEL_RUNS): check-top-model-%: $(KIT_LIB_DIR)/.prepared
+	@mkdir -p $(CHECKS)/top_model
+	$(eval run := $(subst -, ,$*))
+	VIEW=flat MODE=$(word 1,$(run)) CORNER=$(word 2,$(run)) OUT=$(CHECKS)/top_model/$* KIT_LIB_DIR=$(KIT_LIB_DIR) \
+		sta -no_init -no_splash -threads 1 -exit scripts/checks/top_model.tcl > $(CHECKS)/top_model/$*_flat.log 2>&1 \
+		|| { tail -3 $(CHECKS)/top_model/$*_flat.log; exit 1; }
+	VIEW=model MODE=$(word 1,$(run)) CORNER=$(word 2,$(run)) OUT=$(CHECKS)/top_model/$* KIT_LIB_DIR=$(KIT_LIB_DIR) \
+		MODEL_LIB=$(CHECK_TOP_MODEL_DIR)/trg_top_$(word 2,$(run)).lib \
+		sta -no_init -no_splash -threads 1 -exit scripts/checks/top_model.tcl > $(CHECKS)/top_model/$*_model.log 2>&1 \
+		|| { grep '^top_model: [fs]' $(CHECKS)/top_model/$*_model.log || tail -3 $(CHECKS)/top_model/$*_model.log; exit 1; }
+	@grep '^top_model: [fs]' $(CHECKS)/top_model/$*_model.log
+
+# The bad input is the fast model with the setup arc of one lane input raised
+# to 900 ps, judged on the lane inputs alone against the flat results of its
+# run, because the model's own hold misses fail the whole run.
+check-faults-top-model: check-top-model-func-FF
+	@mkdir -p $(CHECKS)/faults/top_model
+	sed '/pin("lane0_data\[0\]")/,/^    }$$/{/setup_rising/,/values/s/values("[^"]*")/values("900.0")/}' \
+		$(CHECK_TOP_MODEL_DIR)/trg_top_FF.lib > $(CHECKS)/faults/top_model/trg_top_FF.lib
+	! cmp -s $(CHECK_TOP_MODEL_DIR)/trg_top_FF.lib $(CHECKS)/faults/top_model/trg_top_FF.lib
+	$(call expect_failure,top_model,VIEW=model MODE=func CORNER=FF CLASSES=lane_inputs OUT=$(CHECKS)/faults/top_model \
+		FLAT=$(CHECKS)/top_model/func-FF MODEL_LIB=$(CHECKS)/faults/top_model/trg_top_FF.lib KIT_LIB_DIR=$(KIT_LIB_DIR) \
+		sta -no_init -no_splash -threads 1 -exit scripts/checks/top_model.tcl)
