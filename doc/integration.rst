@@ -20,10 +20,10 @@ Views
      - ``build/trg_top/6_final.gds``, with the tile's layout in each of its eight copies
    * - LEF abstract
      - ``build/trg_tile/views/trg_tile.lef``
-     - not built
+     - ``build/trg_top/views/trg_top.lef``
    * - Liberty at SS, TT and FF
      - ``build/trg_tile/views/trg_tile_{SS,TT,FF}.lib``
-     - not built
+     - ``build/trg_top/views/trg_top_{SS,TT,FF}.lib``, both modes in one model (see Top abstract and timing model)
    * - netlist
      - ``build/trg_tile/views/trg_tile.v``
      - ``build/trg_top/views/trg_top.v``, each tile instantiated as ``trg_tile``
@@ -475,6 +475,190 @@ The tile's Liberty views are what the top times the tile by, and they set the fo
      - 0 ps
 
 The sample inputs' budgets carry the 5% derates that the top applies across its sample tree with no common-path credit at the reference pin, as derived in Tartan-TRG specification, section Port paths. These budgets hold from tile flow run 11, except the sample inputs' hold budget of -25 ps, which holds from tile flow run 15 (make signoff run 5; it was -45 ps before). Every input pin of the models carries the kit's 320 ps slew limit. The tile's port registers lie within 11.5 ps of their mean arrival at every corner (tile sign-off, make signoff run 9).
+
+Top abstract and timing model
+=============================
+
+The top's abstract ``trg_top.lef`` is written from its final database by ``flow/trg_top/top_abstract.tcl``. The macro is 132.462 um by 1,103.49 um with its origin at the south-west corner, and every signal pin is one shape on the die edge as the floorplan placed it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layer
+     - count
+     - position (um)
+   * - ``lane*_data``, ``lane*_valid``
+     - west
+     - M4
+     - 6,152
+     - y = 2.32 to 1,101.13, level with the tile pins that they feed
+   * - ``smp_clk``, ``smp_rst_n``
+     - west
+     - M4
+     - 2
+     - y = 553.79 and 549.76, in the centre channel
+   * - ``evt_*``, APB ports, ``apb_pclk``, ``apb_presetn``
+     - east
+     - M4
+     - 219
+     - y = 515.92 to 587.63
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``, ``test_clk``, ``shift_clk0_out``
+     - north
+     - M5
+     - 164
+     - x = 107.96 to 131.29, over the spine
+   * - ``VDD`` (``USE POWER``), ``VSS`` (``USE GROUND``)
+     - over the block
+     - M9
+     - 3 straps each
+     - straps 1.6 um wide from y = 1.071 to 1,102.419 um, centred at x = 31.681, 76.681 and 121.681 (VDD) and 9.181, 54.181 and 99.181 (VSS)
+
+An M4 pin is 0.2 um by 0.024 um and an M5 pin 0.024 um by 0.2 um. M1 to M8 are blocked over the whole outline. On M4 and M5 the blockage is cut back around each pin by the layer's minimum spacing (0.024 um) on every side, so that each pin is reached from outside the edge on its own layer and the blockage keeps the spacing to it. The cut-outs of one edge form a strip 0.224 um deep, and the blockage covers the rest of the strip between them. M8 carries only the top's supply straps and is blocked whole. M9 holds nothing but the supply pins and is not blocked. The abstract has no antenna figures and no threshold-voltage layers. The script reads the abstract back with ``read_lef`` and stops unless every pin has exactly the database's shapes, and on make signoff run 10's databases a comparison of the abstract with the PINS section of ``6_final.def`` found all 6,539 pins and 6,543 shapes equal.
+
+The Liberty models ``trg_top_{SS,TT,FF}.lib`` are written by ``flow/trg_top/top_model.tcl`` in OpenSTA, one session a corner, from both levels' netlists and parasitics, so every arc carries the tiles' own paths. A session takes about 13 minutes and 7.8 GB (12.0 and 13.0 minutes at FF and SS on make signoff run 10's databases). The model constraints are the func SDC without the driving cell and the derates, as for the tile.
+
+``write_timing_model`` keeps no mode and no case analysis. It writes check and clock-to-output arcs only against clocks whose source is a port of the block, and the shift phases are generated clocks on the divider's buffers. A model written with the func SDC as it stands has arcs against ``smp_clk`` and ``apb_pclk`` only, and none against ``test_clk``. The model constraints therefore leave ``test_mode`` and ``scan_en`` free and define each phase on ``test_clk`` as well as on its buffer. One model a corner then carries both modes:
+
+* Against ``smp_clk`` and ``apb_pclk`` it has the func arcs of the lane inputs, the event word and the APB ports, and the arcs of the scan ports through the functional clocks.
+* Against the rising edge of ``test_clk`` it has the shift arcs of every port, each counted from the edge of the port's own phase and including that phase's insertion from ``test_clk`` through the divider.
+* ``test_mode``, ``scan_en`` and the reset inputs have setup and hold arcs, which have no meaning for static or asynchronous inputs and must be set false.
+
+A chip session selects the mode by its clocks, since the model has no case analysis. In func mode it defines ``smp_clk`` and ``apb_pclk`` and no clock on ``test_clk``. In shift mode it defines the four phases on ``test_clk`` (period 5 ns, rising at 0, 1.25, 2.5 and 3.75 ns), sets false the paths between phases, and defines no functional clock. The input and output delays of the scan ports count from their phase's edge. The model leaves out the derates, the func bounds of the scan ports (2,850 ps from ``scan_in``, no setup to ``scan_out``), the bounds of the reset inputs and of the tiles' ``cfg_*`` pins, and every early path. Each clock-to-output arc is the latest path, so hold at an output reads later than in flat timing. Every input pin carries the kit's 320 ps slew limit, as in the tile's models.
+
+Model check
+-----------
+
+``make check-top-model`` times the model against flat timing of both levels in func and shift mode at SS and FF. The flat session reads both levels' sign-off netlists and parasitics, and the model session a one-instance wrapper around the model cell. Both apply the same port constraints, derived from the working SDC of the mode: clocks on the ports (the phases, in the flat session, on the divider's buffers, because the flat netlist's registers are clocked only there), the SDC's uncertainties, driving cell and loads, and each port budget with its reference register's clock arrival resolved to a number. Neither applies derates. The reference is the register that ``at_mean_arrival`` picks in the flat session, among the tiles' registers too, and its arrival is the rising edge after the clock port, midway between early and late. Scan inputs in func mode, whose only constraint is a bound that ignores clock latency, and the reset inputs are not compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reference (ps)
+     - SS
+     - FF
+   * - ``smp_clk`` (lane inputs, event word, ``scan_out`` in func mode)
+     - 692.9 (``u_tile6/symbol2[98]_reg``)
+     - 444.2 (``u_tile6/sample1[433]_reg``)
+   * - ``apb_pclk`` (APB ports in func mode)
+     - 558.7 (``cfg_term_mask[971]_reg``)
+     - 361.8 (``cfg_term_offset[261]_reg``)
+   * - phase 0 (event word, APB ports, top's scan ports and tiles 0 and 1 in shift mode)
+     - 1,125.7 (``u_tile1/sample0[366]_reg``)
+     - 740.9 (``u_tile1/sample1[526]_reg``)
+   * - phase 1, tiles 2 and 3
+     - 1,116.8 (``u_tile2/sample1[408]_reg``)
+     - 731.3 (``u_tile3/sample1[731]_reg``)
+   * - phase 2, tiles 4 and 5
+     - 1,108.0 (``u_tile5/symbol2[43]_reg``)
+     - 735.6 (``u_tile5/symbol2[29]_reg``)
+   * - phase 3, tiles 6 and 7
+     - 1,121.5 (``u_tile7/sample0[655]_reg``)
+     - 755.3 (``u_tile6/sample1[522]_reg``)
+
+Each input delay is the budget plus the reference arrival, and each output delay the budget less it (lane inputs 400 ps and 0 ps, event word 450 ps and 0 ps, APB ports 5.5 ns and 0 ns in func mode, every port 2.0 ns and 0 ns in shift mode). In the flat session the netlist adds a phase's insertion up to the divider's buffer to every port delay against it, so the shift delays are marked as including their source and network latency. The tolerance is given in Tartan-TRG specification, section Timing model of the top. The figures below come from the check's sessions on make signoff run 10's databases (worst slack of the class in ps, flat timing / model).
+
+.. list-table::
+   :header-rows: 1
+
+   * - func mode
+     - setup at SS
+     - hold at SS
+     - setup at FF
+     - hold at FF
+   * - lane inputs
+     - +128.9 / +126.9
+     - +125.0 / +129.0
+     - +297.5 / +299.9
+     - +61.1 / +59.5
+   * - event word
+     - +41.3 / +27.0
+     - +110.3 / +162.4 (miss)
+     - +231.1 / +221.6
+     - +50.2 / +82.3 (miss)
+   * - APB inputs
+     - +2,843.8 / +2,845.9
+     - +165.6 / +167.6
+     - +3,339.8 / +3,340.5
+     - +101.4 / +102.2
+   * - APB outputs
+     - +4,005.1 / +3,978.2 (miss)
+     - +83.8 / +136.7 (miss)
+     - +4,119.1 / +4,109.7
+     - +21.5 / +49.6 (miss)
+   * - ``scan_out``
+     - not timed
+     - +146.4 / +198.6 (miss)
+     - not timed
+     - +69.2 / +100.9 (miss)
+
+.. list-table::
+   :header-rows: 1
+
+   * - shift mode
+     - setup at SS
+     - hold at SS
+     - setup at FF
+     - hold at FF
+   * - event word
+     - +2,432.6 / +2,403.7 (miss)
+     - +154.4 / +209.7 (miss)
+     - +2,631.8 / +2,616.3
+     - +78.6 / +111.6 (miss)
+   * - APB inputs
+     - +1,471.4 / +1,459.3
+     - +197.8 / +187.7
+     - +1,973.3 / +1,968.5
+     - +121.0 / +113.8
+   * - APB outputs
+     - +2,687.3 / +2,648.3 (miss)
+     - +61.5 / +116.6 (miss)
+     - +2,788.6 / +2,771.3
+     - +5.1 / +38.0 (miss)
+   * - ``scan_in``, phase 0
+     - +2,147.4 / +2,133.0
+     - +145.4 / +133.4
+     - +2,274.3 / +2,269.0
+     - +75.7 / +69.8
+   * - ``scan_out``, phase 0
+     - +1,938.1 / +1,918.2
+     - +191.2 / +222.5 (miss)
+     - +2,124.7 / +2,112.0
+     - +103.9 / +123.2
+   * - ``scan_in``, phase 1
+     - +2,217.7 / +2,205.0
+     - +387.6 / +374.3
+     - +2,459.2 / +2,454.0
+     - +232.3 / +223.4
+   * - ``scan_out``, phase 1
+     - +2,242.8 / +2,231.0
+     - +334.8 / +364.1 (miss)
+     - +2,461.2 / +2,452.9
+     - +201.6 / +221.0
+   * - ``scan_in``, phase 2
+     - +1,979.4 / +1,965.2
+     - +601.1 / +590.0
+     - +2,260.4 / +2,255.1
+     - +369.6 / +361.7
+   * - ``scan_out``, phase 2
+     - +1,988.9 / +1,979.5
+     - +644.2 / +677.4 (miss)
+     - +2,267.4 / +2,260.2
+     - +395.7 / +417.6 (miss)
+   * - ``scan_in``, phase 3
+     - +1,733.5 / +1,724.5
+     - +820.2 / +810.5
+     - +2,091.2 / +2,088.0
+     - +491.2 / +483.9
+   * - ``scan_out``, phase 3
+     - +1,668.0 / +1,659.3
+     - +814.6 / +852.0 (miss)
+     - +2,026.4 / +2,019.4
+     - +493.8 / +518.0 (miss)
+
+Every input class agrees with flat timing within 15 ps at both corners and in both modes. The model is mostly pessimistic there, because ``write_timing_model`` takes the largest setup and the largest hold requirement over the registers behind a pin, and the lane inputs' hold at SS reads 4.0 ps high. The output arcs are pessimistic for setup, by up to 26.9 ps in func mode and 39.0 ps in shift mode at SS (APB outputs), which puts the event word's and the APB outputs' setup at SS outside the tolerance without hiding a failure. The source of this share was not traced. Hold at every output class reads high, by 19 to 33 ps at FF and 29 to 55 ps at SS, because each clock-to-output arc is the latest path while hold needs the earliest. At FF in shift mode the APB outputs read +5.1 ps of hold flat and +38.0 ps in the model. The check fails on these classes, and they are listed misses: 3 of 9 class checks in func mode and 4 of 22 in shift mode at FF, 4 of 9 and 8 of 22 at SS. The model therefore does not show the top's hold at its outputs, and chip timing must take the outputs' hold at FF from flat timing or from the integration notes' port slacks until the model carries early arcs. The writer keeps its steps apart in ``flow/trg_top/top_model_steps.tcl`` (model constraints, the write and a list of edits applied to the written Liberty), so that such a technique can be added there.
+
 
 Special cases
 =============

@@ -811,9 +811,14 @@ The block's outline is 132.46 um by 1,103.49 um, derived in section Top outline 
 The hand-off holds the following, built by make from the repository:
 
 * for the tile, GDS, LEF, Liberty at SS, TT and FF, the gate-level netlist, SPEF, and the SDC of each mode
-* for the top, GDS, the gate-level netlist, SPEF and the SDC of each mode
+* for the top, GDS, LEF, Liberty at SS, TT and FF, the gate-level netlist, SPEF and the SDC of each mode
 * the scan chain description of both levels
 * static IR drop maps of both levels in both modes
 * the insertion delay of ``smp_clk`` and ``apb_pclk`` to the port registers at each corner
 
 The tile's LEF and Liberty are also the abstract and timing model from which the top is built.
+
+Timing model of the top
+-----------------------
+
+The top's Liberty model must give the worst setup and hold slack of every port class within a tolerance of 20 ps of flat timing across both levels, in both modes at SS and FF, with both sessions under the same port constraints. Each arc of a model is one value or one load table from the worst path of its corner, which on make signoff run 10's databases puts the inputs' setup and hold within 15 ps of flat timing, and 20 ps stays below the least setup margin at the ports (+33.5 ps on the event word at SS), so that a model within it cannot hide a setup failure there. It is far above the least hold margin (+2.7 ps on the lane inputs at FF), so a model whose hold exceeds flat timing at a port by more than the tolerance cannot stand in for flat timing there.

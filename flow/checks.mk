@@ -273,12 +273,12 @@ $(CHECK_TOP_MODEL_RUNS): check-top-model-%: $(KIT_LIB_DIR)/.prepared
 		|| { grep '^top_model: [fs]' $(CHECKS)/top_model/$*_model.log || tail -3 $(CHECKS)/top_model/$*_model.log; exit 1; }
 	@grep '^top_model: [fs]' $(CHECKS)/top_model/$*_model.log
 
-# The bad input is the fast model with the setup arc of one lane input raised
-# to 900 ps, judged on the lane inputs alone against the flat results of its
+# The bad input is the fast model with the rising setup arc of one lane input
+# raised to 900 ps, judged on the lane inputs alone against the flat results of its
 # run, because the model's own hold misses fail the whole run.
 check-faults-top-model: check-top-model-func-FF
 	@mkdir -p $(CHECKS)/faults/top_model
-	sed '/pin("lane0_data\[0\]")/,/^    }$$/{/setup_rising/,/values/s/values("[^"]*")/values("900.0")/}' \
+	sed '/pin("lane0_data\[0\]")/,$${/setup_rising/,/values/{s/values("[^"]*")/values("900.0")/;T;:a;n;ba}}' \
 		$(CHECK_TOP_MODEL_DIR)/trg_top_FF.lib > $(CHECKS)/faults/top_model/trg_top_FF.lib
 	! cmp -s $(CHECK_TOP_MODEL_DIR)/trg_top_FF.lib $(CHECKS)/faults/top_model/trg_top_FF.lib
 	$(call expect_failure,top_model,VIEW=model MODE=func CORNER=FF CLASSES=lane_inputs OUT=$(CHECKS)/faults/top_model \
