@@ -525,7 +525,7 @@ The Liberty models ``trg_top_{SS,TT,FF}.lib`` are written by ``flow/trg_top/top_
 * Against the rising edge of ``test_clk`` it has the shift arcs of every port, each counted from the edge of the port's own phase and including that phase's insertion from ``test_clk`` through the divider.
 * ``test_mode``, ``scan_en`` and the reset inputs have setup and hold arcs, which have no meaning for static or asynchronous inputs and must be set false.
 
-A chip session selects the mode by its clocks, since the model has no case analysis. In func mode it defines ``smp_clk`` and ``apb_pclk`` and no clock on ``test_clk``. In shift mode it defines the four phases on ``test_clk`` (period 5 ns, rising at 0, 1.25, 2.5 and 3.75 ns), sets false the paths between phases, and defines no functional clock. The input and output delays of the scan ports count from their phase's edge. The model leaves out the derates, the func bounds of the scan ports (2,850 ps from ``scan_in``, no setup to ``scan_out``), the bounds of the reset inputs and of the tiles' ``cfg_*`` pins, and every early path. Each clock-to-output arc is the latest path, so hold at an output reads later than in flat timing. Every input pin carries the kit's 320 ps slew limit, as in the tile's models.
+A chip session selects the mode by its clocks, since the model has no case analysis. In func mode it defines ``smp_clk`` and ``apb_pclk`` and no clock on ``test_clk``. In shift mode it defines the four phases on ``test_clk`` (period 5 ns, rising at 0, 1.25, 2.5 and 3.75 ns), sets false the paths between phases, and defines no functional clock. The input and output delays of the scan ports count from their phase's edge. The exceptions of the top's SDC files still apply at the model's pins: in func mode the scan inputs are held to their bound with no hold check and the scan outputs have no setup check, and in shift mode the lane inputs are not timed. The model leaves out the derates, the func bounds of the scan ports (2,850 ps from ``scan_in``, no setup to ``scan_out``), the bounds of the reset inputs and of the tiles' ``cfg_*`` pins, and every early path. Each clock-to-output arc is the latest path, so hold at an output reads later than in flat timing. Every input pin carries the kit's 320 ps slew limit, as in the tile's models.
 
 Model check
 -----------
