@@ -813,7 +813,7 @@ The block's outline is 132.46 um by 1,103.49 um, derived in section Top outline 
 The hand-off holds the following, built by make from the repository:
 
 * for the tile, GDS, LEF, Liberty at SS, TT and FF, the gate-level netlist, SPEF, and the SDC of each mode at SS, TT and FF
-* for the top, GDS, the gate-level netlist, SPEF and the SDC of each mode at SS, TT and FF
+* for the top, GDS, LEF, Liberty at SS, TT and FF, the gate-level netlist, SPEF and the SDC of each mode at SS, TT and FF
 * the scan chain description of both levels
 * static IR drop maps of both levels in both modes
 * the insertion delay of ``smp_clk`` and ``apb_pclk`` to the port registers at each corner
@@ -828,3 +828,8 @@ The working SDC files pick each port delay's reference register while they are r
 One register for all three corners was tried first (commit 4bcf437, on the databases of make signoff run 10). The tile's best ``clk`` register lay within 0.1 ps of each corner's own pick, early and late, but the top's best ``smp_clk`` register lay 3.5 ps from the pick at SS (early arrival) and 2.0 ps from the pick at FF (late), and it raised the lane inputs' hold at FF from +2.7 ps to +3.6 ps. A file for each corner keeps sign-off's figures.
 
 Read with only the kit's Liberty and the views, each hand-off SDC must give the worst slack of every path class (setup, hold, output setup and hold, recovery) within 0.1 ps of sign-off's at its corner, beyond the rounding of the five significant digits in sign-off's report, and the same for each class and capture clock and for every endpoint against the working SDC read as sign-off reads it. The bound covers the four decimals of a picosecond that ``write_sdc`` keeps, while a reference register taken from another corner, whose arrival differs by up to 3.5 ps, lies far outside it.
+
+Timing model of the top
+-----------------------
+
+The top's Liberty model must give the worst setup and hold slack of every port class within a tolerance of 20 ps of flat timing across both levels, in both modes at SS and FF, with both sessions under the same port constraints. Each arc of a model is one value or one load table from the worst path of its corner, which on make signoff run 10's databases puts the inputs' setup and hold within 15 ps of flat timing, and 20 ps stays below the least setup margin at the ports (+33.5 ps on the event word at SS), so that a model within it cannot hide a setup failure there. It is far above the least hold margin (+2.7 ps on the lane inputs at FF), so a model whose hold exceeds flat timing at a port by more than the tolerance cannot stand in for flat timing there.
