@@ -63,3 +63,172 @@ proc limit_input_transition {lib limit} {
     close $target
     puts "timing model: max_transition $limit on $limited input pins"
 }
+
+# Clock-to-output arcs of a level's timing model
+#
+# write_timing_model gives each clock-to-output arc the latest arrival of its
+# transition, taken at the clock pin slew of the session, and the top then
+# reads hold from the model's outputs at that latest path. The kit's pin
+# capacitance ranges alone put the earliest path of a tile output 7 to 15 ps
+# under the latest at FF. This proc writes the model and then measures every
+# clocked output, rising and falling, at its earliest and latest arrival
+# over a range of clock pin slews, in the same session and state as the
+# writer. Each arc's delay tables become two-dimensional in clock pin slew
+# and load, and a second arc with the same tables at the earliest arrivals
+# follows it. OpenSTA takes the earlier of the two parallel arcs for hold and
+# the later for setup, and keeps them apart only if they differ in an
+# attribute, so the early arc carries sdf_cond "early", which nothing else
+# reads. The output slew tables stay those of the latest path.
+# The session must carry no load or driving cell on the level's ports, so that
+# the load axis adds the top's load once.
+proc write_level_model {level corner lib {clock_slews {0 15 30 60 120}}} {
+    if {[lindex $clock_slews 0] != 0} {
+        error "timing model: the first clock pin slew must be 0, the writer's own"
+    }
+    write_timing_model -library_name ${level}_$corner -cell_name $level $lib
+
+    set source [open $lib]
+    set lines [split [read $source] "\n"]
+    close $source
+
+    # each clocked output and its clock pin, from the written arcs
+    set outputs {}
+    set pin ""
+    foreach line $lines {
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} continue
+        if {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} continue
+        if {[regexp {^\s*timing_type : (rising|falling)_edge;} $line]} {
+            dict set outputs $pin $related
+        }
+    }
+    if {![dict size $outputs]} {
+        error "timing model: no clock-to-output arc in $lib"
+    }
+
+    # earliest and latest arrival at each output, a row a clock pin slew
+    set arrivals {}
+    foreach clock_pin [lsort -unique [dict values $outputs]] {
+        set clock ""
+        foreach candidate [all_clocks] {
+            if {[lsearch -exact [lmap source [get_property $candidate sources] {get_full_name $source}] $clock_pin] >= 0} {
+                set clock $candidate
+            }
+        }
+        if {$clock eq ""} {
+            error "timing model: no clock on $clock_pin"
+        }
+        foreach slew $clock_slews {
+            set_input_transition $slew [get_ports $clock_pin]
+            dict for {output related} $outputs {
+                if {$related ne $clock_pin} continue
+                foreach side {min max} {
+                    foreach edge {rise fall} {
+                        set ends [find_timing_paths -from $clock -path_delay $side -${edge}_to [get_ports $output]]
+                        if {[llength $ends] != 1} {
+                            error "timing model: [llength $ends] $side paths from $clock_pin to $output ($edge)"
+                        }
+                        dict lappend arrivals $output,$side,$edge [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]
+                    }
+                }
+            }
+        }
+        set_input_transition 0 [get_ports $clock_pin]
+    }
+
+    # two-dimensional templates beside the writer's load templates
+    set edited {}
+    set templates {}
+    set pin ""
+    set capacitance 0
+    set early {}
+    set arcs 0
+    set worst_offset 0
+    for {set index 0} {$index < [llength $lines]} {incr index} {
+        set line [lindex $lines $index]
+        if {[regexp {^(\s*)lu_table_template\((\w+)\) \{$} $line -> indent name]} {
+            set axis [lindex $lines [expr {$index + 2}]]
+            if {[string match "*variable_1 : total_output_net_capacitance;*" [lindex $lines [expr {$index + 1}]]]
+                    && [regexp {index_1\("([^"]+)"\)} $axis -> loads]} {
+                dict set templates $name $loads
+                lappend edited "${indent}lu_table_template(clock_$name) \{" \
+                    "${indent}  variable_1 : input_net_transition;" \
+                    "${indent}  variable_2 : total_output_net_capacitance;" \
+                    "${indent}  index_1(\"[join $clock_slews {, }]\");" \
+                    "${indent}  index_2(\"$loads\");" \
+                    "${indent}\}"
+            }
+        }
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+            set capacitance 0
+        }
+        regexp {^\s*capacitance : ([-\d.eE]+);} $line -> capacitance
+        if {[regexp {^(\s*)timing\(\) \{$} $line -> indent] && [dict exists $outputs $pin]
+                && [regexp {timing_type : (rising|falling)_edge;} [lindex $lines [expr {$index + 2}]]]} {
+            set late [list $line]
+            set early [list $line]
+            incr index
+            while {[set line [lindex $lines $index]] ne "$indent\}"} {
+                if {[regexp {^(\s*)cell_(rise|fall)\((\w+)\) \{$} $line -> inner edge name]} {
+                    regexp {index_1\("([^"]+)"\)} [lindex $lines [expr {$index + 1}]] -> loads
+                    regexp {values\("([^"]+)"\)} [lindex $lines [expr {$index + 2}]] -> values
+                    if {![dict exists $templates $name] || [lindex $lines [expr {$index + 3}]] ne "$inner\}"} {
+                        error "timing model: unexpected cell_$edge table of $pin in $lib"
+                    }
+                    set loads [split [string map {" " ""} $loads] ,]
+                    set values [split [string map {" " ""} $values] ,]
+                    set latest [dict get $arrivals $pin,max,$edge]
+                    set earliest [dict get $arrivals $pin,min,$edge]
+                    set offset [expr {[interpolate $loads $values $capacitance] - [lindex $latest 0]}]
+                    set worst_offset [expr {max($worst_offset, abs($offset))}]
+                    if {abs($offset) > 0.1} {
+                        error [format "timing model: %s %s arc %.2f ps from the latest arrival at its own load" $pin $edge $offset]
+                    }
+                    foreach {group rows} [list late $latest early $earliest] {
+                        set table {}
+                        foreach arrival $rows {
+                            lappend table [join [lmap value $values {format %.5f [expr {$value + $arrival - [lindex $latest 0]}]}] ,]
+                        }
+                        lappend $group "${inner}cell_$edge\(clock_$name\) \{" \
+                            "$inner  index_1(\"[join $clock_slews {, }]\");" \
+                            "$inner  index_2(\"[join $loads {, }]\");" \
+                            "$inner  values(\"[join $table {", "}]\");" \
+                            "$inner\}"
+                    }
+                    incr index 3
+                } else {
+                    lappend late $line
+                    lappend early $line
+                    if {[regexp {^(\s*)timing_type : } $line -> inner]} {
+                        lappend early "${inner}sdf_cond : \"early\";"
+                    }
+                }
+                incr index
+            }
+            lappend late $line
+            lappend early $line
+            lappend edited {*}$late {*}$early
+            incr arcs
+            continue
+        }
+        lappend edited $line
+    }
+    if {$arcs != [dict size $outputs]} {
+        error "timing model: $arcs clocked output arcs edited of [dict size $outputs]"
+    }
+    set target [open $lib w]
+    puts -nonewline $target [join $edited "\n"]
+    close $target
+    puts [format "timing model: %d clocked outputs with early and late arcs over clock pin slews %s ps, latest path within %.3f ps of the writer's" \
+        $arcs [join $clock_slews {, }] $worst_offset]
+}
+
+# linear in load between the axis points, and beyond the ends from the nearest two
+proc interpolate {axis values x} {
+    set last [expr {[llength $axis] - 2}]
+    for {set i 0} {$i < $last && $x > [lindex $axis [expr {$i + 1}]]} {incr i} {}
+    set x0 [lindex $axis $i]
+    set x1 [lindex $axis [expr {$i + 1}]]
+    set y0 [lindex $values $i]
+    set y1 [lindex $values [expr {$i + 1}]]
+    return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+}

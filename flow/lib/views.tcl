@@ -12,13 +12,16 @@ read_db $out/6_final.odb
 read_spef $out/6_final.spef
 
 # The model leaves out the driving cell, whose delay it would count into every
-# arc, and the derates, which the top applies to the model's arcs itself.
+# arc, the derates, which the top applies to the model's arcs itself, and the
+# output load. In an OpenROAD session the writer kept that load in its
+# arrivals and its load axis added the top's load on top of it (5.5 ps at FF
+# in make signoff run 10's views).
 set source [open $sdc_func]
 set lines [split [read $source] "\n"]
 close $source
-set kept [lsearch -all -inline -not -regexp $lines {^set_(driving_cell|timing_derate) }]
-if {[llength $lines] - [llength $kept] != 3} {
-    error "views: expected one set_driving_cell and two set_timing_derate lines in $sdc_func"
+set kept [lsearch -all -inline -not -regexp $lines {^set_(driving_cell|timing_derate|load) }]
+if {[llength $lines] - [llength $kept] != 4} {
+    error "views: expected one set_driving_cell, two set_timing_derate and one set_load line in $sdc_func"
 }
 # It keeps the scan ports' setup arcs, which the func SDC drops, so that the
 # top times scan_in setup in shift mode and bounds it in func mode.
@@ -38,9 +41,9 @@ read_constraints $model_sdc
 # that the top times in shift mode
 release_scan_enable
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib.tmp
+source flow/lib/model_config.tcl
+write_level_model $design $corner $views/${design}_$corner.lib.tmp
 if {$design eq "trg_tile"} {
-    source flow/lib/model_config.tcl
     zero_config_setup $views/${design}_$corner.lib.tmp
     limit_input_transition $views/${design}_$corner.lib.tmp 320
 }

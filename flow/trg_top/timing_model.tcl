@@ -20,14 +20,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # The model leaves out the driving cell, whose delay it would count into every
-# arc, and the derates, which the top applies to the model's arcs itself, as
-# the tile's hand-off views do.
+# arc, the derates, which the top applies to the model's arcs itself, and the
+# output load, which the top's load axis adds, as the tile's hand-off views do.
 set source [open constraints/trg_tile.func.sdc]
 set lines [split [read $source] "\n"]
 close $source
-set kept [lsearch -all -inline -not -regexp $lines {^set_(driving_cell|timing_derate) }]
-if {[llength $lines] - [llength $kept] != 3} {
-    error "timing model: expected one set_driving_cell and two set_timing_derate lines in constraints/trg_tile.func.sdc"
+set kept [lsearch -all -inline -not -regexp $lines {^set_(driving_cell|timing_derate|load) }]
+if {[llength $lines] - [llength $kept] != 4} {
+    error "timing model: expected one set_driving_cell, two set_timing_derate and one set_load line in constraints/trg_tile.func.sdc"
 }
 # The scan ports keep their setup arcs, which the func SDC drops, so that
 # the top's flow times the scan routes into the tiles in shift mode. Without
@@ -64,9 +64,8 @@ unset_case_analysis $scan_port
 set_input_delay {*}[at_mean_arrival clk] 0 $scan_port
 set_false_path -setup -from $scan_port
 
-write_timing_model -library_name trg_tile_$corner -cell_name trg_tile $lib.tmp
-
 source flow/lib/model_config.tcl
+write_level_model trg_tile $corner $lib.tmp
 zero_config_setup $lib.tmp
 limit_input_transition $lib.tmp 320
 file rename -force $lib.tmp $lib
