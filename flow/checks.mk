@@ -249,3 +249,38 @@ signoff:
 	grep -h '^[a-z_]*: \|^[a-z_]*_share\|^clock_report\|^flat_timing\|^ir_maps\|^scan_shift\|^idle_power' $(SIGNOFF_LOGS)/checks.log || true; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every part passed"
+
+# hold from the tiles' outputs read with the tile's model against flat timing,
+# each run a model session and then a flat session of about 8 GB
+CHECK_TILE_MODEL_RUNS := $(foreach mode,func shift,$(foreach corner,SS FF,check-tile-model-$(mode)-$(corner)))
+.PHONY: check-tile-model check-faults-tile-model $(CHECK_TILE_MODEL_RUNS)
+checks: check-tile-model
+check-faults: check-faults-tile-model
+
+check-tile-model: $(CHECK_TILE_MODEL_RUNS)
+
+$(CHECK_TILE_MODEL_RUNS): check-tile-model-%: $(KIT_LIB_DIR)/.prepared $(TILE)/views/trg_tile_SS.lib $(TILE)/views/trg_tile_FF.lib
+	@mkdir -p $(CHECKS)/tile_model
+	$(eval run := $(subst -, ,$*))
+	for view in model flat; do \
+		VIEW=$$view MODE=$(word 1,$(run)) CORNER=$(word 2,$(run)) OUT=$(CHECKS)/tile_model/$* KIT_LIB_DIR=$(KIT_LIB_DIR) \
+			sta -no_init -no_splash -threads 1 -exit scripts/checks/tile_model_hold.tcl > $(CHECKS)/tile_model/$*.$$view.log 2>&1 \
+			|| { tail -3 $(CHECKS)/tile_model/$*.$$view.log; exit 1; }; \
+	done
+	@grep '^tile_model_hold' $(CHECKS)/tile_model/$*.flat.log
+
+# The bad input is the FF model without its early arcs, compared with the
+# flat listing of check-tile-model-func-FF.
+TILE_MODEL_FAULT := $(CHECKS)/faults/tile_model
+check-faults-tile-model: check-tile-model-func-FF
+	@mkdir -p $(TILE_MODEL_FAULT)/func_FF
+	awk '/^      timing\(\) \{$$/ { group = $$0; inside = 1; next } \
+		inside { group = group "\n" $$0; if ($$0 == "      }") { inside = 0; if (group !~ /sdf_cond : "early"/) print group }; next } \
+		{ print }' $(TILE)/views/trg_tile_FF.lib > $(TILE_MODEL_FAULT)/trg_tile_FF_late.lib
+	test $$(grep -c 'sdf_cond : "early"' $(TILE)/views/trg_tile_FF.lib) -gt 0
+	test $$(grep -c 'sdf_cond : "early"' $(TILE_MODEL_FAULT)/trg_tile_FF_late.lib) -eq 0
+	cp $(CHECKS)/tile_model/func-FF/flat.txt $(TILE_MODEL_FAULT)/func_FF/flat.txt
+	VIEW=model MODE=func CORNER=FF OUT=$(TILE_MODEL_FAULT)/func_FF TILE_LIB=$(TILE_MODEL_FAULT)/trg_tile_FF_late.lib KIT_LIB_DIR=$(KIT_LIB_DIR) \
+		sta -no_init -no_splash -threads 1 -exit scripts/checks/tile_model_hold.tcl > $(TILE_MODEL_FAULT)/model.log 2>&1
+	$(call expect_failure,tile_model_hold,VIEW=compare MODE=func CORNER=FF OUT=$(TILE_MODEL_FAULT)/func_FF KIT_LIB_DIR=$(KIT_LIB_DIR) \
+		sta -no_init -no_splash -exit scripts/checks/tile_model_hold.tcl)
