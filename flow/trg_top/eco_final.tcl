@@ -190,17 +190,6 @@ set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
 global_route -congestion_report_file $out/reports/5_4_eco_final_congestion_initial.rpt
 global_route -start_incremental
 
-# The tile's timing model gives each clock-to-output arc the tile's latest
-# path, which at FF lies about 15 ps above its shortest (clk to sts_mean[42]:
-# 202.6 ps in the model, 185.5 ps in the tile alone), so hold from a tile
-# output reads that much better here than in flat timing. The hold repairs of
-# this session count the tiles' delay arcs at 0.87 early in place of 0.95
-# (0.95 x 185.5 / 202.6). A late derate is unchanged, so setup is not.
-foreach scene {slow slow_shift} {
-    sta::set_cmd_scene [sta::find_scene $scene]
-    set_timing_derate -early -cell_delay 0.87 [get_cells u_tile*]
-}
-
 # Setup in both modes by sizing and new buffers, then hold in both modes. No
 # buffer is removed, so that no hold cell goes; with a dont_touch on the hold
 # cells in its place the resizer stopped with RSZ-0074 on run 3's database.
