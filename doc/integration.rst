@@ -442,8 +442,9 @@ Timing model of the tile
 
 The tile's Liberty views are what the top times the tile by, and they set the following at its boundary.
 
-* Each view is written from the final database and its extracted parasitics with the tile's func SDC, without ``set_driving_cell``, because the delay of a driving cell would be counted into every arc. ``write_timing_model`` writes no derate, so the check arcs leave out 5% of the tile's own clock and data paths. The tile's own timing holds them against its budgets, and flat timing sees them.
+* Each view is written from the final database and its extracted parasitics with the tile's func SDC, without ``set_driving_cell``, because the delay of a driving cell would be counted into every arc, and without ``set_load``, because the arcs' load axis adds the top's load to the tile's own. ``write_timing_model`` writes no derate, so the check arcs leave out 5% of the tile's own clock and data paths. The tile's own timing holds them against its budgets, and flat timing sees them.
 * The arcs carry the tile's own clock insertion, so a top balances its sample tree to the clock pin and lets the model add the rest.
+* Every clocked output (``evt_*``, ``sts_*``, ``scan_out``) has two arcs from ``clk``. The first carries the tile's latest path of each transition and the second, marked ``sdf_cond : "early"``, its earliest. The timer takes the earlier arc for hold and the later for setup. The delay tables of both are indexed by the slew at ``clk`` (0 to 120 ps) and by the load, and the output slew tables are those of the latest path.
 * ``cfg_*`` pins have a setup time of zero and no hold check. The configuration is written only while the lane is disarmed and its root gate is closed, and a restart of 16 cycles follows every arm. The top bounds its route to each ``cfg_*`` pin to 903 ps and the tile bounds the rest to 1,806 ps, because the model cannot carry the tile's own bound.
 * ``scan_in`` and ``scan_out`` keep their setup arcs, which the func SDC drops, so that the top times them in shift mode and bounds them in func mode.
 * ``scan_en`` has a hold arc only, so the model treats it as static.
@@ -475,6 +476,41 @@ The tile's Liberty views are what the top times the tile by, and they set the fo
      - 0 ps
 
 The sample inputs' budgets carry the 5% derates that the top applies across its sample tree with no common-path credit at the reference pin, as derived in Tartan-TRG specification, section Port paths. These budgets hold from tile flow run 11, except the sample inputs' hold budget of -25 ps, which holds from tile flow run 15 (make signoff run 5; it was -45 ps before). Every input pin of the models carries the kit's 320 ps slew limit. The tile's port registers lie within 11.5 ps of their mean arrival at every corner (tile sign-off, make signoff run 9).
+
+The earliest and latest paths of one output differ because the kit's cells give each input pin a range of capacitance, whose low end the timer uses for early delays. At FF that puts the earliest path of a tile output 6.6 to 15.6 ps under its latest (tile alone, sign-off netlist and parasitics, no derate). ``write_timing_model`` keeps only the latest arrival of each transition and takes it at zero slew on ``clk``, so the tile's views are written by ``write_level_model`` (flow/lib/model_config.tcl). It writes the model, then measures the earliest and latest arrival of every clocked output and transition at five slews on the clock pin in the same session, checks that the written arc equals the latest arrival at zero slew within 0.1 ps, and rewrites each arc's delay tables from these arrivals. The top flow's own copies of the views are written the same way and equal the hand-off views. A top must read the views in OpenSTA, or in a timer that keeps parallel arcs apart by ``sdf_cond`` and takes the earlier for hold. A timer that merges them reads the early arc alone for setup as well, which is optimistic.
+
+``make check-tile-model`` times hold from every tile output class with the top's sign-off netlist and parasitics and the tile's view, as the top's sign-off reads them, and again flat with both levels' netlists and parasitics, and fails where the two differ by more than 2 ps. On make signoff run 10's final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - worst hold from ``evt_*``, corrected views and flat
+     - worst hold from ``sts_*``, corrected views and flat
+     - largest difference over the 20 worst endpoints, views of run 10
+     - largest difference, corrected views
+   * - func, FF
+     - +16.6 ps, +16.4 ps
+     - +10.8 ps, +10.3 ps
+     - +16.6 ps
+     - -0.8 ps
+   * - shift, FF
+     - +34.3 ps, +34.8 ps
+     - +91.2 ps, +90.8 ps
+     - +15.9 ps
+     - +0.5 ps
+   * - func, SS
+     - +56.0 ps, +55.1 ps
+     - +37.9 ps, +36.7 ps
+     - +31.5 ps
+     - +1.4 ps
+   * - shift, SS
+     - +90.4 ps, +89.9 ps
+     - +168.6 ps, +167.5 ps
+     - +29.8 ps
+     - +1.4 ps
+
+A positive difference is an optimistic model. The views of run 10 also read setup from the tiles' outputs 3 to 8 ps pessimistic, because the writer's OpenROAD session kept the SDC's 4 fF load in its arrivals while the load axis added the top's load again. The corrected views read setup within 1.1 ps of flat. The top's sign-off on the same database with the corrected views gives func setup +22.0 ps at SS (+18.5 ps with run 10's views) and hold +2.7 ps at FF on the lane inputs, unchanged, and the second post-route ECO round repairs hold from the tiles' outputs on the views as they are, with no derate of its own.
 
 Special cases
 =============
