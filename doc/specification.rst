@@ -667,7 +667,7 @@ The tile's ports are budgeted against the top as follows.
 
 The top times the lane inputs from the mean clock arrival of its own sample flip-flops, which its tree delays to the tiles' leaves, to each tile's clock pin, where the tile's timing model carries the rest. The reference pin takes the late derate and the tile pin the early derate for setup, and the reverse for hold, and the top gets no common-path credit across the reference pin, while in the tile's own timing the reference and the port registers share the tile's short tree. The tile's budgets must therefore carry 5% of both of the top's insertions beyond what the tile sees. On top flow run 11's tree this cost 45.7 ps of setup at SS (``smp_data[5]``: +14.3 ps in the tile's sign-off, -31.4 ps in the top's) and 43.4 ps of hold at FF (the top's lane input hold was +16.6 ps with a budget of -60 ps). The budgets are 430 + 45 = 475 ps and -45 ps. With both budgets in the tile, its hold repair can pad an input for FF only as far as the top's setup at SS allows, and the window is met inside the tile. Flat timing sees in addition 5% of the tile's own paths, which the timing model leaves out (``write_timing_model`` writes no derate), and which the tile's own timing against these budgets already holds. In tile flow run 11, at global route, ``smp_data[5]`` had +58.8 ps of setup at SS and +41.4 ps of hold at FF against the new budgets. The top's sign-off of top flow run 12 still reads the lane inputs at -38.4 ps at SS: its reference, the sample register nearest the mean arrival of the top's 694 sample registers, lies 74 ps after the tiles' clock pins plus their models' insertion, where in top flow run 11 it lay at it, and the 90 status registers, clocked 150 ps late, raise that mean by 34 ps. The budgets hold for the derates, and the reference's place is a matter of the top's tree.
 
-The timing model has a second gap. ``write_timing_model`` gives each check arc of an input the tile's latest capture clock, so the top reads setup at a tile input later than flat timing does. In make signoff run 4 flat timing read the lane inputs at -15.2 ps of setup at SS, where the top's sign-off read +10.0 ps. The clock-to-output arcs had the same gap for hold, 10 to 17 ps at FF and 21 to 32 ps at SS on run 10's database, until the model was written with an early and a late arc for every clocked output (Tartan-TRG integration, section Timing model of the tile). The second post-route ECO round then no longer derates the tiles' arcs for its hold repairs.
+The timing model has a second gap. ``write_timing_model`` gives each check arc of an input the tile's latest capture clock, so the top reads setup at a tile input later than flat timing does. In make signoff run 4 flat timing read the lane inputs at -15.2 ps of setup at SS, where the top's sign-off read +10.0 ps. The clock-to-output arcs had the same gap for hold, up to 17 ps at FF and 32 ps at SS on run 10's database, until the model was written with an early and a late arc for every clocked output (Tartan-TRG integration, section Timing model of the tile). The second post-route ECO round then no longer derates the tiles' arcs for its hold repairs.
 
 On the lane inputs flat timing of run 4 read +38.7 ps of hold at FF, through three HB4xp67 pads of about 36 ps each at FF and 90 ps at SS, so each picosecond of hold padding at FF costs about 2.5 ps of setup at SS. The hold budget is -25 ps, which gives up 20 ps of that hold. In make signoff run 5 the tile's hold repair inserted 2,006 cells in place of 2,771, and the tile's sign-off read the lane inputs at +49.5 ps of setup at SS (+4.0 ps in run 4) and +21.8 ps of hold at FF against the new budget (+33.5 ps against -45 ps in run 4). Flat timing then met setup at SS, +1.1 ps at worst on tile 3's event output into one of lane 3's T7 registers, with no lane input among the 20 worst paths of the sample clock, and the top's sign-off read the lane inputs at +37.3 ps. Their hold at FF fell by more than the 20 ps given up, to -2.2 ps in the top's sign-off and -3.4 ps in flat timing on tiles 3 and 0. After the last ECO round's routing the tiles' clock pins spread over 30.5 ps at FF, against 10.9 ps in run 4, and tile 3's lay among the latest, which costs its inputs hold. This was read from the sign-off reports and the integration figures and not traced pin by pin. From run 4's figures, the same tile on run 4's tree would have kept about +16 ps of lane input hold at FF in the top's sign-off. The budget therefore needs a top whose last routing keeps the tiles' clock pins balanced as the first ECO round leaves them. From commit e08479a the second ECO round holds the clock tree cells at their masters, and from commit c14de8c it repairs the lane inputs' hold to 4 ps on the routed extraction. In make signoff run 9 the tiles' clock pins spread over 21.7 ps at FF, the top's sign-off reads the lane inputs at +2.7 ps of hold at FF and +52.9 ps of setup at SS, and flat timing reads them at +3.3 ps of hold at FF, with +8.4 ps of setup at SS at worst over all paths.
 

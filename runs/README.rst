@@ -478,7 +478,7 @@ Runs
      - tile's views written again with early and late clock-to-output arcs on make signoff run 10's tile database; the project's model-against-flat hold check and ``signoff run --only slack,macros,corners`` on run 10's top database with them
      - +22.0 (top, was +18.5)
      - 0
-     - +2.7 FF (top, unchanged); hold from the tiles' outputs within 1.4 ps of flat in func and shift at SS and FF (10 to 32 ps optimistic with run 10's views)
+     - +2.7 FF (top, unchanged); hold from the tiles' outputs within 1.4 ps of flat in func and shift at SS and FF (up to 32 ps optimistic with run 10's views)
      - not run
      - not run
      - see runs/tile_model_hold_1.rst

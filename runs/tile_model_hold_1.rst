@@ -34,7 +34,7 @@ The writer takes the arrivals at zero slew on ``clk``, and its tables have no sl
 Fix
 ===
 
-``write_level_model`` in ``flow/lib/model_config.tcl`` writes the model and then, in the same session, measures the earliest and latest arrival of every clocked output and transition at 0, 15, 30, 60 and 120 ps on the clock pin. It stops unless the written arc equals the latest arrival at zero slew within 0.1 ps (0.000 ps on every output at SS, TT and FF). Each arc's delay tables become tables of clock slew and load, and a second arc with the earliest arrivals follows, marked ``sdf_cond : "early"``. Without that attribute OpenSTA merges two parallel arcs of the same pins and type into the first: a test model with a copy of each arc 12 ps lower read 204.3 ps for both early and late. With it, the early arc was taken for hold and the late one for setup, in a session of one corner and in one of a slow and a fast corner. The model's SDC no longer carries ``set_load``. ``flow/trg_top/timing_model.tcl`` writes the top flow's copies the same way, and from run 10's final tile database they equal the hand-off views at SS and FF.
+``write_level_model`` in ``flow/lib/model_config.tcl`` writes the model and then, in the same session, measures the earliest and latest arrival of every clocked output and transition at 0, 15, 30, 60 and 120 ps on the clock pin. It stops unless the written arc equals the latest arrival at zero slew within 0.1 ps (0.000 ps on every output at SS, TT and FF). Each arc's delay tables become tables of clock slew and load, and a second arc with the earliest arrivals follows, marked ``sdf_cond : "early"``. Without that attribute OpenSTA merges two parallel arcs of the same pins and type into the first: a test model with a copy of each arc 12 ps lower read 204.3 ps for both early and late. With it, the early arc was taken for hold and the late one for setup, in a session of one corner and in one of a slow and a fast corner. The model's SDC no longer carries ``set_load``. Read in a session of its own at 4 fF and zero clock slew, the corrected FF view gives 186.5 ps (early) and 198.7 ps (late) for the rising ``sts_mean[42]``, against 186.7 ps and 198.9 ps in the tile alone. ``flow/trg_top/timing_model.tcl`` writes the top flow's copies the same way, and from run 10's final tile database they equal the hand-off views at SS and FF.
 
 Result
 ======

@@ -69,7 +69,7 @@ proc limit_input_transition {lib limit} {
 # write_timing_model gives each clock-to-output arc the latest arrival of its
 # transition, taken at the clock pin slew of the session, and the top then
 # reads hold from the model's outputs at that latest path. The kit's pin
-# capacitance ranges alone put the earliest path of a tile output 7 to 15 ps
+# capacitance ranges alone put the earliest path of a tile output 7 to 16 ps
 # under the latest at FF. This proc writes the model and then measures every
 # clocked output, rising and falling, at its earliest and latest arrival
 # over a range of clock pin slews, in the same session and state as the
