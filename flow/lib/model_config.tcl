@@ -77,8 +77,8 @@ proc limit_input_transition {lib limit} {
 # and load, and a second arc with the same tables at the earliest arrivals
 # follows it. OpenSTA takes the earlier of the two parallel arcs for hold and
 # the later for setup, and keeps them apart only if they differ in an
-# attribute, so the early arc carries sdf_cond "early", which nothing else
-# reads. The output slew tables stay those of the latest path.
+# attribute, so the early arc carries sdf_cond "early", which only an SDF
+# writer reads. The output slew tables stay those of the latest path.
 # The session must carry no load or driving cell on the level's ports, so that
 # the load axis adds the top's load once.
 proc write_level_model {level corner lib {clock_slews {0 15 30 60 120}}} {
