@@ -587,6 +587,8 @@ dict for {name members} $early {
         incr index
     }
 }
+
+source flow/trg_top/test_nets.tcl
 detailed_placement
 estimate_parasitics -placement
 set spread {}

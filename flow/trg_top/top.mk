@@ -119,7 +119,7 @@ $(TOP)/reports/3_4_scan_chains.txt: $(TOP)/3_4_place_scan.odb $(TILE)/reports/3_
 TOP_CORNERS_FLOW := $(TOP_FLOW) flow/trg_top/corners.tcl $(TILE_VIEWS)/trg_tile_FF.lib
 
 $(TOP)/stamps/clock_tree: $(TOP)/3_4_place_scan.odb FORCE
-	$(call stamp,$@,$< $(TOP_CORNERS_FLOW) flow/trg_top/clock.tcl)
+	$(call stamp,$@,$< $(TOP_CORNERS_FLOW) flow/trg_top/clock.tcl flow/trg_top/test_nets.tcl)
 
 $(TOP)/4_1_clock_tree.odb: $(TOP)/stamps/clock_tree
 	$(call top_stage,4_1_clock_tree,clock)
