@@ -155,6 +155,8 @@ test_tree test_mode [expr {$spine_x + 16.0}]
 # placement, hold cells at the port in the ECO rounds), so every net and
 # buffer of both trees is kept as built. Their settling is held by its own
 # check instead (Tartan-TRG specification, section Scan).
+# supplies first, since global connection skips a cell kept as built
+global_connect
 set test_ports {}
 foreach port [list $scan_enable test_mode] {
     lappend test_ports [[[find_inst port_buffer_$port] findITerm A] getNet] [[[find_inst port_buffer_$port] findITerm Y] getNet]
