@@ -455,6 +455,15 @@ The top's flip-flops below are kept out of scan. The other 5,145 of the top's 5,
 
 The top's floorplan stage keeps all of these plain and swaps the other 5,145 flip-flops (top scan and clock tree run 1).
 
+Scan enable and test mode settling
+----------------------------------
+
+``scan_en`` and ``test_mode`` are static in both modes, so sign-off holds them by case analysis and times no path from them. The tester changes either one only while ``test_clk`` is stopped, and starts it, or gives the next phase edge, no sooner than one shift phase period (5 ns) after the change. The nets are therefore held to a settling requirement instead of a clocked check.
+
+Every scan enable pin (``SE`` of each scan flip-flop and clock gate, in the top and in every tile), every clock mux select and every input of the ``test_clk`` divider must settle within 5.0 ns at SS of a change at its port, counted as the latest arrival from the port with the port's driver and the 5% late derate of sign-off, on the extracted parasitics of both levels. The tile's own ``scan_en`` tree is counted from the tile's netlist. No later clock insertion is credited, so the requirement holds for the first phase edge after the wait whatever that edge's insertion delay.
+
+Both nets are built in the top's clock stage as buffered trees from their north ports. A trunk runs down the spine with one buffer at the height of each tile's ``scan_en`` pin. Each trunk buffer feeds the next one, a buffer beside its tile's pin and, for ``scan_en``, a tap whose loads are cut into slices of at most 16 scan enables, each driven by a leaf buffer at its centre. The trees are kept from later repairs, so every stage after the clock stage leaves them as built. ``make check-settling`` measures the requirement flat on both levels at SS and FF.
+
 Sizes and margins
 =================
 

@@ -80,6 +80,37 @@ $(CHECK_FLAT_RUNS): check-flat-%: $(KIT_LIB_DIR)/.prepared
 		|| { tail -3 $(CHECKS)/flat/$*.log; exit 1; }
 	@grep '^flat_timing' $(CHECKS)/flat/$*.log
 
+# settling of scan_en and test_mode across both levels, one corner a session,
+# on the sign-off netlists and parasitics of each level
+SETTLING_TILE ?= build/signoff/trg_tile
+SETTLING_TOP ?= build/signoff/trg_top
+CHECK_SETTLING_RUNS := check-settling-SS check-settling-FF
+define settling_inputs
+TILE_NETLIST=$(SETTLING_TILE)/layout/final.v TOP_NETLIST=$(SETTLING_TOP)/layout/final.v \
+	TILE_SPEF=$(SETTLING_TILE)/parasitics/$1.spef TOP_SPEF=$(SETTLING_TOP)/parasitics/$1.spef
+endef
+
+.PHONY: check-settling check-faults-settling $(CHECK_SETTLING_RUNS)
+checks: check-settling
+check-faults: check-faults-settling
+
+check-settling: $(CHECK_SETTLING_RUNS)
+
+$(CHECK_SETTLING_RUNS): check-settling-%: $(KIT_LIB_DIR)/.prepared
+	@mkdir -p $(CHECKS)/settling
+	CORNER=$* OUT=$(CHECKS)/settling/$* KIT_LIB_DIR=$(KIT_LIB_DIR) $(call settling_inputs,$*) \
+		sta -no_init -no_splash -threads 1 -exit scripts/checks/settling.tcl > $(CHECKS)/settling/$*.log 2>&1 \
+		|| { grep '^settling' $(CHECKS)/settling/$*.log; tail -3 $(CHECKS)/settling/$*.log; exit 1; }
+	@grep '^settling' $(CHECKS)/settling/$*.log
+
+# bad input: a chain of 100 hold buffers after the scan_en port
+check-faults-settling: $(KIT_LIB_DIR)/.prepared
+	@mkdir -p $(CHECKS)/faults
+	$(call expect_failure,settling,CORNER=SS FAULT=chain OUT=$(CHECKS)/faults/settling KIT_LIB_DIR=$(KIT_LIB_DIR) \
+		$(call settling_inputs,SS) sta -no_init -no_splash -threads 1 -exit scripts/checks/settling.tcl)
+	@grep -q '^settling: FAIL' $(CHECKS)/faults/settling.log \
+		|| { echo "settling: the bad input failed on something other than the requirement"; exit 1; }
+
 # idle against full load, from simulation of both netlists
 check-power: $(CHECKS)/trg_top.v $(CHECKS)/trg_tile.v $(CELL_MODELS) $(TILE_VIEWS)/trg_tile_TT.lib
 	KIT_LIB_DIR=$(KIT_LIB_DIR) $(PYTHON3) scripts/checks/idle_power.py --jobs $(CHECK_JOBS) \
