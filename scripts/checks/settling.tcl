@@ -161,10 +161,20 @@ foreach pin [get_pins -hierarchical */SE] {
     dict lappend classes "scan_en|$class" [list $name $late $pin]
 }
 
-# each tile's pin, for the integration notes
+# Each tile's pin is a hierarchical pin without an arrival of its own, so it
+# is read at the first cell inside the tile, for the integration notes.
 for {set tile 0} {$tile < $tiles} {incr tile} {
-    set pin [get_pins u_tile$tile/scan_en]
-    puts [format "settling: scan_en at the pin of tile %d, %.3f ns" $tile [expr {[arrival $pin] * 1e9}]]
+    set first {}
+    foreach pin [get_pins -quiet -of_objects [get_nets u_tile$tile/scan_en] -filter "direction==input"] {
+        set late [arrival $pin]
+        if {$late > -1e29 && [string match u_tile$tile/* [get_full_name $pin]]} {
+            lappend first $late
+        }
+    }
+    if {![llength $first]} {
+        error "settling: scan_en reaches no cell inside u_tile$tile"
+    }
+    puts [format "settling: scan_en at the first cell of tile %d, %.3f ns" $tile [expr {[tcl::mathfunc::min {*}$first] * 1e9}]]
 }
 report_checks -from [get_ports scan_en] -unconstrained -path_delay max -group_path_count 4 \
     -fields {slew cap fanout} -digits 3 > $out/scan_en.rpt
