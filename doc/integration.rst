@@ -307,12 +307,12 @@ To enter shift mode:
 
 1. Hold ``smp_clk`` and ``apb_pclk`` low, to avoid a short pulse at the clock muxes while they switch.
 2. With ``test_clk`` held low, set ``scan_en`` and ``test_mode`` to 1.
-3. Wait at least 10 ns.
+3. Wait at least 5 ns.
 4. Start ``test_clk``. Phase 0 rises at its first rising edge, phase 1 at the second, phase 2 at the third and phase 3 at the fourth.
 
-The wait covers the slowest static net. ``scan_en`` reaches the last scan enable pin of the top 7.3 ns after the port at SS (5.8 ns at FF), through a chain of about 80 buffers that passes the tiles one after another from north to south. It reaches the ``scan_en`` pin of tile 7 at 7.2 ns and needs 1.25 ns more inside the tile at SS, 8.4 ns in all (6.5 ns at FF). ``test_mode`` reaches the last clock mux (lane 7) 0.80 ns after the port and the divider 0.42 ns after it at SS. These figures come from the func sessions of ``make integration-figures`` on make signoff run 9, which time each net from its port once its case analysis is lifted. Neither net is timed by sign-off, because both modes hold them constant.
+The wait is one shift phase period, the settling requirement of every scan enable pin, clock mux select and divider input (Tartan-TRG specification, section Scan enable and test mode settling). Both nets are buffered trees from their north ports, with one trunk buffer beside each tile. ``scan_en`` reaches the last scan enable pin of the top 0.97 ns after the port at SS (@TOPFF@ ns at FF), and the last scan enable inside a tile 2.17 ns after it (@TILEFF@ ns at FF), of which about 1.25 ns lie in the tile's own tree. ``test_mode`` reaches the last clock mux select 0.63 ns after the port and the divider 0.39 ns after it at SS. These figures come from ``make check-settling`` on the final top database of top flow run 20, which counts the latest arrival from each port across both levels with the 5% late derate of sign-off. Neither net is timed by sign-off, because both modes hold them constant.
 
-To leave shift mode, stop ``test_clk`` low after the rising edge of phase 3 that ends the last shift, hold ``smp_clk`` and ``apb_pclk`` low, set ``test_mode`` and ``scan_en`` to 0 and wait at least 10 ns before starting the functional clocks. The registers then hold shifted data, so both resets must be applied before functional use (see Resets).
+To leave shift mode, stop ``test_clk`` low after the rising edge of phase 3 that ends the last shift, hold ``smp_clk`` and ``apb_pclk`` low, set ``test_mode`` and ``scan_en`` to 0 and wait at least 5 ns before starting the functional clocks. The registers then hold shifted data, so both resets must be applied before functional use (see Resets).
 
 Scan timing
 -----------
@@ -494,5 +494,5 @@ The following hold for the views of make signoff run 9. The top's sign-off passe
      - flat timing counts the APB outputs from a register inside a tile, the top's sign-off from its own reference, about 17 ps apart at FF in shift mode; the top pads each APB output whose hold at FF read under 30 ps (+24.0 ps in shift mode in the top's sign-off, flat timing's shift hold at FF +7.6 ps over all paths)
      - none at the ports; the controller's APB registers see at least the 0 ps of the SDC
    * - ``scan_en`` and ``test_mode``
-     - not timed by either mode; ``scan_en`` settles 8.4 ns after its port at SS (see Shift mode)
-     - the wait of 10 ns before ``test_clk`` starts
+     - not timed by either mode; held by check-settling to 5.0 ns at SS, and ``scan_en`` settles 2.17 ns after its port (see Shift mode)
+     - the wait of 5 ns before ``test_clk`` starts
