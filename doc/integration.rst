@@ -310,7 +310,7 @@ To enter shift mode:
 3. Wait at least 5 ns.
 4. Start ``test_clk``. Phase 0 rises at its first rising edge, phase 1 at the second, phase 2 at the third and phase 3 at the fourth.
 
-The wait is one shift phase period, the settling requirement of every scan enable pin, clock mux select and divider input (Tartan-TRG specification, section Scan enable and test mode settling). Both nets are buffered trees from their north ports, with one trunk buffer beside each tile. ``scan_en`` reaches the last scan enable pin of the top 0.97 ns after the port at SS (@TOPFF@ ns at FF), and the last scan enable inside a tile 2.17 ns after it (@TILEFF@ ns at FF), of which about 1.25 ns lie in the tile's own tree. ``test_mode`` reaches the last clock mux select 0.63 ns after the port and the divider 0.39 ns after it at SS. These figures come from ``make check-settling`` on the final top database of top flow run 20, which counts the latest arrival from each port across both levels with the 5% late derate of sign-off. Neither net is timed by sign-off, because both modes hold them constant.
+The wait is one shift phase period, the settling requirement of every scan enable pin, clock mux select and divider input (Tartan-TRG specification, section Scan enable and test mode settling). Both nets are buffered trees from their north ports, with one trunk buffer beside each tile. ``scan_en`` reaches the last scan enable pin of the top 0.97 ns after the port at SS (0.76 ns at FF), and the last scan enable inside a tile 2.17 ns after it (1.51 ns at FF), of which about 1.25 ns lie in the tile's own tree. ``test_mode`` reaches the last clock mux select 0.63 ns after the port and the divider 0.39 ns after it at SS. These figures come from ``make check-settling`` on the final top database of top flow run 20, which counts the latest arrival from each port across both levels with the 5% late derate of sign-off. Neither net is timed by sign-off, because both modes hold them constant.
 
 To leave shift mode, stop ``test_clk`` low after the rising edge of phase 3 that ends the last shift, hold ``smp_clk`` and ``apb_pclk`` low, set ``test_mode`` and ``scan_en`` to 0 and wait at least 5 ns before starting the functional clocks. The registers then hold shifted data, so both resets must be applied before functional use (see Resets).
 

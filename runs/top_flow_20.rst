@@ -69,27 +69,27 @@ Settling
      - make signoff run 10, SS
    * - ``scan_en``, scan enables of the top (5,713)
      - 0.967 ns (``cfg_term_pattern[1391]_reg/SE``)
-     - @FFTOP@
+     - 0.759 ns
      - 7.679 ns
    * - ``scan_en``, scan enables in the tiles (29,504)
      - 2.168 ns (``u_tile7/sample0[3]_reg/SE``)
-     - @FFTILE@
+     - 1.510 ns
      - 8.909 ns
    * - ``scan_en``, first cell inside tile 0 / tile 7
      - 0.135 / 0.860 ns
-     - 
-     - 
+     - 0.081 / 0.689 ns
+     - not read
    * - ``test_mode``, clock mux selects (20)
      - 0.633 ns (``lane[7].u_clock.u_mux.u_path1/B``)
-     - @FFMUX@
+     - 0.470 ns
      - 0.841 ns
    * - ``test_mode``, divider inputs (6)
      - 0.388 ns (``u_shift_clocks.johnson[1]_reg/RESETN``)
-     - @FFDIV@
+     - 0.281 ns
      - 0.444 ns
    * - verdict against 5.0 ns
      - PASS
-     - @FFVERDICT@
+     - PASS
      - FAIL (two classes over)
 
 Eight scan enables are tied (the lane root gates' test enables) and are not reached from ``scan_en``, as intended. Each session took about 3 minutes and 4.5 GB.
@@ -97,4 +97,4 @@ Eight scan enables are tied (the lane root gates' test enables) and are not reac
 Not done
 ========
 
-@NOTDONE@
+``signoff run signoff/trg_top.toml --out build/signoff/trg_top_trial -j 8`` started at 16:56 on this run's databases and had not finished when this record was written, so no sign-off figure of this run (setup and hold per mode and corner, slew, capacitance, IR) is known yet, and the settling check has not been run on its extraction. The check's bad input (``make check-faults-settling``, 100 hold buffers after the port) was not run, because each session needs 4.5 GB and the flow's ECO sessions needed 13 GB. Its netlist edit was tried on a two-cell netlist, where the chain added 6.1 ns at SS. The check was seen to fail on a real bad input, make signoff run 10's sign-off netlist, as above. The project's other checks (flat timing, scan shift simulation, IR maps) were not run on this run's databases.
