@@ -473,5 +473,14 @@ Runs
      - 0
      - 0 router markers
      - see runs/make_signoff_10.rst
+   * - top flow run 20
+     - top
+     - GDS and views from the clock stage, with ``scan_en`` and ``test_mode`` built as trees on make signoff run 10's placed database; settling at SS 0.97 ns (top) and 2.17 ns (tile 7), was 7.68 and 8.91 ns; sign-off running when recorded
+     - +17.8, flow session
+     - 0
+     - +0.8 FF, flow session (run 10's +9.1)
+     - 0
+     - 0 router markers
+     - see runs/top_flow_20.rst
 
 WNS and TNS are setup at SS in func mode with 5% derates and the locked uncertainty. Each run that decided something has a record in this folder, titled by the run.
