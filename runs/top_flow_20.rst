@@ -12,7 +12,7 @@ Placement repair lifts the case analysis of ``scan_en`` and ``test_mode`` so tha
 Fix
 ===
 
-The clock stage now removes the repair buffers of both nets and builds each as a tree from its north port buffer (flow step test_nets). A trunk of BUFx12f runs down the spine, one buffer at the height of each tile's ``scan_en`` pin. Each trunk buffer drives the next one, a BUFx4 beside its tile's pin and, for ``scan_en``, a BUFx12f tap for the top's own loads of its band. The band's loads are sliced along the longer side of their box into at most eight parts, each driven by a BUFx8 at its centre, and again into leaves of at most 16 loads driven by a BUFx4. The 501 buffers and their nets are marked dont_touch, so no later repair buffers, sizes or removes them. In ``6_final.odb`` the trees are as built: ``scan_en`` has 486 buffers, at most 12 from the port to a load, and ``test_mode`` 17 tree buffers and the ten mux inverters. All 501 cells are kept, and no repair cell lies on either net.
+The clock stage now removes the repair buffers of both nets and builds each as a tree from its north port buffer (flow step test_nets). A trunk of BUFx12f runs down the spine, one buffer at the height of each tile's ``scan_en`` pin. Each trunk buffer drives the next one, a BUFx4 beside its tile's pin and, for ``scan_en``, a BUFx12f tap for the top's own loads of its band. The band's loads are sliced along the longer side of their box into at most eight parts, each driven by a BUFx8 at its centre, and again into leaves of at most 16 loads driven by a BUFx4. The 501 buffers and their nets are marked dont_touch, so no later repair buffers, sizes or removes them. In ``6_final.odb`` the trees are as built: ``scan_en`` has 486 buffers with its port buffer, at most 12 from the port to a load, and ``test_mode`` 16 tree buffers besides its port buffer. All 501 cells are kept, and no repair cell lies on either net.
 
 The first attempt stopped in clock repair with ``1002 supply pins are unconnected``, because global connection skips a dont_touch cell. The supplies are now connected before the cells are kept.
 
