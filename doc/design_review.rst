@@ -2,7 +2,7 @@
 Tartan-TRG design review
 =========================
 
-The plan of Tartan-TRG was reviewed against the requirements by working concrete cases through it. The cases covered area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each row is a fault shown with its failing case, together with its fix and the test or run that covers it. R1 to R13 come from the first review of the plan, R14 to R19 from a second review, and R20 to R29 from a review of the routed design of make signoff run 1, with their outcome in make signoff run 4 and in make signoff run 9, the release run. Every fix is carried by Tartan-TRG specification and Tartan-TRG interface. A status of passes names the runs that passed. Every bench run named here passes on the RTL of both levels under ``signoff run --only lock,design,bench``. A status of planned means that the covering run does not exist yet or has not passed.
+The plan of Tartan-TRG was reviewed against the requirements by working concrete cases through it. The cases covered area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each row is a fault shown with its failing case, together with its fix and the test or run that covers it. R1 to R13 come from the first review of the plan, R14 to R19 from a second review, R20 to R29 from a review of the routed design of make signoff run 1, with their outcome in make signoff run 4 and in make signoff run 9, the release run of release 1.1, and R30 to R34 from a review of release 1.1 as chip integration receives it. Every fix is carried by Tartan-TRG specification and Tartan-TRG interface. A status of passes names the runs that passed. Every bench run named here passes on the RTL of both levels under ``signoff run --only lock,design,bench``. A status of planned means that the covering run does not exist yet or has not passed.
 
 .. list-table::
    :header-rows: 1
@@ -188,3 +188,33 @@ The plan of Tartan-TRG was reviewed against the requirements by working concrete
      - The tile's hold repair margin is 15 ps.
      - tile sign-off, slack
      - passes: +6.5 ps (shift) and +13.0 ps (func) at FF (tile flow runs 11 to 14, make signoff run 4); flat timing of run 4 reads no miss inside a tile. Make signoff run 9: +6.9 ps (shift) and +10.3 ps (func) at FF, and flat timing reads no miss inside a tile, every session passing
+   * - R30
+     - serious
+     - The top is placed in the ASIC as one macro but has no LEF abstract and no Liberty model, so the chip's place-and-route cannot place it and chip timing needs a flat run of nine netlists.
+     - ``make views`` writes ``trg_top.lef`` from the final database (edge pins on their layers, M1 to M8 blocked with each pin cut free by the layer's spacing, the M9 straps as VDD and VSS) and ``trg_top_{SS,TT,FF}.lib``, one OpenSTA session a corner from both levels' netlists and parasitics, with the shift phases also defined on ``test_clk`` so that one model a corner carries both modes. The models carry early and late clock-to-output arcs as the tile's do (R31).
+     - ``make check-top-model``, which compares every port class with flat timing under one set of port constraints, and ``check-faults-top-model``
+     - TOP_MODEL_STATUS
+   * - R31
+     - serious
+     - The tile's timing model carries each clock-to-output arc at the tile's latest path, so the top reads hold from a tile output late: 202.6 ps against 185.5 ps at FF for ``sts_mean[42]``. The second ECO round's 0.87 early derate on the tiles' arcs was a margin taken from that one path.
+     - ``write_timing_model`` keeps only the latest arrival of each transition at zero clock-pin slew, and the views' OpenROAD session counted the 4 fF load a second time. The views are now written by ``write_level_model``, which adds an early arc (``sdf_cond : "early"``, so that OpenSTA keeps the two apart) and indexes both by clock-pin slew and load. A fast view written from earliest paths alone was not taken, because it leaves hold at SS and TT optimistic and setup at FF optimistic. The tile's outputs already come from registers, so an RTL or floorplan change would not remove the gap, which comes from the cells' input capacitance ranges. The 0.87 derate is removed.
+     - ``make check-tile-model`` (hold from ``evt_*`` and ``sts_*`` with the model against flat timing within 2 ps), tile model hold 1
+     - passes on make signoff run 10's databases: within 1.4 ps in func and shift mode at SS and FF (up to 31.5 ps optimistic with run 10's views); ``signoff run --only slack,macros,corners`` on run 10's top with the new views gives func setup +22.0 ps at SS and hold +2.7 ps at FF with no complaint about the views. A full make signoff with the new views and without the derate is planned
+   * - R32
+     - moderate
+     - The hand-off SDC files source the sign-off command's Tcl file by an absolute path of the build machine and pick their reference registers at run time, so chip integration cannot read them.
+     - Each hand-off SDC is written by ``write_sdc`` from the working SDC in a session of its level, mode and corner on the final database and parasitics, one file each, with every reference register resolved to its pin, every exception's reason kept as a comment and no ``source``. One file a mode for every corner was tried and rejected, because the top's sample reference register then lies 3.5 ps from sign-off's pick at SS.
+     - ``make check-handoff-sdc``, ``check-faults-handoff-sdc``
+     - passes on make signoff run 10's databases: all 12 files, read with only the kit and the views, give every class within 0.05 ps of sign-off's report and every endpoint equal to the working SDC's; the three bad inputs fail
+   * - R33
+     - serious
+     - ``scan_en`` reaches the top's last scan enable through a chain of about 80 buffers at 7.7 ns at SS and the last flip-flop of tile 7 at 8.9 ns, and neither mode times ``scan_en``, ``test_mode`` or the divider's release.
+     - Placement repair had peeled the 5,721 loads off one buffer after another. The clock stage now rebuilds both nets as trees from their north ports (a trunk down the spine with a branch to each tile and sliced leaves for the top's own loads), kept from later repairs. The specification requires every scan enable, clock mux select and divider input to settle within 5.0 ns at SS, one shift phase period, and the entry and leave waits are 5 ns.
+     - ``make check-settling`` at SS and FF, ``check-faults-settling``, top flow run 20
+     - TRIAL_STATUS
+   * - R34
+     - moderate
+     - The integration notes do not say how a capture cycle runs with staggered phases, which paths cross between phases or how pattern generation must treat them, and no session times the capture state.
+     - The integration notes, section Capture cycle, give the procedure (four ``test_clk`` edges with ``scan_en`` low, phases rising once each in the order 0 to 3) and require ordered capture clocks. A capture SDC of the project's own times every class of phase crossing flat. The two locked modes are unchanged.
+     - ``make check-capture`` at SS and FF, ``check-faults-capture``
+     - passes on make signoff run 10's databases: every class met, except three listed for masking: the configuration into tiles 2 and 3 (181 endpoints, setup -584.3 ps at SS), the configuration into tiles 0 and 1 (12 endpoints, hold -21.8 ps at FF) and the two synchroniser first stages (taken as unknown after every capture)

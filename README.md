@@ -189,15 +189,20 @@ It unpacks the kit's libraries, then runs four tracks side by side: `signoff run
 |---|---|
 | `tile-synth`, `tile-floorplan`, `tile-place-global`, `tile-place`, `tile-scan`, `tile-cts`, `tile-route-global`, `tile-route`, `tile-final`, `tile-gds` | the tile's stages, one database each under `build/trg_tile/` |
 | `views` | every hand-off view of both levels from their final databases: `tile-views`, then `top-handoff` |
-| `tile-views` | the tile's hand-off views: LEF, Liberty at SS, TT and FF (one session a corner, each input pin limited to the kit's 320 ps slew), netlist, SPEF at SS, TT and FF, SDC of each mode, scan chain description, GDS |
-| `top-handoff` | the top's hand-off views: GDS, netlist, SPEF at SS, TT and FF, SDC of each mode, scan chain description |
+| `tile-views` | the tile's hand-off views: LEF, Liberty at SS, TT and FF (one session a corner, early and late clock-to-output arcs, each input pin limited to the kit's 320 ps slew), netlist, SPEF at SS, TT and FF, SDC of each mode at SS, TT and FF (`flow/lib/handoff_sdc.tcl`), scan chain description, GDS |
+| `top-handoff` | the top's hand-off views: GDS, LEF abstract, Liberty at SS, TT and FF (one sta session a corner from both levels' netlists and parasitics, about 13 min and 8 GB each), netlist, SPEF at SS, TT and FF, SDC of each mode at SS, TT and FF, scan chain description |
 | `tile-check-floorplan` | holds the placed tile and the flow's settings to the floorplan targets |
 | `tile-image`, `tile-image-routed` | the pictures in doc/images |
 | `top-synth` | the top with the tile as a black box |
 | `top-views` | the top's own copies of the tile's LEF abstract and Liberty models, one session a corner |
 | `top-floorplan`, `top-place-global`, `top-place`, `top-scan`, `top-cts`, `top-route-global`, `top-route`, `top-eco`, `top-eco-final`, `top-eco-electrical`, `top-final`, `top-gds` | the top's stages under `build/trg_top/`; `top-cts` repairs hold in both modes, `top-eco` balances the clocks of the routed top and repairs it on its extracted parasitics, `top-eco-final` repairs again on the extraction of that routing, each routing again, `top-eco-electrical` buffers the drivers within 10% of a slew or capacitance limit on the extraction of the second routing and routes only the nets that it changes, and `top-final` also writes the top's scan chain description |
 | `top-image` | the picture of the routed top |
-| `checks` | the project's own checks on the final databases: scan shift of both levels, SLVT share, clock reports, flat timing, idle power, IR maps |
+| `checks` | the project's own checks on the final databases: scan shift of both levels, SLVT share, clock reports, flat timing, idle power, IR maps, and the five below |
+| `check-top-model` | the top's Liberty model against flat timing of both levels at every port class, func and shift at SS and FF (`scripts/checks/top_model.tcl`) |
+| `check-tile-model` | hold from every tile output class read with the tile's model against flat timing, within 2 ps, func and shift at SS and FF (`scripts/checks/tile_model_hold.tcl`) |
+| `check-handoff-sdc` | each hand-off SDC read alone on the views, its worst slacks by class, clock and endpoint against sign-off and the working SDC within 0.1 ps (`scripts/checks/handoff_sdc.tcl`) |
+| `check-settling` | latest arrival from `scan_en` and `test_mode` at every scan enable, clock mux select and divider input, flat at SS and FF, against 5.0 ns (`scripts/checks/settling.tcl`) |
+| `check-capture` | the capture state (`test_mode` 1, `scan_en` 0, four phases) flat at SS and FF, setup and hold of each class of phase crossing, met or listed for masking (`scripts/checks/capture_timing.tcl`, `constraints/trg_top.capture.sdc`) |
 | `check-faults` | runs each own check on its bad input, and fails if one passes |
 | `integration-figures` | the measured figures of Tartan-TRG integration (clock insertion, scan timing, the static nets' settling) from both levels' final databases, one OpenROAD session a corner and mode (`scripts/integration_figures.tcl`); the port slacks come from `scripts/integration_slacks.py` on the top's sign-off folder |
 | `ir-pictures` | the IR pictures in doc/images from the maps of `check-ir-tile` and `check-ir-top`, with each rail's worst point (`scripts/ir_pictures.py`) |
@@ -210,11 +215,11 @@ A stage is rebuilt when the content of its inputs changes, not their dates. The 
 | view | tile | top |
 |---|---|---|
 | GDS | `build/trg_tile/6_final.gds` | `build/trg_top/6_final.gds`, with the tile's layout in each of its eight copies |
-| LEF abstract | `build/trg_tile/views/trg_tile.lef` | not built |
-| Liberty at SS, TT and FF | `build/trg_tile/views/trg_tile_{SS,TT,FF}.lib` | not built |
+| LEF abstract | `build/trg_tile/views/trg_tile.lef` | `build/trg_top/views/trg_top.lef`, pins on their edges, M1 to M8 blocked, the M9 straps as VDD and VSS |
+| Liberty at SS, TT and FF | `build/trg_tile/views/trg_tile_{SS,TT,FF}.lib` | `build/trg_top/views/trg_top_{SS,TT,FF}.lib`, written from both levels' netlists and parasitics |
 | netlist | `build/trg_tile/views/trg_tile.v` | `build/trg_top/views/trg_top.v` |
 | SPEF at SS, TT and FF | `build/trg_tile/views/trg_tile_{SS,TT,FF}.spef` | `build/trg_top/views/trg_top_{SS,TT,FF}.spef` |
-| SDC of each mode | `build/trg_tile/views/trg_tile.{func,shift}.sdc` | `build/trg_top/views/trg_top.{func,shift}.sdc` |
+| SDC of each mode at SS, TT and FF | `build/trg_tile/views/trg_tile_{SS,TT,FF}.{func,shift}.sdc` | `build/trg_top/views/trg_top_{SS,TT,FF}.{func,shift}.sdc` |
 | scan chain description | `build/trg_tile/views/trg_tile.scan` | `build/trg_top/views/trg_top.scan` |
 
 Tartan-TRG integration, section Views, says how each is written and read.
