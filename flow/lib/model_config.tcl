@@ -81,53 +81,92 @@ proc limit_input_transition {lib limit} {
 # writer reads. The output slew tables stay those of the latest path.
 # The session must carry no load or driving cell on the level's ports, so that
 # the load axis adds the top's load once.
+#
+# Several clocks can share a clock pin (the top's shift phases on test_clk).
+# The writer then makes one arc a pin and edge for each of them, and keeps only
+# one. The arc is checked against the clock that it was written from, and is
+# rewritten to the latest arrival of every clock on the pin, its early twin to
+# the earliest. An arc related to the output itself, from a clock defined on
+# the output port, is kept as written.
 proc write_level_model {level corner lib {clock_slews {0 15 30 60 120}}} {
     if {[lindex $clock_slews 0] != 0} {
         error "timing model: the first clock pin slew must be 0, the writer's own"
     }
     write_timing_model -library_name ${level}_$corner -cell_name $level $lib
+    rewrite_clocked_outputs $lib $clock_slews
+}
 
+proc rewrite_clocked_outputs {lib clock_slews} {
     set source [open $lib]
     set lines [split [read $source] "\n"]
     close $source
 
-    # each clocked output and its clock pin, from the written arcs
+    # each clocked output arc, from the written model
     set outputs {}
+    set kept {}
     set pin ""
     foreach line $lines {
         if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} continue
         if {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} continue
-        if {[regexp {^\s*timing_type : (rising|falling)_edge;} $line]} {
-            dict set outputs $pin $related
+        if {[regexp {^\s*timing_type : (rising|falling)_edge;} $line -> edge]} {
+            if {$related eq $pin} {
+                lappend kept "$pin $edge"
+            } else {
+                dict lappend outputs $related [list $pin $edge]
+            }
         }
     }
     if {![dict size $outputs]} {
         error "timing model: no clock-to-output arc in $lib"
     }
+    if {[llength $kept]} {
+        puts "timing model: arcs of clocks defined on the output kept as written: [join $kept {, }]"
+    }
 
-    # earliest and latest arrival at each output, a row a clock pin slew
+    # earliest and latest arrival of each arc, a row a clock pin slew, and the
+    # latest of each clock at the first slew
     set arrivals {}
-    foreach clock_pin [lsort -unique [dict values $outputs]] {
-        set clock ""
-        foreach candidate [all_clocks] {
-            if {[lsearch -exact [lmap source [get_property $candidate sources] {get_full_name $source}] $clock_pin] >= 0} {
-                set clock $candidate
+    set writer {}
+    dict for {clock_pin arcs} $outputs {
+        set clocks {}
+        foreach clock [all_clocks] {
+            if {[lsearch -exact [lmap source [get_property $clock sources] {get_full_name $source}] $clock_pin] >= 0} {
+                lappend clocks [get_full_name $clock]
             }
         }
-        if {$clock eq ""} {
+        if {![llength $clocks]} {
             error "timing model: no clock on $clock_pin"
         }
         foreach slew $clock_slews {
             set_input_transition $slew [get_ports $clock_pin]
-            dict for {output related} $outputs {
-                if {$related ne $clock_pin} continue
+            sta::find_timing
+            foreach arc $arcs {
+                lassign $arc pin edge
+                set mark [dict get {rising ^ falling v} $edge]
+                set vertex [lindex [[sta::get_port_pin [get_ports $pin]] vertices] 0]
                 foreach side {min max} {
-                    foreach edge {rise fall} {
-                        set ends [find_timing_paths -from $clock -path_delay $side -${edge}_to [get_ports $output]]
-                        if {[llength $ends] != 1} {
-                            error "timing model: [llength $ends] $side paths from $clock_pin to $output ($edge)"
+                    foreach transition {rise fall} {
+                        set found {}
+                        set paths [$vertex path_iterator $transition $side]
+                        while {[$paths has_next]} {
+                            set path [$paths next]
+                            if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [$path tag] -> clock clock_edge]} continue
+                            if {$clock_edge ne $mark || $clock ni $clocks} continue
+                            set time [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time [dict get {^ rise v fall} $mark]]}]]
+                            if {![dict exists $found $clock] || ($side eq "max" ? $time > [dict get $found $clock] : $time < [dict get $found $clock])} {
+                                dict set found $clock $time
+                            }
                         }
-                        dict lappend arrivals $output,$side,$edge [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]
+                        $paths finish
+                        if {![dict size $found]} {
+                            error "timing model: no $side arrival at $pin ($transition) from the $edge edge of $clock_pin"
+                        }
+                        set times [dict values $found]
+                        set worst [expr {$side eq "max" ? [tcl::mathfunc::max {*}$times] : [tcl::mathfunc::min {*}$times]}]
+                        dict lappend arrivals "$pin $clock_pin $edge,$side,$transition" $worst
+                        if {$slew == 0 && $side eq "max"} {
+                            dict set writer "$pin $clock_pin $edge,$transition" $found
+                        }
                     }
                 }
             }
@@ -143,6 +182,7 @@ proc write_level_model {level corner lib {clock_slews {0 15 30 60 120}}} {
     set early {}
     set arcs 0
     set worst_offset 0
+    set shared {}
     for {set index 0} {$index < [llength $lines]} {incr index} {
         set line [lindex $lines $index]
         if {[regexp {^(\s*)lu_table_template\((\w+)\) \{$} $line -> indent name]} {
@@ -162,33 +202,48 @@ proc write_level_model {level corner lib {clock_slews {0 15 30 60 120}}} {
             set capacitance 0
         }
         regexp {^\s*capacitance : ([-\d.eE]+);} $line -> capacitance
-        if {[regexp {^(\s*)timing\(\) \{$} $line -> indent] && [dict exists $outputs $pin]
-                && [regexp {timing_type : (rising|falling)_edge;} [lindex $lines [expr {$index + 2}]]]} {
+        if {[regexp {^(\s*)timing\(\) \{$} $line -> indent]
+                && [regexp {related_pin : "([^"]+)";} [lindex $lines [expr {$index + 1}]] -> related]
+                && [regexp {timing_type : (rising|falling)_edge;} [lindex $lines [expr {$index + 2}]] -> edge]
+                && $related ne $pin} {
+            set key "$pin $related $edge"
             set late [list $line]
             set early [list $line]
             incr index
             while {[set line [lindex $lines $index]] ne "$indent\}"} {
-                if {[regexp {^(\s*)cell_(rise|fall)\((\w+)\) \{$} $line -> inner edge name]} {
+                if {[regexp {^(\s*)cell_(rise|fall)\((\w+)\) \{$} $line -> inner transition name]} {
                     regexp {index_1\("([^"]+)"\)} [lindex $lines [expr {$index + 1}]] -> loads
                     regexp {values\("([^"]+)"\)} [lindex $lines [expr {$index + 2}]] -> values
                     if {![dict exists $templates $name] || [lindex $lines [expr {$index + 3}]] ne "$inner\}"} {
-                        error "timing model: unexpected cell_$edge table of $pin in $lib"
+                        error "timing model: unexpected cell_$transition table of $pin in $lib"
                     }
                     set loads [split [string map {" " ""} $loads] ,]
                     set values [split [string map {" " ""} $values] ,]
-                    set latest [dict get $arrivals $pin,max,$edge]
-                    set earliest [dict get $arrivals $pin,min,$edge]
-                    set offset [expr {[interpolate $loads $values $capacitance] - [lindex $latest 0]}]
+                    set latest [dict get $arrivals $key,max,$transition]
+                    set earliest [dict get $arrivals $key,min,$transition]
+
+                    # the clock that the writer kept, and its latest arrival
+                    set written [interpolate $loads $values $capacitance]
+                    set offset ""
+                    dict for {clock time} [dict get $writer $key,$transition] {
+                        if {$offset eq "" || abs($written - $time) < abs($offset)} {
+                            set offset [expr {$written - $time}]
+                            set base $time
+                        }
+                    }
                     set worst_offset [expr {max($worst_offset, abs($offset))}]
                     if {abs($offset) > 0.1} {
-                        error [format "timing model: %s %s arc %.2f ps from the latest arrival at its own load" $pin $edge $offset]
+                        error [format "timing model: %s %s arc %.2f ps from the latest arrival of every clock on %s" $pin $transition $offset $related]
+                    }
+                    if {[dict size [dict get $writer $key,$transition]] > 1} {
+                        dict set shared $key 1
                     }
                     foreach {group rows} [list late $latest early $earliest] {
                         set table {}
                         foreach arrival $rows {
-                            lappend table [join [lmap value $values {format %.5f [expr {$value + $arrival - [lindex $latest 0]}]}] ,]
+                            lappend table [join [lmap value $values {format %.5f [expr {$value + $arrival - $base}]}] ,]
                         }
-                        lappend $group "${inner}cell_$edge\(clock_$name\) \{" \
+                        lappend $group "${inner}cell_$transition\(clock_$name\) \{" \
                             "$inner  index_1(\"[join $clock_slews {, }]\");" \
                             "$inner  index_2(\"[join $loads {, }]\");" \
                             "$inner  values(\"[join $table {", "}]\");" \
@@ -212,12 +267,16 @@ proc write_level_model {level corner lib {clock_slews {0 15 30 60 120}}} {
         }
         lappend edited $line
     }
-    if {$arcs != [dict size $outputs]} {
-        error "timing model: $arcs clocked output arcs edited of [dict size $outputs]"
+    set expected [llength [concat {*}[dict values $outputs]]]
+    if {$arcs != $expected} {
+        error "timing model: $arcs clocked output arcs edited of $expected"
     }
     set target [open $lib w]
     puts -nonewline $target [join $edited "\n"]
     close $target
+    if {[dict size $shared]} {
+        puts "timing model: [dict size $shared] arcs from a clock pin that carries several clocks, each at the latest and earliest of them"
+    }
     puts [format "timing model: %d clocked outputs with early and late arcs over clock pin slews %s ps, latest path within %.3f ps of the writer's" \
         $arcs [join $clock_slews {, }] $worst_offset]
 }

@@ -24,7 +24,7 @@ read_sdc $model_sdc
 set_propagated_clock [all_clocks]
 
 file mkdir [file dirname $lib]
-write_model $corner $lib.tmp
+write_level_model trg_top $corner $lib.tmp
 foreach step $model_edits {
     $step $lib.tmp
 }

@@ -17,8 +17,9 @@ proc take_lines {lines pattern count what} {
 # clock-to-output arcs only for clocks whose source is a port of the block,
 # and the phases are generated on the divider's buffers. Each phase is
 # therefore defined on test_clk as well, so that its arcs are written against
-# that pin. The driving cell, whose delay would be counted into every arc, and
-# the derates, which the chip applies to the model's arcs itself, are left out.
+# that pin. The driving cell, whose delay would be counted into every arc, the
+# derates, which the chip applies to the model's arcs itself, and the output
+# load, which the chip's own load on the model's pins replaces, are left out.
 # So are the func bounds on the scan ports, which would hold their shift arcs
 # to the func bound, and the bound to the tiles' cfg_* pins, which are module
 # pins once the tiles are linked in and which no port path passes.
@@ -26,7 +27,7 @@ proc model_constraints {sdc model_sdc} {
     set source [open $sdc]
     set lines [split [read $source] "\n"]
     close $source
-    set lines [take_lines $lines {^set_(driving_cell|timing_derate) } 3 "driving cell and derate lines"]
+    set lines [take_lines $lines {^set_(driving_cell|timing_derate|load) } 4 "driving cell, derate and load lines"]
     set lines [take_lines $lines {^set_case_analysis 0 \[get_ports (test_mode|scan_en)\]$} 2 "case analysis lines"]
     set lines [take_lines $lines {^set_max_delay 2850 -ignore_clock_latency -from \$scan_inputs$|^set_false_path -hold -from \$scan_inputs$|^set_false_path -setup -to \$scan_outputs$} 3 "scan port bounds"]
     set lines [take_lines $lines {^set_max_delay 903 -ignore_clock_latency -to \$tile_config$} 1 "configuration bounds"]
@@ -40,11 +41,6 @@ proc model_constraints {sdc model_sdc} {
     set target [open $model_sdc w]
     puts $target [join $lines "\n"]
     close $target
-}
-
-# one model a corner, every arc at the latest path of its corner
-proc write_model {corner lib} {
-    write_timing_model -library_name trg_top_$corner -cell_name trg_top $lib
 }
 
 # Liberty edits applied in order to the written model
