@@ -365,14 +365,13 @@ $(CHECK_TOP_MODEL_RUNS): check-top-model-%: $(KIT_LIB_DIR)/.prepared
 	@grep '^top_model: [fs]' $(CHECKS)/top_model/$*_model.log
 
 # The bad input is the fast model with the rising setup arc of one lane input
-# raised to 900 ps, judged on the lane inputs alone against the flat results of its
-# run, because the model's own hold misses fail the whole run.
+# raised to 900 ps, judged on every class against the flat results of its run.
 check-faults-top-model: check-top-model-func-FF
 	@mkdir -p $(CHECKS)/faults/top_model
 	sed '/pin("lane0_data\[0\]")/,$${/setup_rising/,/values/{s/values("[^"]*")/values("900.0")/;T;:a;n;ba}}' \
 		$(CHECK_TOP_MODEL_DIR)/trg_top_FF.lib > $(CHECKS)/faults/top_model/trg_top_FF.lib
 	! cmp -s $(CHECK_TOP_MODEL_DIR)/trg_top_FF.lib $(CHECKS)/faults/top_model/trg_top_FF.lib
-	$(call expect_failure,top_model,VIEW=model MODE=func CORNER=FF CLASSES=lane_inputs OUT=$(CHECKS)/faults/top_model \
+	$(call expect_failure,top_model,VIEW=model MODE=func CORNER=FF OUT=$(CHECKS)/faults/top_model \
 		FLAT=$(CHECKS)/top_model/func-FF MODEL_LIB=$(CHECKS)/faults/top_model/trg_top_FF.lib KIT_LIB_DIR=$(KIT_LIB_DIR) \
 		sta -no_init -no_splash -threads 1 -exit scripts/checks/top_model.tcl)
 
