@@ -763,7 +763,7 @@ The top's abstract ``trg_top.lef`` is written from its final database by ``flow/
 
 An M4 pin is 0.2 um by 0.024 um and an M5 pin 0.024 um by 0.2 um. M1 to M8 are blocked over the whole outline. On M4 and M5 the blockage is cut back around each pin by the layer's minimum spacing (0.024 um) on every side, so that each pin is reached from outside the edge on its own layer and the blockage keeps the spacing to it. The cut-outs of one edge form a strip 0.224 um deep, and the blockage covers the rest of the strip between them. M8 carries only the top's supply straps and is blocked whole. M9 holds nothing but the supply pins and is not blocked. The abstract has no antenna figures and no threshold-voltage layers. The script reads the abstract back with ``read_lef`` and stops unless every pin has exactly the database's shapes, and on make signoff run 10's databases a comparison of the abstract with the PINS section of ``6_final.def`` found all 6,539 pins and 6,543 shapes equal.
 
-The Liberty models ``trg_top_{SS,TT,FF}.lib`` are written by ``flow/trg_top/top_model.tcl`` in OpenSTA, one session a corner, from both levels' netlists and parasitics, so every arc carries the tiles' own paths. A session takes about 13 minutes and 7.8 GB (12.0 and 13.0 minutes at FF and SS on make signoff run 10's databases). The model constraints are the func SDC without the driving cell and the derates, as for the tile.
+The Liberty models ``trg_top_{SS,TT,FF}.lib`` are written by ``flow/trg_top/top_model.tcl`` in OpenSTA, one session a corner, from both levels' netlists and parasitics, so every arc carries the tiles' own paths. A session takes about 17 minutes and 7.6 GB (17.3 minutes at FF on make signoff run 10's databases). The model constraints are the func SDC without the driving cell, the derates and the output load, as for the tile. With ``set_load 4`` in those constraints the writer kept the load in each clock-to-output arrival and its load axis added the chip's load once more, so every output arc read 2.9 to 17.9 ps late at FF (``evt_data[59]`` most).
 
 ``write_timing_model`` keeps no mode and no case analysis. It writes check and clock-to-output arcs only against clocks whose source is a port of the block, and the shift phases are generated clocks on the divider's buffers. A model written with the func SDC as it stands has arcs against ``smp_clk`` and ``apb_pclk`` only, and none against ``test_clk``. The model constraints therefore leave ``test_mode`` and ``scan_en`` free and define each phase on ``test_clk`` as well as on its buffer. One model a corner then carries both modes:
 
@@ -771,7 +771,9 @@ The Liberty models ``trg_top_{SS,TT,FF}.lib`` are written by ``flow/trg_top/top_
 * Against the rising edge of ``test_clk`` it has the shift arcs of every port, each counted from the edge of the port's own phase and including that phase's insertion from ``test_clk`` through the divider.
 * ``test_mode``, ``scan_en`` and the reset inputs have setup and hold arcs, which have no meaning for static or asynchronous inputs and must be set false.
 
-A chip session selects the mode by its clocks, since the model has no case analysis. In func mode it defines ``smp_clk`` and ``apb_pclk`` and no clock on ``test_clk``. In shift mode it defines the four phases on ``test_clk`` (period 5 ns, rising at 0, 1.25, 2.5 and 3.75 ns), sets false the paths between phases, and defines no functional clock. The input and output delays of the scan ports count from their phase's edge. The exceptions of the top's SDC files still apply at the model's pins: in func mode the scan inputs are held to their bound with no hold check and the scan outputs have no setup check, and in shift mode the lane inputs are not timed. The model leaves out the derates, the func bounds of the scan ports (2,850 ps from ``scan_in``, no setup to ``scan_out``), the bounds of the reset inputs and of the tiles' ``cfg_*`` pins, and every early path. Each clock-to-output arc is the latest path, so hold at an output reads later than in flat timing. Every input pin carries the kit's 320 ps slew limit, as in the tile's models.
+A chip session selects the mode by its clocks, since the model has no case analysis. In func mode it defines ``smp_clk`` and ``apb_pclk`` and no clock on ``test_clk``. In shift mode it defines the four phases on ``test_clk`` (period 5 ns, rising at 0, 1.25, 2.5 and 3.75 ns), sets false the paths between phases, and defines no functional clock. The input and output delays of the scan ports count from their phase's edge. The exceptions of the top's SDC files still apply at the model's pins: in func mode the scan inputs are held to their bound with no hold check and the scan outputs have no setup check, and in shift mode the lane inputs are not timed. The model leaves out the derates, the func bounds of the scan ports (2,850 ps from ``scan_in``, no setup to ``scan_out``) and the bounds of the reset inputs and of the tiles' ``cfg_*`` pins. Every input pin carries the kit's 320 ps slew limit, as in the tile's models.
+
+The clock-to-output arcs are written by ``write_level_model``, as in the tile's models (see Timing model of the tile). Each output has a late arc at the latest path and an early arc at the earliest, marked ``sdf_cond : "early"``, both tables of clock pin slew (0 to 120 ps) and load. At FF the earliest path of an output lies 16 to 46 ps under its latest (``scan_out`` most, the event word 18 to 34 ps, the APB outputs 17 to 32 ps). Where several clocks share a clock pin, as the phases share ``test_clk``, each arc takes the latest and the earliest over them, and on make signoff run 10's databases every output arc was reached by exactly one clock of its pin. At FF a clock pin slew of 30 ps moves the arcs of ``smp_clk`` by 2.5 ps and those of ``apb_pclk`` by 5.2 ps. The arcs of ``test_clk`` do not move with its slew, because the phases start at the divider's buffers, and the model's shift arcs are therefore taken at zero slew on ``test_clk``. The arcs from ``shift_clk0_out`` to itself, from the phase 0 clock that the SDC defines on that port, are kept as the writer gives them.
 
 Model check
 -----------
@@ -803,7 +805,7 @@ Model check
      - 1,121.5 (``u_tile7/sample0[655]_reg``)
      - 755.3 (``u_tile6/sample1[522]_reg``)
 
-Each input delay is the budget plus the reference arrival, and each output delay the budget less it (lane inputs 400 ps and 0 ps, event word 450 ps and 0 ps, APB ports 5.5 ns and 0 ns in func mode, every port 2.0 ns and 0 ns in shift mode). In the flat session the netlist adds a phase's insertion up to the divider's buffer to every port delay against it, so the shift delays are marked as including their source and network latency. The tolerance is given in Tartan-TRG specification, section Timing model of the top. The figures below come from the check's sessions on make signoff run 10's databases (worst slack of the class in ps, flat timing / model).
+Each input delay is the budget plus the reference arrival, and each output delay the budget less it (lane inputs 400 ps and 0 ps, event word 450 ps and 0 ps, APB ports 5.5 ns and 0 ns in func mode, every port 2.0 ns and 0 ns in shift mode). In the flat session the netlist adds a phase's insertion up to the divider's buffer to every port delay against it, so the shift delays are marked as including their source and network latency. The tolerance is given in Tartan-TRG specification, section Timing model of the top. The figures below are the worst slack of each class in ps, flat timing / model, on make signoff run 10's databases. The flat figures come from the check's flat sessions before the model was rewritten (neither those sessions nor their inputs changed since), and the model figures from the check's model sessions on the models rebuilt at FF and SS with early and late arcs.
 
 .. list-table::
    :header-rows: 1
@@ -819,25 +821,25 @@ Each input delay is the budget plus the reference arrival, and each output delay
      - +297.5 / +299.9
      - +61.1 / +59.5
    * - event word
-     - +41.3 / +27.0
-     - +110.3 / +162.4 (miss)
-     - +231.1 / +221.6
-     - +50.2 / +82.3 (miss)
+     - +41.3 / +39.4
+     - +110.3 / +115.2
+     - +231.1 / +228.2
+     - +50.2 / +53.7
    * - APB inputs
      - +2,843.8 / +2,845.9
      - +165.6 / +167.6
      - +3,339.8 / +3,340.5
      - +101.4 / +102.2
    * - APB outputs
-     - +4,005.1 / +3,978.2 (miss)
-     - +83.8 / +136.7 (miss)
-     - +4,119.1 / +4,109.7
-     - +21.5 / +49.6 (miss)
+     - +4,005.1 / +4,005.4
+     - +83.8 / +83.9
+     - +4,119.1 / +4,119.7
+     - +21.5 / +21.0
    * - ``scan_out``
      - not timed
-     - +146.4 / +198.6 (miss)
+     - +146.4 / +147.0
      - not timed
-     - +69.2 / +100.9 (miss)
+     - +69.2 / +69.3
 
 .. list-table::
    :header-rows: 1
@@ -848,63 +850,64 @@ Each input delay is the budget plus the reference arrival, and each output delay
      - setup at FF
      - hold at FF
    * - event word
-     - +2,432.6 / +2,403.7 (miss)
-     - +154.4 / +209.7 (miss)
-     - +2,631.8 / +2,616.3
-     - +78.6 / +111.6 (miss)
+     - +2,432.6 / +2,425.3
+     - +154.4 / +137.6 (miss)
+     - +2,631.8 / +2,625.4
+     - +78.6 / +72.0
    * - APB inputs
      - +1,471.4 / +1,459.3
      - +197.8 / +187.7
      - +1,973.3 / +1,968.5
      - +121.0 / +113.8
    * - APB outputs
-     - +2,687.3 / +2,648.3 (miss)
-     - +61.5 / +116.6 (miss)
-     - +2,788.6 / +2,771.3
-     - +5.1 / +38.0 (miss)
+     - +2,687.3 / +2,679.3
+     - +61.5 / +43.5 (miss)
+     - +2,788.6 / +2,782.7
+     - +5.1 / -2.4
    * - ``scan_in``, phase 0
      - +2,147.4 / +2,133.0
      - +145.4 / +133.4
      - +2,274.3 / +2,269.0
      - +75.7 / +69.8
    * - ``scan_out``, phase 0
-     - +1,938.1 / +1,918.2
-     - +191.2 / +222.5 (miss)
-     - +2,124.7 / +2,112.0
-     - +103.9 / +123.2
+     - +1,938.1 / +1,929.9
+     - +191.2 / +173.3 (miss)
+     - +2,124.7 / +2,118.4
+     - +103.9 / +96.5
    * - ``scan_in``, phase 1
      - +2,217.7 / +2,205.0
      - +387.6 / +374.3
      - +2,459.2 / +2,454.0
      - +232.3 / +223.4
    * - ``scan_out``, phase 1
-     - +2,242.8 / +2,231.0
-     - +334.8 / +364.1 (miss)
-     - +2,461.2 / +2,452.9
-     - +201.6 / +221.0
+     - +2,242.8 / +2,237.8
+     - +334.8 / +313.0 (miss)
+     - +2,461.2 / +2,459.3
+     - +201.6 / +190.6
    * - ``scan_in``, phase 2
      - +1,979.4 / +1,965.2
      - +601.1 / +590.0
      - +2,260.4 / +2,255.1
      - +369.6 / +361.7
    * - ``scan_out``, phase 2
-     - +1,988.9 / +1,979.5
-     - +644.2 / +677.4 (miss)
-     - +2,267.4 / +2,260.2
-     - +395.7 / +417.6 (miss)
+     - +1,988.9 / +1,986.4
+     - +644.2 / +624.3 (miss)
+     - +2,267.4 / +2,266.9
+     - +395.7 / +385.4
    * - ``scan_in``, phase 3
      - +1,733.5 / +1,724.5
      - +820.2 / +810.5
      - +2,091.2 / +2,088.0
      - +491.2 / +483.9
    * - ``scan_out``, phase 3
-     - +1,668.0 / +1,659.3
-     - +814.6 / +852.0 (miss)
-     - +2,026.4 / +2,019.4
-     - +493.8 / +518.0 (miss)
+     - +1,668.0 / +1,664.4
+     - +814.6 / +795.6 (miss)
+     - +2,026.4 / +2,024.4
+     - +493.8 / +484.0
 
-Every input class agrees with flat timing within 15 ps at both corners and in both modes. The model is mostly pessimistic there, because ``write_timing_model`` takes the largest setup and the largest hold requirement over the registers behind a pin, and the lane inputs' hold at SS reads 4.0 ps high. The output arcs are pessimistic for setup, by up to 26.9 ps in func mode and 39.0 ps in shift mode at SS (APB outputs), which puts the event word's and the APB outputs' setup at SS outside the tolerance without hiding a failure. The source of this share was not traced. Hold at every output class reads high, by 19 to 33 ps at FF and 29 to 55 ps at SS, because each clock-to-output arc is the latest path while hold needs the earliest. At FF in shift mode the APB outputs read +5.1 ps of hold flat and +38.0 ps in the model. The check fails on these classes, and they are listed misses: 3 of 9 class checks in func mode and 4 of 22 in shift mode at FF, 4 of 9 and 8 of 22 at SS. The model therefore does not show the top's hold at its outputs, and chip timing must take the outputs' hold at FF from flat timing or from the integration notes' port slacks until the model carries early arcs. The writer keeps its steps apart in ``flow/trg_top/top_model_steps.tcl`` (model constraints, the write and a list of edits applied to the written Liberty), so that such a technique can be added there.
+Every class agrees with flat timing within the tolerance in func mode at SS and FF and in shift mode at FF. The model's outputs now read within 5 ps of flat timing in func mode, and the largest optimistic difference is +4.9 ps (the event word's hold at SS). Before the rewrite the output arcs were the latest path, which put hold at every output class 19 to 55 ps high, and with the SDC's output load counted twice they read up to 39.0 ps pessimistic for setup at SS. Both are gone. The input classes are unchanged and read up to 14.4 ps pessimistic (the scan inputs' setup at SS), because ``write_timing_model`` takes the largest setup and hold requirement over the registers behind a pin.
 
+In shift mode at SS the hold of every output class reads 16.8 to 21.8 ps pessimistic, outside the tolerance in 6 of 22 class checks (the event word, the APB outputs and ``scan_out`` of all four phases). These are listed misses, and the check fails on them. The model is early there, so it hides no hold failure, but at FF it reads the APB outputs' shift hold at -2.4 ps where flat timing gives +5.1 ps. The cause was not traced. The same classes read 6.6 to 11.0 ps pessimistic at FF, and the model's ``test_clk`` arcs do not depend on the clock pin slew, so the early arcs of the phases, which count the insertion through the divider, are the first suspect. The TT model was not rebuilt and is still the model with latest-path arcs only. ``check-faults-top-model`` now judges every class of the fast model, and its bad input fails on the lane inputs' setup (-1,153.5 ps against flat timing).
 
 Special cases
 =============

@@ -832,4 +832,4 @@ Read with only the kit's Liberty and the views, each hand-off SDC must give the 
 Timing model of the top
 -----------------------
 
-The top's Liberty model must give the worst setup and hold slack of every port class within a tolerance of 20 ps of flat timing across both levels, in both modes at SS and FF, with both sessions under the same port constraints. Each arc of a model is one value or one load table from the worst path of its corner, which on make signoff run 10's databases puts the inputs' setup and hold within 15 ps of flat timing, and 20 ps stays below the least setup margin at the ports (+33.5 ps on the event word at SS), so that a model within it cannot hide a setup failure there. It is far above the least hold margin (+2.7 ps on the lane inputs at FF), so a model whose hold exceeds flat timing at a port by more than the tolerance cannot stand in for flat timing there.
+The top's Liberty model must give the worst setup and hold slack of every port class within a tolerance of 16 ps of flat timing across both levels, in both modes at SS and FF, with both sessions under the same port constraints. The number lies above the largest difference at the inputs (14.4 ps, pessimistic, on the scan inputs' setup at SS on make signoff run 10's databases, where each check arc takes the largest requirement over the registers behind its pin) and below the least gap between the earliest and the latest path of any output (15.8 ps at FF), so a model that gives an output only its latest path fails. It is far above the least hold margin at the ports (+2.7 ps on the lane inputs at FF), so the model cannot show that margin, and hold at the lane inputs must be taken from flat timing.
