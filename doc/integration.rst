@@ -763,7 +763,7 @@ The top's abstract ``trg_top.lef`` is written from its final database by ``flow/
 
 An M4 pin is 0.2 um by 0.024 um and an M5 pin 0.024 um by 0.2 um. M1 to M8 are blocked over the whole outline. On M4 and M5 the blockage is cut back around each pin by the layer's minimum spacing (0.024 um) on every side, so that each pin is reached from outside the edge on its own layer and the blockage keeps the spacing to it. The cut-outs of one edge form a strip 0.224 um deep, and the blockage covers the rest of the strip between them. M8 carries only the top's supply straps and is blocked whole. M9 holds nothing but the supply pins and is not blocked. The abstract has no antenna figures and no threshold-voltage layers. The script reads the abstract back with ``read_lef`` and stops unless every pin has exactly the database's shapes, and on make signoff run 10's databases a comparison of the abstract with the PINS section of ``6_final.def`` found all 6,539 pins and 6,543 shapes equal.
 
-The Liberty models ``trg_top_{SS,TT,FF}.lib`` are written by ``flow/trg_top/top_model.tcl`` in OpenSTA, one session a corner, from both levels' netlists and parasitics, so every arc carries the tiles' own paths. A session takes about 17 minutes and 7.6 GB (17.3 minutes at FF on make signoff run 10's databases). The model constraints are the func SDC without the driving cell, the derates and the output load, as for the tile. With ``set_load 4`` in those constraints the writer kept the load in each clock-to-output arrival and its load axis added the chip's load once more, so every output arc read 2.9 to 17.9 ps late at FF (``evt_data[59]`` most).
+The Liberty models ``trg_top_{SS,TT,FF}.lib`` are written by ``flow/trg_top/top_model.tcl`` in OpenSTA, one session a corner, from both levels' netlists and parasitics, so every arc carries the tiles' own paths. A session takes about 15 to 17 minutes and 7.8 GB (17.3 and 14.7 minutes at FF and SS on make signoff run 10's databases). The model constraints are the func SDC without the driving cell, the derates and the output load, as for the tile. With ``set_load 4`` in those constraints the writer kept the load in each clock-to-output arrival and its load axis added the chip's load once more, so every output arc read 2.9 to 17.9 ps late at FF (``evt_data[59]`` most).
 
 ``write_timing_model`` keeps no mode and no case analysis. It writes check and clock-to-output arcs only against clocks whose source is a port of the block, and the shift phases are generated clocks on the divider's buffers. A model written with the func SDC as it stands has arcs against ``smp_clk`` and ``apb_pclk`` only, and none against ``test_clk``. The model constraints therefore leave ``test_mode`` and ``scan_en`` free and define each phase on ``test_clk`` as well as on its buffer. One model a corner then carries both modes:
 
