@@ -193,7 +193,7 @@ The plan of Tartan-TRG was reviewed against the requirements by working concrete
      - The top is placed in the ASIC as one macro but has no LEF abstract and no Liberty model, so the chip's place-and-route cannot place it and chip timing needs a flat run of nine netlists.
      - ``make views`` writes ``trg_top.lef`` from the final database (edge pins on their layers, M1 to M8 blocked with each pin cut free by the layer's spacing, the M9 straps as VDD and VSS) and ``trg_top_{SS,TT,FF}.lib``, one OpenSTA session a corner from both levels' netlists and parasitics, with the shift phases also defined on ``test_clk`` so that one model a corner carries both modes. The models carry early and late clock-to-output arcs as the tile's do (R31).
      - ``make check-top-model``, which compares every port class with flat timing under one set of port constraints, and ``check-faults-top-model``
-     - TOP_MODEL_STATUS
+     - open: on make signoff run 10's databases the check passes func mode at SS and FF and shift mode at FF, and fails shift mode at SS on six output hold classes, where the model reads hold 16.8 to 21.8 ps worse than flat timing (pessimistic); the cause is not yet traced. ``check-faults-top-model`` fails on its bad input
    * - R31
      - serious
      - The tile's timing model carries each clock-to-output arc at the tile's latest path, so the top reads hold from a tile output late: 202.6 ps against 185.5 ps at FF for ``sts_mean[42]``. The second ECO round's 0.87 early derate on the tiles' arcs was a margin taken from that one path.
@@ -211,7 +211,7 @@ The plan of Tartan-TRG was reviewed against the requirements by working concrete
      - ``scan_en`` reaches the top's last scan enable through a chain of about 80 buffers at 7.7 ns at SS and the last flip-flop of tile 7 at 8.9 ns, and neither mode times ``scan_en``, ``test_mode`` or the divider's release.
      - Placement repair had peeled the 5,721 loads off one buffer after another. The clock stage now rebuilds both nets as trees from their north ports (a trunk down the spine with a branch to each tile and sliced leaves for the top's own loads), kept from later repairs. The specification requires every scan enable, clock mux select and divider input to settle within 5.0 ns at SS, one shift phase period, and the entry and leave waits are 5 ns.
      - ``make check-settling`` at SS and FF, ``check-faults-settling``, top flow run 20
-     - TRIAL_STATUS
+     - passes in top flow run 20: settling at SS 0.967 ns to the top's last scan enable and 2.168 ns inside tile 7 (was 7.679 and 8.909 ns), ``test_mode`` 0.633 ns to the clock muxes and 0.388 ns to the divider; sign-off's slack, electrical, clocks and corners checks passed on its databases (func setup +22.8 ps at SS, func hold +6.4 ps and shift hold +5.2 ps at FF). A full make signoff with the trees is planned
    * - R34
      - moderate
      - The integration notes do not say how a capture cycle runs with staggered phases, which paths cross between phases or how pattern generation must treat them, and no session times the capture state.

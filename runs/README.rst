@@ -484,7 +484,7 @@ Runs
      - see runs/tile_model_hold_1.rst
    * - top flow run 20
      - top
-     - GDS and views from the clock stage, with ``scan_en`` and ``test_mode`` built as trees on make signoff run 10's placed database; settling at SS 0.97 ns (top) and 2.17 ns (tile 7), was 7.68 and 8.91 ns; sign-off running when recorded
+     - GDS and views from the clock stage, with ``scan_en`` and ``test_mode`` built as trees on make signoff run 10's placed database; settling at SS 0.97 ns (top) and 2.17 ns (tile 7), was 7.68 and 8.91 ns; sign-off's slack, electrical, clocks and corners checks passed (func setup +22.8 ps at SS, func hold +6.4 ps and shift hold +5.2 ps at FF)
      - +17.8, flow session
      - 0
      - +0.8 FF, flow session (run 10's +9.1)

@@ -66,7 +66,7 @@ The shares are 0.75% for the tile and 2.25% for the top at 1.25 times (0.6% and 
 
 ## Status
 
-The head of main is signed off at both levels. make signoff run 9 (commit 4914a1f, runs/make_signoff_9.rst) ran from a clean clone with an empty build folder to its closing line in 4 h 14 min: `signoff run` gives SIGNOFF PASS on `trg_tile` (27 checks, with its locked outline) and on `trg_top` (29 checks; the record check writes its figures in a recorded run), and every project check passes, flat timing in all six sessions among them. After it, `signoff run --release` on its databases gave SIGNOFF PASS on the tile (28 checks) and on the top (30 checks), each with the record compared with run 9's figures. Against make signoff run 8, the second ECO round reads the extraction before the SDC and repairs the lane inputs' hold last (commit c14de8c), pads the APB outputs whose hold at FF reads under 30 ps in either mode, and a last ECO stage repairs the electrical limits on that round's own routing (commit 4914a1f): the top's func hold at FF reads +2.7 ps (was -1.2 ps), the worst load 19.15 fF of 23.04 fF, and flat timing's shift hold at FF +7.6 ps (was -1.6 ps).
+Release 1.1 (commit 4914a1f) is signed off at both levels; the head of main is not yet signed off as a whole (see Release 1.2, in progress). make signoff run 9 (commit 4914a1f, runs/make_signoff_9.rst) ran from a clean clone with an empty build folder to its closing line in 4 h 14 min: `signoff run` gives SIGNOFF PASS on `trg_tile` (27 checks, with its locked outline) and on `trg_top` (29 checks; the record check writes its figures in a recorded run), and every project check passes, flat timing in all six sessions among them. After it, `signoff run --release` on its databases gave SIGNOFF PASS on the tile (28 checks) and on the top (30 checks), each with the record compared with run 9's figures. Against make signoff run 8, the second ECO round reads the extraction before the SDC and repairs the lane inputs' hold last (commit c14de8c), pads the APB outputs whose hold at FF reads under 30 ps in either mode, and a last ECO stage repairs the electrical limits on that round's own routing (commit 4914a1f): the top's func hold at FF reads +2.7 ps (was -1.2 ps), the worst load 19.15 fF of 23.04 fF, and flat timing's shift hold at FF +7.6 ps (was -1.6 ps).
 
 Release 1.1 is that state (see Release 1.1). Release 1.0 was signed off: `signoff run` gives SIGNOFF PASS on `trg_tile` (27 checks, with its locked outline) and on `trg_top` (29 checks) in make signoff run 4, and `signoff run --release` gives SIGNOFF PASS on both levels (28 and 30 checks). The project's own flat timing check failed on two classes in that run (see After release 1.0), and the top's first sign-off was killed by the kernel for memory.
 
@@ -74,13 +74,13 @@ The RTL was last changed in commit 0514cc9, after the freeze, for a review findi
 
 Closed: the specification, the interface, the integration notes and the design review table; the reference model and the self-checking testbench, with no surviving mutant; the RTL of both levels; the constraints of both levels in both modes; both levels from RTL to GDS and views, signed off; the top's slack in both modes at every corner, DRC, LVS, routing, static drop, clocks, crossings and electrical limits, with every port buffered; flat timing of both levels in all six sessions; the scan shift simulation of both final netlists, idle power, SLVT share, the IR maps of both levels and modes, the four-state run and every own check's bad input (make signoff run 9); hand-off views from `make views`; the integration notes' figures (make signoff run 9); CI.
 
-Open: nothing that a check reads as failing. signoff/pending is empty. The weaknesses below stay listed.
+Open at the head of main: no `make signoff` has yet run with the changes of Release 1.2 (in progress), and `make check-top-model` fails in shift mode at SS on make signoff run 10's databases (see Release 1.2, in progress). signoff/pending is empty. The weaknesses below stay listed.
 
 Weaknesses found and not yet addressed:
-- `scan_en` reaches the top's last scan enable through a chain of about 80 buffers at 7.3 ns at SS, and 8.4 ns at tile 7's last flip-flop (`make integration-figures` on make signoff run 9). Both modes hold it constant, so no mode times it, and Tartan-TRG integration asks for 10 ns before `test_clk` starts. The divider's recovery from `test_mode` is not timed either.
+- `scan_en` and `test_mode` are held constant by case analysis in both locked modes, so sign-off does not time them; `make check-settling` times them against the specification's 5.0 ns at SS in a session of its own. At release 1.1 (make signoff run 9) `scan_en` was a chain of about 80 buffers (7.7 ns at SS to the top's last scan enable); from the clock stage of commit 1471117 both nets are buffered trees (0.97 ns in top flow run 20).
 - Flat timing and the top's sign-off count the scan ports of phases 1 to 3 from different references (the tiles' register mean against the tiles' clock pins), about 164 ps apart.
 - The project's IR maps tie each tile's strap middles together through the tool's 1 mohm pin links, a small optimistic shunt.
-- The tile's timing models carry each arc at the tile's latest path and without the tile's own derates; the second ECO round counts the tiles' delay arcs at 0.87 early for its hold repairs to cover it.
+- The tile's timing models carry early and late clock-to-output arcs from the head of main on (they carried the latest path alone at release 1.1, with a 0.87 early derate in the second ECO round, now removed). They carry no derate of the tile's own; `make check-tile-model` reads hold from the tiles' outputs within 1.4 ps of flat timing on make signoff run 10's databases (tile model hold 1).
 - The flow's sessions read the lane inputs about 33 ps below sign-off (-22.0 ps against +10.9 ps in run 3), so the second ECO round leaves them out of its setup repair. A session of both corners picks one reference register for both, nearest both means, where sign-off picks one at each corner; with the extraction read first, the second round's session read the worst func setup at SS, lane inputs included, at -33.8 ps in top ECO trial 9, and those paths were not read. The first round still reads the SDC before its extraction, so its repairs and its APB output padding see the older reference.
 - The post-route clock balance works in steps of one BUFx4 (about 28 ps at a tile's pin), so a tile can stay up to 13 ps before its target (tile 1 at 12.6 ps in runs 3 and 4).
 - Both ECO rounds route every net again, which moved the T7 to T8 paths by 10 ps between top ECO trials 3 and 4, and one net from 13.3 fF to 21.7 fF in top ECO trial 9.
@@ -89,6 +89,21 @@ Weaknesses found and not yet addressed:
 - Flat timing counts the APB outputs from a register inside a tile and the top's sign-off from its own, about 17 ps apart at FF in shift mode; the second ECO round's pads cover the difference, and the references still differ.
 - The second ECO round times the nets that it changes with the library's wire load model, since its session holds the first round's extraction and no estimate (EST-0027); their lengths were not measured.
 - `make signoff` ran the project's checks beside the top's sign-off from commit d86145e, and in run 4 the kernel killed the sign-off for memory; from commit 3d3ff4c the checks follow the sign-off again.
+
+## Release 1.2 (in progress)
+
+Release 1.2 is not yet released: no `make signoff` has run to its closing line with these changes, and `signoff run --release` has not run on them. On main after commit 0941b18:
+
+| change for chip integration | where | covering check | state, run |
+|---|---|---|---|
+| LEF abstract of the top, `trg_top.lef` (6,539 pins on their edges and layers, M1 to M8 blocked with the pins cut free, M9 straps as VDD and VSS) | `make views`, flow/trg_top/top_abstract.tcl | read back and compared with the DEF in its session | built on make signoff run 10's databases |
+| Liberty models of the top, `trg_top_{SS,TT,FF}.lib`, one session a corner from both levels' netlists and parasitics, early and late arcs, both modes in one model | `make views`, flow/trg_top/top_model.tcl | `make check-top-model`, `check-faults-top-model` (tolerance 16 ps, specification, section Timing model of the top) | func SS and FF and shift FF pass; shift SS fails on six output hold classes, the model 16.8 to 21.8 ps pessimistic (make signoff run 10's databases); listed |
+| tile models with early and late clock-to-output arcs; the 0.87 early derate of the second ECO round removed | flow/lib/model_config.tcl, flow/lib/views.tcl | `make check-tile-model` (2 ps), `check-faults-tile-model` | within 1.4 ps in both modes at SS and FF (tile model hold 1) |
+| self-contained hand-off SDC files, one a level, mode and corner, every reference register resolved to its pin | `make views`, flow/lib/handoff_sdc.tcl | `make check-handoff-sdc` (0.1 ps), `check-faults-handoff-sdc` | all 12 within 0.05 ps of sign-off (make signoff run 10's databases) |
+| `scan_en` and `test_mode` as buffered trees, settling within 5.0 ns at SS | flow/trg_top/test_nets.tcl in the clock stage | `make check-settling`, `check-faults-settling` | 0.97 ns at SS to the top's last scan enable, 2.17 ns inside tile 7 (top flow run 20) |
+| capture cycle: four `test_clk` edges with `scan_en` low, phases in order 0 to 3, cross-phase classes met or listed for masking | Tartan-TRG integration, section Capture cycle; constraints/trg_top.capture.sdc | `make check-capture`, `check-faults-capture` | every class met or listed (make signoff run 10's databases) |
+
+Still to do for the release: a `make signoff` from a clean checkout with every check passing, `signoff run --release` on each level, and the documents' figures from that run.
 
 ## Release 1.1
 
