@@ -127,7 +127,17 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 # The balance buffers' new nets have no parasitics in this session, and the
 # routed event registers' hold at FF read 12 ps less in sign-off than here
 # (make signoff run 2: -1.9 ps from u_merge.t9_hit[12]_reg).
+# The lane inputs are left out of this repair. Their hold counts from the
+# register nearest the mean, which this session picks before the extraction
+# and the clock balance, and the second round repairs them last against the
+# reference that sign-off picks. In make signoff run 11 the balance delayed
+# the tiles' clock pins by 102 to 172 ps at SS, 6,448 endpoints then read
+# under 15 ps at FF, all but 312 of them from input ports, and this repair
+# stopped at its buffer limit (RSZ-0060) after 13,202 hold buffers.
+set lane_ports [get_ports {lane*_data[*] lane*_valid}]
+set_false_path -hold -from $lane_ports
 repair_timing -hold -hold_margin 15 -max_buffer_percent 20
+unset_path_exceptions -hold -from $lane_ports
 
 # The APB outputs' hold is counted from the register nearest the APB mean
 # arrival. Sign-off picks it at FF alone, this session at both corners at
