@@ -132,8 +132,9 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 # and the clock balance, and the second round repairs them last against the
 # reference that sign-off picks. In make signoff run 11 the balance delayed
 # the tiles' clock pins by 102 to 172 ps at SS, 6,448 endpoints then read
-# under 15 ps at FF (271 before the balance), and this repair stopped at its
-# buffer limit (RSZ-0060) after 13,202 hold buffers.
+# under 15 ps at FF (271 before the balance), 6,130 of them lane inputs, and
+# this repair stopped at its buffer limit (RSZ-0060) after 13,202 hold
+# buffers.
 set lane_ports [get_ports {lane*_data[*] lane*_valid}]
 set_false_path -hold -from $lane_ports
 repair_timing -hold -hold_margin 15 -max_buffer_percent 20
