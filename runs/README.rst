@@ -491,5 +491,14 @@ Runs
      - 0
      - 0 router markers
      - see runs/top_flow_20.rst
+   * - make signoff run 11
+     - both
+     - ``make signoff`` at commit 68eb020 from a fresh clone on a new build machine: tile SIGNOFF PASS (record unchanged) and ``--release`` SIGNOFF PASS (28 checks); the top stopped in its first ECO round at the resizer's buffer limit (13,202 hold buffers, 6,130 of 6,448 endpoints lane inputs)
+     - -48.9 (top, routed, flow session)
+     - not read
+     - -56.9 FF (top, routed, flow session)
+     - 0
+     - 0 router markers
+     - see runs/make_signoff_11.rst
 
 WNS and TNS are setup at SS in func mode with 5% derates and the locked uncertainty. Each run that decided something has a record in this folder, titled by the run.
