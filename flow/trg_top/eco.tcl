@@ -127,7 +127,8 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 # The balance buffers' new nets have no parasitics in this session, and the
 # routed event registers' hold at FF read 12 ps less in sign-off than here
 # (make signoff run 2: -1.9 ps from u_merge.t9_hit[12]_reg).
-# The lane inputs are left out of this repair. Their hold counts from the
+# The lane inputs are left out of this repair and the shift repair, which
+# repairs the func scenes too. Their hold counts from the
 # register nearest the mean, which this session picks before the extraction
 # and the clock balance, and the second round repairs them last against the
 # reference that sign-off picks. In make signoff run 11 the balance delayed
@@ -138,7 +139,6 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 set lane_ports [get_ports {lane*_data[*] lane*_valid}]
 set_false_path -hold -from $lane_ports
 repair_timing -hold -hold_margin 15 -max_buffer_percent 20
-unset_path_exceptions -hold -from $lane_ports
 
 # The APB outputs' hold is counted from the register nearest the APB mean
 # arrival. Sign-off picks it at FF alone, this session at both corners at
@@ -179,6 +179,7 @@ read_shift_constraints 5_3_eco.shift.before
 unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 sta::set_cmd_scene [sta::find_scene slow]
+unset_path_exceptions -hold -from $lane_ports
 
 # func again after the shift repair
 set shift_setup [func_setup_slack]
