@@ -199,7 +199,7 @@ The plan of Tartan-TRG was reviewed against the requirements by working concrete
      - The tile's timing model carries each clock-to-output arc at the tile's latest path, so the top reads hold from a tile output late: 202.6 ps against 185.5 ps at FF for ``sts_mean[42]``. The second ECO round's 0.87 early derate on the tiles' arcs was a margin taken from that one path.
      - ``write_timing_model`` keeps only the latest arrival of each transition at zero clock-pin slew, and the views' OpenROAD session counted the 4 fF load a second time. The views are now written by ``write_level_model``, which adds an early arc (``sdf_cond : "early"``, so that OpenSTA keeps the two apart) and indexes both by clock-pin slew and load. A fast view written from earliest paths alone was not taken, because it leaves hold at SS and TT optimistic and setup at FF optimistic. The tile's outputs already come from registers, so an RTL or floorplan change would not remove the gap, which comes from the cells' input capacitance ranges. The 0.87 derate is removed.
      - ``make check-tile-model`` (hold from ``evt_*`` and ``sts_*`` with the model against flat timing within 2 ps), tile model hold 1
-     - passes on make signoff run 10's databases: within 1.4 ps in func and shift mode at SS and FF (up to 31.5 ps optimistic with run 10's views); ``signoff run --only slack,macros,corners`` on run 10's top with the new views gives func setup +22.0 ps at SS and hold +2.7 ps at FF with no complaint about the views. A full make signoff with the new views and without the derate is planned
+     - passes on make signoff run 10's databases: within 1.4 ps in func and shift mode at SS and FF (up to 31.5 ps optimistic with run 10's views); ``signoff run --only slack,macros,corners`` on run 10's top with the new views gives func setup +22.0 ps at SS and hold +2.7 ps at FF with no complaint about the views. make signoff run 11, the first full run with the new views and without the derate, passed the tile and stopped in the top's first ECO round, whose hold repair ran out of buffers on the lane inputs; from commit e61cc33 that round leaves them to the second round (top flow run 21)
    * - R32
      - moderate
      - The hand-off SDC files source the sign-off command's Tcl file by an absolute path of the build machine and pick their reference registers at run time, so chip integration cannot read them.

@@ -74,7 +74,7 @@ The RTL was last changed in commit 0514cc9, after the freeze, for a review findi
 
 Closed: the specification, the interface, the integration notes and the design review table; the reference model and the self-checking testbench, with no surviving mutant; the RTL of both levels; the constraints of both levels in both modes; both levels from RTL to GDS and views, signed off; the top's slack in both modes at every corner, DRC, LVS, routing, static drop, clocks, crossings and electrical limits, with every port buffered; flat timing of both levels in all six sessions; the scan shift simulation of both final netlists, idle power, SLVT share, the IR maps of both levels and modes, the four-state run and every own check's bad input (make signoff run 9); hand-off views from `make views`; the integration notes' figures (make signoff run 9); CI.
 
-Open at the head of main: no `make signoff` has yet run with the changes of Release 1.2 (in progress), and `make check-top-model` fails in shift mode at SS on make signoff run 10's databases (see Release 1.2, in progress). signoff/pending is empty. The weaknesses below stay listed.
+Open at the head of main: no `make signoff` has yet run to its closing line with the changes of Release 1.2 (in progress). make signoff run 11 (commit 68eb020, runs/make_signoff_11.rst) passed the tile's sign-off and release bars and stopped in the top's first ECO round, whose hold repair ran out of buffers on the lane inputs once the clock balance had delayed the tiles' clock pins; the round now leaves the lane inputs to the second round, which repairs them against sign-off's reference. `make check-top-model` fails in shift mode at SS on make signoff run 10's databases (see Release 1.2, in progress). signoff/pending is empty. The weaknesses below stay listed.
 
 Weaknesses found and not yet addressed:
 - `scan_en` and `test_mode` are held constant by case analysis in both locked modes, so sign-off does not time them; `make check-settling` times them against the specification's 5.0 ns at SS in a session of its own. At release 1.1 (make signoff run 9) `scan_en` was a chain of about 80 buffers (7.7 ns at SS to the top's last scan enable); from the clock stage of commit 1471117 both nets are buffered trees (0.97 ns in top flow run 20).
@@ -103,7 +103,9 @@ Release 1.2 is not yet released: no `make signoff` has run to its closing line w
 | `scan_en` and `test_mode` as buffered trees, settling within 5.0 ns at SS | flow/trg_top/test_nets.tcl in the clock stage | `make check-settling`, `check-faults-settling` | 0.97 ns at SS to the top's last scan enable, 2.17 ns inside tile 7 (top flow run 20) |
 | capture cycle: four `test_clk` edges with `scan_en` low, phases in order 0 to 3, cross-phase classes met or listed for masking | Tartan-TRG integration, section Capture cycle; constraints/trg_top.capture.sdc | `make check-capture`, `check-faults-capture` | every class met or listed (make signoff run 10's databases) |
 
-Still to do for the release: a `make signoff` from a clean checkout with every check passing, `signoff run --release` on each level, and the documents' figures from that run.
+make signoff run 11 (commit 68eb020) built the tile with these changes: SIGNOFF PASS under `--record` (27 checks, its figures unchanged) and under `--release` (28 checks). It stopped in the top's first ECO round (runs/make_signoff_11.rst); the round is changed and runs again in top flow run 21.
+
+Still to do for the release: a `make signoff` from a clean checkout with every check passing, `signoff run --release` on the top, and the documents' figures from that run.
 
 ## Release 1.1
 
