@@ -266,16 +266,42 @@ proc worst {direction patterns side} {
     return $found
 }
 
+# Every port delay here is a number that includes its clock's latency, so no
+# clock path is common to a port path's launch and capture. In the flat
+# netlist OpenSTA still credits the reconvergence pessimism of a shift
+# phase's generated source path through the divider to such a path (3.4 ps
+# at SS on a one-flop divider between two BUFx4). The model's output arcs
+# are measured arrivals, which carry no such credit, so the flat session of
+# shift mode judges its output classes without it. Its input classes keep
+# it, since the model's input checks come from write_timing_model, whose
+# treatment of the credit was not measured; each class prints the other
+# figure too.
 set results {}
 foreach {class direction patterns clock} $classes {
+    if {$view eq "flat" && $mode eq "shift"} {
+        set crpr_states [expr {$direction eq "output" ? {0 1} : {1 0}}]
+    } else {
+        set crpr_states {1}
+    }
     foreach side {max min} {
         if {$mode eq "func" && $class eq "scan_outputs" && $side eq "max"} continue
-        lassign [worst $direction $patterns $side] slack path
-        if {$slack ne "untimed"} {
-            set slack [format %.1f $slack]
+        set figures {}
+        foreach state $crpr_states {
+            set ::sta_crpr_enabled $state
+            lassign [worst $direction $patterns $side] slack path
+            if {$slack ne "untimed"} {
+                set slack [format %.1f $slack]
+            }
+            lappend figures $slack $path
         }
+        set ::sta_crpr_enabled 1
+        lassign $figures slack path
         lappend results [list $class [dict get {max setup min hold} $side] $slack $path]
-        puts "top_model: $view $mode $corner $class [dict get {max setup min hold} $side] $slack ps ($path)"
+        set credited ""
+        if {[llength $figures] > 2} {
+            set credited [format ", %s ps %s the reconvergence credit" [lindex $figures 2] [expr {[lindex $crpr_states 1] ? "with" : "without"}]]
+        }
+        puts "top_model: $view $mode $corner $class [dict get {max setup min hold} $side] $slack ps ($path)$credited"
     }
 }
 set lines [lmap result $results {join $result " "}]
