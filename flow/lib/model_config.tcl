@@ -137,8 +137,14 @@ proc rewrite_clocked_outputs {lib clock_slews} {
         if {![llength $clocks]} {
             error "timing model: no clock on $clock_pin"
         }
+        # OpenSTA keeps a generated clock's source latency from the first
+        # timing update when only a port's transition changes (a divider
+        # flip-flop between two BUFx4 at SS: 103.1 ps at the phase buffer
+        # whether the port's transition was set to 0 or 120 ps afterwards,
+        # 129.4 ps with 120 ps set first), so every arrival is invalidated.
         foreach slew $clock_slews {
             set_input_transition $slew [get_ports $clock_pin]
+            sta::arrivals_invalid
             sta::find_timing
             foreach arc $arcs {
                 lassign $arc pin edge
