@@ -907,7 +907,7 @@ Each input delay is the budget plus the reference arrival, and each output delay
 
 Every class agrees with flat timing within the tolerance in func mode at SS and FF and in shift mode at FF. The model's outputs now read within 5 ps of flat timing in func mode, and the largest optimistic difference is +4.9 ps (the event word's hold at SS). Before the rewrite the output arcs were the latest path, which put hold at every output class 19 to 55 ps high, and with the SDC's output load counted twice they read up to 39.0 ps pessimistic for setup at SS. Both are gone. The input classes are unchanged and read up to 14.4 ps pessimistic (the scan inputs' setup at SS), because ``write_timing_model`` takes the largest setup and hold requirement over the registers behind a pin.
 
-In shift mode at SS the hold of every output class reads 16.8 to 21.8 ps pessimistic, outside the tolerance in 6 of 22 class checks (the event word, the APB outputs and ``scan_out`` of all four phases). These are listed misses, and the check fails on them. The model is early there, so it hides no hold failure, but at FF it reads the APB outputs' shift hold at -2.4 ps where flat timing gives +5.1 ps. The same classes read 6.6 to 11.0 ps pessimistic at FF. The cause is in the flat half of the check: its port delays are numbers that include the clock's latency, so no clock path is common to a port path's launch and capture, but OpenSTA still credits the clock reconvergence pessimism of a shift phase's generated source path through the divider to such a path. On a netlist of one divider flip-flop between two BUFx4 at SS the credit is 3.4 ps on an output's hold and on an input's hold, and the generated clock's source latency itself ignores the port's slew and driving cell, which is why the model's ``test_clk`` arcs do not depend on the clock pin slew. The model's output arcs are measured arrivals and carry no credit. From commit b48b3c4 the flat session of shift mode judges its output classes without the credit and prints the figure with it; its input classes keep the credit, because the model's input checks come from ``write_timing_model``, whose treatment of it was not measured, and print the figure without it. The changed check has not yet run on a database of the design, so whether it closes the six misses is not known. The TT model was not rebuilt and is still the model with latest-path arcs only. ``check-faults-top-model`` now judges every class of the fast model, and its bad input fails on the lane inputs' setup (-1,153.5 ps against flat timing).
+In shift mode at SS the hold of every output class reads 16.8 to 21.8 ps pessimistic, outside the tolerance in 6 of 22 class checks (the event word, the APB outputs and ``scan_out`` of all four phases). These are listed misses, and the check fails on them. The model is early there, so it hides no hold failure, but at FF it reads the APB outputs' shift hold at -2.4 ps where flat timing gives +5.1 ps. The same classes read 6.6 to 11.0 ps pessimistic at FF. The cause is in the flat half of the check: its port delays are numbers that include the clock's latency, so no clock path is common to a port path's launch and capture, but OpenSTA still credits the clock reconvergence pessimism of a shift phase's generated source path through the divider to such a path. On a netlist of one divider flip-flop between two BUFx4 at SS the credit is 3.4 ps on an output's hold and on an input's hold. The model's ``test_clk`` arcs did not depend on the clock pin slew because OpenSTA keeps a generated clock's source latency from the first timing update when only the port's transition changes (on the same netlist, 103.1 ps at the phase buffer whether the transition was then set to 0 or 120 ps, and 129.4 ps with 120 ps set first); from commit 687e9e7 the model writer invalidates every arrival at each clock pin slew, which leaves the tile's models byte for byte the same (FF, make signoff run 11's tile) and has not yet been run on the top. The model's output arcs are measured arrivals and carry no credit. From commit b48b3c4 the flat session of shift mode judges its output classes without the credit and prints the figure with it; its input classes keep the credit, because the model's input checks come from ``write_timing_model``, whose treatment of it was not measured, and print the figure without it. The changed check has not yet run on a database of the design, so whether it closes the six misses is not known. The TT model was not rebuilt and is still the model with latest-path arcs only. ``check-faults-top-model`` now judges every class of the fast model, and its bad input fails on the lane inputs' setup (-1,153.5 ps against flat timing).
 
 Special cases
 =============
