@@ -93,7 +93,7 @@ Why the routed trunk reached the tiles 90 to 160 ps before the target in this ru
 Fix
 ===
 
-Commit df0be00 (comments corrected in 941d51d and d05df27) sets a hold false path from the lane inputs around the first round's func hold repair, so that the lane inputs are repaired once, in the second round. On the same build folder, ``make top-gds top-final top-image top-handoff TILE_SOURCE=build/trg_tile/6_final.odb`` at that commit ran the top again from the first ECO round: its func hold repair found 319 endpoints and inserted 680 hold buffers, leaving -18.5 ps against its 15 ps margin on ``lane[0].u_capture.a_last[5]_reg/SE``, a scan enable on the kept ``scan_en`` tree, which neither mode times in sign-off. The round's shift hold repair, which repairs every scene, then found 6,132 endpoints (the worst -32.2 ps, ``u_tile5/smp_data[47]``), inserted 3,337 buffers and stopped at its own limit (RSZ-0060), because the exception had been removed before it. Commit e61cc33 keeps the exception through the shift repair; its run is top flow run 21 (runs/top_flow_21.rst).
+Commit df0be00 (comments corrected in 941d51d and d05df27) sets a hold false path from the lane inputs around the first round's func hold repair, so that the lane inputs are repaired once, in the second round. On the same build folder, ``make top-gds top-final top-image top-handoff TILE_SOURCE=build/trg_tile/6_final.odb`` at that commit ran the top again from the first ECO round: its func hold repair found 319 endpoints and inserted 680 hold buffers, leaving -18.5 ps of hold on ``lane[0].u_capture.a_last[5]_reg/SE``, a scan enable on the kept ``scan_en`` tree, which neither mode times in sign-off. The round's shift hold repair, which repairs every scene, then found 6,132 endpoints (the worst -32.2 ps, ``u_tile5/smp_data[47]``), inserted 3,337 buffers and stopped at its own limit (RSZ-0060), because the exception had been removed before it. Commit e61cc33 keeps the exception through the shift repair; its run is top flow run 21 (runs/top_flow_21.rst).
 
 Not done
 ========

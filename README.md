@@ -90,7 +90,7 @@ Weaknesses found and not yet addressed:
 - The second ECO round times the nets that it changes with the library's wire load model, since its session holds the first round's extraction and no estimate (EST-0027); their lengths were not measured.
 - The top model check's flat session credits OpenSTA's clock reconvergence pessimism of the shift phases' generated source path to port paths that share no clock path with it. From commit b48b3c4 its shift output classes are judged without the credit; its input classes keep it, and whether the model's input checks (from `write_timing_model`) carry the same credit, which a chip session would then read as up to about 20 ps of optimistic hold at SS on the scan inputs, was not measured.
 - In make signoff run 11 the routed clock trunk reached the tiles' clock pins 90 to 160 ps before the first ECO round's target at SS (370.7 to 432.1 ps against 534.2 ps), and the round's balance added 41 buffers; the cause was not traced.
-- The flow's func sessions time `scan_en` as an ordinary input for hold, and its kept tree cannot take hold buffers: the first ECO round leaves scan enables up to 3.5 ps short of hold at FF in its own session (run 11's retry). Neither sign-off mode times `scan_en`.
+- The flow's func sessions time `scan_en` as an ordinary input for hold, and its kept tree cannot take hold buffers: the first ECO round leaves scan enables at down to -18.5 ps of hold at FF in its own session (run 11's retry). Neither sign-off mode times `scan_en`.
 - `make signoff` ran the project's checks beside the top's sign-off from commit d86145e, and in run 4 the kernel killed the sign-off for memory; from commit 3d3ff4c the checks follow the sign-off again.
 
 ## Release 1.2 (in progress)
