@@ -54,7 +54,7 @@ Top
      - stopped after 1,816 s with RSZ-0060 (buffer limit), see below
      - 1,747 s, 0 markers after routing again
 
-In the first ECO round the clock balance moved the tiles' clock pins from 370.7 to 432.1 ps at SS to 522.7 to 544.3 ps (target 534.2 ps, 41 buffers), and 32 buffers set the event port registers at 664.0 to 687.0 ps (mean 676.6 ps). Setup repair reached +5.6 ps at SS. The hold repair (margin 15 ps, at most 20% new buffers) then found 6,449 endpoints, inserted 13,202 hold buffers, reached the limit with the worst at -18.5 ps against its margin, and the session stopped (``Error: eco.tcl, 130 RSZ-0060``).
+In the first ECO round the clock balance moved the tiles' clock pins from 370.7 to 432.1 ps at SS to 522.7 to 544.3 ps (target 534.2 ps, 41 buffers), and 32 buffers set the event port registers at 664.0 to 687.0 ps (mean 676.6 ps). Setup repair reached +5.6 ps at SS. The hold repair (margin 15 ps, at most 20% new buffers) then found 6,449 endpoints, inserted 13,202 hold buffers, reached the limit with the worst endpoint at -18.5 ps, and the session stopped (``Error: eco.tcl, 130 RSZ-0060``).
 
 Cause
 =====
