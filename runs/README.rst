@@ -500,5 +500,14 @@ Runs
      - 0
      - 0 router markers
      - see runs/make_signoff_11.rst
+   * - top flow run 21
+     - top
+     - make signoff run 11's top again from its first ECO round at commit e61cc33 (lane inputs left to the second round): both rounds, the electrical stage, GDS and every view; lane inputs' hold at FF +2.0 ps before their repair and +4.2 ps after (11 cells); sign-off not run
+     - +22.1, flow session
+     - 0
+     - +24.8 SS, flow session
+     - 0
+     - 0 router markers
+     - see runs/top_flow_21.rst
 
 WNS and TNS are setup at SS in func mode with 5% derates and the locked uncertainty. Each run that decided something has a record in this folder, titled by the run.

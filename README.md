@@ -106,7 +106,7 @@ Release 1.2 is not yet released: no `make signoff` has run to its closing line w
 | `scan_en` and `test_mode` as buffered trees, settling within 5.0 ns at SS | flow/trg_top/test_nets.tcl in the clock stage | `make check-settling`, `check-faults-settling` | 0.97 ns at SS to the top's last scan enable, 2.17 ns inside tile 7 (top flow run 20) |
 | capture cycle: four `test_clk` edges with `scan_en` low, phases in order 0 to 3, cross-phase classes met or listed for masking | Tartan-TRG integration, section Capture cycle; constraints/trg_top.capture.sdc | `make check-capture`, `check-faults-capture` | every class met or listed (make signoff run 10's databases) |
 
-make signoff run 11 (commit 68eb020) built the tile with these changes: SIGNOFF PASS under `--record` (27 checks, its figures unchanged) and under `--release` (28 checks). It stopped in the top's first ECO round (runs/make_signoff_11.rst); the round is changed and runs again in top flow run 21.
+make signoff run 11 (commit 68eb020) built the tile with these changes: SIGNOFF PASS under `--record` (27 checks, its figures unchanged) and under `--release` (28 checks). It stopped in the top's first ECO round (runs/make_signoff_11.rst); the round is changed, and top flow run 21 ran the top from it to GDS and every view with the lane inputs' hold repaired in the second round (+2.0 ps before, +4.2 ps after); its sign-off was not run.
 
 Still to do for the release: a `make signoff` from a clean checkout with every check passing, `signoff run --release` on the top, and the documents' figures from that run.
 
