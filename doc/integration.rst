@@ -655,7 +655,7 @@ The tile's Liberty views are what the top times the tile by, and they set the fo
 * Each view is written from the final database and its extracted parasitics with the tile's func SDC, without ``set_driving_cell``, because the delay of a driving cell would be counted into every arc, and without ``set_load``, because the arcs' load axis adds the top's load to the tile's own. ``write_timing_model`` writes no derate, so the check arcs leave out 5% of the tile's own clock and data paths. The tile's own timing holds them against its budgets, and flat timing sees them.
 * The arcs carry the tile's own clock insertion, so a top balances its sample tree to the clock pin and lets the model add the rest.
 * Every clocked output (``evt_*``, ``sts_*``, ``scan_out``) has two arcs from ``clk``. The first carries the tile's latest path of each transition and the second, marked ``sdf_cond : "early"``, its earliest. The timer takes the earlier arc for hold and the later for setup. The delay tables of both are indexed by the slew at ``clk`` (0 to 120 ps) and by the load, and the output slew tables are those of the latest path.
-* ``cfg_*`` pins have a setup time of zero and no hold check. The configuration is written only while the lane is disarmed and its root gate is closed, and a restart of 16 cycles follows every arm. The top bounds its route to each ``cfg_*`` pin to 903 ps and the tile bounds the rest to 1,806 ps, because the model cannot carry the tile's own bound.
+* ``cfg_*`` pins have a setup time of zero and no hold check. The configuration is written only while the lane is disarmed and its root gate is closed, under the limit on writes of Tartan-TRG interface, section Requests that meet, and a restart of 16 cycles follows every arm. In a sample reset and its restart every gate is open, and a configuration written then leaves a disarmed lane's status free (section Status reads). The top bounds its route to each ``cfg_*`` pin to 903 ps and the tile bounds the rest to 1,806 ps, because the model cannot carry the tile's own bound.
 * ``scan_in`` and ``scan_out`` keep their setup arcs, which the func SDC drops, so that the top times them in shift mode and bounds them in func mode.
 * ``scan_en`` has a hold arc only, so the model treats it as static.
 * The tile closed its timing against these budgets at its ports, counted from the mean arrival at its registers.

@@ -176,7 +176,7 @@ Every input is driven by ``BUFx2_ASAP7_75t_L`` and every output loads 4 fF. In f
 Event word
 ==========
 
-One event word leaves on ``evt_data`` in each cycle in which ``evt_valid`` is high. ``evt_data`` is 0 whenever ``evt_valid`` is low. For the words presented in cycle c, ``evt_valid`` is high in cycle c+11 when the merge is enabled and at least one running lane presented a valid word in cycle c. A lane runs while it is armed and its restart has ended (see Arm, disarm and restart).
+One event word leaves on ``evt_data`` in each cycle in which ``evt_valid`` is high. ``evt_data`` is 0 whenever ``evt_valid`` is low. For the words presented in cycle c, ``evt_valid`` is high in cycle c+11 when the merge is enabled and at least one running lane presented a valid word in cycle c. A ``MERGE`` write takes effect from the words presented six sample cycles before the APB edge that ends it, within one sample cycle. A lane runs while it is armed and its restart has ended (see Arm, disarm and restart).
 
 .. list-table::
    :header-rows: 1
@@ -225,7 +225,7 @@ For each word let a_first and a_last be the lowest and highest index of its A hi
 
 ``p_next = (a_match & (~b_match | a_last >= b_last)) | (p & ~b_match)``
 
-So the sequencer re-arms after each trigger: an A that follows the last B of a word stays pending for a B in a later word. p is cleared while the sample domain is in reset and while the merge is disabled. At most one trigger is reported a word.
+So the sequencer re-arms after each trigger: an A that follows the last B of a word stays pending for a B in a later word. p is cleared while the sample domain is in reset and while the merge is disabled, under the limit on writes in Requests that meet. At most one trigger is reported a word.
 
 Lane behaviour
 ==============
@@ -257,7 +257,7 @@ A marker match at index i of a word means that the 32 symbols ending with symbol
      - on a match at any index, take the lowest index i, give symbol i frame position 31, and go to confirm with no confirmations counted
    * - confirm
      - 1
-     - where this word holds frame position 31, a match at that index counts a confirmation, and a miss returns to hunt; the lane locks when the count reaches ``lock_count`` (0 acts as 1)
+     - where this word holds frame position 31, a match at that index counts a confirmation, and a miss returns to hunt; the lane locks when the count reaches ``lock_count`` (0 acts as 1), with no misses counted
    * - locked
      - 2
      - where this word holds frame position 31, a match clears the miss count and a miss counts one; the lane returns to hunt when the count reaches ``loss_count`` (0 acts as 1)
@@ -456,12 +456,12 @@ Refused writes
    * - ``FRAME``
      - the length that would result lies outside 128 to 4,096
 
-``ARM`` and ``MERGE`` are always written. The configuration is therefore static whenever the logic that reads it runs.
+``ARM`` and ``MERGE`` are always written. Under the limit on writes in Requests that meet, the configuration is therefore static whenever the logic that reads it runs.
 
 Status reads
 ------------
 
-A read of ``STATE``, ``MEAN01``, ``MEAN23`` or ``THRESHOLD`` asks the sample domain to capture all of lane l's status in one cycle into a holding register, and returns the addressed part. The status of a disarmed lane is the value that it held when its clock stopped. A status read ends at once with ``apb_pslverr`` when the sample domain is in reset as the APB domain sees it (``STATUS`` bit 0) at its start or at any cycle before it completes, and also ends with ``apb_pslverr`` when no answer has come 32 APB cycles after its setup phase, as when ``smp_clk`` is stopped. A read that finds ``STATUS`` bit 0 set at its setup phase ends with no wait state, and a timed-out read ends in the 32nd APB cycle after its setup phase. After a failed read the request to the sample domain stays raised until the sample domain answers it, and a new request is raised only once the previous answer has been withdrawn, so a late answer is never taken for a later read. The wait counts in the later read's time-out. The holding register has no reset.
+A read of ``STATE``, ``MEAN01``, ``MEAN23`` or ``THRESHOLD`` asks the sample domain to capture all of lane l's status in one cycle into a holding register, and returns the addressed part. The status of a disarmed lane is the value that it held when its clock stopped. If its configuration is written between the fall of ``smp_rst_n`` and the end of the restart after it, a disarmed lane's status is free until it is next armed; at the rated ``smp_clk`` that restart ends before ``STATUS`` bit 0 clears. The capture cycle falls between the read's setup phase and its end. ``STATE`` then includes the valid words presented up to five cycles before the capture cycle, ``MEAN01`` and ``MEAN23`` up to seven, and ``THRESHOLD`` up to eight. A status read ends at once with ``apb_pslverr`` when the sample domain is in reset as the APB domain sees it (``STATUS`` bit 0) at its start or at any cycle before it completes, and also ends with ``apb_pslverr`` when no answer has come 32 APB cycles after its setup phase, as when ``smp_clk`` is stopped. A read that finds ``STATUS`` bit 0 set at its setup phase ends with no wait state, and a timed-out read ends in the 32nd APB cycle after its setup phase. After a failed read the request to the sample domain stays raised until the sample domain answers it, and a new request is raised only once the previous answer has been withdrawn, so a late answer is never taken for a later read. The wait counts in the later read's time-out. The holding register has no reset.
 
 Requests that meet
 ------------------
@@ -474,9 +474,9 @@ Requests that meet
    * - write to a lane's configuration while it is armed
      - refused
    * - write to ``ARM`` that disarms lane l, then a write to lane l
-     - the second write is accepted; lane l's clock has stopped before it can complete, since the sample domain sees the arm bit within three sample cycles and an APB transfer takes at least two APB cycles
+     - the second write is accepted; under the limit below, lane l's clock has stopped before it takes effect
    * - write to ``ARM`` that arms a lane
-     - the lane restarts and then runs, with the configuration written before
+     - under the limit below, the lane restarts and then runs, with the configuration written before
    * - write to a mask while the merge is enabled
      - refused
    * - status read of an armed lane
@@ -486,14 +486,16 @@ Requests that meet
    * - status read with ``smp_clk`` stopped
      - ``apb_pslverr`` after 32 APB cycles
    * - an APB reset during a transfer
-     - the transfer is dropped without ``apb_pready``
+     - dropped without ``apb_pready``, unless it ends at one of the three rising edges of ``apb_pclk`` after ``apb_presetn`` falls: it then completes and a write takes effect, apart from a write to ``ARM`` or ``MERGE`` at the third edge, which the reset clears
    * - a transfer that starts in the first cycle after ``apb_presetn`` rises
      - completes, with added wait states until the slave leaves reset
+
+The sample domain takes a write to ``ARM`` or ``MERGE`` at the third rising edge of ``smp_clk`` after the APB edge that ends it, or at the fourth if the first comes too soon for the synchroniser. A later write to ``ARM``, ``MERGE``, a mask or a lane's configuration must not end before the fifth such edge, which leaves a sample period for clock insertion delay. Every APB transfer meets this while ``smp_clk`` runs at 250 MHz or more. If ``smp_clk`` is stopped in between, the outcome is free.
 
 Resets
 ======
 
-Each reset input is synchronised in its domain. It asserts in the logic two rising edges after the input falls and releases four rising edges after it rises. The sample reset has a second synchroniser in the APB domain, read as ``STATUS`` bit 0.
+Each reset input is synchronised in its domain. It asserts in the logic two rising edges after the input falls and releases four rising edges after it rises. The logic is in reset from the cycle that begins at the second rising edge after the input falls to the cycle that ends at the fourth rising edge after it rises. The sample reset has a second synchroniser in the APB domain, read as ``STATUS`` bit 0.
 
 .. list-table::
    :header-rows: 1
@@ -501,9 +503,9 @@ Each reset input is synchronised in its domain. It asserts in the logic two risi
    * - reset asserted
      - effect
    * - ``smp_rst_n`` alone
-     - every tile and the sample-domain logic of the top are reset with their clocks running; no event word leaves; status reads fail; the configuration, ``ARM`` and ``MERGE`` keep their values
+     - every tile and the sample-domain logic of the top are reset with their clocks running; no event word leaves; status reads fail; the configuration, the masks, ``ARM`` and ``MERGE`` keep their values; if it falls before the second rising edge of ``apb_pclk`` after ``apb_presetn`` rises, the configuration and masks take their reset values, as for both
    * - ``apb_presetn`` alone
-     - ``ARM`` and ``MERGE`` clear, so every lane stops and no event word leaves; the configuration and masks keep their values
+     - ``ARM`` and ``MERGE`` clear, so every lane stops and no event word leaves; the configuration and masks keep their values; if it falls before the second rising edge of ``apb_pclk`` after ``smp_rst_n`` rises, they take their reset values, as for both
    * - both
      - every register takes its reset value
 

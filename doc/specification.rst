@@ -172,7 +172,7 @@ T7 registers each lane's outputs in the spine beside its tile. While a lane does
 
 T8 combines the lanes of each half (lanes 0 to 3 in the north, 4 to 7 in the south) and registers a_match, b_match and the earliest A, latest A and latest B of each half. T9 compares the halves pairwise, so that no compare waits for the overall minimum or maximum, and runs the sequencer of Tartan-TRG interface, section A and B sequencing. A and B are ordered by cycle, and within a word by symbol index, since the lanes share symbol timing. T10 registers the event word at the east edge.
 
-The ``MERGE`` enable crosses into the sample domain through a two-flip-flop synchroniser. The A and B masks are written only while the enable is off, and an APB write takes at least two APB cycles (20 ns) against about three sample cycles (2.7 ns) for the enable to cross. The masks are therefore static whenever the merge reads them. T7 reads the masks on every cycle, and a T7 register that samples a changing mask is loaded again at least twice before T8 reads it, so the route from the mask registers into T7 is bounded to two sample periods (1,806 ps). At one period the route to lane 7 missed by 116.1 ps at SS (top flow run 7).
+The ``MERGE`` enable crosses into the sample domain through a two-flip-flop synchroniser. The A and B masks are written only while the enable is off, and no sooner than the fifth sample edge after the write that cleared it, the limit of Tartan-TRG interface, section Requests that meet. The disable has reached T8 by then, so the masks are static whenever the merge reads them. T7 reads the masks on every cycle, and a T7 register that samples a changing mask is loaded again at least twice before T8 reads it, so the route from the mask registers into T7 is bounded to two sample periods (1,806 ps). At one period the route to lane 7 missed by 116.1 ps at SS (top flow run 7).
 
 Timestamp
 ---------
@@ -238,7 +238,7 @@ Each ``ARM`` bit crosses into the sample domain through two flip-flops placed be
 
 A rise of the synchronised arm starts the lane's restart, in which the top holds the tile's ``rst_n`` low for 16 cycles with its clock running. The 16 cycles cover the seven stages to the tile's event outputs and the eight to its thresholds, so no word from before a disarm or a reset reaches the merge, and the lane hunts afresh from its nominal means. A disarm closes the gate after the synchroniser, and the tile keeps its state, which status reads then return.
 
-A lane's configuration is written only while it is disarmed, so it is static whenever the tile is clocked, and the crossing into the tile is qualified by the root gate. The last configuration write ends at least one APB cycle before the write that arms the lane, which leaves the configuration settled well before the tile's first edge.
+A lane's configuration is written only while it is disarmed, and no sooner than the fifth sample edge after the disarm (Tartan-TRG interface, section Requests that meet), so it is static whenever the tile is clocked outside a sample reset and the restart after it, and the crossing into the tile is qualified by the root gate. In that reset and restart every gate is open, and a configuration written then leaves a disarmed lane's status free (Tartan-TRG interface, section Status reads). The last configuration write ends at least one APB cycle before the write that arms the lane, which leaves the configuration settled well before the tile's first edge.
 
 Configuration and status registers
 ==================================

@@ -65,4 +65,4 @@ load_ff = 4.0
 [[crossing]]
 scheme = "static"
 from = ["cfg_*"]
-reason = "the top's APB registers, written only while the lane's root clock gate is closed, with a restart of 16 cycles after every arm, so no edge of clk samples a changing value"
+reason = "the top's APB registers, written only while the lane is disarmed and no sooner than the fifth sample edge after the disarm, the limit of Tartan-TRG interface, section Requests that meet, so the root clock gate is closed, with a restart of 16 cycles after every arm, and no edge of clk samples a changing value outside a sample reset and its restart, where section Status reads leaves a disarmed lane's status free"

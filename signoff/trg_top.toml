@@ -47,12 +47,12 @@ reason = "the APB reset clears its synchroniser, which releases on apb_pclk"
 scheme = "static"
 from = ["cfg_*_reg"]
 to = ["u_tile*.cfg_*"]
-reason = "a lane's configuration is written only while the lane is disarmed, so its root clock gate is closed and a restart of 16 cycles follows every arm before the tile's registers use it"
+reason = "a lane's configuration is written only while the lane is disarmed and no sooner than the fifth sample edge after the disarm, the limit of Tartan-TRG interface, section Requests that meet, so its root clock gate is closed and a restart of 16 cycles follows every arm before the tile's registers use it; in a sample reset and its restart every gate is open, and a disarmed lane's status is then free, as section Status reads states"
 
 [[crossing]]
 scheme = "static"
 from = ["a_mask[*]_reg", "b_mask[*]_reg"]
-reason = "the A and B masks are written only while the merge is disabled, and the merge enable reaches the sample domain through its own synchroniser two cycles later"
+reason = "the A and B masks are written only while the merge is disabled and no sooner than the fifth sample edge after the write that disabled it, the limit of Tartan-TRG interface, section Requests that meet, by which the disable has reached T8 through its own synchroniser"
 
 [[crossing]]
 scheme = "qualified"

@@ -185,6 +185,7 @@ Known weaknesses of the bench:
 |---|---|
 | status capture | either of two cycles, 11 sample cycles apart, is accepted, because the specification does not say which APB edge of the transfer raises the request |
 | shift entry, RTL | runs with `scan_en` low, so a fault that gives a tile an extra edge only with `scan_en` high is not seen |
+| writes around a stopped sample clock and around resets | no test writes while `smp_clk` is stopped, writes a disarmed lane's configuration in a sample reset's restart, ends a transfer at the edges just after `apb_presetn` falls, or lets one reset fall within two APB edges of the other's rise. The edge counts that Tartan-TRG interface gives for these (sections Event word, Requests that meet and Resets) were read from directed RTL simulations with Icarus Verilog that are not part of the bench and are not kept; the free status after a write in a sample reset cannot show in RTL simulation, and the capture cycle's word counts (section Status reads) were read from the RTL's stages, not simulated |
 | shift entry, netlists | the cell models carry no delay, so pulses are measured on the ideal waveform and a runt that only the cell delays would form is not seen |
 
 The scan shift simulation of the netlists (`scripts/checks/scan_shift.py`) also watches every tile's clock pin in test mode. It fails on a rising edge before the tile's first phase edge or off its phase, and on a pulse shorter than two `test_clk` periods (2.5 ns). Its `--entry` form stops the top after 12 `test_clk` edges and judges only the clock pins, in about two and a half minutes. On the final netlists of make signoff run 1 it fails with one early edge and one pulse under 2.5 ns at each of tiles 4 to 7, and none at tiles 0 to 3.
