@@ -65,9 +65,13 @@ set_output_delay {*}$outside -min -40 $status_outputs
 
 # static configuration
 # The cfg_* pins come from the top's APB registers, in another clock domain. A
-# lane is written only while its root clock gate is closed, and every arm is
-# followed by a restart of 16 cycles, so no edge of clk samples a changing
-# value. The pins are asynchronous static inputs and have no input delay.
+# lane is written only while it is disarmed and no sooner than the fifth sample
+# edge after the disarm, the limit on writes of Tartan-TRG interface, section
+# Requests that meet, so its root clock gate is closed, and every arm is
+# followed by a restart of 16 cycles. No edge of clk then samples a changing
+# value outside a sample reset and its restart, where every gate is open and a
+# disarmed lane's status is free (section Status reads). The pins are
+# asynchronous static inputs and have no input delay.
 set config_inputs [get_ports {cfg_*}]
 
 # The bound keeps the configuration routes short. Two sample periods leave room

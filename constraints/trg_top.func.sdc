@@ -100,21 +100,27 @@ set_max_delay 903 -ignore_clock_latency -to $synchronisers
 set_false_path -hold -to $synchronisers
 
 # static configuration into the tiles
-# A lane is written only while it is disarmed, so its root clock gate is closed
-# and no tile edge samples a changing cfg_* pin. The crossing is split into one
-# sample period from the configuration registers to the tile pin, bounded
-# here, and two from the pin to the tile's registers, bounded by the tile's own
-# constraints. The tile's timing model therefore gives these pins a setup time
-# of zero and no hold check, so that this bound ends at the pin.
+# A lane is written only while it is disarmed and no sooner than the fifth
+# sample edge after the disarm, the limit on writes of Tartan-TRG interface,
+# section Requests that meet, so its root clock gate is closed and no tile edge
+# samples a changing cfg_* pin. In a sample reset and its restart every gate is
+# open, and a disarmed lane's status is then free (section Status reads). The
+# crossing is split into one sample period from the configuration registers to
+# the tile pin, bounded here, and two from the pin to the tile's registers,
+# bounded by the tile's own constraints. The tile's timing model therefore
+# gives these pins a setup time of zero and no hold check, so that this bound
+# ends at the pin.
 set tile_config [get_pins u_tile*/cfg_*]
 set_max_delay 903 -ignore_clock_latency -to $tile_config
 
 # merge masks into T7
-# The APB slave takes a write to the A and B masks only while the merge is
-# disabled. The merge enable is written in a later transfer, at least 20 ns
-# on, and reaches T8 through its own two-stage synchroniser, so a T7 register
-# that samples a changing mask is loaded again at least twice before T8 reads
-# it. The bound is two sample periods, the time the synchroniser alone gives.
+# The A and B masks are written only while the merge is disabled. The limit on
+# writes of Tartan-TRG interface, section Requests that meet, puts each mask
+# write at least five sample edges after the write that disabled the merge and
+# at least five before the write that enables it again. The merge enable
+# reaches T8 through its own synchroniser, so T8 reads no word judged with a
+# changing mask. The bound is two sample periods, the time the synchroniser
+# alone gives.
 set merge_masks [get_cells {a_mask*_reg b_mask*_reg}]
 set_max_delay 1806 -ignore_clock_latency -from $merge_masks -to [get_clocks smp_clk]
 set_false_path -hold -from $merge_masks -to [get_clocks smp_clk]

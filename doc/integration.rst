@@ -623,7 +623,7 @@ The project's maps run at TT and 0.7 V with the armed activity of every lane, ea
 Resets
 ======
 
-Each reset input enters a synchroniser of two flip-flops that it clears asynchronously, followed by two plain flip-flops whose output is the domain's synchronous reset. The logic sees a reset two rising edges after the input falls and is released four rising edges after it rises. Both clocks must run while a reset is asserted, because every register but the synchronisers takes it synchronously.
+Each reset input enters a synchroniser of two flip-flops that it clears asynchronously, followed by two plain flip-flops whose output is the domain's synchronous reset. Tartan-TRG interface, section Resets, gives the edges at which registers take their reset values. Both clocks must run while a reset is asserted, because every register but the synchronisers takes it synchronously.
 
 .. list-table::
    :header-rows: 1

@@ -495,7 +495,7 @@ The sample domain takes a write to ``ARM`` or ``MERGE`` at the third rising edge
 Resets
 ======
 
-Each reset input is synchronised in its domain. It asserts in the logic two rising edges after the input falls and releases four rising edges after it rises. The logic is in reset from the cycle that begins at the second rising edge after the input falls to the cycle that ends at the fourth rising edge after it rises. The sample reset has a second synchroniser in the APB domain, read as ``STATUS`` bit 0.
+Each reset input is synchronised in its domain. Registers take their reset values at every rising edge from the third after the input falls to the fourth after it rises, so what was registered at the second, such as an event word or ``apb_pready``, still appears in the cycle after it. The cycle that begins at the fourth rising edge after the rise is the first out of reset. The sample reset has a second synchroniser in the APB domain, read as ``STATUS`` bit 0.
 
 .. list-table::
    :header-rows: 1

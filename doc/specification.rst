@@ -223,7 +223,7 @@ Each lane's clock leaves the ``smp_clk`` trunk ahead of any mux, passes the lane
 Resets
 ======
 
-Each reset input (``smp_rst_n``, ``apb_presetn``) enters a synchroniser of two flip-flops that the input clears asynchronously and that release on their own clock. Two plain flip-flops follow, and only their output is used as the domain's synchronous reset. The plain stages are needed because the asynchronous clear would otherwise reach synchronous logic at an arbitrary time, which can leave a flip-flop metastable, send a false event, or end a status read as good with bad data. Assertion thus reaches the logic two clock edges after the input falls, and release four edges after it rises. The sample reset has a second synchroniser of the same form in the APB domain, which gives ``STATUS`` bit 0 and ends status reads. The two cleared stages of each of the three synchronisers and the four divider flip-flops are the only flip-flops with an asynchronous reset. All other flip-flops have a synchronous reset or none.
+Each reset input (``smp_rst_n``, ``apb_presetn``) enters a synchroniser of two flip-flops that the input clears asynchronously and that release on their own clock. Two plain flip-flops follow, and only their output is used as the domain's synchronous reset. The plain stages are needed because the asynchronous clear would otherwise reach synchronous logic at an arbitrary time, which can leave a flip-flop metastable, send a false event, or end a status read as good with bad data. The domain's reset thus falls at the second clock edge after the input falls and rises at the fourth after it rises. Tartan-TRG interface, section Resets, gives the edges at which registers take their reset values. The sample reset has a second synchroniser of the same form in the APB domain, which gives ``STATUS`` bit 0 and ends status reads. The two cleared stages of each of the three synchronisers and the four divider flip-flops are the only flip-flops with an asynchronous reset. All other flip-flops have a synchronous reset or none.
 
 A sample reset alone resets the sample-domain logic of the top, clears the pending A, sets the timestamp to its start value, and stops event words. The restart sequencers hold the gates open and the tiles' ``rst_n`` low while it is asserted, so each tile is reset with its clock running. After release each lane runs its restart, and an armed lane then runs again with its configuration unchanged.
 
