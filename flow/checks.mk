@@ -250,11 +250,14 @@ integration-figures: $(KIT_LIB_DIR)/.prepared
 		$(CHECKS)/integration/trg_top_{func,shift}_{SS,TT,FF}.log
 
 # Each check must fail on its bad input. A check that passes one stops here.
+# The bad input's own verdict is printed indented under "bad input:", so that
+# no summary that reads the checks' verdict lines takes it for one of them.
 define expect_failure
 	@if $2 > $(CHECKS)/faults/$1.log 2>&1; then \
 		echo "$1: passed a bad input, see $(CHECKS)/faults/$1.log"; exit 1; \
 	else \
-		echo "$1: failed on its bad input"; tail -2 $(CHECKS)/faults/$1.log; \
+		echo "$1: failed on its bad input, as it must (see $(CHECKS)/faults/$1.log)"; \
+		tail -2 $(CHECKS)/faults/$1.log | sed 's/^/    bad input: /'; \
 	fi
 endef
 
