@@ -199,7 +199,7 @@ The plan of Tartan-TRG was reviewed against the requirements by working concrete
      - The tile's timing model carries each clock-to-output arc at the tile's latest path, so the top reads hold from a tile output late: 202.6 ps against 185.5 ps at FF for ``sts_mean[42]``. The second ECO round's 0.87 early derate on the tiles' arcs was a margin taken from that one path.
      - ``write_timing_model`` keeps only the latest arrival of each transition at zero clock-pin slew, and the views' OpenROAD session counted the 4 fF load a second time. The views are now written by ``write_level_model``, which adds an early arc (``sdf_cond : "early"``, so that OpenSTA keeps the two apart) and indexes both by clock-pin slew and load. A fast view written from earliest paths alone was not taken, because it leaves hold at SS and TT optimistic and setup at FF optimistic. The tile's outputs already come from registers, so an RTL or floorplan change would not remove the gap, which comes from the cells' input capacitance ranges. The 0.87 derate is removed.
      - ``make check-tile-model`` (hold from ``evt_*`` and ``sts_*`` with the model against flat timing within 2 ps), tile model hold 1
-     - passes on make signoff run 10's databases: within 1.4 ps in func and shift mode at SS and FF (up to 31.5 ps optimistic with run 10's views); ``signoff run --only slack,macros,corners`` on run 10's top with the new views gives func setup +22.0 ps at SS and hold +2.7 ps at FF with no complaint about the views. make signoff run 11, the first full run with the new views and without the derate, passed the tile and stopped in the top's first ECO round, whose hold repair ran out of buffers on the lane inputs; from commit e61cc33 that round leaves them to the second round (top flow run 21)
+     - passes on make signoff run 10's databases: within 1.4 ps in func and shift mode at SS and FF (up to 31.5 ps optimistic with run 10's views); ``signoff run --only slack,macros,corners`` on run 10's top with the new views gives func setup +22.0 ps at SS and hold +2.7 ps at FF with no complaint about the views. make signoff run 11, the first full run with the new views and without the derate, passed the tile and stopped in the top's first ECO round, whose hold repair ran out of buffers on the lane inputs; from commit e61cc33 that round leaves them to the second round (top flow run 21). On make signoff run 12's databases the check passes again, hold within 1.4 ps in both modes at SS and FF
    * - R32
      - moderate
      - The hand-off SDC files source the sign-off command's Tcl file by an absolute path of the build machine and pick their reference registers at run time, so chip integration cannot read them.
@@ -211,10 +211,10 @@ The plan of Tartan-TRG was reviewed against the requirements by working concrete
      - ``scan_en`` reaches the top's last scan enable through a chain of about 80 buffers at 7.7 ns at SS and the last flip-flop of tile 7 at 8.9 ns, and neither mode times ``scan_en``, ``test_mode`` or the divider's release.
      - Placement repair had peeled the 5,721 loads off one buffer after another. The clock stage now rebuilds both nets as trees from their north ports (a trunk down the spine with a branch to each tile and sliced leaves for the top's own loads), kept from later repairs. The specification requires every scan enable, clock mux select and divider input to settle within 5.0 ns at SS, one shift phase period, and the entry and leave waits are 5 ns.
      - ``make check-settling`` at SS and FF, ``check-faults-settling``, top flow run 20
-     - passes in top flow run 20: settling at SS 0.967 ns to the top's last scan enable and 2.168 ns inside tile 7 (was 7.679 and 8.909 ns), ``test_mode`` 0.633 ns to the clock muxes and 0.388 ns to the divider; sign-off's slack, electrical, clocks and corners checks passed on its databases (func setup +22.8 ps at SS, func hold +6.4 ps and shift hold +5.2 ps at FF). A full make signoff with the trees is planned
+     - passes in top flow run 20: settling at SS 0.967 ns to the top's last scan enable and 2.168 ns inside tile 7 (was 7.679 and 8.909 ns), ``test_mode`` 0.633 ns to the clock muxes and 0.388 ns to the divider; sign-off's slack, electrical, clocks and corners checks passed on its databases (func setup +22.8 ps at SS, func hold +6.4 ps and shift hold +5.2 ps at FF). Passes on make signoff run 12's databases, the first built with the trees from synthesis: 0.996 ns at SS to the top's last scan enable and 2.198 ns inside tile 7, ``test_mode`` 0.651 ns to the clock muxes and 0.410 ns to the divider (0.783, 1.536, 0.489 and 0.304 ns at FF); the check's bad input fails
    * - R34
      - moderate
      - The integration notes do not say how a capture cycle runs with staggered phases, which paths cross between phases or how pattern generation must treat them, and no session times the capture state.
      - The integration notes, section Capture cycle, give the procedure (four ``test_clk`` edges with ``scan_en`` low, phases rising once each in the order 0 to 3) and require ordered capture clocks. A capture SDC of the project's own times every class of phase crossing flat. The two locked modes are unchanged.
      - ``make check-capture`` at SS and FF, ``check-faults-capture``
-     - passes on make signoff run 10's databases: every class met, except three listed for masking: the configuration into tiles 2 and 3 (181 endpoints, setup -584.3 ps at SS), the configuration into tiles 0 and 1 (12 endpoints, hold -21.8 ps at FF) and the two synchroniser first stages (taken as unknown after every capture)
+     - passes on make signoff run 12's databases: every class met, except two listed for masking: the configuration into tiles 2 and 3 (193 endpoints, setup -639.2 ps at SS) and all three synchroniser first stages (hold up to -40.5 ps at SS and -48.5 ps at FF, taken as unknown after every capture). On make signoff run 10's databases 181 configuration endpoints and two first stages missed, and the configuration into tiles 0 and 1 missed hold at FF on 12 endpoints (-21.8 ps), where it now meets (+12.5 ps); the check's listing follows the integration notes, which list run 12's endpoints, and it holds setup and hold apart. ``check-faults-capture`` fails on its bad input

@@ -396,15 +396,36 @@ A tester cannot pulse one phase alone or change the order, because the divider i
 
 While ``scan_en`` is 0 the functional paths between registers are live, including those that cross from one phase to another. A path from the top (phase 0) into a tile of phase p is launched by phase 0 and captured p ``test_clk`` periods later by phase p in the same capture, so the tile takes the value that the top has just captured. Its hold is counted against phase p's last edge of the load, 4 - p periods before the launch. A path from a tile of phase p into the top is launched p periods after phase 0 has captured, so the top takes the loaded value, with p periods of hold margin. Its setup is counted to the next phase 0 edge, 4 - p periods after the launch. That edge is the unload's first shift edge after a single capture, and a capture edge when two captures follow each other. No path crosses between phases 1, 2 and 3, and the paths between the top and tiles 0 and 1 stay within phase 0.
 
-Pattern generation must therefore model the four phases as four capture clocks that pulse once each in one capture, in the order 0, 1, 2, 3, and never as simultaneous clocks. With that order every class below is met at 800 MHz except three, which must be masked:
+Pattern generation must therefore model the four phases as four capture clocks that pulse once each in one capture, in the order 0, 1, 2, 3, and never as simultaneous clocks. With that order every class below is met at 800 MHz except two, which must be masked:
 
-* Configuration into tiles 2 and 3. The configuration reaches a tile through a route bounded to 2,709 ps in func mode, where it is static, and in a capture phase 1 follows phase 0 by only 1.25 ns. At SS 181 endpoints miss setup (94 in tile 2 and 87 in tile 3: 128 ``sts_mean`` registers from ``cfg_gain``, and 53 ``match3``, ``first3`` and ``found3`` registers from ``cfg_marker``), by up to 584.3 ps (``cfg_gain[15]_reg`` to ``u_tile3/sts_mean[15]_reg``). None misses at FF. Both edges come from ``test_clk``, so each ps added to the ``test_clk`` period in step 3 adds one to these slacks, and a period of 1.9 ns or more would meet them (derived from the session, not timed).
-* Configuration into tiles 0 and 1. Within phase 0, 12 endpoints miss hold at FF by up to 21.8 ps (ten ``sts_mean`` registers of tile 0 from ``cfg_nominal``, ``terms[2].u_term.armed4_reg`` of tile 0 and ``terms[2].u_term.hit5_reg`` of tile 1), because the route is bounded without a hold check in func mode. None misses at SS.
-* Synchroniser first stages. The first stages of the merge enable and status request synchronisers miss hold by 63.3 ps at SS and 72.8 ps at FF, since in test mode the APB register that feeds each runs on phase 0 like the stage but is clocked up to about 190 ps earlier (193 ps for the status request at SS). The first stages are not scan flip-flops, so pattern generation must take their state as unknown after every capture, and the second stages then capture an unknown value.
+* Configuration into tiles 2 and 3. The configuration reaches a tile through a route bounded to 2,709 ps in func mode, where it is static, and in a capture phase 1 follows phase 0 by only 1.25 ns. At SS 193 endpoints miss setup (82 in tile 2 and 111 in tile 3: 128 ``sts_mean`` registers from ``cfg_gain``, and 65 ``match3``, ``first3`` and ``found3`` registers from ``cfg_marker``), by up to 639.2 ps (``cfg_gain[15]_reg`` to ``u_tile3/sts_mean[15]_reg``). None misses at FF, where the same path has +17.3 ps. Both edges come from ``test_clk``, so each ps added to the ``test_clk`` period in step 3 adds one to these slacks, and a period of 1.9 ns or more would meet them (derived from the session, not timed).
+* Synchroniser first stages. The first stages of the three synchronisers that phase 0 clocks in test mode miss hold at both corners, as the table below gives. In test mode the register that feeds each runs on phase 0 like the stage but is clocked earlier: the acknowledge register 148.7 ps before its first stage at SS, and the merge enable register 127.0 ps before its first stage at FF. The first stages are not scan flip-flops, so pattern generation must take their state as unknown after every capture, and the second stages then capture an unknown value.
 
-A configuration register changes in a capture only when its byte gate opens, on a write or the configuration reset, so the two configuration classes can be left unmasked in a pattern whose capture writes no configuration byte of lanes 0 to 3 and asserts no configuration reset. Their other paths meet: from the top's other phase 0 registers (the restart registers) 128 of the 181 endpoints of tiles 2 and 3 have at least +402.3 ps of setup at SS, and every one of the 12 endpoints of tiles 0 and 1 has at least +53.8 ps of hold at FF from any other register. These two figures were read in separate sta sessions on the same databases and SDC, outside the check. ``make check-capture`` writes the endpoints of each class that miss at each corner to ``build/checks/capture/CORNER/CLASS_{setup,hold}_under.txt``, and the mask is the union of both corners.
+.. list-table::
+   :header-rows: 1
 
-The figures below are from ``make check-capture`` on make signoff run 10's databases (``build/signoff/{trg_tile,trg_top}/layout/final.v`` and ``parasitics/{SS,FF}.spef``), one sta session a corner (``scripts/checks/capture_timing.tcl``) that reads both levels flat, each tile from its own netlist and parasitics, with ``constraints/trg_top.capture.sdc``. That SDC is the shift SDC with ``scan_en`` at 0. It times the lane inputs against their tile's phase, and the configuration and the first stages of the merge enable and status synchronisers against the phases, where the shift SDC bounds them as in func mode. Each endpoint is counted once, with its worst path, and goes with the configuration when that path starts at a configuration register, so the counts of a pair of classes differ slightly between corners. The check fails when a class marked met has an endpoint under 0 at either corner, or when a masked class has more endpoints under 0 at a corner than are listed above.
+   * - first stage
+     - fed by
+     - hold at SS (ps)
+     - hold at FF (ps)
+   * - status request, ``u_status.u_request_sync.u_meta``
+     - ``u_status.request_reg``
+     - -18.1
+     - -38.4
+   * - status acknowledge, ``u_status.u_acknowledge_sync.u_meta``
+     - ``u_status.acknowledge_reg``
+     - -40.5
+     - -16.9
+   * - merge enable, ``u_merge_sync.u_meta``
+     - ``merge_enable_reg``
+     - -29.2
+     - -48.5
+
+The configuration into tiles 0 and 1 is met, with +56.4 ps of hold at SS and +12.5 ps at FF. Its route is bounded without a hold check in func mode, so no stage of the flow holds that margin, and the check fails if a layout misses it.
+
+A configuration register changes in a capture only when its byte gate opens, on a write or the configuration reset, so the configuration into tiles 2 and 3 can be left unmasked in a pattern whose capture writes no configuration byte of lanes 2 and 3 and asserts no configuration reset. Its endpoints' other paths meet: each of the 193 has at least +378.9 ps of setup at SS from the registers other than the configuration (128 of them from the restart registers, the others from registers of their own tile). That figure was read in a separate sta session on the same databases and SDC, outside the check. ``make check-capture`` writes the endpoints of each class that miss at each corner to ``build/checks/capture/CORNER/CLASS_{setup,hold}_under.txt``, and the mask is the union of both corners.
+
+The figures in this section are from ``scripts/checks/capture_timing.tcl`` on make signoff run 12's databases, one sta session a corner that reads both levels flat, each tile from its own netlist and parasitics, with ``constraints/trg_top.capture.sdc``. The tile is read from its sign-off netlist and parasitics (``build/signoff/trg_tile/layout/final.v`` and ``parasitics/{SS,FF}.spef``), and the top from the same files of the sign-off command's extraction of its final database (``signoff run signoff/trg_top.toml --only parasitics``), run before the top's whole sign-off. That SDC is the shift SDC with ``scan_en`` at 0. It times the lane inputs against their tile's phase, and the configuration and the first stages of the merge enable and status synchronisers against the phases, where the shift SDC bounds them as in func mode. Each endpoint is counted once, with its worst path, and goes with the configuration when that path starts at a configuration register, so the counts of a pair of classes differ slightly between corners. The check fails when a class marked met has an endpoint under 0 at either corner, or when a masked class has more endpoints under 0 in setup, or more in hold, at a corner than are listed above (setup: 193 at SS and none at FF into tiles 2 and 3, none in the first stages; hold: the three first stages at each corner, none into tiles 2 and 3).
 
 .. list-table::
    :header-rows: 1
@@ -417,112 +438,112 @@ The figures below are from ``make check-capture`` on make signoff run 10's datab
      - hold at FF (ps)
      - treatment
    * - phase 0: top, tiles 0 and 1
-     - 25,300
-     - +302.1
-     - +26.9
-     - +516.8
-     - +3.0
+     - 25,313
+     - +356.7
+     - +17.2
+     - +564.0
+     - +8.1
      - met
    * - phases 1, 2 and 3 each: tiles 2 and 3, 4 and 5, 6 and 7
      - 14,768 each
-     - +2,105.8, +1,855.7, +1,596.9
+     - +2,110.2, +1,871.0, +1,579.2
      - +33.4 each
-     - +2,389.4, +2,179.9, +1,989.6
-     - +10.3, +9.8, +10.3
+     - +2,386.4, +2,194.0, +1,990.4
+     - +10.3 each
      - met
    * - top to tiles 2 and 3 (0, 1)
-     - 504
-     - +333.0
-     - +3,857.6
-     - +660.0
-     - +3,785.5
+     - 492
+     - +309.0
+     - +3,859.0
+     - +662.0
+     - +3,786.3
      - met
    * - top to tiles 4 and 5 (0, 2)
-     - 578
-     - +1,504.7
-     - +2,653.6
-     - +1,877.0
-     - +2,548.4
+     - 516
+     - +1,570.9
+     - +2,595.0
+     - +1,898.8
+     - +2,525.2
      - met
    * - top to tiles 6 and 7 (0, 3)
-     - 542
-     - +2,718.7
-     - +1,417.4
-     - +3,135.2
-     - +1,301.5
+     - 528
+     - +2,770.4
+     - +1,392.6
+     - +3,143.9
+     - +1,290.0
      - met
    * - configuration into tiles 0 and 1 (0, 0)
-     - 491
-     - +3,245.3
-     - +1.8
-     - +3,870.9
-     - -21.8 (12 endpoints)
-     - masked
+     - 478
+     - +3,210.1
+     - +56.4
+     - +3,849.8
+     - +12.5
+     - met
    * - configuration into tiles 2 and 3 (0, 1)
-     - 556
-     - -584.3 (181 endpoints)
-     - +3,735.0
-     - +56.2
-     - +3,718.8
+     - 568
+     - -639.2 (193 endpoints)
+     - +3,761.3
+     - +17.3
+     - +3,731.5
      - masked
    * - configuration into tiles 4 and 5 (0, 2)
-     - 482
-     - +691.0
-     - +2,484.5
-     - +1,355.9
-     - +2,454.7
+     - 544
+     - +706.5
+     - +2,514.9
+     - +1,363.7
+     - +2,479.1
      - met
    * - configuration into tiles 6 and 7 (0, 3)
-     - 518
-     - +1,929.0
-     - +1,251.6
-     - +2,589.3
-     - +1,194.3
+     - 532
+     - +1,936.3
+     - +1,241.9
+     - +2,583.2
+     - +1,204.6
      - met
    * - tiles 2 and 3 to the top (1, 0)
      - 146
-     - +2,773.2
-     - +1,237.2
-     - +3,153.0
-     - +1,216.9
+     - +2,770.6
+     - +1,255.8
+     - +3,148.0
+     - +1,229.1
      - met
    * - tiles 4 and 5 to the top (2, 0)
      - 146
-     - +1,534.4
-     - +2,458.2
-     - +1,889.9
-     - +2,465.2
+     - +1,519.5
+     - +2,479.6
+     - +1,888.4
+     - +2,469.3
      - met
    * - tiles 6 and 7 to the top (3, 0)
      - 146
-     - +266.7
-     - +3,823.9
-     - +542.6
-     - +3,804.2
+     - +249.4
+     - +3,839.1
+     - +554.3
+     - +3,797.4
      - met
    * - synchroniser first stages (0, 0)
      - 3
-     - +4,637.5
-     - -63.3 (2 endpoints)
-     - +4,707.2
-     - -72.8 (2 endpoints)
+     - +4,649.2
+     - -40.5 (3 endpoints)
+     - +4,739.4
+     - -48.5 (3 endpoints)
      - masked, state unknown
    * - registers held on ``smp_clk``, bounded to 903 ps
      - 312
-     - +40.1
-     - +80.0
-     - +437.7
-     - +36.1
+     - +22.7
+     - +79.0
+     - +438.0
+     - +34.5
      - met
    * - ``test_clk`` divider
      - 4
-     - +1,041.0
-     - +48.2
-     - +1,121.6
-     - +24.2
+     - +1,046.7
+     - +41.8
+     - +1,124.9
+     - +21.4
      - met
 
-The least margin among the met classes is the hold of the phase 0 lane inputs at FF, +3.0 ps (``lane0_data[47]`` to ``u_tile0/sample0[47]_reg``), against the 0 ns that the SDC allows the tester after the phase 0 reference, and the setup from tiles 6 and 7 into the top at SS, +266.7 ps (``u_tile7/sts_threshold[22]_reg`` to ``status_data[88]_reg``), which has one ``test_clk`` period from phase 3 to the next phase 0 edge.
+The least margin among the met classes is the hold within phase 0 at FF, +8.1 ps (``lane[1].u_capture.hit[2]_reg`` to ``lane[1].u_capture.a_last[1]_reg``). The setup from tiles 6 and 7 into the top at SS, which has one ``test_clk`` period from phase 3 to the next phase 0 edge, has +249.4 ps (``u_tile6/terms[2].u_term.evt_hit_reg`` to ``lane[6].u_capture.a_last[6]_reg``).
 
 Scan timing
 -----------

@@ -154,7 +154,8 @@ if {[llength $blocked]} {
 # integration, section Capture cycle: a met class must meet setup and hold
 # at this corner, and a masked one is reported with the endpoints that
 # pattern generation must mask. A masked class fails when more of its
-# endpoints miss than the notes list for masking at that corner.
+# endpoints miss setup, or more miss hold, than the notes list for masking
+# at that corner.
 set first_stages {u_status.u_request_sync.u_meta/D u_status.u_acknowledge_sync.u_meta/D u_merge_sync.u_meta/D}
 foreach pin $first_stages {
     if {![llength [get_pins -quiet $pin]]} {
@@ -167,7 +168,7 @@ if {![llength [get_cells -quiet cfg_*_reg]]} {
 set classes {
     phase0           {{shift_clk0 shift_clk0}} other  met  "phase 0: top, tiles 0 and 1"
     first_stages     {{shift_clk0 shift_clk0}} first  mask "phase 0 into the synchroniser first stages"
-    config_to_phase0 {{shift_clk0 shift_clk0}} config mask "configuration into tiles 0 and 1"
+    config_to_phase0 {{shift_clk0 shift_clk0}} config met  "configuration into tiles 0 and 1"
     phase1           {{shift_clk1 shift_clk1}} all    met  "phase 1: tiles 2 and 3"
     phase2           {{shift_clk2 shift_clk2}} all    met  "phase 2: tiles 4 and 5"
     phase3           {{shift_clk3 shift_clk3}} all    met  "phase 3: tiles 6 and 7"
@@ -184,9 +185,8 @@ set classes {
     divider          {{test_clk test_clk}}     all    met  "test_clk divider"
 }
 set mask_limits {
-    first_stages     {SS 2 FF 2}
-    config_to_phase0 {SS 0 FF 12}
-    config_to_phase1 {SS 181 FF 0}
+    first_stages     {SS {setup 0 hold 3} FF {setup 0 hold 3}}
+    config_to_phase1 {SS {setup 193 hold 0} FF {setup 0 hold 0}}
 }
 
 # one path an endpoint, each with its part
@@ -291,9 +291,12 @@ foreach {name pairs part verdict title} $classes {
     } else {
         set limit [dict get $mask_limits $name $corner]
         set judged "listed for masking"
-        if {$missed > $limit} {
-            set judged "$missed endpoints to mask, $limit listed"
-            lappend failed $name
+        foreach kind {setup hold} {
+            if {$misses($name,$kind) > [dict get $limit $kind]} {
+                set judged [format "%d setup and %d hold endpoints to mask, %d and %d listed" \
+                    $misses($name,setup) $misses($name,hold) [dict get $limit setup] [dict get $limit hold]]
+                lappend failed $name
+            }
         }
     }
     puts "capture_timing: $corner $name ($title): [join $figures {; }]: $judged"

@@ -91,6 +91,7 @@ Weaknesses found and not yet addressed:
 - The top model check's flat session credits OpenSTA's clock reconvergence pessimism of the shift phases' generated source path to port paths that share no clock path with it. From commit b48b3c4 its shift output classes are judged without the credit; its input classes keep it, and whether the model's input checks (from `write_timing_model`) carry the same credit, which a chip session would then read as up to about 20 ps of optimistic hold at SS on the scan inputs, was not measured.
 - In make signoff run 11 the routed clock trunk reached the tiles' clock pins 90 to 160 ps before the first ECO round's target at SS (370.7 to 432.1 ps against 534.2 ps), and the round's balance added 41 buffers; the cause was not traced.
 - The flow's func sessions time `scan_en` as an ordinary input for hold, and its kept tree cannot take hold buffers: the first ECO round leaves scan enables at down to -18.5 ps of hold at FF in its own session (run 11's retry). Neither sign-off mode times `scan_en`.
+- In a capture (Tartan-TRG integration, section Capture cycle) all three synchroniser first stages miss hold, by up to 40.5 ps at SS and 48.5 ps at FF, and 193 configuration endpoints of tiles 2 and 3 miss setup at SS, by up to 639.2 ps, on make signoff run 12's databases; on run 10's two first stages and 181 endpoints missed. Both are listed for masking in the integration notes, whose listing `make check-capture` holds, so a new layout whose misses differ fails the check until its endpoints are read and listed. At FF the same configuration paths meet setup by only 17.3 ps.
 - `make signoff` ran the project's checks beside the top's sign-off from commit d86145e, and in run 4 the kernel killed the sign-off for memory; from commit 3d3ff4c the checks follow the sign-off again.
 
 ## Release 1.2 (in progress)
@@ -101,10 +102,10 @@ Release 1.2 is not yet released: no `make signoff` has run to its closing line w
 |---|---|---|---|
 | LEF abstract of the top, `trg_top.lef` (6,539 pins on their edges and layers, M1 to M8 blocked with the pins cut free, M9 straps as VDD and VSS) | `make views`, flow/trg_top/top_abstract.tcl | read back and compared with the DEF in its session | built on make signoff run 10's databases |
 | Liberty models of the top, `trg_top_{SS,TT,FF}.lib`, one session a corner from both levels' netlists and parasitics, early and late arcs, both modes in one model | `make views`, flow/trg_top/top_model.tcl | `make check-top-model`, `check-faults-top-model` (tolerance 16 ps, specification, section Timing model of the top) | func SS and FF and shift FF pass; shift SS fails on six output hold classes, the model 16.8 to 21.8 ps pessimistic (make signoff run 10's databases); listed |
-| tile models with early and late clock-to-output arcs; the 0.87 early derate of the second ECO round removed | flow/lib/model_config.tcl, flow/lib/views.tcl | `make check-tile-model` (2 ps), `check-faults-tile-model` | within 1.4 ps in both modes at SS and FF (tile model hold 1) |
+| tile models with early and late clock-to-output arcs; the 0.87 early derate of the second ECO round removed | flow/lib/model_config.tcl, flow/lib/views.tcl | `make check-tile-model` (2 ps), `check-faults-tile-model` | within 1.4 ps in both modes at SS and FF (tile model hold 1, and again on make signoff run 12's databases) |
 | self-contained hand-off SDC files, one a level, mode and corner, every reference register resolved to its pin | `make views`, flow/lib/handoff_sdc.tcl | `make check-handoff-sdc` (0.1 ps), `check-faults-handoff-sdc` | all 12 within 0.05 ps of sign-off (make signoff run 10's databases) |
-| `scan_en` and `test_mode` as buffered trees, settling within 5.0 ns at SS | flow/trg_top/test_nets.tcl in the clock stage | `make check-settling`, `check-faults-settling` | 0.97 ns at SS to the top's last scan enable, 2.17 ns inside tile 7 (top flow run 20) |
-| capture cycle: four `test_clk` edges with `scan_en` low, phases in order 0 to 3, cross-phase classes met or listed for masking | Tartan-TRG integration, section Capture cycle; constraints/trg_top.capture.sdc | `make check-capture`, `check-faults-capture` | every class met or listed (make signoff run 10's databases) |
+| `scan_en` and `test_mode` as buffered trees, settling within 5.0 ns at SS | flow/trg_top/test_nets.tcl in the clock stage | `make check-settling`, `check-faults-settling` | 0.97 ns at SS to the top's last scan enable, 2.17 ns inside tile 7 (top flow run 20); 1.00 ns and 2.20 ns at SS, 0.78 ns and 1.54 ns at FF, on make signoff run 12's databases |
+| capture cycle: four `test_clk` edges with `scan_en` low, phases in order 0 to 3, cross-phase classes met or listed for masking | Tartan-TRG integration, section Capture cycle; constraints/trg_top.capture.sdc | `make check-capture`, `check-faults-capture` | every class met or listed on make signoff run 12's databases: the three synchroniser first stages (hold, up to -40.5 ps at SS and -48.5 ps at FF) and 193 configuration endpoints of tiles 2 and 3 (setup at SS, up to -639.2 ps) listed for masking |
 
 make signoff run 11 (commit 68eb020) built the tile with these changes: SIGNOFF PASS under `--record` (27 checks, its figures unchanged) and under `--release` (28 checks). It stopped in the top's first ECO round (runs/make_signoff_11.rst); the round is changed, and top flow run 21 ran the top from it to GDS and every view with the lane inputs' hold repaired in the second round (+2.0 ps before, +4.2 ps after); its sign-off was not run.
 
@@ -224,7 +225,7 @@ It unpacks the kit's libraries, then runs four tracks side by side: `signoff run
 | `check-handoff-sdc` | each hand-off SDC read alone on the views, its worst slacks by class, clock and endpoint against sign-off and the working SDC within 0.1 ps (`scripts/checks/handoff_sdc.tcl`) |
 | `check-settling` | latest arrival from `scan_en` and `test_mode` at every scan enable, clock mux select and divider input, flat at SS and FF, against 5.0 ns (`scripts/checks/settling.tcl`) |
 | `check-capture` | the capture state (`test_mode` 1, `scan_en` 0, four phases) flat at SS and FF, setup and hold of each class of phase crossing, met or listed for masking (`scripts/checks/capture_timing.tcl`, `constraints/trg_top.capture.sdc`) |
-| `check-faults` | runs each own check on its bad input, and fails if one passes |
+| `check-faults` | runs each own check on its bad input, and fails if one passes; each prints `CHECK: failed on its bad input, as it must`, with the bad input's own last lines indented under `bad input:` |
 | `integration-figures` | the measured figures of Tartan-TRG integration (clock insertion, scan timing, the static nets' settling) from both levels' final databases, one OpenROAD session a corner and mode (`scripts/integration_figures.tcl`); the port slacks come from `scripts/integration_slacks.py` on the top's sign-off folder |
 | `ir-pictures` | the IR pictures in doc/images from the maps of `check-ir-tile` and `check-ir-top`, with each rail's worst point (`scripts/ir_pictures.py`) |
 | `signoff` | everything from a clean checkout: both levels to GDS and hand-off views, `signoff run` on each level (the tile's beside the top's flow), the four-state run and its `--fault` form beside the tile's sign-off, then `checks` and `check-faults` four at a time (SIGNOFF_CHECK_JOBS) after the top's sign-off |
