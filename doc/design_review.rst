@@ -193,7 +193,7 @@ The plan of Tartan-TRG was reviewed against the requirements by working concrete
      - The top is placed in the ASIC as one macro but has no LEF abstract and no Liberty model, so the chip's place-and-route cannot place it and chip timing needs a flat run of nine netlists.
      - ``make views`` writes ``trg_top.lef`` from the final database (edge pins on their layers, M1 to M8 blocked with each pin cut free by the layer's spacing, the M9 straps as VDD and VSS) and ``trg_top_{SS,TT,FF}.lib``, one OpenSTA session a corner from both levels' netlists and parasitics, with the shift phases also defined on ``test_clk`` so that one model a corner carries both modes. The models carry early and late clock-to-output arcs as the tile's do (R31).
      - ``make check-top-model``, which compares every port class with flat timing under one set of port constraints, and ``check-faults-top-model``
-     - open: on make signoff run 10's databases the check passes func mode at SS and FF and shift mode at FF, and fails shift mode at SS on six output hold classes, where the model reads hold 16.8 to 21.8 ps worse than flat timing (pessimistic). The cause is the check's flat half, which credits OpenSTA's clock reconvergence pessimism of the divider's generated source path to port paths that share no clock path with it; from commit b48b3c4 the shift output classes are judged without that credit, not yet run on a database of the design. ``check-faults-top-model`` fails on its bad input
+     - passes on make signoff run 12's databases: every class within 16 ps in func and shift mode at SS and FF, the largest difference 15.4 ps (pessimistic, the hold of phase 1's scan inputs at SS), with the shift output classes judged without OpenSTA's reconvergence credit on the divider's generated source path, which no port path shares. ``check-faults-top-model`` fails on its bad input
    * - R31
      - serious
      - The tile's timing model carries each clock-to-output arc at the tile's latest path, so the top reads hold from a tile output late: 202.6 ps against 185.5 ps at FF for ``sts_mean[42]``. The second ECO round's 0.87 early derate on the tiles' arcs was a margin taken from that one path.

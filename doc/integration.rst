@@ -804,29 +804,29 @@ Model check
 .. list-table::
    :header-rows: 1
 
-   * - reference (ps)
+   * - reference (ps), make signoff run 12
      - SS
      - FF
    * - ``smp_clk`` (lane inputs, event word, ``scan_out`` in func mode)
-     - 692.9 (``u_tile6/symbol2[98]_reg``)
-     - 444.2 (``u_tile6/sample1[433]_reg``)
+     - 689.1 (``u_tile1/sample0[691]_reg``)
+     - 438.5 (``u_tile3/terms[0].u_term.window4[141]_reg``)
    * - ``apb_pclk`` (APB ports in func mode)
-     - 558.7 (``cfg_term_mask[971]_reg``)
-     - 361.8 (``cfg_term_offset[261]_reg``)
+     - 562.6 (``cfg_frame_length[0]_reg``)
+     - 362.5 (``cfg_term_mask[1087]_reg``)
    * - phase 0 (event word, APB ports, top's scan ports and tiles 0 and 1 in shift mode)
-     - 1,125.7 (``u_tile1/sample0[366]_reg``)
-     - 740.9 (``u_tile1/sample1[526]_reg``)
+     - 1,053.7 (``u_tile0/u_loop.u_total1.partial2[48]_reg``)
+     - 680.2 (``u_tile0/u_loop.level_sum5[34]_reg``)
    * - phase 1, tiles 2 and 3
-     - 1,116.8 (``u_tile2/sample1[408]_reg``)
-     - 731.3 (``u_tile3/sample1[731]_reg``)
+     - 1,057.5 (``u_tile2/u_marker.window3[36]_reg``)
+     - 685.9 (``u_tile2/sample1[417]_reg``)
    * - phase 2, tiles 4 and 5
-     - 1,108.0 (``u_tile5/symbol2[43]_reg``)
-     - 735.6 (``u_tile5/symbol2[29]_reg``)
+     - 1,054.3 (``u_tile4/u_slicer.part[2].copy[2]_reg``)
+     - 683.2 (``u_tile4/sample0[430]_reg``)
    * - phase 3, tiles 6 and 7
-     - 1,121.5 (``u_tile7/sample0[655]_reg``)
-     - 755.3 (``u_tile6/sample1[522]_reg``)
+     - 1,091.7 (``u_tile7/sample0[199]_reg``)
+     - 705.4 (``u_tile6/u_loop.u_total0.partial2[12]_reg``)
 
-Each input delay is the budget plus the reference arrival, and each output delay the budget less it (lane inputs 400 ps and 0 ps, event word 450 ps and 0 ps, APB ports 5.5 ns and 0 ns in func mode, every port 2.0 ns and 0 ns in shift mode). In the flat session the netlist adds a phase's insertion up to the divider's buffer to every port delay against it, so the shift delays are marked as including their source and network latency. The tolerance is given in Tartan-TRG specification, section Timing model of the top. The figures below are the worst slack of each class in ps, flat timing / model, on make signoff run 10's databases. The flat figures come from the check's flat sessions before the model was rewritten (neither those sessions nor their inputs changed since), and the model figures from the check's model sessions on the models rebuilt at FF and SS with early and late arcs.
+Each input delay is the budget plus the reference arrival, and each output delay the budget less it (lane inputs 400 ps and 0 ps, event word 450 ps and 0 ps, APB ports 5.5 ns and 0 ns in func mode, every port 2.0 ns and 0 ns in shift mode). In the flat session the netlist adds a phase's insertion up to the divider's buffer to every port delay against it, so the shift delays are marked as including their source and network latency. The tolerance is given in Tartan-TRG specification, section Timing model of the top. The figures below are the worst slack of each class in ps, flat timing / model, from the check's sessions on make signoff run 12's databases: the models that its ``make views`` wrote, the tile's sign-off netlist and parasitics, and the top's netlist and parasitics from the sign-off command's extraction of its final database (``signoff run signoff/trg_top.toml --only parasitics``, run alone).
 
 .. list-table::
    :header-rows: 1
@@ -837,30 +837,30 @@ Each input delay is the budget plus the reference arrival, and each output delay
      - setup at FF
      - hold at FF
    * - lane inputs
-     - +128.9 / +126.9
-     - +125.0 / +129.0
-     - +297.5 / +299.9
-     - +61.1 / +59.5
+     - +119.6 / +117.5
+     - +125.5 / +128.9
+     - +297.9 / +300.7
+     - +61.9 / +59.8
    * - event word
-     - +41.3 / +39.4
-     - +110.3 / +115.2
-     - +231.1 / +228.2
-     - +50.2 / +53.7
+     - +264.0 / +260.5
+     - +40.8 / +46.6
+     - +342.2 / +338.8
+     - +11.6 / +15.8
    * - APB inputs
-     - +2,843.8 / +2,845.9
-     - +165.6 / +167.6
-     - +3,339.8 / +3,340.5
-     - +101.4 / +102.2
+     - +2,886.6 / +2,889.7
+     - +176.9 / +178.1
+     - +3,381.8 / +3,382.9
+     - +104.4 / +105.1
    * - APB outputs
-     - +4,005.1 / +4,005.4
-     - +83.8 / +83.9
-     - +4,119.1 / +4,119.7
-     - +21.5 / +21.0
+     - +3,919.8 / +3,920.2
+     - +155.3 / +155.7
+     - +4,069.0 / +4,069.4
+     - +70.8 / +70.7
    * - ``scan_out``
      - not timed
-     - +146.4 / +147.0
+     - +77.9 / +78.4
      - not timed
-     - +69.2 / +69.3
+     - +41.5 / +41.5
 
 .. list-table::
    :header-rows: 1
@@ -871,64 +871,64 @@ Each input delay is the budget plus the reference arrival, and each output delay
      - setup at FF
      - hold at FF
    * - event word
-     - +2,432.6 / +2,425.3
-     - +154.4 / +137.6 (miss)
-     - +2,631.8 / +2,625.4
-     - +78.6 / +72.0
+     - +2,625.1 / +2,622.3
+     - +89.1 / +94.4
+     - +2,727.4 / +2,724.1
+     - +42.7 / +46.9
    * - APB inputs
-     - +1,471.4 / +1,459.3
-     - +197.8 / +187.7
-     - +1,973.3 / +1,968.5
-     - +121.0 / +113.8
+     - +1,542.9 / +1,532.1
+     - +180.3 / +170.1
+     - +2,034.1 / +2,031.3
+     - +106.1 / +97.9
    * - APB outputs
-     - +2,687.3 / +2,679.3
-     - +61.5 / +43.5 (miss)
-     - +2,788.6 / +2,782.7
-     - +5.1 / -2.4
+     - +2,560.2 / +2,557.7
+     - +148.6 / +152.6
+     - +2,714.2 / +2,711.1
+     - +66.7 / +70.3
    * - ``scan_in``, phase 0
-     - +2,147.4 / +2,133.0
-     - +145.4 / +133.4
-     - +2,274.3 / +2,269.0
-     - +75.7 / +69.8
+     - +2,092.2 / +2,078.9
+     - +100.7 / +89.9
+     - +2,238.3 / +2,235.0
+     - +69.6 / +61.3
    * - ``scan_out``, phase 0
-     - +1,938.1 / +1,929.9
-     - +191.2 / +173.3 (miss)
-     - +2,124.7 / +2,118.4
-     - +103.9 / +96.5
+     - +1,967.4 / +1,964.7
+     - +151.9 / +155.6
+     - +2,164.4 / +2,161.1
+     - +80.9 / +84.3
    * - ``scan_in``, phase 1
-     - +2,217.7 / +2,205.0
-     - +387.6 / +374.3
-     - +2,459.2 / +2,454.0
-     - +232.3 / +223.4
+     - +2,220.4 / +2,205.3
+     - +381.7 / +366.3
+     - +2,455.3 / +2,451.5
+     - +230.4 / +219.8
    * - ``scan_out``, phase 1
-     - +2,242.8 / +2,237.8
-     - +334.8 / +313.0 (miss)
-     - +2,461.2 / +2,459.3
-     - +201.6 / +190.6
+     - +2,220.6 / +2,222.8
+     - +329.7 / +330.8
+     - +2,442.5 / +2,445.1
+     - +196.8 / +197.0
    * - ``scan_in``, phase 2
-     - +1,979.4 / +1,965.2
-     - +601.1 / +590.0
-     - +2,260.4 / +2,255.1
-     - +369.6 / +361.7
+     - +1,992.8 / +1,981.3
+     - +618.7 / +606.3
+     - +2,272.0 / +2,268.9
+     - +379.0 / +369.0
    * - ``scan_out``, phase 2
-     - +1,988.9 / +1,986.4
-     - +644.2 / +624.3 (miss)
-     - +2,267.4 / +2,266.9
-     - +395.7 / +385.4
+     - +1,970.4 / +1,969.4
+     - +576.4 / +577.9
+     - +2,256.8 / +2,255.4
+     - +344.8 / +345.5
    * - ``scan_in``, phase 3
-     - +1,733.5 / +1,724.5
-     - +820.2 / +810.5
-     - +2,091.2 / +2,088.0
-     - +491.2 / +483.9
+     - +1,717.6 / +1,707.2
+     - +829.9 / +817.8
+     - +2,080.1 / +2,077.9
+     - +500.0 / +491.1
    * - ``scan_out``, phase 3
-     - +1,668.0 / +1,664.4
-     - +814.6 / +795.6 (miss)
-     - +2,026.4 / +2,024.4
-     - +493.8 / +484.0
+     - +1,717.7 / +1,718.9
+     - +787.9 / +789.2
+     - +2,090.6 / +2,091.0
+     - +496.2 / +496.6
 
-Every class agrees with flat timing within the tolerance in func mode at SS and FF and in shift mode at FF. The model's outputs now read within 5 ps of flat timing in func mode, and the largest optimistic difference is +4.9 ps (the event word's hold at SS). Before the rewrite the output arcs were the latest path, which put hold at every output class 19 to 55 ps high, and with the SDC's output load counted twice they read up to 39.0 ps pessimistic for setup at SS. Both are gone. The input classes are unchanged and read up to 14.4 ps pessimistic (the scan inputs' setup at SS), because ``write_timing_model`` takes the largest setup and hold requirement over the registers behind a pin.
+Every class agrees with flat timing within the tolerance in both modes at SS and FF. The output classes read within 5.8 ps of flat timing, the largest optimistic difference being the event word's hold at SS in func mode (+5.8 ps). The input classes read up to 15.4 ps pessimistic (the hold of phase 1's scan inputs at SS), 0.6 ps inside the tolerance, because ``write_timing_model`` takes the largest setup and hold requirement over the registers behind a pin and the check judges them with the credit below.
 
-In shift mode at SS the hold of every output class reads 16.8 to 21.8 ps pessimistic, outside the tolerance in 6 of 22 class checks (the event word, the APB outputs and ``scan_out`` of all four phases). These are listed misses, and the check fails on them. The model is early there, so it hides no hold failure, but at FF it reads the APB outputs' shift hold at -2.4 ps where flat timing gives +5.1 ps. The same classes read 6.6 to 11.0 ps pessimistic at FF. The cause is in the flat half of the check: its port delays are numbers that include the clock's latency, so no clock path is common to a port path's launch and capture, but OpenSTA still credits the clock reconvergence pessimism of a shift phase's generated source path through the divider to such a path. On a netlist of one divider flip-flop between two BUFx4 at SS the credit is 3.4 ps on an output's hold and on an input's hold. The model's ``test_clk`` arcs did not depend on the clock pin slew because OpenSTA keeps a generated clock's source latency from the first timing update when only the port's transition changes (on the same netlist, 103.1 ps at the phase buffer whether the transition was then set to 0 or 120 ps, and 129.4 ps with 120 ps set first); from commit 687e9e7 the model writer invalidates every arrival at each clock pin slew, which leaves the tile's models byte for byte the same (FF, make signoff run 11's tile) and has not yet been run on the top. The model's output arcs are measured arrivals and carry no credit. From commit b48b3c4 the flat session of shift mode judges its output classes without the credit and prints the figure with it; its input classes keep the credit, because the model's input checks come from ``write_timing_model``, whose treatment of it was not measured, and print the figure without it. The changed check has not yet run on a database of the design, so whether it closes the six misses is not known. The TT model was not rebuilt and is still the model with latest-path arcs only. ``check-faults-top-model`` now judges every class of the fast model, and its bad input fails on the lane inputs' setup (-1,153.5 ps against flat timing).
+In the flat session of shift mode every port delay is a number that includes its clock's latency, so no clock path is common to a port path's launch and capture, but OpenSTA still credits the clock reconvergence pessimism of a shift phase's generated source path through the divider to such a path (3.4 ps on an output's hold and on an input's hold, on a netlist of one divider flip-flop between two BUFx4 at SS). The model's output arcs are measured arrivals and carry no credit, so the flat session judges the output classes of shift mode without it and prints the figure with it (the event word's hold at SS: +89.1 ps without, +102.1 ps with). Its input classes keep the credit and print the figure without it. The model's scan input checks at SS lie within 2.2 ps of the figure without it (the hold of phase 1's scan inputs: +366.3 ps in the model, +366.5 ps flat without the credit, +381.7 ps with it), so the model carries no such credit there. The model writer invalidates every arrival at each clock pin slew, because OpenSTA keeps a generated clock's source latency from the first timing update when only the port's transition changes (on the same one-flop netlist, 103.1 ps at the phase buffer whether the transition was then set to 0 or 120 ps, and 129.4 ps with 120 ps set first). ``check-faults-top-model`` judges every class of the fast model, and its bad input fails on the lane inputs' setup (-1,146.9 ps against flat timing).
 
 Special cases
 =============

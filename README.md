@@ -74,7 +74,7 @@ The RTL was last changed in commit 0514cc9, after the freeze, for a review findi
 
 Closed: the specification, the interface, the integration notes and the design review table; the reference model and the self-checking testbench, with no surviving mutant; the RTL of both levels; the constraints of both levels in both modes; both levels from RTL to GDS and views, signed off; the top's slack in both modes at every corner, DRC, LVS, routing, static drop, clocks, crossings and electrical limits, with every port buffered; flat timing of both levels in all six sessions; the scan shift simulation of both final netlists, idle power, SLVT share, the IR maps of both levels and modes, the four-state run and every own check's bad input (make signoff run 9); hand-off views from `make views`; the integration notes' figures (make signoff run 9); CI.
 
-Open at the head of main: no `make signoff` has yet run to its closing line with the changes of Release 1.2 (in progress). make signoff run 11 (commit 68eb020, runs/make_signoff_11.rst) passed the tile's sign-off and release bars and stopped in the top's first ECO round, whose hold repair ran out of buffers on the lane inputs once the clock balance had delayed the tiles' clock pins; the round now leaves the lane inputs to the second round, which repairs them against sign-off's reference. `make check-top-model` fails in shift mode at SS on make signoff run 10's databases (see Release 1.2, in progress). signoff/pending is empty. The weaknesses below stay listed.
+Open at the head of main: no `make signoff` has yet run to its closing line with the changes of Release 1.2 (in progress). make signoff run 12 (commit 5d22677, runs/make_signoff_12.rst) built both levels from a clean clone to GDS and every view, and the tile's sign-off passed (SIGNOFF PASS, 27 checks, its figures unchanged); the top's whole sign-off and the project's older checks did not run on it. On its databases, with the top's sign-off extraction run alone, `check-capture` failed against the masking listed from make signoff run 10 and passes with the listing of run 12 (commit 4c425fe), and `check-settling`, `check-tile-model` and flat timing in all six sessions pass, as does `check-top-model` in both modes at SS and FF. The bad inputs of those four checks fail, each with the verdict that make signoff's summary of commit 5d22677 printed under its check's name. signoff/pending is empty. The weaknesses below stay listed.
 
 Weaknesses found and not yet addressed:
 - `scan_en` and `test_mode` are held constant by case analysis in both locked modes, so sign-off does not time them; `make check-settling` times them against the specification's 5.0 ns at SS in a session of its own. At release 1.1 (make signoff run 9) `scan_en` was a chain of about 80 buffers (7.7 ns at SS to the top's last scan enable); from the clock stage of commit 1471117 both nets are buffered trees (0.97 ns in top flow run 20).
@@ -88,7 +88,7 @@ Weaknesses found and not yet addressed:
 - The top's func hold at FF has 2.7 ps of margin in sign-off (lane inputs of tile 4) in make signoff run 9. The second ECO round repairs the lane inputs to 4 ps in its own session, which reads them 1 to 1.5 ps below sign-off, since each hold cell there costs their setup at SS.
 - Flat timing counts the APB outputs from a register inside a tile and the top's sign-off from its own, about 17 ps apart at FF in shift mode; the second ECO round's pads cover the difference, and the references still differ.
 - The second ECO round times the nets that it changes with the library's wire load model, since its session holds the first round's extraction and no estimate (EST-0027); their lengths were not measured.
-- The top model check's flat session credits OpenSTA's clock reconvergence pessimism of the shift phases' generated source path to port paths that share no clock path with it. From commit b48b3c4 its shift output classes are judged without the credit; its input classes keep it, and whether the model's input checks (from `write_timing_model`) carry the same credit, which a chip session would then read as up to about 20 ps of optimistic hold at SS on the scan inputs, was not measured.
+- The top model check's flat session credits OpenSTA's clock reconvergence pessimism of the shift phases' generated source path to port paths that share no clock path with it. Its shift output classes are judged without the credit and its input classes with it. On make signoff run 12's databases the model's scan input checks at SS read within 2.2 ps of the flat figure without the credit (hold of phase 1's scan inputs 366.3 ps against 366.5 ps) and 10 to 15 ps below the judged figure with it, so the check reads those classes up to 15.4 ps pessimistic against its tolerance of 16 ps.
 - In make signoff run 11 the routed clock trunk reached the tiles' clock pins 90 to 160 ps before the first ECO round's target at SS (370.7 to 432.1 ps against 534.2 ps), and the round's balance added 41 buffers; the cause was not traced.
 - The flow's func sessions time `scan_en` as an ordinary input for hold, and its kept tree cannot take hold buffers: the first ECO round leaves scan enables at down to -18.5 ps of hold at FF in its own session (run 11's retry). Neither sign-off mode times `scan_en`.
 - In a capture (Tartan-TRG integration, section Capture cycle) all three synchroniser first stages miss hold, by up to 40.5 ps at SS and 48.5 ps at FF, and 193 configuration endpoints of tiles 2 and 3 miss setup at SS, by up to 639.2 ps, on make signoff run 12's databases; on run 10's two first stages and 181 endpoints missed. Both are listed for masking in the integration notes, whose listing `make check-capture` holds, so a new layout whose misses differ fails the check until its endpoints are read and listed. At FF the same configuration paths meet setup by only 17.3 ps.
@@ -100,14 +100,16 @@ Release 1.2 is not yet released: no `make signoff` has run to its closing line w
 
 | change for chip integration | where | covering check | state, run |
 |---|---|---|---|
-| LEF abstract of the top, `trg_top.lef` (6,539 pins on their edges and layers, M1 to M8 blocked with the pins cut free, M9 straps as VDD and VSS) | `make views`, flow/trg_top/top_abstract.tcl | read back and compared with the DEF in its session | built on make signoff run 10's databases |
-| Liberty models of the top, `trg_top_{SS,TT,FF}.lib`, one session a corner from both levels' netlists and parasitics, early and late arcs, both modes in one model | `make views`, flow/trg_top/top_model.tcl | `make check-top-model`, `check-faults-top-model` (tolerance 16 ps, specification, section Timing model of the top) | func SS and FF and shift FF pass; shift SS fails on six output hold classes, the model 16.8 to 21.8 ps pessimistic (make signoff run 10's databases); listed |
+| LEF abstract of the top, `trg_top.lef` (6,539 pins on their edges and layers, M1 to M8 blocked with the pins cut free, M9 straps as VDD and VSS) | `make views`, flow/trg_top/top_abstract.tcl | read back and compared with the DEF in its session | built on make signoff run 10's and run 12's databases |
+| Liberty models of the top, `trg_top_{SS,TT,FF}.lib`, one session a corner from both levels' netlists and parasitics, early and late arcs, both modes in one model | `make views`, flow/trg_top/top_model.tcl | `make check-top-model`, `check-faults-top-model` (tolerance 16 ps, specification, section Timing model of the top) | every class within 16 ps in both modes at SS and FF on make signoff run 12's databases (largest difference 15.4 ps, pessimistic, the hold of phase 1's scan inputs at SS); on run 10's databases and models shift SS failed on six output hold classes |
 | tile models with early and late clock-to-output arcs; the 0.87 early derate of the second ECO round removed | flow/lib/model_config.tcl, flow/lib/views.tcl | `make check-tile-model` (2 ps), `check-faults-tile-model` | within 1.4 ps in both modes at SS and FF (tile model hold 1, and again on make signoff run 12's databases) |
 | self-contained hand-off SDC files, one a level, mode and corner, every reference register resolved to its pin | `make views`, flow/lib/handoff_sdc.tcl | `make check-handoff-sdc` (0.1 ps), `check-faults-handoff-sdc` | all 12 within 0.05 ps of sign-off (make signoff run 10's databases) |
 | `scan_en` and `test_mode` as buffered trees, settling within 5.0 ns at SS | flow/trg_top/test_nets.tcl in the clock stage | `make check-settling`, `check-faults-settling` | 0.97 ns at SS to the top's last scan enable, 2.17 ns inside tile 7 (top flow run 20); 1.00 ns and 2.20 ns at SS, 0.78 ns and 1.54 ns at FF, on make signoff run 12's databases |
 | capture cycle: four `test_clk` edges with `scan_en` low, phases in order 0 to 3, cross-phase classes met or listed for masking | Tartan-TRG integration, section Capture cycle; constraints/trg_top.capture.sdc | `make check-capture`, `check-faults-capture` | every class met or listed on make signoff run 12's databases: the three synchroniser first stages (hold, up to -40.5 ps at SS and -48.5 ps at FF) and 193 configuration endpoints of tiles 2 and 3 (setup at SS, up to -639.2 ps) listed for masking |
 
 make signoff run 11 (commit 68eb020) built the tile with these changes: SIGNOFF PASS under `--record` (27 checks, its figures unchanged) and under `--release` (28 checks). It stopped in the top's first ECO round (runs/make_signoff_11.rst); the round is changed, and top flow run 21 ran the top from it to GDS and every view with the lane inputs' hold repaired in the second round (+2.0 ps before, +4.2 ps after); its sign-off was not run.
+
+make signoff run 12 (commit 5d22677) built both levels from a clean checkout to GDS and every view, with stage figures equal to top flow run 21's. The state column's figures of run 12 come from the project's checks on its databases, with the top's netlist and parasitics from `signoff run signoff/trg_top.toml --only parasitics` run alone; the top's whole sign-off, the scan shift simulation, the IR maps, idle power, SLVT share, clock reports and the hand-off SDC check did not run on them (runs/make_signoff_12.rst).
 
 Still to do for the release: a `make signoff` from a clean checkout with every check passing, `signoff run --release` on the top, and the documents' figures from that run.
 
