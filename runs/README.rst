@@ -511,7 +511,7 @@ Runs
      - see runs/top_flow_21.rst
    * - make signoff run 12
      - both
-     - ``make signoff`` at commit 5d22677 from a fresh clone: tile SIGNOFF PASS (record unchanged); the top to GDS and every view with the figures of top flow run 21; on its databases, with the top's sign-off extraction run alone, check-capture failed against run 10's masking listing and passes with run 12's, and the settling, tile model and top model checks and flat timing in all six sessions pass; TOPSIGNOFF
+     - ``make signoff`` at commit 5d22677 from a fresh clone: tile SIGNOFF PASS (record unchanged); the top to GDS and every view with the figures of top flow run 21; on its databases, with the top's sign-off extraction run alone, check-capture failed against run 10's masking listing and passes with run 12's, and the settling, tile model and top model checks and flat timing in all six sessions pass; top SIGNOFF PASS (29 checks, setup +22.1 ps, hold +2.2 ps); make's later checks did not finish
      - +8.3 (flat timing)
      - 0
      - +4.3 FF (flat timing)

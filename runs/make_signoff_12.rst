@@ -52,6 +52,8 @@ Top
      - SS 1,768 s, 7.7 GB; TT 1,570 s; FF 1,395 s; each beside the checks below
      -
 
+``signoff run signoff/trg_top.toml --record`` then ran from 10:51 to 11:46: SIGNOFF PASS, 29 checks passed (not applicable: frozen, antenna, rebuilt, faults, record), with setup +22.1 ps and hold +2.2 ps as its worst slacks, 164.14 mW and 24,249 cells at synthesis among its figures.
+
 Every figure that the top's stages print equals top flow run 21's (runs/top_flow_21.rst), which built the same commit's top from make signoff run 11's routed database.
 
 Checks on the run's databases
@@ -82,4 +84,4 @@ The capture figures and the sessions that read the other paths into the masked e
 Not run
 =======
 
-RUNEND The top's whole sign-off, ``signoff run --release`` on the top, and the project's other checks (the scan shift simulation of both netlists, SLVT share, clock reports, idle power, IR maps and the hand-off SDC check, which compares with the top's sign-off report) did not run on this run's databases.
+The project's checks that make signoff runs after the top's sign-off (the scan shift simulation of both netlists, SLVT share, clock reports, idle power, IR maps and the hand-off SDC check) had not finished when the run was stopped, and ``signoff run --release`` did not run on the top, so the run did not reach its closing line. The record check's 17 figures were written to the clone's runs/signoff.csv and are not committed; runs/signoff.csv still holds make signoff run 9's.

@@ -74,7 +74,7 @@ The RTL was last changed in commit 0514cc9, after the freeze, for a review findi
 
 Closed: the specification, the interface, the integration notes and the design review table; the reference model and the self-checking testbench, with no surviving mutant; the RTL of both levels; the constraints of both levels in both modes; both levels from RTL to GDS and views, signed off; the top's slack in both modes at every corner, DRC, LVS, routing, static drop, clocks, crossings and electrical limits, with every port buffered; flat timing of both levels in all six sessions; the scan shift simulation of both final netlists, idle power, SLVT share, the IR maps of both levels and modes, the four-state run and every own check's bad input (make signoff run 9); hand-off views from `make views`; the integration notes' figures (make signoff run 9); CI.
 
-Open at the head of main: no `make signoff` has yet run to its closing line with the changes of Release 1.2 (in progress). make signoff run 12 (commit 5d22677, runs/make_signoff_12.rst) built both levels from a clean clone to GDS and every view, and the tile's sign-off passed (SIGNOFF PASS, 27 checks, its figures unchanged); the top's whole sign-off and the project's older checks did not run on it. On its databases, with the top's sign-off extraction run alone, `check-capture` failed against the masking listed from make signoff run 10 and passes with the listing of run 12 (commit 4c425fe), and `check-settling`, `check-tile-model` and flat timing in all six sessions pass, as does `check-top-model` in both modes at SS and FF. The bad inputs of those four checks fail, each with the verdict that make signoff's summary of commit 5d22677 printed under its check's name. signoff/pending is empty. The weaknesses below stay listed.
+Open at the head of main: no `make signoff` has yet run to its closing line with the changes of Release 1.2 (in progress). make signoff run 12 (commit 5d22677, runs/make_signoff_12.rst) built both levels from a clean clone to GDS and every view, and both sign-offs passed: `trg_tile` SIGNOFF PASS (27 checks, its figures unchanged) and `trg_top` SIGNOFF PASS (29 checks; setup +22.1 ps, hold +2.2 ps). The project's older checks did not finish on it and `signoff run --release` did not run on the top. On its databases, with the top's sign-off extraction run alone, `check-capture` failed against the masking listed from make signoff run 10 and passes with the listing of run 12 (commit 4c425fe), and `check-settling`, `check-tile-model` and flat timing in all six sessions pass, as does `check-top-model` in both modes at SS and FF. The bad inputs of those four checks fail, each with the verdict that make signoff's summary of commit 5d22677 printed under its check's name. signoff/pending is empty. The weaknesses below stay listed.
 
 Weaknesses found and not yet addressed:
 - `scan_en` and `test_mode` are held constant by case analysis in both locked modes, so sign-off does not time them; `make check-settling` times them against the specification's 5.0 ns at SS in a session of its own. At release 1.1 (make signoff run 9) `scan_en` was a chain of about 80 buffers (7.7 ns at SS to the top's last scan enable); from the clock stage of commit 1471117 both nets are buffered trees (0.97 ns in top flow run 20).
@@ -109,7 +109,7 @@ Release 1.2 is not yet released: no `make signoff` has run to its closing line w
 
 make signoff run 11 (commit 68eb020) built the tile with these changes: SIGNOFF PASS under `--record` (27 checks, its figures unchanged) and under `--release` (28 checks). It stopped in the top's first ECO round (runs/make_signoff_11.rst); the round is changed, and top flow run 21 ran the top from it to GDS and every view with the lane inputs' hold repaired in the second round (+2.0 ps before, +4.2 ps after); its sign-off was not run.
 
-make signoff run 12 (commit 5d22677) built both levels from a clean checkout to GDS and every view, with stage figures equal to top flow run 21's. The state column's figures of run 12 come from the project's checks on its databases, with the top's netlist and parasitics from `signoff run signoff/trg_top.toml --only parasitics` run alone; the top's whole sign-off, the scan shift simulation, the IR maps, idle power, SLVT share, clock reports and the hand-off SDC check did not run on them (runs/make_signoff_12.rst).
+make signoff run 12 (commit 5d22677) built both levels from a clean checkout to GDS and every view, with stage figures equal to top flow run 21's. The state column's figures of run 12 come from the project's checks on its databases, with the top's netlist and parasitics from `signoff run signoff/trg_top.toml --only parasitics` run alone; the top's sign-off then gave SIGNOFF PASS with 29 checks (setup +22.1 ps, hold +2.2 ps), and the scan shift simulation, the IR maps, idle power, SLVT share, clock reports and the hand-off SDC check did not finish on them (runs/make_signoff_12.rst).
 
 Still to do for the release: a `make signoff` from a clean checkout with every check passing, `signoff run --release` on the top, and the documents' figures from that run.
 
