@@ -84,4 +84,4 @@ The capture figures and the sessions that read the other paths into the masked e
 Not run
 =======
 
-The project's checks that make signoff runs after the top's sign-off (the scan shift simulation of both netlists, SLVT share, clock reports, idle power, IR maps and the hand-off SDC check) had not finished when the run was stopped, and ``signoff run --release`` did not run on the top, so the run did not reach its closing line. The record check's 17 figures were written to the clone's runs/signoff.csv and are not committed; runs/signoff.csv still holds make signoff run 9's.
+The project's checks that make signoff runs after the top's sign-off (the scan shift simulation of both netlists, SLVT share, clock reports, idle power, IR maps and the hand-off SDC check) had not finished when the run was stopped, apart from the SLVT share (PASS: tile 0.94%, 582 of 62,137 cells; top 0.39%, 198 of 50,241) and the clock reports of the tile, and ``signoff run --release`` did not run on the top, so the run did not reach its closing line. The record check's 17 figures were written to the clone's runs/signoff.csv and are not committed; runs/signoff.csv still holds make signoff run 9's.
